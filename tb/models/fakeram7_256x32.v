@@ -1,0 +1,27 @@
+// ============================================================================
+// fakeram7_256x32.v : behavioural model, writes replace the word
+// ============================================================================
+
+// The kit's model ORs a write into the stored word, so simulation uses this
+// one. A read returns the word before a write to the same address, and the
+// output holds while ce_in is low.
+module fakeram7_256x32 (
+  input  wire                clk,
+  input  wire                ce_in,
+  input  wire                we_in,
+  input  wire [7:0]          addr_in,
+  input  wire [31:0] wd_in,
+  output reg  [31:0] rd_out
+);
+
+  reg [31:0] mem [0:255];
+
+  always @(posedge clk) begin
+    if (ce_in) begin
+      rd_out <= mem[addr_in];
+      if (we_in)
+        mem[addr_in] <= wd_in;
+    end
+  end
+
+endmodule
