@@ -258,7 +258,7 @@ segment's tag.
      - Packet
      - Table
    * - Hit, appendable, matches and fits
-     - A flush (PSH, BYTES or SEGS) if the segment carries PSH, or the context then holds exactly BYTES bytes or SEGS segments
+     - A flush (PSH, BYTES or SEGS) if the segment carries PSH, or the context then holds BYTES bytes or SEGS or more segments
      - Append at the old offset
      - next_seq, last_ack, offset, segs updated; invalid if flushed
    * - Hit, any other case
@@ -282,6 +282,12 @@ context followed by a flush or single descriptor of its own.
 
 A tag collision between two flows causes at most an early flush, because an
 append needs the queue, the sequence and a near acknowledge to match as well.
+A packet of class other never hits, even where its tag equals a context's.
+
+A lookup takes BYTES, SEGS and CONTROL as they stand at its issue, and its
+open time and idle stamp from time_us one cycle later. Only an open or an
+append marks a way as used in the replacement state and renews its idle
+stamp; a flush leaves the aging word's other contents as they were.
 
 3.3 Aligner
 -----------
@@ -422,7 +428,7 @@ ignore writes.
      - IDLE
      - 5:0
      - 4
-     - Longest time in idle ticks since a context's last segment; 0 disables; at most 2^(stamp width - 1) - 1 is honoured (6.2)
+     - Longest time in idle ticks since a context's last segment; 0 disables; a value above the largest honoured one (6.2) acts as that one
    * - 2
      - IDLE_SHIFT
      - 2:0
@@ -448,7 +454,10 @@ Queue entries (ops 3 and 4) are the moderation entries of 7.1. A write sets
 the threshold from data[15:0] and the interval from data[31:16], and clears
 pending and deadline. Flush all starts a sweep in every slice that flushes
 each open context; it is answered once every slice has taken the command, and
-its flushes can come before or after the answer.
+its flushes can come before or after the answer. The sweep covers the next 256
+sets that the scanner visits, from wherever it stands, so a context opened
+after the command in a set not yet swept is flushed too, and a second command
+restarts the count.
 
 5.3 Answer
 ----------
@@ -539,7 +548,9 @@ A visit flushes at most one expired way, the lowest-numbered, and stays on the
 set while another way of it has expired. On an idle slice a sweep of the 256
 sets takes about 512 cycles. A waiting header takes the read slot, except that
 the scanner takes the next read slot after 2,047 read slots in a row without
-one, which costs at most one lookup in 2,048. Under a flood that fills every
+one, which costs at most one lookup in 2,048. Read slots left empty for lack
+of descriptor room count toward the 2,047. A visit judges expiry with time_us
+and the limits as they stand at its issue. Under a flood that fills every
 read slot, a sweep therefore takes at most 256 x WAYS visits of 4,096 cycles,
 about 4 ms at WAYS = 4.
 

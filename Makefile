@@ -1,0 +1,61 @@
+# ==============================================================================
+# Makefile : tests, model checks, flow and sign-off
+# ==============================================================================
+
+SHELL   := /bin/bash
+SIGNOFF ?= signoff
+PYTHON  ?= python3
+LEVELS  := rsc_slice rsc_top
+FLOW    := $(MAKE) --no-print-directory -f flow/flow.mk
+
+.PHONY: test lint model model-test bench function early flow-ci checks \
+        synth place signoff clean
+
+# ------------------------------------------------------------------------------
+# CI set
+# ------------------------------------------------------------------------------
+test: lint model-test function flow-ci early checks
+
+lint:
+	verilator --lint-only -Wno-fatal -Wno-DECLFILENAME -Wno-LATCH \
+	  rtl/rsc_pkg.sv $(filter-out rtl/rsc_pkg.sv,$(wildcard rtl/*.sv)) tb/models/*.v \
+	  --top-module rsc_top
+
+model-test:
+	$(MAKE) --no-print-directory -C model test
+
+# Murphi models, outside CI
+model:
+	$(MAKE) --no-print-directory -C model model
+
+# Lock, design description and bench at both levels
+function:
+	$(SIGNOFF) run signoff/rsc_slice.toml --only lock,design,bench
+	$(SIGNOFF) run signoff/rsc_top.toml --only lock,design,bench
+
+bench:
+	$(MAKE) --no-print-directory -f tb/bench.mk bench
+
+flow-ci:
+	$(FLOW) ci
+
+early: flow-ci
+	$(SIGNOFF) run signoff/rsc_slice.toml --early build/rsc_slice/global.odb
+	$(FLOW) rsc_top-synth
+	$(SIGNOFF) run signoff/rsc_top.toml --early build/rsc_top/synth.v
+
+checks:
+	$(FLOW) checks
+
+# ------------------------------------------------------------------------------
+# Flow
+# ------------------------------------------------------------------------------
+synth:
+	$(FLOW) rsc_slice-synth rsc_top-synth
+
+place:
+	$(FLOW) rsc_slice-place rsc_slice-report rsc_slice-image
+	$(FLOW) rsc_top-place rsc_top-report rsc_top-image
+
+clean:
+	rm -rf build/*

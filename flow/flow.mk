@@ -1,0 +1,113 @@
+# ==============================================================================
+# flow.mk : physical flow targets by level and stage
+# ==============================================================================
+# make -f flow/flow.mk rsc_slice-place, rsc_top-synth, ci, ... from the root.
+
+FLOW_HOME     ?= /opt/orfs/flow
+OPENROAD      ?= openroad
+KLAYOUT       ?= klayout
+SYNTH_THREADS ?= 4
+PLACE_THREADS ?= 8
+PLATFORM_DIR  := $(FLOW_HOME)/platforms/asap7
+
+# The platform overwrites DONT_USE_CELLS, so it goes on the command line.
+# DFFHQx4 has no scan twin.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+RTL    := $(wildcard rtl/*.sv)
+COMMON := flow/scripts/setup.tcl flow/scripts/rules.tcl
+
+# ------------------------------------------------------------------------------
+# Stage recipe: level, stage, script, threads
+# ------------------------------------------------------------------------------
+define run_stage
+	@mkdir -p build/$(1)/logs
+	@echo "$(1) $(2)"
+	@LEVEL=$(1) FLOW_THREADS=$(4) $(OPENROAD) -no_init -exit $(3) > build/$(1)/logs/$(2).log 2>&1 \
+	  || (tail -20 build/$(1)/logs/$(2).log; exit 1)
+endef
+
+# ------------------------------------------------------------------------------
+# Level rules: level, extra synthesis inputs, macro LEFs for pictures
+# ------------------------------------------------------------------------------
+define level_rules
+# The netlist is replaced only when it changes, so that an unchanged
+# synthesis result leaves the later stages alone.
+build/$(1)/synth.stamp: $(RTL) flow/$(1)/config.mk flow/constraints/$(1).sdc $(2)
+	@mkdir -p build/$(1)/logs
+	@echo "$(1) synth"
+	@$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/$(1)/config.mk \
+	  WORK_HOME=build/$(1)/orfs DONT_USE_CELLS="$(DONT_USE)" NUM_CORES=$(SYNTH_THREADS) \
+	  clean_synth synth > build/$(1)/logs/synth.log 2>&1 || (tail -20 build/$(1)/logs/synth.log; exit 1)
+	@cmp -s build/$(1)/orfs/results/asap7/$(1)/base/1_2_yosys.v build/$(1)/synth.v \
+	  || cp build/$(1)/orfs/results/asap7/$(1)/base/1_2_yosys.v build/$(1)/synth.v
+	@cp build/$(1)/orfs/reports/asap7/$(1)/base/synth_stat.txt build/$(1)/synth_stat.txt
+	@touch $$@
+
+build/$(1)/synth.v: build/$(1)/synth.stamp ;
+
+build/$(1)/floorplan.odb: build/$(1)/synth.v flow/$(1)/floorplan.tcl flow/$(1)/settings.tcl \
+                          flow/constraints/$(1).sdc $(COMMON) $(2)
+	$$(call run_stage,$(1),floorplan,flow/$(1)/floorplan.tcl,$(SYNTH_THREADS))
+
+build/$(1)/scan.odb: build/$(1)/floorplan.odb flow/scripts/scan_swap.tcl
+	$$(call run_stage,$(1),scan,flow/scripts/scan_swap.tcl,$(SYNTH_THREADS))
+
+build/$(1)/pdn.odb: build/$(1)/scan.odb flow/$(1)/pdn.tcl flow/$(1)/settings.tcl
+	$$(call run_stage,$(1),pdn,flow/$(1)/pdn.tcl,$(SYNTH_THREADS))
+
+build/$(1)/global.odb: build/$(1)/pdn.odb flow/scripts/global_place.tcl flow/scripts/scan_stitch.tcl \
+                       flow/$(1)/settings.tcl $(COMMON)
+	$$(call run_stage,$(1),global_place,flow/scripts/global_place.tcl,$(PLACE_THREADS))
+
+build/$(1)/placed.odb: build/$(1)/global.odb flow/scripts/detail_place.tcl
+	$$(call run_stage,$(1),detail_place,flow/scripts/detail_place.tcl,$(PLACE_THREADS))
+
+build/$(1)/reports/placed.summary.rpt: build/$(1)/placed.odb flow/scripts/report_place.tcl
+	$$(call run_stage,$(1),report_place,flow/scripts/report_place.tcl,$(SYNTH_THREADS))
+
+build/$(1)/$(1).png: build/$(1)/placed.odb flow/scripts/image.py
+	@echo "read_db build/$(1)/placed.odb; write_def build/$(1)/placed.def" \
+	  | $(OPENROAD) -no_init -exit > build/$(1)/logs/image.log 2>&1
+	@$(KLAYOUT) -zz -r flow/scripts/image.py -rd def_file=build/$(1)/placed.def \
+	  -rd lef_files="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(3)" \
+	  -rd lyp=$(PLATFORM_DIR)/KLayout/asap7.lyp -rd png=$$@ >> build/$(1)/logs/image.log 2>&1
+
+$(1)-synth:     build/$(1)/synth.stamp
+$(1)-floorplan: build/$(1)/floorplan.odb
+$(1)-scan:      build/$(1)/scan.odb
+$(1)-pdn:       build/$(1)/pdn.odb
+$(1)-global:    build/$(1)/global.odb
+$(1)-place:     build/$(1)/placed.odb
+$(1)-report:    build/$(1)/reports/placed.summary.rpt
+$(1)-image:     build/$(1)/$(1).png
+$(1)-check: build/$(1)/placed.odb
+	$$(call run_stage,$(1),check_floorplan,scripts/check_floorplan.tcl,$(SYNTH_THREADS))
+
+.PHONY: $(1)-synth $(1)-floorplan $(1)-scan $(1)-pdn $(1)-global $(1)-place $(1)-report $(1)-image $(1)-check
+endef
+
+SLICE_VIEWS := build/rsc_slice/rsc_slice.lef build/rsc_slice/rsc_slice.lib
+SLICE_LEFS  := $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+TOP_LEFS    := $(PLATFORM_DIR)/lef/fakeram_256x64.lef build/rsc_slice/rsc_slice.lef
+
+$(eval $(call level_rules,rsc_slice,,$(SLICE_LEFS)))
+$(eval $(call level_rules,rsc_top,$(SLICE_VIEWS),$(TOP_LEFS)))
+
+# ------------------------------------------------------------------------------
+# Slice views for the top
+# ------------------------------------------------------------------------------
+$(SLICE_VIEWS) &: build/rsc_slice/placed.odb flow/scripts/abstract.tcl
+	$(call run_stage,rsc_slice,abstract,flow/scripts/abstract.tcl,$(SYNTH_THREADS))
+
+rsc_slice-abstract: $(SLICE_VIEWS)
+
+# ------------------------------------------------------------------------------
+# CI: the slice through global placement
+# ------------------------------------------------------------------------------
+ci: build/rsc_slice/global.odb
+	$(call run_stage,rsc_slice,ci_check,flow/scripts/ci_check.tcl,$(SYNTH_THREADS))
+	@cat build/rsc_slice/logs/ci_check.log | grep "^ci_check"
+	@STAGE=global $(MAKE) --no-print-directory -f flow/flow.mk rsc_slice-check
+
+.PHONY: ci rsc_slice-abstract

@@ -1,0 +1,36 @@
+# ==============================================================================
+# global_place.tcl : padding, global placement, scan stitching and repair
+# ==============================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+source $settings_file
+read_stage pdn
+source [file join $repo flow scripts rules.tcl]
+
+# ------------------------------------------------------------------------------
+# Settings
+# ------------------------------------------------------------------------------
+set_placement_padding -masters $rule(padded_masters) \
+  -left $rule(padding_sites) -right $rule(padding_sites)
+set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}]
+set_routing_layers -signal M2-$max_layer -clock M2-$max_layer
+
+# ------------------------------------------------------------------------------
+# Global placement
+# ------------------------------------------------------------------------------
+global_placement -timing_driven -routability_driven -skip_io -density $place_density
+
+# ------------------------------------------------------------------------------
+# Scan chains
+# ------------------------------------------------------------------------------
+source [file join $repo flow scripts scan_stitch.tcl]
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+estimate_parasitics -placement
+repair_design
+global_placement -timing_driven -routability_driven -skip_io -density $place_density -incremental
+
+global_connect
+write_stage global

@@ -1,0 +1,55 @@
+# ==============================================================================
+# image.py : layout picture of a placed level from its DEF
+# ==============================================================================
+# klayout -zz -r image.py -rd def_file=... -rd lef_files="a b" -rd png=...
+
+import klayout.db as db
+import klayout.lay as lay
+
+options = db.LoadLayoutOptions()
+config = options.lefdef_config
+config.lef_files = lef_files.split()
+config.read_lef_with_def = False
+config.produce_cell_outlines = True
+config.cell_outline_layer = "OUTLINE"
+config.produce_labels = False
+config.produce_lef_labels = False
+config.produce_pin_names = False
+config.produce_obstructions = False
+config.produce_routing = True
+config.produce_special_routing = True
+config.macro_resolution_mode = 1
+
+view = lay.LayoutView()
+view.set_config("background-color", "#ffffff")
+view.set_config("grid-visible", "false")
+view.set_config("text-visible", "false")
+view.set_config("cell-box-visible", "false")
+index = view.load_layout(def_file, options, True)
+layout = view.cellview(index).layout()
+
+# Cell outlines in grey, macros and supply metal on top in colour
+colours = {"OUTLINE": 0x7a7a7a, "M4": 0xc08040, "M5": 0xc04040, "M6": 0x8040c0,
+           "M7": 0x40a0a0, "M8": 0xa0a040, "M9": 0x606060}
+view.clear_layers()
+for layer_index in layout.layer_indexes():
+    info = layout.get_info(layer_index)
+    name = info.name.split(".")[0] if info.name else ""
+    if name not in colours:
+        continue
+    node = lay.LayerPropertiesNode()
+    node.source_layer_index = layer_index
+    node.source_cellview = index
+    node.fill_color = colours[name]
+    node.frame_color = colours[name]
+    node.dither_pattern = 1 if name == "OUTLINE" else 2
+    node.width = 0
+    view.insert_layer(view.end_layers(), node)
+
+view.max_hier()
+view.zoom_fit()
+width = int(globals().get("pixels", "1600"))
+box = layout.top_cell().dbbox()
+height = max(200, int(width * box.height() / box.width()))
+view.save_image(png, width, height)
+print(f"image.py: {png} {width}x{height}")

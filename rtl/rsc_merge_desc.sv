@@ -1,0 +1,204 @@
+// ============================================================================
+// rsc_merge_desc.sv : descriptor arbitration and desc_ port
+// ============================================================================
+
+module rsc_merge_desc
+  import rsc_pkg::*;
+(
+  input  logic                     clk,
+  input  logic                     rst_n,
+  input  logic                     test_en,
+  input  logic [SLICES-1:0]        sl_desc_valid,
+  input  logic [SLICES*DESC_W-1:0] sl_desc_data,
+  output logic [SLICES-1:0]        sl_desc_credit,
+  output logic [SLICES-1:0]        sl_desc_done,
+  input  logic                     cans_valid,
+  input  logic [DESC_W-1:0]        cans_data,
+  output logic                     cans_ready,
+  output logic                     cmp_valid,
+  output logic [QUEUE_W-1:0]       cmp_queue,
+  input  logic                     cmp_hold,
+  output logic [DESC_W-1:0]        desc_tdata,
+  output logic                     desc_tvalid,
+  input  logic                     desc_tready
+);
+
+  // Sources are the four slices and then the configuration answers.
+  localparam int         SOURCES   = SLICES + 1;
+  localparam logic [2:0] ANSWER    = 3'(SLICES);
+  localparam int         SLICE_BIT = DSC_SLOT + SLOT_W - 2;
+
+  logic [SOURCES-1:0] cand_valid;
+  logic [DESC_W-1:0]  cand_data [SOURCES];
+  logic [SOURCES-1:0] win;
+  logic               skid_valid;
+
+  // ---------------------------------------------------------------------------
+  // Slice entries: the pin register and one more for the second credit
+  // ---------------------------------------------------------------------------
+  for (genvar i = 0; i < SLICES; i++) begin : gen_slice
+    logic              in_valid;
+    logic              in_clk;
+    logic [DESC_W-1:0] in_data;
+    logic              hold_valid;
+    logic              hold_clk;
+    logic [DESC_W-1:0] hold_data;
+    logic              move;
+    logic [DESC_W-1:0] slice_data;
+
+    // The pin entry moves to the hold entry unless it leaves at once, so it
+    // is free for the next arrival whenever the slice still has a credit.
+    assign move = in_valid & (hold_valid ? win[i] : ~win[i]);
+
+    rsc_clock_gate u_in_gate (
+      .clk     (clk),
+      .en      (sl_desc_valid[i]),
+      .test_en (test_en),
+      .gclk    (in_clk)
+    );
+
+    always_ff @(posedge in_clk)
+      in_data <= sl_desc_data[i*DESC_W +: DESC_W];
+
+    rsc_clock_gate u_hold_gate (
+      .clk     (clk),
+      .en      (move),
+      .test_en (test_en),
+      .gclk    (hold_clk)
+    );
+
+    always_ff @(posedge hold_clk)
+      hold_data <= in_data;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        in_valid   <= 1'b0;
+        hold_valid <= 1'b0;
+      end else begin
+        in_valid   <= sl_desc_valid[i] | (in_valid & hold_valid & ~win[i]);
+        hold_valid <= (hold_valid & ~win[i]) | move;
+      end
+    end
+
+    always_comb begin
+      slice_data = hold_valid ? hold_data : in_data;
+      slice_data[SLICE_BIT +: 2] = slice_data[SLICE_BIT +: 2] | 2'(i);
+    end
+
+    assign cand_valid[i] = (hold_valid | in_valid) & ~cmp_hold;
+    assign cand_data[i]  = slice_data;
+  end
+
+  assign cand_valid[SLICES] = cans_valid;
+  assign cand_data[SLICES]  = cans_data;
+
+  // ---------------------------------------------------------------------------
+  // Round robin over the slices and the answers
+  // ---------------------------------------------------------------------------
+  logic [2:0]        last_source;
+  logic              found;
+  logic [2:0]        win_source;
+  logic [DESC_W-1:0] win_data;
+
+  always_comb begin
+    win        = '0;
+    found      = 1'b0;
+    win_source = '0;
+    for (int k = 1; k <= SOURCES; k++) begin
+      if (!found && !skid_valid && cand_valid[(int'(last_source) + k) % SOURCES]) begin
+        win[(int'(last_source) + k) % SOURCES] = 1'b1;
+        win_source = 3'((int'(last_source) + k) % SOURCES);
+        found      = 1'b1;
+      end
+    end
+
+    win_data = '0;
+    for (int s = 0; s < SOURCES; s++)
+      win_data = win_data | (cand_data[s] & {DESC_W{win[s]}});
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last_source    <= '0;
+      sl_desc_credit <= '0;
+    end else begin
+      if (found)
+        last_source <= win_source;
+      sl_desc_credit <= win[SLICES-1:0];
+    end
+  end
+
+  assign cans_ready = win[SLICES];
+
+  // ---------------------------------------------------------------------------
+  // Port register and skid entry
+  // ---------------------------------------------------------------------------
+  logic              load_out;
+  logic              depart;
+  logic              out_valid;
+  logic              out_clk;
+  logic [DESC_W-1:0] out_data;
+  logic [2:0]        out_source;
+  logic              skid_clk;
+  logic [DESC_W-1:0] skid_data;
+  logic [2:0]        skid_source;
+
+  assign load_out = ~out_valid | desc_tready;
+  assign depart   = out_valid & desc_tready;
+
+  rsc_clock_gate u_out_gate (
+    .clk     (clk),
+    .en      (load_out),
+    .test_en (test_en),
+    .gclk    (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    out_data   <= skid_valid ? skid_data : win_data;
+    out_source <= skid_valid ? skid_source : win_source;
+  end
+
+  rsc_clock_gate u_skid_gate (
+    .clk     (clk),
+    .en      (found & ~load_out),
+    .test_en (test_en),
+    .gclk    (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_data   <= win_data;
+    skid_source <= win_source;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_valid  <= 1'b0;
+      skid_valid <= 1'b0;
+    end else begin
+      if (load_out)
+        out_valid <= skid_valid | found;
+      skid_valid <= ~load_out & (skid_valid | found);
+    end
+  end
+
+  assign desc_tdata  = out_data;
+  assign desc_tvalid = out_valid;
+
+  // ---------------------------------------------------------------------------
+  // Completions and descriptor done, by slice
+  // ---------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cmp_valid    <= 1'b0;
+      sl_desc_done <= '0;
+    end else begin
+      cmp_valid <= depart & (out_source != ANSWER);
+      for (int i = 0; i < SLICES; i++)
+        sl_desc_done[i] <= depart & (out_source == 3'(i));
+    end
+  end
+
+  always_ff @(posedge clk)
+    cmp_queue <= out_data[DSC_QUEUE +: QUEUE_W];
+
+endmodule

@@ -1,0 +1,293 @@
+// ============================================================================
+// rsc_merge_tx.sv : packet pull, shared output buffer and tx_ port
+// ============================================================================
+
+module rsc_merge_tx
+  import rsc_pkg::*;
+(
+  input  logic                        clk,
+  input  logic                        rst_n,
+  input  logic                        test_en,
+  input  logic [SLICES-1:0]           sl_tx_req,
+  input  logic [SLICES*8-1:0]         sl_tx_req_beats,
+  output logic [SLICES-1:0]           sl_tx_grant,
+  output logic [SLICES-1:0]           sl_tx_stop,
+  input  logic [SLICES-1:0]           sl_tx_valid,
+  input  logic [SLICES*DATA_W-1:0]    sl_tx_data,
+  input  logic [SLICES*KEEP_W-1:0]    sl_tx_keep,
+  input  logic [SLICES-1:0]           sl_tx_last,
+  input  logic [SLICES*TX_USER_W-1:0] sl_tx_user,
+  output logic [SLICES-1:0]           sl_tx_done,
+  output logic [DATA_W-1:0]           tx_tdata,
+  output logic [KEEP_W-1:0]           tx_tkeep,
+  output logic                        tx_tlast,
+  output logic [TX_USER_W-1:0]        tx_tuser,
+  output logic                        tx_tvalid,
+  input  logic                        tx_tready
+);
+
+  // Grant lead and request credits must match rsc_outq.
+  localparam int LEAD      = 4;
+  localparam int REQS      = 4;
+  localparam int SKID      = 4;
+  localparam int REQ_CNT_W = $clog2(REQS + 1);
+  localparam int SKID_CNT_W = $clog2(SKID + 1);
+  localparam int BEAT_W    = 1 + TX_USER_W + KEEP_W + DATA_W;
+  localparam int USER_LSB  = DATA_W + KEEP_W;
+  localparam int SLICE_LSB = USER_LSB + TXU_SLOT + SLOT_W - 2;
+
+  // ---------------------------------------------------------------------------
+  // Requests, one FIFO per slice behind the pin register
+  // ---------------------------------------------------------------------------
+  logic [SLICES-1:0]    req_q;
+  logic [7:0]           req_beats_q [SLICES];
+  logic [REQ_CNT_W-1:0] req_count   [SLICES];
+  logic [7:0]           req_head    [SLICES];
+  logic [SLICES-1:0]    candidate;
+  logic [7:0]           cand_beats  [SLICES];
+  logic [SLICES-1:0]    grant;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      req_q <= '0;
+    else
+      req_q <= sl_tx_req;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < SLICES; i++)
+      req_beats_q[i] <= sl_tx_req_beats[i*8 +: 8];
+  end
+
+  for (genvar i = 0; i < SLICES; i++) begin : gen_req
+    logic queued;
+
+    assign queued = req_count[i] != '0;
+
+    rsc_fifo #(
+      .WIDTH (8),
+      .DEPTH (REQS)
+    ) u_req (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .test_en   (test_en),
+      .push      (req_q[i] & (queued | ~grant[i])),
+      .push_data (req_beats_q[i]),
+      .pop       (grant[i] & queued),
+      .head_en   (1'b1),
+      .head_data (req_head[i]),
+      .count     (req_count[i])
+    );
+
+    assign candidate[i]  = queued | req_q[i];
+    assign cand_beats[i] = queued ? req_head[i] : req_beats_q[i];
+  end
+
+  // ---------------------------------------------------------------------------
+  // Landing register
+  // ---------------------------------------------------------------------------
+  // Only the granted slice drives its beat lines, and idle slices drive zero,
+  // so the four buses are ORed into one register.
+  logic [SLICES-1:0] arrive_q;
+  logic [BEAT_W-1:0] land;
+  logic [BEAT_W-1:0] bus_or;
+  logic              arrive;
+  logic [1:0]        arrive_slice;
+  logic [BEAT_W-1:0] arrive_word;
+
+  always_comb begin
+    bus_or = '0;
+    for (int i = 0; i < SLICES; i++)
+      bus_or = bus_or | {sl_tx_last[i],
+                         sl_tx_user[i*TX_USER_W +: TX_USER_W],
+                         sl_tx_keep[i*KEEP_W +: KEEP_W],
+                         sl_tx_data[i*DATA_W +: DATA_W]};
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      arrive_q <= '0;
+    else
+      arrive_q <= sl_tx_valid;
+  end
+
+  always_ff @(posedge clk)
+    land <= bus_or;
+
+  always_comb begin
+    arrive       = |arrive_q;
+    arrive_slice = '0;
+    for (int i = 0; i < SLICES; i++)
+      if (arrive_q[i])
+        arrive_slice = 2'(i);
+    arrive_word = land;
+    arrive_word[SLICE_LSB +: 2] = land[SLICE_LSB +: 2] | arrive_slice;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Stop loop
+  // ---------------------------------------------------------------------------
+  // A slot opened in cycle s lands in cycle s+4. It is opened only while the
+  // buffer and output register can hold it together with every beat already
+  // on its way (this cycle's landing and the last three open slots).
+  logic [2:0]            history;
+  logic [1:0]            history_count;
+  logic [SKID_CNT_W-1:0] buf_count;
+  logic                  out_valid;
+  logic                  depart;
+  logic [3:0]            fill;
+  logic                  go;
+
+  always_comb begin
+    history_count = 2'(history[0]) + 2'(history[1]) + 2'(history[2]);
+    depart        = out_valid & tx_tready;
+    fill          = 4'(buf_count) + 4'(out_valid) + 4'(arrive) + 4'(history_count);
+    go            = fill <= 4'(SKID) + 4'(depart);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      history    <= '0;
+      sl_tx_stop <= '1;
+    end else begin
+      history    <= {history[1:0], go};
+      sl_tx_stop <= {SLICES{~go}};
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Grant schedule
+  // ---------------------------------------------------------------------------
+  // A packet of LEAD beats or fewer fills the next open slots from its grant.
+  // A longer one is unlocked until its beat LEAD from the end lands; the slice
+  // sends its last LEAD beats back to back, so the end is then known.
+  logic [2:0] left;
+  logic       unlocked;
+  logic [8:0] owed;
+  logic [1:0] lead;
+  logic       lock;
+  logic       slot_free;
+  logic [1:0] last_slice;
+  logic       found;
+  logic [7:0] win_beats;
+  logic       win_short;
+  logic       grant_any_q;
+  logic [7:0] grant_beats_q;
+  logic [2:0] left_next;
+  logic       unlocked_next;
+
+  always_comb begin
+    lead      = 2'(LEAD - 1) - history_count;
+    lock      = unlocked & arrive & (owed == 9'(LEAD));
+    slot_free = unlocked ? (lock & (lead == '0)) : (left == '0);
+
+    grant = '0;
+    found = 1'b0;
+    for (int k = 1; k <= SLICES; k++) begin
+      if (!found && slot_free && candidate[2'(int'(last_slice) + k)]) begin
+        grant[2'(int'(last_slice) + k)] = 1'b1;
+        found = 1'b1;
+      end
+    end
+
+    win_beats = '0;
+    for (int i = 0; i < SLICES; i++)
+      win_beats = win_beats | (cand_beats[i] & {8{grant[i]}});
+    win_short = win_beats <= 8'(LEAD);
+
+    left_next     = left;
+    unlocked_next = unlocked;
+    if (found) begin
+      unlocked_next = ~win_short;
+      left_next     = win_short ? win_beats[2:0] - 3'(go) : '0;
+    end else if (lock) begin
+      unlocked_next = 1'b0;
+      left_next     = (lead == '0) ? '0 : 3'(lead) - 3'(go);
+    end else if (left != '0) begin
+      left_next     = left - 3'(go);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      left        <= '0;
+      unlocked    <= 1'b0;
+      owed        <= '0;
+      last_slice  <= '0;
+      sl_tx_grant <= '0;
+      grant_any_q <= 1'b0;
+    end else begin
+      left        <= left_next;
+      unlocked    <= unlocked_next;
+      owed        <= owed + (grant_any_q ? 9'(grant_beats_q) : 9'd0) - 9'(arrive);
+      sl_tx_grant <= grant;
+      grant_any_q <= found;
+      for (int i = 0; i < SLICES; i++)
+        if (grant[i])
+          last_slice <= 2'(i);
+    end
+  end
+
+  always_ff @(posedge clk)
+    grant_beats_q <= win_beats;
+
+  // ---------------------------------------------------------------------------
+  // Shared output buffer and port register
+  // ---------------------------------------------------------------------------
+  logic              load_out;
+  logic [BEAT_W-1:0] buf_head;
+  logic              out_clk;
+  logic [BEAT_W-1:0] out_word;
+
+  assign load_out = ~out_valid | tx_tready;
+
+  rsc_fifo #(
+    .WIDTH (BEAT_W),
+    .DEPTH (SKID)
+  ) u_buf (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .test_en   (test_en),
+    .push      (arrive & ~(load_out & (buf_count == '0))),
+    .push_data (arrive_word),
+    .pop       (load_out & (buf_count != '0)),
+    .head_en   (1'b1),
+    .head_data (buf_head),
+    .count     (buf_count)
+  );
+
+  rsc_clock_gate u_out_gate (
+    .clk     (clk),
+    .en      (load_out),
+    .test_en (test_en),
+    .gclk    (out_clk)
+  );
+
+  always_ff @(posedge out_clk)
+    out_word <= (buf_count != '0) ? buf_head : arrive_word;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      out_valid <= 1'b0;
+    else if (load_out)
+      out_valid <= (buf_count != '0) | arrive;
+  end
+
+  assign tx_tvalid = out_valid;
+  assign tx_tlast  = out_word[BEAT_W-1];
+  assign tx_tuser  = out_word[USER_LSB +: TX_USER_W];
+  assign tx_tkeep  = out_word[DATA_W +: KEEP_W];
+  assign tx_tdata  = out_word[DATA_W-1:0];
+
+  // ---------------------------------------------------------------------------
+  // Packet done, by slice
+  // ---------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      sl_tx_done <= '0;
+    else
+      for (int i = 0; i < SLICES; i++)
+        sl_tx_done[i] <= depart & tx_tlast & (out_word[SLICE_LSB +: 2] == 2'(i));
+  end
+
+endmodule

@@ -1,0 +1,338 @@
+// ============================================================================
+// rsc_outq.sv : slice output queues, ordering rules and merge pull
+// ============================================================================
+
+module rsc_outq
+  import rsc_pkg::*;
+(
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic                 act_valid,
+  input  logic                 act_open,
+  input  logic [7:0]           act_beats,
+  input  logic                 d0_valid,
+  input  logic [DESC_W-1:0]    d0_data,
+  input  logic                 d1_valid,
+  input  logic [DESC_W-1:0]    d1_data,
+  output logic [3:0]           desc_free,
+  input  logic                 ab_valid,
+  output logic                 ab_ready,
+  input  logic [DATA_W-1:0]    ab_data,
+  input  logic [KEEP_W-1:0]    ab_keep,
+  input  logic                 ab_last,
+  input  logic [TX_USER_W-1:0] ab_user,
+  output logic                 tx_req,
+  output logic [7:0]           tx_req_beats,
+  input  logic                 tx_grant,
+  input  logic                 tx_stop,
+  output logic                 tx_valid,
+  output logic [DATA_W-1:0]    tx_data,
+  output logic [KEEP_W-1:0]    tx_keep,
+  output logic                 tx_last,
+  output logic [TX_USER_W-1:0] tx_user,
+  output logic                 desc_valid,
+  output logic [DESC_W-1:0]    desc_data,
+  input  logic                 desc_credit,
+  input  logic                 tx_done,
+  input  logic                 desc_done,
+  input  logic                 scan_en,
+  input  logic                 test_mode
+);
+
+  // Grant lead and request credits must match rsc_merge.
+  localparam int LEAD       = 4;
+  localparam int REQS       = 4;
+  localparam int BEATS      = 12;
+  localparam int PACKETS    = 16;
+  localparam int DESCS      = 8;
+  localparam int ORDER_W      = 7;
+  localparam int BEAT_W     = 1 + TX_USER_W + KEEP_W + DATA_W;
+  localparam int BEAT_CNT_W = $clog2(BEATS + 1);
+  localparam int PKT_PTR_W  = $clog2(PACKETS) + 1;
+  localparam int DESC_CNT_W = $clog2(DESCS + 1);
+  localparam int PKT_W      = 1 + ORDER_W + 8;
+
+  logic test_en;
+
+  assign test_en = scan_en | test_mode;
+
+  // ---------------------------------------------------------------------------
+  // Pin registers
+  // ---------------------------------------------------------------------------
+  logic grant_q;
+  logic stop_q;
+  logic credit_q;
+  logic tx_done_q;
+  logic desc_done_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      grant_q     <= 1'b0;
+      stop_q      <= 1'b1;
+      credit_q    <= 1'b0;
+      tx_done_q   <= 1'b0;
+      desc_done_q <= 1'b0;
+    end else begin
+      grant_q     <= tx_grant;
+      stop_q      <= tx_stop;
+      credit_q    <= desc_credit;
+      tx_done_q   <= tx_done;
+      desc_done_q <= desc_done;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Lookup results and their order tags
+  // ---------------------------------------------------------------------------
+  // Within one result the order is d0, the packet, then d1. A descriptor is
+  // tagged with the packets made before it, a packet with the descriptors
+  // made up to and including its own d0.
+  logic [ORDER_W-1:0] packets_made;
+  logic [ORDER_W-1:0] descs_made;
+  logic [ORDER_W-1:0] desc_done_count;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      packets_made    <= '0;
+      descs_made      <= '0;
+      desc_done_count <= '0;
+    end else begin
+      packets_made    <= packets_made + ORDER_W'(act_valid);
+      descs_made      <= descs_made + ORDER_W'(d0_valid) + ORDER_W'(d1_valid);
+      desc_done_count <= desc_done_count + ORDER_W'(desc_done_q);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Packet queue
+  // ---------------------------------------------------------------------------
+  logic [PKT_PTR_W-1:0] pkt_write;
+  logic [PKT_PTR_W-1:0] pkt_req;
+  logic [PKT_PTR_W-1:0] pkt_send;
+  logic [PKT_PTR_W-1:0] pkt_send_next;
+  logic [PKT_PTR_W-1:0] pkt_used_push;
+  logic [PKT_W-1:0]     pkt_entry [PACKETS];
+
+  for (genvar e = 0; e < PACKETS; e++) begin : gen_pkt
+    logic             entry_clk;
+    logic [PKT_W-1:0] stored;
+
+    rsc_clock_gate u_gate (
+      .clk     (clk),
+      .en      (act_valid & (pkt_write[PKT_PTR_W-2:0] == (PKT_PTR_W-1)'(e))),
+      .test_en (test_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk)
+      stored <= {act_open, descs_made + ORDER_W'(d0_valid), act_beats};
+
+    assign pkt_entry[e] = stored;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Beat queue
+  // ---------------------------------------------------------------------------
+  logic                  beat_push;
+  logic                  send;
+  logic [BEAT_CNT_W-1:0] beat_count;
+  logic [BEAT_CNT_W-1:0] beat_count_next;
+  logic                  tx_last_next;
+  logic [TX_USER_W-1:0]  tx_user_next;
+  logic [KEEP_W-1:0]     tx_keep_next;
+  logic [DATA_W-1:0]     tx_data_next;
+
+  assign beat_push = ab_valid & ab_ready;
+
+  rsc_fifo #(
+    .WIDTH (BEAT_W),
+    .DEPTH (BEATS)
+  ) u_beat (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .test_en   (test_en),
+    .push      (beat_push),
+    .push_data ({ab_last, ab_user, ab_keep, ab_data}),
+    .pop       (send),
+    .head_en   (send),
+    .head_data ({tx_last_next, tx_user_next, tx_keep_next, tx_data_next}),
+    .count     (beat_count)
+  );
+
+  assign beat_count_next = beat_count + BEAT_CNT_W'(beat_push) - BEAT_CNT_W'(send);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      ab_ready <= 1'b0;
+    else
+      ab_ready <= beat_count_next < BEAT_CNT_W'(BEATS);
+  end
+
+  // ---------------------------------------------------------------------------
+  // Requests
+  // ---------------------------------------------------------------------------
+  // A packet is requested once its first LEAD beats (all of a shorter one)
+  // are queued and, for an open packet, once desc_done covers its tag. At
+  // most one request every other cycle, so avail can take the length late.
+  logic [PKT_W-1:0]    req_entry;
+  logic                req_open;
+  logic [ORDER_W-1:0]    req_tag;
+  logic [7:0]          req_beats;
+  logic [7:0]          req_need;
+  logic [8:0]          avail;
+  logic [ORDER_W-1:0]    desc_wait;
+  logic                desc_covered;
+  logic [2:0]          req_out;
+  logic                req_fire;
+
+  always_comb begin
+    req_entry    = pkt_entry[pkt_req[PKT_PTR_W-2:0]];
+    req_beats    = req_entry[7:0];
+    req_tag      = req_entry[8 +: ORDER_W];
+    req_open     = req_entry[PKT_W-1];
+    req_need     = (req_beats > 8'(LEAD)) ? 8'(LEAD) : req_beats;
+    desc_wait    = req_tag - desc_done_count;
+    desc_covered = desc_wait[ORDER_W-1] | (desc_wait == '0) | ((desc_wait == ORDER_W'(1)) & desc_done_q);
+    req_fire     = (pkt_req != pkt_write) & ~tx_req & ((req_out != 3'(REQS)) | grant_q)
+                 & ($signed(avail) >= $signed({1'b0, req_need})) & (~req_open | desc_covered);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tx_req  <= 1'b0;
+      pkt_req <= '0;
+      req_out <= '0;
+      avail   <= '0;
+    end else begin
+      tx_req  <= req_fire;
+      pkt_req <= pkt_req + PKT_PTR_W'(req_fire);
+      req_out <= req_out + 3'(req_fire) - 3'(grant_q);
+      avail   <= avail + 9'(beat_push) - (tx_req ? {1'b0, tx_req_beats} : 9'd0);
+    end
+  end
+
+  always_ff @(posedge clk)
+    tx_req_beats <= req_beats;
+
+  // ---------------------------------------------------------------------------
+  // Beat stream
+  // ---------------------------------------------------------------------------
+  // The last LEAD beats of a packet leave only when all of them are queued,
+  // so the merge can grant the next packet LEAD slots ahead. send_ok is
+  // worked out a cycle early, which leaves only the grant and stop pins on
+  // the path to the 634 read selects.
+  logic [2:0] granted;
+  logic       active;
+  logic [7:0] remain;
+  logic [7:0] remain_now;
+  logic [7:0] remain_next;
+  logic [7:0] send_beats;
+  logic [7:0] next_beats;
+  logic       active_next;
+  logic       packet_end;
+  logic       send_ok;
+  logic       send_ok_next;
+
+  assign send = send_ok & ((granted != '0) | grant_q) & ~stop_q;
+
+  always_comb begin
+    send_beats    = pkt_entry[pkt_send[PKT_PTR_W-2:0]][7:0];
+    next_beats    = pkt_entry[pkt_send[PKT_PTR_W-2:0] + 1'b1][7:0];
+    remain_now    = active ? remain : send_beats;
+    packet_end    = send & (remain_now == 8'd1);
+    active_next   = send ? ~packet_end : active;
+    remain_next   = send ? remain_now - 8'd1 : remain;
+    pkt_send_next = pkt_send + PKT_PTR_W'(packet_end);
+    if (!active_next)
+      remain_next = packet_end ? next_beats : send_beats;
+    if (remain_next > 8'(LEAD))
+      send_ok_next = beat_count_next != '0;
+    else
+      send_ok_next = {4'd0, beat_count_next} >= remain_next;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      granted  <= '0;
+      active   <= 1'b0;
+      pkt_send <= '0;
+      send_ok  <= 1'b0;
+      tx_valid <= 1'b0;
+    end else begin
+      granted  <= granted + 3'(grant_q) - 3'(packet_end);
+      active   <= active_next;
+      pkt_send <= pkt_send_next;
+      send_ok  <= send_ok_next;
+      tx_valid <= send;
+    end
+  end
+
+  always_ff @(posedge clk)
+    remain <= remain_next;
+
+  // Zero while no beat is sent: the merge ORs the four slice buses.
+  always_ff @(posedge clk) begin
+    tx_last <= tx_last_next;
+    tx_user <= tx_user_next;
+    tx_keep <= tx_keep_next;
+    tx_data <= tx_data_next;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Packet write pointer
+  // ---------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      pkt_write <= '0;
+    else
+      pkt_write <= pkt_write + PKT_PTR_W'(act_valid);
+  end
+
+  assign pkt_used_push = pkt_write + PKT_PTR_W'(act_valid) - pkt_send;
+
+  // ---------------------------------------------------------------------------
+  // Descriptor queue
+  // ---------------------------------------------------------------------------
+  logic [DESC_CNT_W-1:0] desc_count_push;
+  logic [4:0]            desc_room;
+  logic [4:0]            pkt_room;
+
+  rsc_outq_desc #(
+    .DEPTH (DESCS),
+    .ORDER_W (ORDER_W)
+  ) u_desc (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .test_en    (test_en),
+    .d0_valid   (d0_valid),
+    .d0_data    (d0_data),
+    .d0_tag     (packets_made),
+    .d1_valid   (d1_valid),
+    .d1_data    (d1_data),
+    .d1_tag     (packets_made + ORDER_W'(act_valid)),
+    .tx_done_q  (tx_done_q),
+    .credit_q   (credit_q),
+    .count_push (desc_count_push),
+    .desc_valid (desc_valid),
+    .desc_data  (desc_data)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Free entries for the lookup
+  // ---------------------------------------------------------------------------
+  // The packet queue is counted too, so a lookup that passes the check on
+  // desc_free can always push its packet. Entries freed in this cycle count
+  // a cycle late, which keeps the sends off this path.
+  always_comb begin
+    desc_room = 5'(DESCS) - 5'(desc_count_push);
+    pkt_room  = 5'(PACKETS) - 5'(pkt_used_push);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      desc_free <= '0;
+    else
+      desc_free <= (pkt_room < desc_room) ? 4'(pkt_room) : 4'(desc_room);
+  end
+
+endmodule

@@ -1,0 +1,1637 @@
+// ============================================================================
+// rsc_tb_bench.sv : stimulus, port monitors and tests of the testbench
+// ============================================================================
+
+package rsc_tb_bench;
+
+  import rsc_pkg::*;
+  import rsc_tb_pkg::*;
+  import rsc_tb_model::*;
+
+  localparam logic [7:0] ACK = 8'(1) << FLAG_ACK;
+  localparam logic [7:0] PSH = 8'(1) << FLAG_PSH;
+  localparam logic [7:0] FIN = 8'(1) << FLAG_FIN;
+  localparam logic [7:0] ECE = 8'(1) << FLAG_ECE;
+  localparam logic [7:0] CWR = 8'(1) << FLAG_CWR;
+
+  localparam int READY_TX   = 0;
+  localparam int READY_DESC = 1;
+  localparam int READY_IRQ  = 2;
+
+  localparam int READY_HIGH    = 0;
+  localparam int READY_RANDOM  = 1;
+  localparam int READY_PATTERN = 2;
+  localparam int READY_LOW     = 3;
+
+  localparam real GOAL_GBPS = 542.5;
+
+  class rsc_bench;
+
+    // ---------------------------------------------------------------------------
+    // Ports as the bench drives and samples them
+    // ---------------------------------------------------------------------------
+    logic                 rst_n;
+    logic                 tb_rst_n;
+    real                  reset_delay_ns;
+    event                 reset_change;
+    event                 tick;
+    logic [DATA_W-1:0]    rx_tdata;
+    logic [KEEP_W-1:0]    rx_tkeep;
+    logic                 rx_tlast;
+    logic [RX_USER_W-1:0] rx_tuser;
+    logic                 rx_tvalid;
+    logic                 rx_tready;
+    logic [DATA_W-1:0]    tx_tdata;
+    logic [KEEP_W-1:0]    tx_tkeep;
+    logic                 tx_tlast;
+    logic [TX_USER_W-1:0] tx_tuser;
+    logic                 tx_tvalid;
+    logic                 tx_tready;
+    logic [DESC_W-1:0]    desc_tdata;
+    logic                 desc_tvalid;
+    logic                 desc_tready;
+    logic [IRQ_W-1:0]     irq_tdata;
+    logic                 irq_tvalid;
+    logic                 irq_tready;
+
+    // ---------------------------------------------------------------------------
+    // Run state
+    // ---------------------------------------------------------------------------
+    string           test_name;
+    int              seed;
+    real             period_ns;
+    longint          cycle_limit;
+    rsc_random       rng;
+    rsc_model        model;
+    rsc_irq_model    irq;
+    rsc_config_model cfg;
+    int              packet_id;
+    int              config_tag;
+
+    // ingress driver
+    rsc_packet       send_q[$];
+    rsc_packet       current;
+    rsc_packet       loaded;
+    int              loaded_beat;
+    int              beat_index;
+    int              gap_left;
+    bit              rx_fire;
+    longint          rx_beats;
+    longint          window_start;
+    longint          window_end;
+    longint          window_beats;
+
+    // output readies
+    int              ready_mode[3];
+    int              ready_percent[3];
+    int              ready_low[3];
+    int              ready_high[3];
+    int              ready_phase[3];
+
+    // output monitors
+    bit                   tx_waiting;
+    longint               tx_present;
+    logic [DATA_W-1:0]    tx_saved_data;
+    logic [KEEP_W-1:0]    tx_saved_keep;
+    logic [TX_USER_W-1:0] tx_saved_user;
+    logic                 tx_saved_last;
+    rsc_tx_packet         tx_current[SLICES];
+    longint               tx_packets;
+    bit                   desc_waiting;
+    longint               desc_present;
+    int                   desc_present_us;
+    logic [DESC_W-1:0]    desc_saved;
+    longint               desc_count;
+    bit                   irq_waiting;
+    logic [IRQ_W-1:0]     irq_saved;
+    longint               irq_empty_cycle;
+    bit                   slot_live[1 << SLOT_W];
+    bit                   slot_streaming[1 << SLOT_W];
+
+    // resets and time base
+    bit                   reset_window;
+    bit                   reset_risen;
+    bit                   reset_reported;
+    longint               reset_fall;
+    longint               reset_rise;
+    int                   tb_divider;
+    int                   us_count;
+    // ---------------------------------------------------------------------------
+    // Ingress driver and output readies, applied at the falling edge
+    // ---------------------------------------------------------------------------
+    function logic next_ready(int index);
+      case (ready_mode[index])
+        READY_RANDOM:
+          return rng.chance(ready_percent[index]);
+        READY_PATTERN: begin
+          ready_phase[index] = (ready_phase[index] + 1) % (ready_low[index] + ready_high[index]);
+          return ready_phase[index] >= ready_low[index];
+        end
+        READY_LOW:
+          return 1'b0;
+        default:
+          return 1'b1;
+      endcase
+    endfunction
+
+    function void load_beat();
+      logic [DATA_W-1:0]    data;
+      logic [KEEP_W-1:0]    keep;
+      logic [447:0]         filler;
+      int                   base;
+      base = beat_index * 64;
+      data = '0;
+      keep = '0;
+      for (int lane = 0; lane < 64; lane++)
+        if (base + lane < current.length()) begin
+          data[8*lane +: 8] = current.data[base + lane];
+          keep[lane]        = 1'b1;
+        end else
+          data[8*lane +: 8] = 8'(rng.range(0, 255));
+      rx_tdata = data;
+      rx_tkeep = keep;
+      rx_tlast = (beat_index == current.beats() - 1);
+      if (beat_index == 0)
+        rx_tuser = current.user();
+      else begin
+        for (int i = 0; i < 7; i++)
+          filler[64*i +: 64] = rng.next();
+        filler[RXU_FIRST] = 1'b0;
+        rx_tuser = filler[RX_USER_W-1:0];
+      end
+      loaded      = current;
+      loaded_beat = beat_index;
+    endfunction
+
+    function void drive();
+      if (rx_fire) begin
+        rx_fire    = 0;
+        beat_index = beat_index + 1;
+        if (beat_index >= current.beats())
+          current = null;
+      end
+      if (current == null && send_q.size() > 0) begin
+        current    = send_q.pop_front();
+        beat_index = 0;
+        gap_left   = current.gap;
+      end
+      if (current != null && gap_left > 0) begin
+        gap_left  = gap_left - 1;
+        rx_tvalid = 1'b0;
+      end else if (current != null) begin
+        if (loaded != current || loaded_beat != beat_index)
+          load_beat();
+        rx_tvalid = 1'b1;
+      end else
+        rx_tvalid = 1'b0;
+
+      tx_tready   = next_ready(READY_TX);
+      desc_tready = next_ready(READY_DESC);
+      irq_tready  = next_ready(READY_IRQ);
+    endfunction
+
+    // ---------------------------------------------------------------------------
+    // Sampling just ahead of each rising edge
+    // ---------------------------------------------------------------------------
+    function void packet_taken(rsc_packet p);
+      p.accept_cycle = cycle_now;
+      p.accept_us    = us_now;
+      p.regs         = model.regs;
+      if (reset_window) begin
+        p.lost = 1;
+        return;
+      end
+      if (p.cls == CLASS_CONFIG) begin
+        logic [REQ_W-1:0] word;
+        for (int i = 0; i < REQ_W / 8; i++)
+          word[8*i +: 8] = p.data[i];
+        cfg.request(word, cycle_now);
+      end else
+        model.inq[p.slice()].push_back(p);
+    endfunction
+
+    function void tx_first_presented();
+      logic [1:0]        kind;
+      logic [SLOT_W-1:0] slot;
+      kind = tx_tuser[TXU_KIND +: 2];
+      slot = tx_tuser[TXU_SLOT +: SLOT_W];
+      if (kind == KIND_OPEN && slot_live[slot])
+        fail($sformatf("open packet for slot %0d/%0d/%0d presented on tx_ before the flush descriptor of the slot's previous context was taken",
+                       slot[12:11], slot[10:3], slot[2:0]));
+      if (kind == KIND_APPEND && !slot_live[slot])
+        fail($sformatf("append packet for slot %0d/%0d/%0d presented with no open context in the slot",
+                       slot[12:11], slot[10:3], slot[2:0]));
+      if (kind == 2'd3)
+        fail("tx packet of kind 3");
+    endfunction
+
+    function void monitor_tx();
+      int                slice;
+      logic [SLOT_W-1:0] slot;
+      if (!tx_tvalid) begin
+        if (tx_waiting)
+          fail("tx_tvalid fell before its beat was taken");
+        tx_waiting = 0;
+        return;
+      end
+      slice = int'(tx_tuser[TXU_SLOT + 11 +: 2]);
+      if (tx_waiting) begin
+        if (tx_tdata != tx_saved_data || tx_tkeep != tx_saved_keep || tx_tuser != tx_saved_user || tx_tlast != tx_saved_last)
+          fail("tx_ beat changed while it waited for tx_tready");
+      end else begin
+        tx_present = cycle_now;
+        if (tx_current[slice] == null)
+          tx_first_presented();
+      end
+      if (!tx_tready) begin
+        tx_waiting    = 1;
+        tx_saved_data = tx_tdata;
+        tx_saved_keep = tx_tkeep;
+        tx_saved_user = tx_tuser;
+        tx_saved_last = tx_tlast;
+        return;
+      end
+      tx_waiting = 0;
+      if (tx_current[slice] == null) begin
+        tx_current[slice]         = new();
+        tx_current[slice].present = tx_present;
+        slot = tx_tuser[TXU_SLOT +: SLOT_W];
+        if (tx_tuser[TXU_KIND +: 2] == KIND_OPEN)
+          slot_live[slot] = 1;
+        if (tx_tuser[TXU_KIND +: 2] != KIND_SINGLE)
+          slot_streaming[slot] = 1;
+      end
+      tx_current[slice].user.push_back(tx_tuser);
+      tx_current[slice].data.push_back(tx_tdata);
+      tx_current[slice].keep.push_back(tx_tkeep);
+      tx_current[slice].last.push_back(tx_tlast);
+      if (tx_tlast) begin
+        tx_current[slice].last_accept = cycle_now;
+        slot = tx_current[slice].slot();
+        if (tx_current[slice].kind() != KIND_SINGLE)
+          slot_streaming[slot] = 0;
+        model.txq[slice].push_back(tx_current[slice]);
+        tx_current[slice] = null;
+        tx_packets++;
+      end
+    endfunction
+
+    function void monitor_desc();
+      logic [3:0]        kind;
+      logic [SLOT_W-1:0] slot;
+      rsc_desc           taken;
+      if (!desc_tvalid) begin
+        if (desc_waiting)
+          fail("desc_tvalid fell before its descriptor was taken");
+        desc_waiting = 0;
+        return;
+      end
+      kind = desc_tdata[DSC_KIND +: 4];
+      slot = desc_tdata[DSC_SLOT +: SLOT_W];
+      if (desc_waiting) begin
+        if (desc_tdata != desc_saved)
+          fail("desc_tdata changed while it waited for desc_tready");
+      end else begin
+        desc_present    = cycle_now;
+        desc_present_us = us_now;
+        if (kind == DESC_FLUSH && slot_streaming[slot])
+          fail($sformatf("flush descriptor presented while a tx packet of its slot is still streaming: %s",
+                         describe_desc(desc_tdata)));
+      end
+      if (!desc_tready) begin
+        desc_waiting = 1;
+        desc_saved   = desc_tdata;
+        return;
+      end
+      desc_waiting     = 0;
+      desc_count++;
+      taken            = new();
+      taken.data       = desc_tdata;
+      taken.present    = desc_present;
+      taken.present_us = desc_present_us;
+      taken.accept     = cycle_now;
+      taken.accept_us  = us_now;
+      case (kind)
+        DESC_FLUSH, DESC_SINGLE: begin
+          model.dq[slot[12:11]].push_back(taken);
+          irq.completion(int'(desc_tdata[DSC_QUEUE +: QUEUE_W]), cycle_now, us_now);
+          if (kind == DESC_FLUSH)
+            slot_live[slot] = 0;
+        end
+        DESC_CONFIG:
+          cfg.answer(taken);
+        default:
+          fail($sformatf("descriptor of unknown kind: %032h", desc_tdata));
+      endcase
+    endfunction
+
+    function void monitor_irq();
+      if (!irq_tready)
+        irq.stall_cycle = cycle_now;
+      if (!irq_tvalid) begin
+        if (irq_waiting)
+          fail("irq_tvalid fell before its event was taken");
+        irq_waiting     = 0;
+        irq_empty_cycle = cycle_now;
+        return;
+      end
+      if (irq_waiting && irq_tdata != irq_saved)
+        fail("irq_tdata changed while it waited for irq_tready");
+      if (!irq_tready) begin
+        irq_waiting = 1;
+        irq_saved   = irq_tdata;
+        return;
+      end
+      irq_waiting = 0;
+      irq.irq_event(irq_tdata, cycle_now, us_now, irq_empty_cycle);
+    endfunction
+
+    // registers clear by the third edge after rst_n falls; nothing is judged before
+    function void check_reset_window();
+      if (cycle_now <= reset_fall + 3)
+        return;
+      if ((tx_tvalid || desc_tvalid || irq_tvalid) && !reset_reported) begin
+        fail($sformatf("output valid during or right after reset (tx %0d desc %0d irq %0d)",
+                       tx_tvalid, desc_tvalid, irq_tvalid));
+        reset_reported = 1;
+      end
+      if (!reset_risen || cycle_now <= reset_rise + 2) begin
+        if (rx_tready && !reset_reported) begin
+          fail("rx_tready high while the clk domain is in reset");
+          reset_reported = 1;
+        end
+        return;
+      end
+      if (rx_tready) begin
+        if (cycle_now - reset_rise < 256)
+          fail($sformatf("rx_tready rose %0d cycles after rst_n, before the 256-cycle clearing sweep could end",
+                         cycle_now - reset_rise));
+        if (cycle_now - reset_rise > 300)
+          fail($sformatf("rx_tready rose %0d cycles after rst_n, later than 300", cycle_now - reset_rise));
+        reset_window = 0;
+        reset_risen  = 0;
+        model.resync_flows();
+      end else if (cycle_now - reset_rise == 301)
+        fail("rx_tready still low 300 cycles after rst_n rose");
+    endfunction
+
+    function void sample();
+      cycle_now = cycle_now + 1;
+      us_now    = us_count;
+      rx_fire   = rx_tvalid && rx_tready;
+      if (reset_window)
+        check_reset_window();
+      if (rx_fire) begin
+        if (beat_index == 0)
+          packet_taken(current);
+        rx_beats++;
+        if (cycle_now >= window_start && cycle_now < window_end)
+          window_beats++;
+      end
+
+      if (!reset_window) begin
+        monitor_tx();
+        monitor_desc();
+        monitor_irq();
+      end
+
+      model.process();
+      if (cycle_now % 256 == 0) begin
+        model.check_timers();
+        irq.check_missing(cycle_now, us_now);
+      end
+      if (error_count > error_limit) begin
+        $display("NOTE stopping after %0d errors", error_count);
+        end_run();
+      end
+      if (cycle_now > cycle_limit) begin
+        fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, cycle_limit));
+        end_run();
+      end
+    endfunction
+
+    // ---------------------------------------------------------------------------
+    // Resets
+    // ---------------------------------------------------------------------------
+    function void clk_reset_state();
+      reset_window   = 1;
+      reset_risen    = 0;
+      reset_reported = 0;
+      reset_fall     = cycle_now;
+      us_count       = 0;
+      us_now         = 0;
+      model.reset();
+      irq.reset();
+      cfg.reset();
+      tx_waiting   = 0;
+      desc_waiting = 0;
+      irq_waiting  = 0;
+      for (int s = 0; s < SLICES; s++)
+        tx_current[s] = null;
+      for (int i = 0; i < (1 << SLOT_W); i++) begin
+        slot_live[i]      = 0;
+        slot_streaming[i] = 0;
+      end
+    endfunction
+
+    // resets change at a random point of the cycle, applied by the module
+    task request_reset(logic clk_reset, logic time_reset, real delay_ns);
+      rst_n          = clk_reset;
+      tb_rst_n       = time_reset;
+      reset_delay_ns = delay_ns;
+      -> reset_change;
+    endtask
+
+    task clk_reset_assert();
+      request_reset(1'b0, tb_rst_n, real'(rng.range(1, 900)) / 1000.0 * period_ns);
+      clk_reset_state();
+    endtask
+
+    task clk_reset_release();
+      request_reset(1'b1, tb_rst_n, real'(rng.range(1, 900)) / 1000.0 * period_ns);
+      reset_risen = 1;
+      reset_rise  = cycle_now;
+      irq.us_cycle.delete();
+      irq.us_cycle.push_back(cycle_now);
+    endtask
+
+    task wait_reset_done();
+      int waited;
+      waited = 0;
+      while (reset_window && waited < 400) begin
+        @(tick);
+        waited++;
+      end
+    endtask
+
+    task tb_reset(int us_low);
+      request_reset(rst_n, 1'b0, real'(rng.range(1, 3900)) / 1000.0);
+      wait_cycles(int'(real'(us_low) * 1000.0 / period_ns));
+      request_reset(rst_n, 1'b1, real'(rng.range(1, 3900)) / 1000.0);
+      wait_cycles(2);
+    endtask
+
+    // ---------------------------------------------------------------------------
+    // Packets
+    // ---------------------------------------------------------------------------
+    function rsc_flow make_flow(int slice, int set, bit v6, int queue);
+      rsc_flow flow;
+      flow = new(model.flows.size());
+      do begin
+        flow.cls      = v6 ? CLASS_TCP6 : CLASS_TCP4;
+        flow.vf       = 8'(rng.range(0, 15));
+        flow.src      = v6 ? {rng.word(), rng.word(), rng.word(), rng.word()} : {96'd0, 8'd10, 24'(rng.word())};
+        flow.dst      = v6 ? {rng.word(), rng.word(), rng.word(), rng.word()} : {96'd0, 8'd192, 24'(rng.word())};
+        flow.sport    = 16'(rng.range(1024, 65535));
+        flow.dport    = 16'(rng.range(1, 1023));
+        flow.protocol = 8'd6;
+        flow.rehash();
+      end while ((slice >= 0 && flow.slice() != slice) || (set >= 0 && flow.set() != set));
+      flow.queue    = 10'(queue);
+      flow.hdr_len  = v6 ? 8'(74 + 2 * rng.range(0, 1)) : 8'(66 + 4 * rng.range(0, 2));
+      flow.next_seq = rng.word();
+      flow.ack      = rng.word();
+      flow.window   = 16'(rng.range(1000, 65535));
+      model.flows.push_back(flow);
+      return flow;
+    endfunction
+
+    function rsc_packet segment(rsc_flow flow, int pay_len, logic [7:0] flags);
+      packet_id++;
+      return flow.segment(packet_id, pay_len, flags);
+    endfunction
+
+    function rsc_packet segment_at(rsc_flow flow, logic [31:0] seq, int pay_len, logic [7:0] flags);
+      packet_id++;
+      return flow.segment_at(packet_id, seq, pay_len, flags);
+    endfunction
+
+    function rsc_packet other_packet(int slice, int queue, int length);
+      rsc_packet p;
+      packet_id++;
+      p    = new();
+      p.id = packet_id;
+      do begin
+        p.cls      = CLASS_OTHER;
+        p.vf       = 8'(rng.range(0, 15));
+        p.src      = {96'd0, rng.word()};
+        p.dst      = {96'd0, rng.word()};
+        p.sport    = 16'(rng.range(0, 65535));
+        p.dport    = 16'(rng.range(0, 65535));
+        p.protocol = 8'd17;
+        p.hash     = flow_hash(p.src, p.dst, p.sport, p.dport, p.protocol, p.vf);
+      end while (slice >= 0 && p.slice() != slice);
+      p.seq     = rng.word();
+      p.ack     = rng.word();
+      p.flags   = 8'(rng.range(0, 255));
+      p.window  = 16'(rng.range(1, 65535));
+      p.hdr_len = 8'd42;
+      p.pay_len = 16'(length - 42);
+      p.queue   = 10'(queue);
+      p.data    = new[length];
+      for (int i = 0; i < length; i++)
+        p.data[i] = (i < 4) ? 8'(packet_id >> (8 * i)) : 8'(rng.range(0, 255));
+      return p;
+    endfunction
+
+    function rsc_packet config_packet(logic [3:0] op, logic [15:0] address, logic [63:0] value, int length);
+      rsc_packet        p;
+      logic [REQ_W-1:0] word;
+      packet_id++;
+      config_tag++;
+      p          = new();
+      p.id       = packet_id;
+      p.cls      = CLASS_CONFIG;
+      p.vf       = 8'd0;
+      p.src      = {96'd0, rng.word()};
+      p.dst      = {96'd0, rng.word()};
+      p.sport    = 16'(rng.range(0, 65535));
+      p.dport    = 16'(rng.range(0, 65535));
+      p.protocol = 8'd253;
+      p.hash     = flow_hash(p.src, p.dst, p.sport, p.dport, p.protocol, p.vf);
+      p.seq      = rng.word();
+      p.ack      = rng.word();
+      p.flags    = 8'd0;
+      p.window   = 16'd0;
+      p.hdr_len  = 8'd64;
+      p.pay_len  = 16'(length - 64);
+      p.queue    = 10'd0;
+      word       = '0;
+      word[REQ_OP +: 4]    = op;
+      word[REQ_TAG +: 8]   = 8'(config_tag);
+      word[REQ_ADDR +: 16] = address;
+      word[REQ_DATA +: 64] = value;
+      p.data = new[length];
+      for (int i = 0; i < length; i++)
+        p.data[i] = (i < REQ_W / 8) ? word[8*i +: 8] : 8'(rng.range(0, 255));
+      return p;
+    endfunction
+
+    // a segment as a busy connection sends it
+    function rsc_packet mixed_segment(rsc_flow flow);
+      int         choice;
+      int         pay_len;
+      logic [7:0] flags;
+      choice = rng.range(0, 99);
+      flags  = ACK;
+      if (rng.chance(25))
+        flow.ack = flow.ack + 32'(rng.range(1, 3000));
+      if (rng.chance(10))
+        flow.window = 16'(rng.range(0, 65535));
+      if (choice < 8)
+        return segment(flow, 0, flags);
+      pay_len = rng.chance(40) ? 1460 : rng.range(1, 1460);
+      if (choice < 14)
+        flags = flags | PSH;
+      else if (choice < 16)
+        flow.next_seq = flow.next_seq + 32'(rng.range(1, 2000));
+      else if (choice < 17)
+        return segment_at(flow, flow.next_seq - 32'(rng.range(1, 3000)), pay_len, flags);
+      else if (choice < 18)
+        flags = flags | FIN;
+      else if (choice < 19)
+        flow.ack = flow.ack + 32'd70000;
+      return segment(flow, pay_len, flags);
+    endfunction
+
+    function void send(rsc_packet p);
+      send_q.push_back(p);
+    endfunction
+
+    function void send_gap(rsc_packet p, int gap);
+      p.gap = gap;
+      send_q.push_back(p);
+    endfunction
+
+    // ---------------------------------------------------------------------------
+    // Waiting
+    // ---------------------------------------------------------------------------
+    task wait_cycles(int count);
+      repeat (count)
+        @(tick);
+    endtask
+
+    task wait_us(int target);
+      while (us_now < target)
+        @(tick);
+    endtask
+
+    function bit driver_idle();
+      return send_q.size() == 0 && current == null;
+    endfunction
+
+    function bit all_quiet();
+      return driver_idle() && model.quiet() && cfg.pending.size() == 0;
+    endfunction
+
+    task wait_quiet(int limit_cycles, string what);
+      int waited;
+      waited = 0;
+      while (!all_quiet() && waited < limit_cycles) begin
+        @(tick);
+        waited++;
+      end
+      if (!all_quiet()) begin
+        fail($sformatf("%s: not finished after %0d cycles (%0d packets to send)", what, limit_cycles, send_q.size()));
+        for (int s = 0; s < SLICES; s++)
+          model.dump(s);
+      end
+      wait_cycles(4);
+    endtask
+
+    function void set_ready(int index, int mode, int percent, int low, int high);
+      ready_mode[index]    = mode;
+      ready_percent[index] = percent;
+      ready_low[index]     = low;
+      ready_high[index]    = high;
+      ready_phase[index]   = 0;
+    endfunction
+
+    function void all_ready();
+      for (int i = 0; i < 3; i++)
+        set_ready(i, READY_HIGH, 100, 0, 1);
+    endfunction
+
+    // ---------------------------------------------------------------------------
+    // Configuration requests, each waited for
+    // ---------------------------------------------------------------------------
+    task request(logic [3:0] op, logic [15:0] address, logic [63:0] value, int length);
+      rsc_packet p;
+      int        waited;
+      p = config_packet(op, address, value, length);
+      send(p);
+      waited = 0;
+      while ((p.accept_cycle < 0 || cfg.pending.size() > 0) && waited < 20000) begin
+        @(tick);
+        waited++;
+      end
+      if (p.accept_cycle < 0 || cfg.pending.size() > 0)
+        fail($sformatf("configuration request op %0d address %0d not answered", op, address));
+    endtask
+
+    task write_reg(logic [3:0] index, logic [63:0] value);
+      request(OP_WRITE_REG, 16'(index), value, 64);
+      wait_cycles(32);
+    endtask
+
+    task read_reg(logic [15:0] index);
+      request(OP_READ_REG, index, 64'(rng.word()), 64);
+    endtask
+
+    task write_queue(int queue, int threshold, int interval);
+      request(OP_WRITE_QUEUE, 16'(queue), {32'(rng.word()), 16'(interval), 16'(threshold)}, 64);
+    endtask
+
+    task read_queue(int queue);
+      request(OP_READ_QUEUE, 16'(queue), 64'd0, 64);
+    endtask
+
+    // every context flushed; the sweep is left to finish before new traffic
+    task flush_all(bit settle);
+      int waited;
+      request(OP_FLUSH_ALL, 16'd0, 64'd0, 64);
+      waited = 0;
+      while ((model.open_contexts() > 0 || !model.quiet()) && waited < 20000) begin
+        @(tick);
+        waited++;
+      end
+      if (model.open_contexts() > 0) begin
+        fail($sformatf("flush all left %0d contexts open", model.open_contexts()));
+        for (int s = 0; s < SLICES; s++)
+          model.dump(s);
+      end
+      if (settle)
+        while (model.flush_all_active())
+          @(tick);
+    endtask
+
+    // ---------------------------------------------------------------------------
+    // Start and end of a run
+    // ---------------------------------------------------------------------------
+    task startup();
+      all_ready();
+      clk_reset_state();
+      wait_cycles(6);
+      request_reset(1'b0, 1'b1, 0.3);
+      wait_cycles(4);
+      clk_reset_release();
+      wait_reset_done();
+      if (reset_window)
+        fail("rx_tready never rose after the first reset");
+      discover_ways();
+    endtask
+
+    // seven flows in one set: the first eviction tells the number of ways
+    task discover_ways();
+      rsc_flow flows[7];
+      int      set;
+      set = rng.range(0, SETS - 1);
+      for (int k = 0; k < 7; k++)
+        flows[k] = make_flow(0, set, 0, 0);
+      for (int k = 0; k < 7 && model.ways == 0; k++) begin
+        send(segment(flows[k], 100, ACK));
+        wait_quiet(2000, "way discovery");
+      end
+      if (model.ways == 0) begin
+        fail("no eviction after seven flows in one set");
+        end_run();
+      end
+      flush_all(1);
+    endtask
+
+    function void final_checks();
+      model.process();
+      if (!driver_idle())
+        fail($sformatf("%0d packets never sent", send_q.size()));
+      for (int s = 0; s < SLICES; s++)
+        if (model.busy(s)) begin
+          fail($sformatf("slice %0d not finished at the end of the run", s));
+          model.dump(s);
+        end
+      if (model.open_contexts() > 0)
+        fail($sformatf("%0d contexts open at the end of the run", model.open_contexts()));
+      if (cfg.pending.size() > 0)
+        fail($sformatf("%0d configuration requests not answered", cfg.pending.size()));
+      foreach (model.flows[i])
+        if (model.flows[i].delivered != model.flows[i].sent.size())
+          fail($sformatf("flow %0d: %0d of %0d segments delivered", i, model.flows[i].delivered,
+                         model.flows[i].sent.size()));
+    endfunction
+
+    function void end_run();
+      $display("NOTE lookups: %0d open, %0d append, %0d single; flushes %0d (evict %0d, timer %0d, flush-all %0d, scanner ahead of lookup %0d)",
+               model.count_open, model.count_append, model.count_single, model.count_flush + model.count_timer + model.count_flush_all,
+               model.count_evict, model.count_timer, model.count_flush_all, model.count_substituted);
+      $display("NOTE ports: %0d rx beats, %0d tx packets, %0d descriptors, %0d irq events, %0d configuration answers",
+               rx_beats, tx_packets, desc_count, irq.event_count, cfg.answers);
+      $display("FIGURE cycles %0d", cycle_now);
+      if (error_count == 0)
+        $display("BENCH PASS");
+      else
+        $display("BENCH FAIL (%0d errors)", error_count);
+      $finish;
+    endfunction
+
+    task finish_test();
+      wait_quiet(100000, "end of test");
+      all_ready();
+      flush_all(0);
+      wait_cycles(64);
+      final_checks();
+      end_run();
+    endtask
+
+    function real window_gbps();
+      return 512.0 * real'(window_beats) / (real'(window_end - window_start) * period_ns);
+    endfunction
+
+    task report_window(string figure);
+      while (cycle_now < window_end)
+        @(tick);
+      $display("FIGURE %s %0.1f", figure, window_gbps());
+      $display("NOTE %s over cycles %0d to %0d: %0d beats in %0d cycles (goal %0.1f)", figure,
+               window_start, window_end, window_beats, window_end - window_start, GOAL_GBPS);
+      if (window_gbps() < GOAL_GBPS)
+        note($sformatf("%s %0.1f is below the goal %0.1f", figure, window_gbps(), GOAL_GBPS));
+    endtask
+
+    // ---------------------------------------------------------------------------
+    // Tests
+    // ---------------------------------------------------------------------------
+    rsc_flow pool[$];
+
+    function void self_test();
+      byte unsigned text[$];
+      string        check;
+      check = "123456789";
+      for (int i = 0; i < check.len(); i++)
+        text.push_back(check[i]);
+      if (crc32c(text) != 32'hE306_9283)
+        fail("bench CRC-32C fails its check value");
+      if (flow_hash({96'd0, 32'h0A00_0001}, {96'd0, 32'h0A00_0002}, 16'd40000, 16'd80, 8'd6, 8'd3) != 32'h063E_BCDC
+          || flow_hash({96'd0, 32'h0ED1_68C0}, {96'd0, 32'h0A00_0002}, 16'd40000, 16'd80, 8'd6, 8'd3) != 32'h323E_BCDC)
+        fail("bench flow hash disagrees with the tag collision pair");
+    endfunction
+
+    // tag collision pair from tests/cases/rsc_tag_collision.py
+    function rsc_flow collision_flow(logic [31:0] source, int queue);
+      rsc_flow flow;
+      flow          = new(model.flows.size());
+      flow.cls      = CLASS_TCP4;
+      flow.vf       = 8'd3;
+      flow.src      = {96'd0, source};
+      flow.dst      = {96'd0, 32'h0A00_0002};
+      flow.sport    = 16'd40000;
+      flow.dport    = 16'd80;
+      flow.protocol = 8'd6;
+      flow.rehash();
+      flow.queue    = 10'(queue);
+      flow.hdr_len  = 8'd66;
+      flow.next_seq = rng.word();
+      flow.ack      = rng.word();
+      flow.window   = 16'd8000;
+      model.flows.push_back(flow);
+      return flow;
+    endfunction
+
+    // packets of the pool's flows, with one-beat packets of class other between
+    function void queue_traffic(int beats, int other_every);
+      int count;
+      int total;
+      count = 0;
+      total = 0;
+      while (total < beats) begin
+        rsc_packet p;
+        if (count % other_every == other_every - 1)
+          p = other_packet(-1, rng.range(0, 31), rng.range(46, 64));
+        else
+          p = mixed_segment(pool[rng.range(0, pool.size() - 1)]);
+        send(p);
+        total += p.beats();
+        count++;
+      end
+    endfunction
+
+    // put a packet on rx_ at the next falling edge when nothing is mid-frame
+    function void send_now(rsc_packet p);
+      if (current != null && gap_left > 0 && beat_index == 0) begin
+        send_q.push_front(current);
+        current    = p;
+        gap_left   = 0;
+        beat_index = 0;
+      end else
+        send_q.push_front(p);
+    endfunction
+
+    task wait_open_contexts_gone(int limit_cycles, string what);
+      int waited;
+      waited = 0;
+      while ((model.open_contexts() > 0 || !all_quiet()) && waited < limit_cycles) begin
+        @(tick);
+        waited++;
+      end
+      if (model.open_contexts() > 0)
+        fail($sformatf("%s: %0d contexts still open after %0d cycles", what, model.open_contexts(), limit_cycles));
+    endtask
+
+    // ---------------------------------------------------------------------------
+    // workload: sustained mixed traffic of many flows, every output ready
+    // ---------------------------------------------------------------------------
+    task test_workload();
+      int beats;
+      int count;
+      int active;
+      startup();
+      for (int q = 0; q < 8; q++)
+        write_queue(q, 4 + q, 15 + q);
+      for (int i = 0; i < 272; i++)
+        pool.push_back(make_flow(-1, -1, rng.chance(25), rng.range(0, 31)));
+      for (int k = 0; k < 8; k++) begin
+        int slice;
+        int set;
+        slice = k % SLICES;
+        set   = rng.range(0, SETS - 1);
+        for (int i = 0; i < model.ways + 2; i++)
+          pool.push_back(make_flow(slice, set, 0, rng.range(0, 31)));
+      end
+
+      beats = 0;
+      count = 0;
+      while (beats < 13000) begin
+        rsc_packet p;
+        if (count % 9 == 8)
+          p = other_packet(-1, rng.range(0, 31), rng.range(46, 64));
+        else if (count < pool.size() + pool.size() / 8)
+          p = mixed_segment(pool[(count - count / 9) % pool.size()]);
+        else if (rng.chance(40))
+          p = mixed_segment(pool[rng.range(0, 31)]);
+        else
+          p = mixed_segment(pool[rng.range(0, pool.size() - 1)]);
+        send(p);
+        beats += p.beats();
+        count++;
+      end
+      window_start = cycle_now + 1000;
+      window_end   = window_start + 10000;
+      report_window("rx_gbps");
+
+      active = 0;
+      foreach (pool[i])
+        if (pool[i].sent.size() > 0)
+          active++;
+      note($sformatf("workload: %0d packets, %0d beats, %0d active flows", count, beats, active));
+      finish_test();
+    endtask
+
+    // ---------------------------------------------------------------------------
+    // single_flow: one flow of two-beat segments at full rate into one slice
+    // ---------------------------------------------------------------------------
+    task test_single_flow();
+      rsc_flow flow;
+      startup();
+      flow         = make_flow(2, -1, 0, 3);
+      flow.hdr_len = 8'd66;
+      for (int i = 0; i < 3400; i++)
+        send(segment(flow, 62, ACK));
+      window_start = cycle_now + 500;
+      window_end   = window_start + 6000;
+      report_window("rx_gbps_single");
+      finish_test();
+    endtask
+
+    // ---------------------------------------------------------------------------
+    // long: 24-beat segments from one slice at full rate, then under stalls
+    // ---------------------------------------------------------------------------
+    task test_long();
+      rsc_flow flow;
+      rsc_flow second;
+      startup();
+      flow         = make_flow(1, -1, 0, 7);
+      flow.hdr_len = 8'd66;
+      for (int i = 0; i < 420; i++)
+        send(segment(flow, 1460, ACK));
+      window_start = cycle_now + 500;
+      window_end   = window_start + 9000;
+      report_window("rx_gbps_long");
+      wait_quiet(40000, "long segments");
+
+      set_ready(READY_TX, READY_RANDOM, 80, 0, 1);
+      set_ready(READY_DESC, READY_RANDOM, 60, 0, 1);
+      second = make_flow(1, -1, 1, 8);
+      for (int i = 0; i < 120; i++)
+        send(segment(rng.chance(50) ? flow : second, rng.range(600, 1460), rng.chance(10) ? (ACK | PSH) : ACK));
+      finish_test();
+    endtask
+
+    // ---------------------------------------------------------------------------
+    // reset_clk: rst_n in mid-traffic, in mid-packet and in a tx packet
+    // ---------------------------------------------------------------------------
+    task test_reset_clk();
+      rsc_flow long_flow;
+      int      waited;
+      startup();
+      for (int i = 0; i < 48; i++)
+        pool.push_back(make_flow(-1, -1, rng.chance(25), rng.range(0, 15)));
+      for (int q = 0; q < 4; q++)
+        write_queue(q, 3, 10);
+      set_ready(READY_TX, READY_RANDOM, 85, 0, 1);
+      set_ready(READY_DESC, READY_RANDOM, 85, 0, 1);
+      set_ready(READY_IRQ, READY_RANDOM, 85, 0, 1);
+
+      // in mid-frame, with a register write as the first whole frame after it
+      queue_traffic(4000, 8);
+      wait_cycles(1200);
+      waited = 0;
+      while (!(current != null && gap_left == 0 && beat_index > 0 && beat_index + 5 < current.beats()) && waited < 20000) begin
+        @(tick);
+        waited++;
+      end
+      send_q.push_front(config_packet(OP_WRITE_REG, 16'(REG_HOLD), 64'd300, 64));
+      note($sformatf("rst_n falls in beat %0d of %s", beat_index, current.describe()));
+      clk_reset_assert();
+      wait_cycles(12);
+      clk_reset_release();
+      wait_reset_done();
+      wait_quiet(60000, "traffic after the first reset");
+      read_reg(16'(REG_HOLD));
+      read_reg(16'(REG_IDLE));
+      read_queue(0);
+
+      // while a tx packet streams
+      set_ready(READY_TX, READY_PATTERN, 0, 3, 1);
+      set_ready(READY_DESC, READY_HIGH, 100, 0, 1);
+      set_ready(READY_IRQ, READY_HIGH, 100, 0, 1);
+      long_flow = make_flow(-1, -1, 0, 5);
+      for (int i = 0; i < 6; i++)
+        send(segment(long_flow, 1460, ACK));
+      waited = 0;
+      while (!(driver_idle() && (tx_current[0] != null || tx_current[1] != null || tx_current[2] != null || tx_current[3] != null))
+             && waited < 20000) begin
+        @(tick);
+        waited++;
+      end
+      if (waited >= 20000)
+        fail("no tx packet in mid-stream to reset");
+      clk_reset_assert();
+      wait_cycles(5);
+      clk_reset_release();
+
+      // offered from the first cycle after rst_n rises
+      all_ready();
+      send(segment(pool[0], 700, ACK));
+      send(segment(pool[1], 300, ACK | PSH));
+      send(segment(long_flow, 1000, ACK));
+      wait_reset_done();
+      wait_quiet(60000, "traffic after the second reset");
+
+      // a short pulse under full traffic
+      queue_traffic(3000, 8);
+      wait_cycles(700);
+      clk_reset_assert();
+      wait_cycles(3);
+      clk_reset_release();
+      wait_reset_done();
+      wait_quiet(60000, "traffic after the third reset");
+      finish_test();
+    endtask
+
+    // ---------------------------------------------------------------------------
+    // reset_tb: tb_rst_n in mid-traffic; time stands still, timers still act
+    // ---------------------------------------------------------------------------
+    task test_reset_tb();
+      rsc_flow first;
+      rsc_flow second;
+      rsc_flow steady;
+      rsc_flow late;
+      startup();
+      write_reg(REG_HOLD, 12);
+      write_reg(REG_IDLE, 4);
+      write_reg(REG_IDLE_SHIFT, 1);
+      model.sweep_allow_us = 4;
+      first  = make_flow(-1, -1, 0, 1);
+      second = make_flow(-1, -1, 1, 1);
+      steady = make_flow(-1, -1, 0, 2);
+      late   = make_flow(-1, -1, 0, 3);
+
+      send(segment(first, 400, ACK));
+      wait_cycles(2000);
+      send(segment(second, 400, ACK));
+      for (int i = 0; i < 40; i++) begin
+        send_gap(other_packet(-1, 2, 60), 150);
+        if (i % 2 == 0)
+          send_gap(segment(steady, 200, ACK), 100);
+      end
+      wait_cycles(1500);
+      note("tb_rst_n falls");
+      tb_reset(6);
+      note("tb_rst_n rises");
+      send_now(segment(late, 500, ACK));
+      wait_open_contexts_gone(40000, "timers after the time-base reset");
+
+      // again while idle, then a context that must time out
+      tb_reset(2);
+      send_now(segment(late, 500, ACK));
+      send(segment(first, 300, ACK));
+      wait_open_contexts_gone(30000, "timers after the second time-base reset");
+      finish_test();
+    endtask
+
+    // ---------------------------------------------------------------------------
+    // desc_stall: descriptor back-pressure against opens, and long desc_ stalls
+    // ---------------------------------------------------------------------------
+    task check_held(rsc_packet p, string what);
+      wait_cycles(400);
+      if (p.tx_done >= 0)
+        fail($sformatf("%s: the open packet left on tx_ while desc_tready was low", what));
+      set_ready(READY_DESC, READY_HIGH, 100, 0, 1);
+      wait_quiet(20000, what);
+    endtask
+
+    task test_desc_stall();
+      rsc_flow   crowd[$];
+      rsc_flow   groups[6][$];
+      rsc_flow   flow;
+      rsc_packet p;
+      int        set;
+      int        waited;
+      startup();
+
+      // eviction in a full set
+      set = rng.range(0, SETS - 1);
+      for (int i = 0; i <= model.ways; i++)
+        crowd.push_back(make_flow(1, set, 0, 2));
+      for (int i = 0; i < model.ways; i++)
+        send(segment(crowd[i], 200, ACK));
+      wait_quiet(20000, "filling a set");
+      set_ready(READY_DESC, READY_LOW, 0, 0, 1);
+      p = segment(crowd[model.ways], 300, ACK);
+      send(p);
+      check_held(p, "eviction with desc_tready low");
+
+      // sequence gap
+      flow = make_flow(2, -1, 0, 2);
+      send(segment(flow, 200, ACK));
+      wait_quiet(20000, "opening a context");
+      set_ready(READY_DESC, READY_LOW, 0, 0, 1);
+      flow.next_seq = flow.next_seq + 32'd777;
+      p = segment(flow, 200, ACK);
+      send(p);
+      check_held(p, "sequence gap with desc_tready low");
+
+      // byte limit reached exactly, then a new context in the slot
+      flow         = make_flow(3, -1, 0, 2);
+      flow.hdr_len = 8'd66;
+      for (int i = 0; i < 11; i++)
+        send(segment(flow, 1460, ACK));
+      wait_quiet(20000, "filling a buffer");
+      set_ready(READY_DESC, READY_LOW, 0, 0, 1);
+      send(segment(flow, 258, ACK));
+      p = segment(flow, 500, ACK);
+      send(p);
+      check_held(p, "byte limit with desc_tready low");
+
+      // a PSH segment of a new flow leaves single without waiting
+      set_ready(READY_DESC, READY_LOW, 0, 0, 1);
+      flow = make_flow(0, -1, 0, 2);
+      p    = segment(flow, 200, ACK | PSH);
+      send(p);
+      waited = 0;
+      while (p.tx_done < 0 && waited < 400) begin
+        @(tick);
+        waited++;
+      end
+      if (p.tx_done < 0)
+        fail("PSH segment of a new flow held back on tx_ while desc_tready is low");
+      set_ready(READY_DESC, READY_HIGH, 100, 0, 1);
+      wait_quiet(20000, "PSH segment of a new flow");
+
+      // two-descriptor lookups streaming against long desc_tready stalls
+      for (int g = 0; g < 6; g++) begin
+        set = rng.range(0, SETS - 1);
+        for (int i = 0; i < model.ways + 3; i++)
+          groups[g].push_back(make_flow(g % SLICES, set, 0, 2 + g));
+        for (int i = 0; i < model.ways; i++)
+          send(segment(groups[g][i], 100, ACK));
+      end
+      wait_quiet(20000, "filling six sets");
+      set_ready(READY_DESC, READY_PATTERN, 0, 400, 40);
+      set_ready(READY_TX, READY_RANDOM, 95, 0, 1);
+      for (int k = 0; k < 900; k++) begin
+        int choice;
+        int g;
+        g      = rng.range(0, 5);
+        flow   = groups[g][rng.range(0, groups[g].size() - 1)];
+        choice = rng.range(0, 99);
+        if (choice < 30)
+          p = segment(flow, 0, ACK);
+        else if (choice < 50) begin
+          flow.next_seq = flow.next_seq + 32'd1000;
+          p = segment(flow, rng.range(1, 500), ACK | PSH);
+        end else if (choice < 65)
+          p = segment(flow, rng.range(1, 500), ACK | PSH);
+        else if (choice < 80)
+          p = segment(flow, rng.range(1, 500), ACK | FIN);
+        else
+          p = segment(flow, rng.range(1, 500), ACK);
+        send(p);
+      end
+      wait_quiet(150000, "two-descriptor lookups");
+      finish_test();
+    endtask
+
+    // ---------------------------------------------------------------------------
+    // scanner: two expired ways in a set while the second flow keeps sending
+    // ---------------------------------------------------------------------------
+    task test_scanner();
+      startup();
+      write_reg(REG_HOLD, 3);
+      write_reg(REG_IDLE, 0);
+      write_reg(REG_SEGS, 63);
+      write_reg(REG_BYTES, 65535);
+      model.sweep_allow_us = 5;
+      for (int round = 0; round < 3; round++) begin
+        rsc_flow first[$];
+        rsc_flow second[$];
+        bit      used[SETS];
+        int      start_us;
+        for (int i = 0; i < SETS; i++)
+          used[i] = 0;
+        while (first.size() < 20) begin
+          int set;
+          set = rng.range(0, SETS - 1);
+          if (used[set])
+            continue;
+          used[set] = 1;
+          first.push_back(make_flow(3, set, 0, 4));
+          second.push_back(make_flow(3, set, 0, 4));
+        end
+        for (int i = 0; i < 20; i++) begin
+          send(segment(first[i], 100, ACK));
+          send(segment(second[i], 100, ACK));
+        end
+        wait_quiet(20000, "opening pairs");
+        start_us = us_now;
+        wait_us(start_us + 2);
+        for (int k = 0; k < 1000; k++)
+          send(segment(second[k % 20], rng.range(100, 122), ACK));
+        wait_open_contexts_gone(30000, "scanner flushes");
+      end
+      finish_test();
+    endtask
+
+    // ---------------------------------------------------------------------------
+    // flags: window and ECN flags in mid-flow, limits, duplicate ACKs, collision
+    // ---------------------------------------------------------------------------
+    task test_flags();
+      rsc_flow    flow;
+      rsc_flow    first;
+      rsc_flow    second;
+      rsc_context context_;
+      startup();
+
+      // window falling to zero, then ECE and CWR
+      flow        = make_flow(-1, -1, 0, 9);
+      flow.window = 16'd1000;
+      send(segment(flow, 500, ACK));
+      for (int window = 900; window >= 0; window -= 100) begin
+        flow.window = 16'(window);
+        send(segment(flow, 500, ACK));
+      end
+      send(segment(flow, 300, ACK | ECE));
+      send(segment(flow, 300, ACK));
+      send(segment(flow, 300, ACK));
+      send(segment(flow, 300, ACK | CWR));
+      send(segment(flow, 300, ACK));
+      flow.window = 16'd4000;
+      send(segment(flow, 300, ACK));
+      send(segment(flow, 300, ACK | ECE | CWR | PSH));
+      wait_quiet(20000, "window and ECN flags");
+
+      // a context at offset 16,000 and an in-order 1,460-byte segment
+      flow         = make_flow(-1, -1, 0, 10);
+      flow.hdr_len = 8'd66;
+      send(segment(flow, 1334, ACK));
+      for (int i = 0; i < 10; i++)
+        send(segment(flow, 1460, ACK));
+      wait_quiet(20000, "building a 16,000-byte context");
+      context_ = null;
+      for (int w = 0; w < MAX_WAYS; w++)
+        if (model.table_[flow.slice()][flow.set()][w] != null)
+          context_ = model.table_[flow.slice()][flow.set()][w];
+      if (context_ == null || context_.offset != 16000)
+        fail("the 16,000-byte context was not built");
+      send(segment(flow, 1460, ACK));
+      send(segment(flow, 1460, ACK));
+
+      // exactly BYTES, then SEGS
+      flow         = make_flow(-1, -1, 0, 10);
+      flow.hdr_len = 8'd66;
+      for (int i = 0; i < 11; i++)
+        send(segment(flow, 1460, ACK));
+      send(segment(flow, 258, ACK));
+      flow = make_flow(-1, -1, 1, 10);
+      for (int i = 0; i < 33; i++)
+        send(segment(flow, 10, ACK));
+      wait_quiet(20000, "byte and segment limits");
+
+      // three duplicate ACKs behind an open context
+      flow = make_flow(-1, -1, 0, 11);
+      send(segment(flow, 400, ACK));
+      wait_quiet(20000, "opening before duplicate ACKs");
+      for (int i = 0; i < 3; i++)
+        send(segment(flow, 0, ACK));
+      wait_quiet(20000, "duplicate ACKs");
+
+      // two flows of one slice, set and tag
+      first           = collision_flow(32'h0A00_0001, 12);
+      second          = collision_flow(32'h0ED1_68C0, 12);
+      second.next_seq = first.next_seq + 32'h8000_0000;
+      second.ack      = first.ack + 32'h4000_0000;
+      for (int i = 0; i < 30; i++) begin
+        flow = rng.chance(50) ? first : second;
+        send(segment(flow, rng.range(100, 900), rng.chance(10) ? (ACK | PSH) : ACK));
+        if (i % 7 == 6)
+          send(segment(first, 0, ACK));
+      end
+      wait_quiet(20000, "tag collision");
+      finish_test();
+    endtask
+
+    // ---------------------------------------------------------------------------
+    // moderation: thresholds, a deadline, and bank 0 under a completion burst
+    // ---------------------------------------------------------------------------
+    task test_moderation();
+      int events_before;
+      startup();
+      write_queue(0, 3, 0);
+      write_queue(4, 5, 0);
+      write_queue(8, 1, 0);
+      write_queue(12, 0, 0);
+      write_queue(16, 1000, 4);
+      write_queue(1, 2, 0);
+
+      // spaced completions fire at exactly the threshold
+      for (int i = 0; i < 10; i++)
+        send_gap(other_packet(-1, 0, 60), 250);
+      for (int i = 0; i < 6; i++)
+        send_gap(other_packet(-1, 8, 60), 250);
+      wait_quiet(20000, "spaced completions");
+      wait_cycles(600);
+      if (irq.events[0] != 3)
+        fail($sformatf("queue 0: %0d threshold events after 10 spaced completions at threshold 3", irq.events[0]));
+      if (irq.events[8] != 6)
+        fail($sformatf("queue 8: %0d threshold events after 6 spaced completions at threshold 1", irq.events[8]));
+      read_queue(0);
+
+      // queues 0, 4, 8 and 12 in turn land in bank 0, with queue 16's deadline running
+      events_before = irq.events[16];
+      send(other_packet(-1, 16, 60));
+      send(other_packet(-1, 16, 60));
+      set_ready(READY_DESC, READY_PATTERN, 0, 500, 250);
+      for (int k = 0; k < 5000; k++)
+        send(other_packet(-1, (k % 10 == 9) ? 1 : 4 * (k % 4), rng.range(46, 64)));
+      wait_quiet(100000, "completion burst");
+      set_ready(READY_DESC, READY_HIGH, 100, 0, 1);
+      wait_cycles(1000);
+      read_queue(12);
+      read_queue(0);
+      read_queue(4);
+      read_queue(8);
+      read_queue(1);
+      read_queue(16);
+      if (irq.events[16] == events_before)
+        fail("queue 16: its deadline never fired");
+      finish_test();
+    endtask
+
+    // ---------------------------------------------------------------------------
+    // idle_max: IDLE at the largest value honoured, across a stamp wrap
+    // ---------------------------------------------------------------------------
+    task test_idle_max();
+      rsc_flow flows[4];
+      int      idle_limit;
+      int      wrap_us;
+      startup();
+      idle_limit = model.idle_max();
+      note($sformatf("stamp width %0d, IDLE %0d", model.stamp_width, idle_limit));
+      write_reg(REG_HOLD, 0);
+      write_reg(REG_IDLE_SHIFT, 0);
+      write_reg(REG_IDLE, 64'(idle_limit));
+      model.sweep_allow_us = 3;
+      for (int i = 0; i < 4; i++)
+        flows[i] = make_flow(i, -1, 0, 6);
+      send(segment(flows[0], 300, ACK));
+      send(segment(flows[1], 300, ACK));
+      wait_us(us_now + idle_limit * 2 / 3);
+      send(segment(flows[0], 300, ACK));
+
+      // the last open's idle time crosses the stamp's wrap
+      wrap_us = (1 << model.stamp_width) - idle_limit + 1;
+      if (idle_limit <= 63)
+        wait_us(wrap_us);
+      else
+        note("stamp wrap not reached within the run");
+      send(segment(flows[2], 300, ACK));
+      send(segment(flows[3], 300, ACK));
+      wait_open_contexts_gone((idle_limit + 8) * 1100, "idle flushes");
+      finish_test();
+    endtask
+
+    // ---------------------------------------------------------------------------
+    // flood: pure ACKs fill every read slot of a slice holding expiring contexts
+    // ---------------------------------------------------------------------------
+    task test_flood();
+      rsc_flow held[SETS];
+      rsc_flow acks;
+      int      count;
+      int      timers;
+      int      expiry_us;
+      int      minimum;
+      longint  expired_cycle;
+      longint  flood_start;
+      longint  flood_end;
+      startup();
+      write_reg(REG_HOLD, 4);
+      write_reg(REG_IDLE, 0);
+      model.sweep_allow_us = 1000;
+
+      for (int i = 0; i < SETS; i++)
+        held[i] = null;
+      count = 0;
+      while (count < SETS) begin
+        rsc_flow flow;
+        flow = make_flow(0, -1, 0, 12);
+        if (held[flow.set()] == null) begin
+          held[flow.set()] = flow;
+          count++;
+        end else
+          void'(model.flows.pop_back());
+      end
+      acks         = make_flow(0, -1, 0, 13);
+      acks.hdr_len = 8'd54;
+      for (int i = 0; i < SETS; i++)
+        send(segment(held[i], 60, ACK));
+      for (int i = 0; i < 14000; i++)
+        send(segment(acks, 0, ACK));
+
+      while (acks.sent[0].accept_cycle < 0)
+        @(tick);
+      flood_start = cycle_now;
+      timers      = model.count_timer;
+      expiry_us   = held[0].sent[0].accept_us + 4 - 2;
+      while (us_now < expiry_us && !driver_idle())
+        @(tick);
+      expired_cycle = cycle_now;
+      while (!driver_idle())
+        @(tick);
+      flood_end = cycle_now;
+      wait_cycles(200);
+      model.process();
+      timers  = model.count_timer - timers;
+      minimum = int'((flood_end - expired_cycle) / (4096 * model.ways));
+      if (minimum < 1)
+        minimum = 1;
+      note($sformatf("flood from cycle %0d to %0d, opens from cycle %0d to %0d, earliest expiry at cycle %0d",
+                     flood_start, flood_end, held[0].sent[0].accept_cycle, held[SETS - 1].sent[0].accept_cycle,
+                     expired_cycle));
+      note($sformatf("flood: %0d timer flushes during the flood, at least %0d required", timers, minimum));
+      if (timers < minimum)
+        fail($sformatf("flood of pure ACKs: %0d timer flushes in the %0d cycles from the earliest expiry to the end of the flood, at least %0d",
+                       timers, flood_end - expired_cycle, minimum));
+      wait_open_contexts_gone(6000, "timer flushes after the flood");
+      model.sweep_allow_us = 4;
+      finish_test();
+    endtask
+
+    // ---------------------------------------------------------------------------
+    // config: registers, queue entries, bad requests and the limits they set
+    // ---------------------------------------------------------------------------
+    task test_config();
+      rsc_flow flow;
+      rsc_packet p;
+      startup();
+      for (int r = 0; r <= 5; r++)
+        read_reg(16'(r));
+      for (int r = 0; r <= 5; r++)
+        write_reg(4'(r), 64'hFFFF_FFFF_FFFF_FFFF);
+      for (int r = 0; r <= 5; r++)
+        read_reg(16'(r));
+      write_reg(REG_HOLD, 64'(HOLD_RESET));
+      write_reg(REG_IDLE, 64'(IDLE_RESET));
+      write_reg(REG_IDLE_SHIFT, 64'(IDLE_SHIFT_RESET));
+      write_reg(REG_BYTES, 64'(BYTES_RESET));
+      write_reg(REG_SEGS, 64'(SEGS_RESET));
+      write_reg(REG_CONTROL, 64'(CONTROL_RESET));
+
+      // unknown operations and addresses
+      request(4'd0, 16'd0, 64'd0, 64);
+      request(4'd6, 16'd1, 64'd0, 64);
+      request(4'd15, 16'd2, 64'd0, 64);
+      request(OP_READ_REG, 16'd6, 64'd0, 64);
+      request(OP_WRITE_REG, 16'd9, 64'd5, 64);
+      request(OP_READ_REG, 16'hFFFF, 64'd0, 64);
+      for (int r = 0; r <= 5; r++)
+        read_reg(16'(r));
+
+      // queue entries
+      read_queue(555);
+      write_queue(100, 7, 9);
+      read_queue(100);
+      write_queue(1023, 65535, 65535);
+      read_queue(1023);
+
+      // back-to-back requests, one of them three beats long
+      for (int i = 0; i < 6; i++)
+        send(config_packet(OP_READ_REG, 16'(i), 64'd0, (i == 2) ? 192 : 64));
+      wait_quiet(20000, "back-to-back requests");
+
+      // coalescing off
+      flow = make_flow(-1, -1, 0, 20);
+      send(segment(flow, 300, ACK));
+      wait_quiet(20000, "opening before CONTROL");
+      write_reg(REG_CONTROL, 0);
+      send(segment(flow, 300, ACK));
+      send(segment(flow, 300, ACK));
+      wait_quiet(20000, "coalescing off");
+      write_reg(REG_CONTROL, 1);
+
+      // segment limit
+      write_reg(REG_SEGS, 1);
+      send(segment(flow, 300, ACK));
+      wait_quiet(20000, "SEGS 1");
+      write_reg(REG_SEGS, 2);
+      send(segment(flow, 300, ACK));
+      send(segment(flow, 300, ACK));
+      send(segment(flow, 300, ACK));
+      wait_quiet(20000, "SEGS 2");
+      write_reg(REG_SEGS, 64'(SEGS_RESET));
+
+      // byte limit
+      write_reg(REG_BYTES, 1024);
+      flow         = make_flow(-1, -1, 0, 21);
+      flow.hdr_len = 8'd66;
+      send(segment(flow, 1100 - 66, ACK));
+      send(segment(flow, 600 - 66, ACK));
+      send(segment(flow, 424, ACK));
+      send(segment(flow, 1024 - 66, ACK));
+      send(segment(flow, 200, ACK));
+      send(segment(flow, 900, ACK));
+      wait_quiet(20000, "BYTES 1024");
+      flush_all(1);
+      write_reg(REG_BYTES, 64'(BYTES_RESET));
+
+      // hold time
+      write_reg(REG_HOLD, 2);
+      write_reg(REG_IDLE, 0);
+      for (int i = 0; i < 8; i++)
+        send(segment(make_flow(-1, -1, 0, 22), 200, ACK));
+      wait_open_contexts_gone(8000, "HOLD 2");
+      write_reg(REG_HOLD, 64'(HOLD_RESET));
+      write_reg(REG_IDLE, 64'(IDLE_RESET));
+
+      // flush all with contexts in every slice
+      for (int i = 0; i < 24; i++)
+        send(segment(make_flow(i % SLICES, -1, rng.chance(30), 23), rng.range(10, 1400), ACK));
+      wait_quiet(20000, "opening before flush all");
+      flush_all(1);
+      finish_test();
+    endtask
+
+    // ---------------------------------------------------------------------------
+    // Time base, called on every rising edge of tb_clk
+    // ---------------------------------------------------------------------------
+    function void time_base(logic time_reset_n, logic clk_reset_n);
+      if (!time_reset_n)
+        tb_divider = 0;
+      else begin
+        tb_divider = tb_divider + 1;
+        if (tb_divider == 250) begin
+          tb_divider = 0;
+          if (clk_reset_n) begin
+            us_count = us_count + 1;
+            irq.us_cycle.push_back(cycle_now);
+          end
+        end
+      end
+    endfunction
+
+    // ---------------------------------------------------------------------------
+    // Run
+    // ---------------------------------------------------------------------------
+    function new(string name, int seed_value, real period);
+      cycle_now       = 0;
+      us_now          = 0;
+      error_count     = 0;
+      error_limit     = 30;
+      test_name       = name;
+      seed            = seed_value;
+      period_ns       = period;
+      packet_id       = 0;
+      config_tag      = 0;
+      tb_divider      = 0;
+      us_count        = 0;
+      rx_beats        = 0;
+      tx_packets      = 0;
+      desc_count      = 0;
+      window_start    = 64'h7FFF_FFFF_FFFF_FFFF;
+      window_end      = 64'h7FFF_FFFF_FFFF_FFFF;
+      window_beats    = 0;
+      current         = null;
+      loaded          = null;
+      loaded_beat     = 0;
+      beat_index      = 0;
+      gap_left        = 0;
+      rx_fire         = 0;
+      irq_empty_cycle = 0;
+      tx_present      = 0;
+      desc_present    = 0;
+      desc_present_us = 0;
+      reset_fall      = 0;
+      reset_rise      = 0;
+      reset_delay_ns  = 0.0;
+      rst_n           = 1'b0;
+      tb_rst_n        = 1'b0;
+      rx_tvalid       = 1'b0;
+      rx_tdata        = '0;
+      rx_tkeep        = '0;
+      rx_tlast        = 1'b0;
+      rx_tuser        = '0;
+      rng             = new(64'(seed));
+      model           = new();
+      irq             = new();
+      cfg             = new(model, irq);
+      cycle_limit     = 400000;
+      for (int s = 0; s < SLICES; s++)
+        tx_current[s] = null;
+      all_ready();
+      tx_tready   = 1'b1;
+      desc_tready = 1'b1;
+      irq_tready  = 1'b1;
+    endfunction
+
+    task run();
+      self_test();
+      $display("NOTE test %s seed %0d clk period %0.3f ns", test_name, seed, period_ns);
+      case (test_name)
+        "workload":    test_workload();
+        "single_flow": test_single_flow();
+        "long":        test_long();
+        "reset_clk":   test_reset_clk();
+        "reset_tb":    test_reset_tb();
+        "desc_stall":  test_desc_stall();
+        "scanner":     test_scanner();
+        "flags":       test_flags();
+        "moderation":  test_moderation();
+        "idle_max":    test_idle_max();
+        "flood":       test_flood();
+        "config":      test_config();
+        default: begin
+          fail($sformatf("unknown test %s", test_name));
+          end_run();
+        end
+      endcase
+    endtask
+
+  endclass
+
+endpackage
