@@ -158,7 +158,7 @@ the low 32 bits of the address fields, with zeros above.
      - 0 single (the frame whole, in a buffer of its own), 1 open (the frame whole at offset 0 of the slot's buffer), 2 append (payload only, at the context's offset)
    * - slot
      - 14:2
-     - Flow slot: way [4:2], set [12:5], slice [14:13]; for a single packet only the slice field is set
+     - Flow slot: way in slot bits [2:0], set in [10:3], slice in [12:11]; for a single packet only the slice is set
    * - queue
      - 24:15
      - Host queue
@@ -240,8 +240,10 @@ bits for the tag.
 ------------------
 
 A segment is *appendable* when its class is TCP, coalescing is enabled
-(CONTROL bit 0), its payload is not empty, and it carries no flag other than
-ACK and PSH. A context *matches* a segment when its tag, queue and next_seq
+(CONTROL bit 0), its header (hdr_len) is 64 bytes or longer, its payload is
+not empty, and it carries no flag other than ACK and PSH. Segments with
+shorter headers are never coalesced, because their payload could need one
+output beat more than the frame came in with. A context *matches* a segment when its tag, queue and next_seq
 equal the segment's and the segment's acknowledge number is ahead of last_ack
 by less than 65,536 (modulo 2^32). The segment *fits* when offset +
 payload_len is at most BYTES.
@@ -258,7 +260,7 @@ segment's tag.
      - Packet
      - Table
    * - Hit, appendable, matches and fits
-     - A flush (PSH, BYTES or SEGS) if the segment carries PSH, or the context then holds BYTES bytes or SEGS or more segments
+     - A flush if the segment carries PSH, or the context then holds BYTES bytes, or SEGS or more segments (cause PSH, else bytes, else segments)
      - Append at the old offset
      - next_seq, last_ack, offset, segs updated; invalid if flushed
    * - Hit, any other case
@@ -267,7 +269,7 @@ segment's tag.
      -
    * - Miss, segment can open
      - A flush of the least recently used way (cause evict) if no way is free
-     - Open in the freed, free or evicted way
+     - Open in the way just flushed, else the lowest free way, else the evicted way
      - New context: next_seq = seq + payload_len, offset = hdr_len + payload_len, segs 1
    * - Miss, segment cannot open
      - Single descriptor
@@ -297,9 +299,8 @@ offset. Each input beat is rotated toward higher lanes by r = (offset -
 hdr_len) mod 64 bytes and merged with the residue of the previous beat. The
 first output beat has address 64 x floor(offset / 64), and the packet takes
 floor((offset + payload_len - 1) / 64) - floor(offset / 64) + 1 output beats,
-never more than it came in with, since hdr_len is 64 or more for every TCP
-frame that can append. A frame with hdr_len below 64 can still open a context
-or leave single; hdr_len is not checked.
+never more than it came in with, since only segments with hdr_len of 64 or
+more append.
 
 3.4 End of a context
 --------------------
@@ -359,12 +360,12 @@ Bits not listed are zero. Configuration answers are given in 5.3.
 4.2 Ordering between tx\_ and desc\_
 ------------------------------------
 
-Two rules hold per slice.
+Two rules hold per slice. "After" means in a later cycle.
 
-1. A descriptor is not presented on desc_ before the last tx_ beat of every
+1. A descriptor is presented on desc_ only after the last tx_ beat of every
    packet that it covers has been accepted. A flush covers the packets of its
    context, a single descriptor its own packet.
-2. An open packet is not presented on tx_ before every descriptor that its
+2. An open packet is presented on tx_ only after every descriptor that its
    slice made before that packet's lookup, and the flush of the old context
    that its own lookup made (eviction, mismatch or bytes), has been accepted
    on desc_. Because a flow slot is reused at once after a flush, this keeps
@@ -516,7 +517,7 @@ is at least IDLE.
      - bits 2:0, one order bit per pair
      - 9
      - 3 + 9i
-     - 255
+     - 63 (the register's width)
    * - 4
      - bits 5:0, one order bit per pair
      - 6
@@ -550,7 +551,11 @@ sets takes about 512 cycles. A waiting header takes the read slot, except that
 the scanner takes the next read slot after 2,047 read slots in a row without
 one, which costs at most one lookup in 2,048. Read slots left empty for lack
 of descriptor room count toward the 2,047. A visit judges expiry with time_us
-and the limits as they stand at its issue. Under a flood that fills every
+and the limits as they stand at its issue, so a changed HOLD or IDLE applies
+at once to contexts already open. On an idle slice whose ways have all
+expired, a sweep takes about 512 x WAYS cycles (2 us at WAYS = 4); under a
+flood it takes at most 3.96 ms at WAYS = 4, including one microsecond of time
+base resolution. Under a flood that fills every
 read slot, a sweep therefore takes at most 256 x WAYS visits of 4,096 cycles,
 about 4 ms at WAYS = 4.
 
@@ -639,7 +644,8 @@ A reset of tb_clk alone stops time (6.1) and disturbs nothing else.
 The slice (rsc_slice) is hardened once and placed four times. Every port is
 registered inside the slice, and the top registers its side, so each crossing
 of the spine takes one cycle each way. The slice leaves the slice field of
-slots zero; the merge fills it in.
+slots zero; the merge fills it in. The protocols and the depth of every credit
+and stop loop are given in the interconnect section.
 
 .. list-table:: rsc_slice ports
    :header-rows: 1
@@ -683,15 +689,15 @@ slots zero; the merge fills it in.
    * - tx_req, tx_req_beats
      - out
      - 1, 8
-     - Head packet ready to be pulled, and its length in output beats
+     - One pulse for each packet ready to be pulled, in order, with its length in output beats
    * - tx_grant, tx_stop
      - in
      - 1, 1
-     - Pull of the head packet, and stop of the beat stream
+     - Pull of the oldest requested packet not yet granted, and stop of the beat stream
    * - tx_valid, tx_data, tx_keep, tx_last, tx_user
      - out
      - 1, 512, 64, 1, 57
-     - Beat stream toward the merge
+     - Beat stream toward the merge; all zero while tx_valid is low
    * - desc_valid, desc_data
      - out
      - 1, 128

@@ -64,7 +64,7 @@ The model is used from Python or through the commands below.
    * - ``run STIMULUS TRACE [--ways N] [--end-us T]``
      - The trace that the model expects, timer flushes at their earliest time
    * - ``check STIMULUS TRACE [--ways N] [--sweep-us N] [--desc-slack-us N]``
-     - Every difference between an observed trace and the model; exit status 1 when there is one
+     - Every difference between an observed trace and the model, with exit status 1 when there is one
 
 A stimulus file holds one frame a line: time_us, rx_tuser and the frame
 bytes, the last two in hexadecimal. A trace file holds one item a line, as
@@ -108,7 +108,7 @@ the observed descriptor order and holds it to the rules below.
    * - Acceptance (with ``--desc-slack-us``)
      - time_us at acceptance no later than latest plus the slack, for runs with desc_tready high
    * - Flush-all
-     - Only while a flush-all sweep has contexts left that were open when the command arrived; every such context is closed by the end of the trace
+     - Only while a flush-all sweep has contexts left that were open when the command arrived, and every such context is closed by the end of the trace
 
 The latest time is the expiry plus the sweep bound, from the hold expiry, and
 from the idle expiry only when IDLE ticks and the sweep fit in 2^w ticks. The
@@ -132,8 +132,8 @@ threshold event must follow the completion that brings pending to the
 threshold exactly, within 8 us. A timer event must fall between its deadline
 and 6 us after it (one bank sweep of 4,096 cycles and the time base). The
 checker carries the set of completion counts that an event may have cleared
-when a completion and an event meet within 2 us. irq_tready is assumed high;
-a full event queue delays events beyond these bounds.
+when a completion and an event meet within 2 us. irq_tready is assumed high,
+because a full event queue delays events beyond these bounds.
 
 1.5 Ordering checker
 --------------------
@@ -163,19 +163,19 @@ reading below. Each is a proposal for the specification.
    * - Way of the reopen after a hit flush
      - The freed way, even when a lower-numbered way is free
    * - Replacement state on a flush
-     - Unchanged; only an open or an append is a use, the append that closes included
+     - Unchanged, because only an open or an append is a use (the append that closes included)
    * - IDLE above the largest honoured value
      - Compared as the largest honoured value of section 6.2
    * - Queue entry address
-     - Status 2 above 1,023; flush all ignores its address
+     - Status 2 above 1,023, and flush all ignores its address
    * - Event with both causes
      - Accepted with both cause bits set when the threshold and the deadline meet
    * - Append with hdr_len below 64
-     - Payload placed as for any append; the packet can need one beat more than it came in with
+     - Payload placed as for any append, so the packet can need one beat more than it came in with
    * - Configuration write
-     - Applied between the frames that surround the request at rx\_; a testbench leaves the slices idle for 1 us around a write
+     - Applied between the frames that surround the request at rx\_, so a testbench leaves the slices idle for 1 us around a write
    * - Flush-all
-     - All open contexts at once in set and way order; the checker accepts any order, interleaved with later lookups, and a flush of a context opened after the command
+     - All open contexts at once in set and way order. The checker accepts any order, interleaved with later lookups, and a flush of a context opened after the command
 
 1.7 Tag collision case
 ----------------------
@@ -189,13 +189,14 @@ pair after about 2^13 draws.
 1.8 Self-tests
 --------------
 
-``model/test_rsc_model.py`` holds 36 tests, which run under pytest or on
-their own (``python3 model/test_rsc_model.py``) in under 3 s. They cover the
+``model/test_rsc_model.py`` holds 37 tests, which run under pytest or on
+their own (``python3 model/test_rsc_model.py``) in about 4 s. They cover the
 CRC examples, the field positions against ``rtl/rsc_pkg.sv``, every row of
 the lookup outcome table, the aging word at every WAYS, the aligner, exact
 descriptor and answer values, hold and idle expiry, moderation events, the
-trace checker against the model's own traces and against broken ones, both
-ordering rules, the text files and the collision case.
+trace checker against the model's own traces, against traces with late timer
+flushes and against broken ones, both ordering rules, the text files and the
+collision case.
 
 2 Flow-context model
 ====================
@@ -269,7 +270,7 @@ The model was run with the sizes below.
      - 4
      - Contexts of one slot that the checks tell apart
 
-It found no error in 4,503,168 states (116 bits each) in 114 s with two
+It found no error in 4,503,168 states (116 bits each) in 108 s with two
 threads. Its three cover properties were all reached: an open packet waiting
 for the flush of its own lookup, a flush waiting for an append of its
 context, and three contexts of one slot in flight.
@@ -282,12 +283,13 @@ one step, so beats are not modelled.
 ------------------
 
 With ``OWN_FLUSH_WAIT`` false, an open packet waits only for descriptors
-made before its lookup. The check then fails after 1,247 states:
+made before its lookup. The check then fails after 1,151 states:
 
-1. A flow opens in slot 1 and its open packet is accepted.
-2. A lookup flushes the slot's context (eviction) and opens a new context in
-   the same slot.
-3. tx\_ accepts the new open packet while the flush waits on desc\_.
+1. A flow opens in slot 0.
+2. A lookup flushes the slot's context (eviction, mismatch or bytes) and
+   opens a new context in the same slot.
+3. tx\_ accepts the first open packet, then the new one, while the flush
+   still waits on desc\_.
 
 The DMA engine then holds new data in a buffer whose descriptor has not
 arrived ("new context's data reaches a slot before the old context's
@@ -302,8 +304,8 @@ descriptor"). Directed case 4.1 covers it.
 ``slice_pipeline.m`` steps one slice's lookup-update pipeline one clock
 cycle per rule, for one set of two ways and three flows. Even cycles are
 read slots, which carry C0 and C2, and odd cycles are write slots, which
-carry C1 and C3. An op issued in C0 reads the way SRAMs and the aging SRAM;
-in C1 the read data is merged with the write-back register, which is the
+carry C1 and C3. An op issued in C0 reads the way SRAMs and the aging SRAM.
+In C1 the read data is merged with the write-back register, which is the
 only bypass, and the op's whole decision is formed on the merged set. C2
 passes the result on, and C3 writes one way and the whole aging word and
 pushes the op's descriptors. The environment chooses in every cycle whether
@@ -312,8 +314,8 @@ whether an append renews its way's stamp (idle timer) or not (hold timer).
 
 A lookup or scanner visit issues in a read slot when the descriptor queue's
 free entries, less two for the op in C2, are two or more. A waiting header
-takes the slot unless headers took the last SCAN_AFTER slots in a row; the
-scanner takes it otherwise. A visit flushes the lowest-numbered expired way.
+takes the slot unless headers took the last SCAN_AFTER slots in a row, and
+the scanner takes it otherwise. A visit flushes the lowest-numbered expired way.
 
 A second copy of the flow table is updated as the ops leave it in issue
 order. Every op's merged set must equal it, every lookup hit must find the
@@ -347,12 +349,12 @@ The model was run with the sizes below.
      - 2
      - Read slots in a row that headers may take (2,047 in the design)
 
-It found no error in 712,766 states (105 bits each) in 64 s with two
+It found no error in 712,766 states (105 bits each) in 65 s with two
 threads. Its four cover properties were all reached: an op in C1 taking the
 write-back register, a header hitting the way that C3 writes, two expired
 ways in one set, and a full descriptor queue. A queue of three entries was
 tried first and never lets two ops issue two cycles apart, so the bypass was
-not exercised; four is the smallest depth that exercises it.
+not exercised. Four is the smallest depth that exercises it.
 
 The model leaves out the sweep over sets (with one set, the scanner visits
 it on every slot it gets), sequence numbers and byte counts (segments are in
@@ -361,30 +363,33 @@ folded into the segment limit), the input queue, the aligner, the packet
 queue, configuration writes, flush-all and reset. Time is an age epoch that
 advances only while every context is fresh, so stamps never wrap. The
 decision is formed in C1 rather than split over C1 and C2, which does not
-change the set that an op sees. Pops of the descriptor queue count at once;
-the design sees them later, which only delays issue.
+change the set that an op sees. Pops of the descriptor queue count at once,
+while the design sees them later, which only delays issue.
 
 3.3 Counterexamples
 -------------------
 
-With ``RESERVE`` false, an op issues when two entries are free, without the
-reservation for the op in C2. The check fails after 396,411 states with
-desc_tready low throughout: flow 0 opens, three out-of-order segments of
-flow 0 each flush and reopen its context (one descriptor each), and the
-queue holds two descriptors. A fourth out-of-order segment issues with two
-entries free, and a segment of flow 0 that is not appendable issues two
-cycles later, also seeing two free because the first one's descriptor is not
-yet counted. The first pushes one descriptor and the second two, five in a
-queue of four ("descriptor queue overflow"). Directed case 4.2 covers it.
+The variants below are checked with one thread, so that each run gives the
+same counterexample.
 
-With ``ONE_WAY_SCAN`` false, a visit flushes every expired way of the set,
-writing both through the one bypass. The check fails after 14,781 states:
-flows 2 and 0 open in ways 0 and 1, time advances so that both expire, and a
-visit flushes both. The next visit issues two cycles later; the bypass
-replaces way 0 only, so the visit reads way 1 as open from the SRAM ("merged
-read differs from the flow table of issue order") and would flush it a
-second time. A segment of flow 0 in that slot would append to the flushed
-context in the same way. Directed case 4.3 covers it.
+With ``RESERVE`` false, an op issues when two entries are free, without the
+reservation for the op in C2. The check fails after 403,631 states with
+desc_tready low throughout. Flow 0 opens, and two out-of-order segments of
+flow 0 each flush and reopen its context, one descriptor each, so that the
+queue holds two. A third out-of-order segment issues with two entries free,
+and a segment of flow 0 that is not appendable issues two cycles later, also
+seeing two free because the third segment's descriptor is not yet counted.
+The first pushes one descriptor and the second two, five in a queue of four
+("descriptor queue overflow"). Directed case 4.2 covers it.
+
+With ``ONE_WAY_SCAN`` false, a visit flushes every expired way of the set
+and writes both ways, though the bypass carries only one. The check fails
+after 15,807 states. Flows 0 and 1 open in ways 0 and 1, time advances so
+that both expire, and one visit flushes both. The next visit issues two
+cycles later, and the bypass replaces way 0 only, so the visit reads way 1
+as open from the SRAM and flushes flow 1 a second time ("flush of a context
+that was already flushed"). A segment of flow 1 in that slot would append to
+the flushed context in the same way. Directed case 4.3 covers it.
 
 4 Directed cases
 ================
@@ -443,11 +448,11 @@ Both commands below were run for the figures above.
      - Runs
      - Time
    * - ``make -C model test``
-     - The 36 self-tests under pytest, or on their own when pytest is absent
-     - 3 s
+     - The 37 self-tests under pytest, or on their own when pytest is absent
+     - 4 s
    * - ``make -C model model``
      - Both Murphi models, which must pass, and the three variants, which must fail
-     - 3.5 min with two threads
+     - Under 4 min (two threads for the models, one for the variants)
 
 Rumur writes each verifier as C, which is compiled with ``gcc -O2 -mcx16
 -pthread``. The verifiers, their logs and the counterexample traces are kept

@@ -50,6 +50,9 @@ $(BUILD)/slice_pipeline_two_way_scan.m: murphi/slice_pipeline.m | $(BUILD)
 	sed 's/ONE_WAY_SCAN : true;/ONE_WAY_SCAN : false;/' $< > $@
 	grep -q 'ONE_WAY_SCAN : false;' $@
 
+# One thread keeps each variant's counterexample the same from run to run
+$(VARIANTS:%=$(BUILD)/%.c): THREADS = 1
+
 # -----------------------------------------------------------------------------
 # Verifier
 # -----------------------------------------------------------------------------

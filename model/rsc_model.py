@@ -620,7 +620,7 @@ def lookup_set(ways, aging, cfg, nways, packet, packet_id, slice_index,
         return tuple(ways), aging, result
 
     stamp = (now & 0xFFFF) >> cfg.idle_shift
-    appendable = (cfg.control & 1 and payload_len > 0
+    appendable = (cfg.control & 1 and payload_len > 0 and packet.hdr_len >= 64
                   and not packet.flags & ~(FLAG_ACK | FLAG_PSH) & 0xFF)
     psh = bool(packet.flags & FLAG_PSH)
     hit = None

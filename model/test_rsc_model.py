@@ -422,13 +422,13 @@ def test_append_lines():
         assert count <= -(-(hdr_len + length) // 64)
 
 
-def test_short_header_append_needs_an_extra_beat():
+def test_short_header_segments_are_never_coalesced():
     port = 3006
     slice_index, _, _ = locate(port)
     packets = [seg(0, port, 0, 9, hdr_len=54), seg(1, port, 9, 10, hdr_len=54)]
     model = run(packets)
-    appended = txs(model, slice_index)[1]
-    assert appended.kind == m.KIND_APPEND and len(appended.beats) == 2
+    kinds = [packet.kind for packet in txs(model, slice_index)]
+    assert kinds == [m.KIND_SINGLE, m.KIND_SINGLE]
 
 
 # -----------------------------------------------------------------------------

@@ -140,6 +140,7 @@ module rsc_lookup
   logic                            c1_tcp;
   logic [FLAGS_W-1:0]              coalesce_flags;
   logic                            c1_appendable;
+  logic                            c1_long_hdr;
   logic [PAY_W:0]                  c1_frame_len;
   logic                            c1_can_open;
   logic [PAY_W:0]                  c1_room;
@@ -416,7 +417,10 @@ module rsc_lookup
   // header terms, ahead of C2
   assign c1_tcp         = (c1_class == CLASS_TCP4) | (c1_class == CLASS_TCP6);
   assign coalesce_flags = c1_flags & ~(FLAGS_W'(1) << FLAG_ACK) & ~(FLAGS_W'(1) << FLAG_PSH);
-  assign c1_appendable  = c1_tcp & c1_coalesce & (|c1_pay_len) & ~(|coalesce_flags);
+  // Headers shorter than one beat could need an extra output beat on append,
+  // so such segments are never coalesced.
+  assign c1_long_hdr    = c1_hdr_len >= HDR_W'(KEEP_W);
+  assign c1_appendable  = c1_tcp & c1_coalesce & c1_long_hdr & (|c1_pay_len) & ~(|coalesce_flags);
   assign c1_frame_len   = (PAY_W + 1)'(c1_hdr_len) + (PAY_W + 1)'(c1_pay_len);
   assign c1_can_open    = c1_appendable & ~c1_flags[FLAG_PSH] & (c1_seg_limit >= 2)
                         & (c1_frame_len < {1'b0, c1_byte_limit});

@@ -34,7 +34,7 @@ module rsc_merge_desc
   logic               skid_valid;
 
   // ---------------------------------------------------------------------------
-  // Slice entries: the pin register and one more for the second credit
+  // Slice entries, pin register and hold entry
   // ---------------------------------------------------------------------------
   for (genvar i = 0; i < SLICES; i++) begin : gen_slice
     logic              in_valid;

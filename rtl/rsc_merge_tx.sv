@@ -128,8 +128,8 @@ module rsc_merge_tx
   // Stop loop
   // ---------------------------------------------------------------------------
   // A slot opened in cycle s lands in cycle s+4. It is opened only while the
-  // buffer and output register can hold it together with every beat already
-  // on its way (this cycle's landing and the last three open slots).
+  // buffer and port register can hold it together with every beat already on
+  // its way, which is this cycle's landing and the last three open slots.
   logic [2:0]            history;
   logic [1:0]            history_count;
   logic [SKID_CNT_W-1:0] buf_count;
@@ -159,8 +159,8 @@ module rsc_merge_tx
   // Grant schedule
   // ---------------------------------------------------------------------------
   // A packet of LEAD beats or fewer fills the next open slots from its grant.
-  // A longer one is unlocked until its beat LEAD from the end lands; the slice
-  // sends its last LEAD beats back to back, so the end is then known.
+  // A longer one is unlocked until its beat LEAD from the end lands. The
+  // slice sends its last LEAD beats back to back, so the end is then known.
   logic [2:0] left;
   logic       unlocked;
   logic [8:0] owed;

@@ -45,7 +45,7 @@ module rsc_outq
   localparam int BEATS      = 12;
   localparam int PACKETS    = 16;
   localparam int DESCS      = 8;
-  localparam int ORDER_W      = 7;
+  localparam int ORDER_W    = 7;
   localparam int BEAT_W     = 1 + TX_USER_W + KEEP_W + DATA_W;
   localparam int BEAT_CNT_W = $clog2(BEATS + 1);
   localparam int PKT_PTR_W  = $clog2(PACKETS) + 1;
@@ -174,16 +174,16 @@ module rsc_outq
   // A packet is requested once its first LEAD beats (all of a shorter one)
   // are queued and, for an open packet, once desc_done covers its tag. At
   // most one request every other cycle, so avail can take the length late.
-  logic [PKT_W-1:0]    req_entry;
-  logic                req_open;
-  logic [ORDER_W-1:0]    req_tag;
-  logic [7:0]          req_beats;
-  logic [7:0]          req_need;
-  logic [8:0]          avail;
-  logic [ORDER_W-1:0]    desc_wait;
-  logic                desc_covered;
-  logic [2:0]          req_out;
-  logic                req_fire;
+  logic [PKT_W-1:0]   req_entry;
+  logic               req_open;
+  logic [ORDER_W-1:0] req_tag;
+  logic [7:0]         req_beats;
+  logic [7:0]         req_need;
+  logic [8:0]         avail;
+  logic [ORDER_W-1:0] desc_wait;
+  logic               desc_covered;
+  logic [2:0]         req_out;
+  logic               req_fire;
 
   always_comb begin
     req_entry    = pkt_entry[pkt_req[PKT_PTR_W-2:0]];
@@ -270,7 +270,8 @@ module rsc_outq
   always_ff @(posedge clk)
     remain <= remain_next;
 
-  // Zero while no beat is sent: the merge ORs the four slice buses.
+  // The beat bus is zero while no beat is sent, because the merge ORs the
+  // four slice buses into one register.
   always_ff @(posedge clk) begin
     tx_last <= tx_last_next;
     tx_user <= tx_user_next;
@@ -298,7 +299,7 @@ module rsc_outq
   logic [4:0]            pkt_room;
 
   rsc_outq_desc #(
-    .DEPTH (DESCS),
+    .DEPTH   (DESCS),
     .ORDER_W (ORDER_W)
   ) u_desc (
     .clk        (clk),

@@ -5,7 +5,7 @@
 module rsc_outq_desc
   import rsc_pkg::*;
 #(
-  parameter int DEPTH = 8,
+  parameter int DEPTH   = 8,
   parameter int ORDER_W = 7
 ) (
   input  logic                       clk,
@@ -13,10 +13,10 @@ module rsc_outq_desc
   input  logic                       test_en,
   input  logic                       d0_valid,
   input  logic [DESC_W-1:0]          d0_data,
-  input  logic [ORDER_W-1:0]           d0_tag,
+  input  logic [ORDER_W-1:0]         d0_tag,
   input  logic                       d1_valid,
   input  logic [DESC_W-1:0]          d1_data,
-  input  logic [ORDER_W-1:0]           d1_tag,
+  input  logic [ORDER_W-1:0]         d1_tag,
   input  logic                       tx_done_q,
   input  logic                       credit_q,
   output logic [$clog2(DEPTH+1)-1:0] count_push,
@@ -28,23 +28,23 @@ module rsc_outq_desc
   localparam int CREDITS = 2;
   localparam int PTR_W   = $clog2(DEPTH);
   localparam int COUNT_W = $clog2(DEPTH + 1);
-  localparam int WORD_W = ORDER_W + DESC_W;
+  localparam int WORD_W  = ORDER_W + DESC_W;
 
   logic [PTR_W-1:0]   write_ptr;
   logic [DEPTH-1:0]   read_ptr;
   logic [COUNT_W-1:0] count;
-  logic [WORD_W-1:0] entry [DEPTH];
+  logic [WORD_W-1:0]  entry [DEPTH];
   logic [PTR_W-1:0]   second_ptr;
   logic [1:0]         credits;
-  logic [ORDER_W-1:0]   done_count;
-  logic [WORD_W-1:0] head;
-  logic [ORDER_W-1:0]   head_tag;
-  logic [ORDER_W-1:0]   wait_count;
+  logic [ORDER_W-1:0] done_count;
+  logic [WORD_W-1:0]  head;
+  logic [ORDER_W-1:0] head_tag;
+  logic [ORDER_W-1:0] wait_count;
   logic               covered;
   logic               fire;
 
   // ---------------------------------------------------------------------------
-  // Two write ports: d0 first, then d1
+  // Two write ports, d0 ahead of d1
   // ---------------------------------------------------------------------------
   assign second_ptr = write_ptr + PTR_W'(d0_valid);
 

@@ -80,6 +80,9 @@ package rsc_tb_bench;
     longint          window_start;
     longint          window_end;
     longint          window_beats;
+    longint          window_stalls;
+    longint          window_stall_runs;
+    bit              stalled;
 
     // output readies
     int              ready_mode[3];
@@ -388,6 +391,12 @@ package rsc_tb_bench;
         if (cycle_now >= window_start && cycle_now < window_end)
           window_beats++;
       end
+      if (cycle_now >= window_start && cycle_now < window_end && rx_tvalid && !rx_tready) begin
+        window_stalls++;
+        if (!stalled)
+          window_stall_runs++;
+      end
+      stalled = rx_tvalid && !rx_tready;
 
       if (!reset_window) begin
         monitor_tx();
@@ -762,6 +771,7 @@ package rsc_tb_bench;
       $display("NOTE lookups: %0d open, %0d append, %0d single; flushes %0d (evict %0d, timer %0d, flush-all %0d, scanner ahead of lookup %0d)",
                model.count_open, model.count_append, model.count_single, model.count_flush + model.count_timer + model.count_flush_all,
                model.count_evict, model.count_timer, model.count_flush_all, model.count_substituted);
+      $display("NOTE appends to a context whose timer had run out by the bench clock: %0d", model.count_expired_append);
       $display("NOTE ports: %0d rx beats, %0d tx packets, %0d descriptors, %0d irq events, %0d configuration answers",
                rx_beats, tx_packets, desc_count, irq.event_count, cfg.answers);
       $display("FIGURE cycles %0d", cycle_now);
@@ -789,8 +799,9 @@ package rsc_tb_bench;
       while (cycle_now < window_end)
         @(tick);
       $display("FIGURE %s %0.1f", figure, window_gbps());
-      $display("NOTE %s over cycles %0d to %0d: %0d beats in %0d cycles (goal %0.1f)", figure,
-               window_start, window_end, window_beats, window_end - window_start, GOAL_GBPS);
+      $display("NOTE %s over cycles %0d to %0d: %0d beats in %0d cycles (goal %0.1f); rx_tready low for %0d cycles in %0d runs",
+               figure, window_start, window_end, window_beats, window_end - window_start, GOAL_GBPS,
+               window_stalls, window_stall_runs);
       if (window_gbps() < GOAL_GBPS)
         note($sformatf("%s %0.1f is below the goal %0.1f", figure, window_gbps(), GOAL_GBPS));
     endtask
@@ -809,20 +820,23 @@ package rsc_tb_bench;
       if (crc32c(text) != 32'hE306_9283)
         fail("bench CRC-32C fails its check value");
       if (flow_hash({96'd0, 32'h0A00_0001}, {96'd0, 32'h0A00_0002}, 16'd40000, 16'd80, 8'd6, 8'd3) != 32'h063E_BCDC
-          || flow_hash({96'd0, 32'h0ED1_68C0}, {96'd0, 32'h0A00_0002}, 16'd40000, 16'd80, 8'd6, 8'd3) != 32'h323E_BCDC)
-        fail("bench flow hash disagrees with the tag collision pair");
+          || flow_hash({96'd0, 32'h0ED1_68C0}, {96'd0, 32'h0A00_0002}, 16'd40000, 16'd80, 8'd6, 8'd3) != 32'h323E_BCDC
+          || flow_hash({96'd0, 32'h0A00_0001}, {96'd0, 32'h0A00_0002}, 16'd16328, 16'd31851, 8'd6, 8'd0) != 32'h0E72_E3EF
+          || flow_hash({96'd0, 32'h0A00_0001}, {96'd0, 32'h0A00_0002}, 16'd40306, 16'd17719, 8'd6, 8'd0) != 32'h2A72_E3EF)
+        fail("bench flow hash disagrees with the tag collision pairs");
     endfunction
 
-    // tag collision pair from tests/cases/rsc_tag_collision.py
-    function rsc_flow collision_flow(logic [31:0] source, int queue);
+    // tag collision pairs from tests/cases/rsc_tag_collision.py and tests/cases/tag_collision.txt
+    function rsc_flow collision_flow(logic [31:0] source, logic [15:0] sport, logic [15:0] dport,
+                                     logic [7:0] vf, int queue);
       rsc_flow flow;
       flow          = new(model.flows.size());
       flow.cls      = CLASS_TCP4;
-      flow.vf       = 8'd3;
+      flow.vf       = vf;
       flow.src      = {96'd0, source};
       flow.dst      = {96'd0, 32'h0A00_0002};
-      flow.sport    = 16'd40000;
-      flow.dport    = 16'd80;
+      flow.sport    = sport;
+      flow.dport    = dport;
       flow.protocol = 8'd6;
       flow.rehash();
       flow.queue    = 10'(queue);
@@ -1047,7 +1061,6 @@ package rsc_tb_bench;
       write_reg(REG_HOLD, 12);
       write_reg(REG_IDLE, 4);
       write_reg(REG_IDLE_SHIFT, 1);
-      model.sweep_allow_us = 4;
       first  = make_flow(-1, -1, 0, 1);
       second = make_flow(-1, -1, 1, 1);
       steady = make_flow(-1, -1, 0, 2);
@@ -1188,7 +1201,7 @@ package rsc_tb_bench;
       write_reg(REG_IDLE, 0);
       write_reg(REG_SEGS, 63);
       write_reg(REG_BYTES, 65535);
-      model.sweep_allow_us = 5;
+      model.sweep_allow_us = 3;
       for (int round = 0; round < 3; round++) begin
         rsc_flow first[$];
         rsc_flow second[$];
@@ -1283,17 +1296,24 @@ package rsc_tb_bench;
       wait_quiet(20000, "duplicate ACKs");
 
       // two flows of one slice, set and tag
-      first           = collision_flow(32'h0A00_0001, 12);
-      second          = collision_flow(32'h0ED1_68C0, 12);
-      second.next_seq = first.next_seq + 32'h8000_0000;
-      second.ack      = first.ack + 32'h4000_0000;
-      for (int i = 0; i < 30; i++) begin
-        flow = rng.chance(50) ? first : second;
-        send(segment(flow, rng.range(100, 900), rng.chance(10) ? (ACK | PSH) : ACK));
-        if (i % 7 == 6)
-          send(segment(first, 0, ACK));
+      for (int pair = 0; pair < 2; pair++) begin
+        if (pair == 0) begin
+          first  = collision_flow(32'h0A00_0001, 16'd40000, 16'd80, 8'd3, 12);
+          second = collision_flow(32'h0ED1_68C0, 16'd40000, 16'd80, 8'd3, 12);
+        end else begin
+          first  = collision_flow(32'h0A00_0001, 16'd16328, 16'd31851, 8'd0, 13);
+          second = collision_flow(32'h0A00_0001, 16'd40306, 16'd17719, 8'd0, 14);
+        end
+        second.next_seq = first.next_seq + 32'h8000_0000;
+        second.ack      = first.ack + 32'h4000_0000;
+        for (int i = 0; i < 30; i++) begin
+          flow = rng.chance(50) ? first : second;
+          send(segment(flow, rng.range(100, 900), rng.chance(10) ? (ACK | PSH) : ACK));
+          if (i % 7 == 6)
+            send(segment(first, 0, ACK));
+        end
+        wait_quiet(20000, "tag collision");
       end
-      wait_quiet(20000, "tag collision");
       finish_test();
     endtask
 
@@ -1357,7 +1377,6 @@ package rsc_tb_bench;
       write_reg(REG_HOLD, 0);
       write_reg(REG_IDLE_SHIFT, 0);
       write_reg(REG_IDLE, 64'(idle_limit));
-      model.sweep_allow_us = 3;
       for (int i = 0; i < 4; i++)
         flows[i] = make_flow(i, -1, 0, 6);
       send(segment(flows[0], 300, ACK));
@@ -1382,7 +1401,7 @@ package rsc_tb_bench;
     // ---------------------------------------------------------------------------
     task test_flood();
       rsc_flow held[SETS];
-      rsc_flow acks;
+      rsc_flow acks[4];
       int      count;
       int      timers;
       int      expiry_us;
@@ -1407,14 +1426,16 @@ package rsc_tb_bench;
         end else
           void'(model.flows.pop_back());
       end
-      acks         = make_flow(0, -1, 0, 13);
-      acks.hdr_len = 8'd54;
+      for (int i = 0; i < 4; i++) begin
+        acks[i]         = make_flow(0, -1, 0, 13 + i);
+        acks[i].hdr_len = 8'd54;
+      end
       for (int i = 0; i < SETS; i++)
         send(segment(held[i], 60, ACK));
-      for (int i = 0; i < 14000; i++)
-        send(segment(acks, 0, ACK));
+      for (int i = 0; i < 10000; i++)
+        send(segment(acks[i % 4], 0, ACK));
 
-      while (acks.sent[0].accept_cycle < 0)
+      while (acks[0].sent[0].accept_cycle < 0)
         @(tick);
       flood_start = cycle_now;
       timers      = model.count_timer;
@@ -1439,7 +1460,7 @@ package rsc_tb_bench;
         fail($sformatf("flood of pure ACKs: %0d timer flushes in the %0d cycles from the earliest expiry to the end of the flood, at least %0d",
                        timers, flood_end - expired_cycle, minimum));
       wait_open_contexts_gone(6000, "timer flushes after the flood");
-      model.sweep_allow_us = 4;
+      model.sweep_allow_us = 2;
       finish_test();
     endtask
 
@@ -1576,6 +1597,9 @@ package rsc_tb_bench;
       window_start    = 64'h7FFF_FFFF_FFFF_FFFF;
       window_end      = 64'h7FFF_FFFF_FFFF_FFFF;
       window_beats    = 0;
+      window_stalls   = 0;
+      window_stall_runs = 0;
+      stalled         = 0;
       current         = null;
       loaded          = null;
       loaded_beat     = 0;

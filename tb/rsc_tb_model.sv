@@ -48,6 +48,10 @@ package rsc_tb_model;
   endclass
 
   function automatic string describe_desc(logic [DESC_W-1:0] data);
+    string reserved;
+    reserved = "";
+    if (data[7] || data[31] || data[63:54] != 0)
+      reserved = " (reserved bits set)";
     if (data[DSC_KIND +: 4] == DESC_CONFIG)
       return $sformatf("answer status %0d tag %02h address %04h data %016h",
                        data[DSC_STATUS +: 4], data[DSC_TAG +: 8], data[DSC_CADDR +: 16],
@@ -56,7 +60,7 @@ package rsc_tb_model;
                      data[DSC_KIND +: 4], data[DSC_CAUSE +: 3], data[DSC_SLOT + 11 +: 2],
                      data[DSC_SLOT + 3 +: 8], data[DSC_SLOT +: 3], data[DSC_QUEUE +: QUEUE_W],
                      data[DSC_LENGTH +: 16], data[DSC_SEGS +: 6], data[DSC_SEQ +: 32],
-                     data[DSC_ACK +: 32], (data[7] | (|data[31]) | (|data[63:54])) ? " (reserved bits set)" : "");
+                     data[DSC_ACK +: 32], reserved);
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -298,12 +302,13 @@ package rsc_tb_model;
     int           count_flush_all;
     int           count_evict;
     int           count_substituted;
+    int           count_expired_append;
     longint       timer_cycles[$];
 
     function new();
       ways           = 0;
       stamp_width    = 0;
-      sweep_allow_us = 4;
+      sweep_allow_us = 2;
       reset();
     endfunction
 
@@ -396,7 +401,7 @@ package rsc_tb_model;
         sweep_ticks = (sweep_allow_us + tick - 1) / tick + 1;
         if (int'(regs.idle) + sweep_ticks < (1 << stamp_width)) begin
           int idle_bound;
-          idle_bound = ((c.last_us + 2) / tick + int'(regs.idle) + 1) * tick + 2 + sweep_allow_us;
+          idle_bound = ((c.last_us + 2) / tick + int'(regs.idle)) * tick + 2 + sweep_allow_us;
           if (idle_bound < result)
             result = idle_bound;
         end
@@ -762,6 +767,8 @@ package rsc_tb_model;
         end
         default: begin
           c = table_[s][set][d.way];
+          if (p.accept_us >= earliest_expiry(c) + 2)
+            count_expired_append++;
           check_beats(s, p, d, x, c);
           c.next_seq = c.next_seq + 32'(p.pay_len);
           c.last_ack = p.ack;

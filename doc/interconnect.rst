@@ -1,0 +1,508 @@
+=====================================
+Tyrannulet-RSC spine interconnect
+=====================================
+
+The spine joins the top to the four slices. Beats go out to the slices
+through the steering stage (rsc_steer) and the slice input queues (rsc_inq).
+Packets and descriptors come back from the slice output queues (rsc_outq)
+through the merge (rsc_merge) to the ``tx_`` and ``desc_`` ports. Every
+signal that crosses the spine leaves a register on one side and enters a
+register on the other, so each crossing costs one cycle in each direction and
+no combinational path runs between a slice and the top. Flow control is by
+credits or by a stop signal, and every such loop has at least as much
+buffering as its round trip, so one beat per cycle (543 Gb/s at 943 ps)
+survives a stall anywhere.
+
+Cycle numbers below count clock edges. A value written into a register at the
+end of cycle n is seen in cycle n+1.
+
+1 Crossings
+===========
+
+The table below lists every group of signals that crosses the spine, the
+registers at its two ends and the loop that controls it.
+
+.. list-table:: Spine crossings
+   :header-rows: 1
+
+   * - Signals
+     - Direction
+     - Launched by
+     - Captured by
+     - Flow control
+   * - sl_valid, sl_first, sl_last, sl_data, sl_keep, sl_info
+     - top to slice
+     - rsc_steer broadcast register
+     - rsc_inq pin register (E0)
+     - input credits (2)
+   * - in_credit
+     - slice to top
+     - rsc_inq
+     - rsc_steer
+     - none
+   * - tx_req, tx_req_beats
+     - slice to top
+     - rsc_outq
+     - rsc_merge
+     - request credits (4.6)
+   * - tx_grant, tx_stop
+     - top to slice
+     - rsc_merge
+     - rsc_outq
+     - none
+   * - tx_valid, tx_data, tx_keep, tx_last, tx_user
+     - slice to top
+     - rsc_outq
+     - rsc_merge landing register
+     - grants and stop (4)
+   * - desc_valid, desc_data
+     - slice to top
+     - rsc_outq
+     - rsc_merge slice entry
+     - descriptor credits (5.1)
+   * - desc_credit, tx_done, desc_done
+     - top to slice
+     - rsc_merge
+     - rsc_outq
+     - none
+
+2 Slice input
+=============
+
+2.1 Steering
+------------
+
+rsc_steer takes a beat from the ingress when the packet's target can hold
+it. The target is fixed at the first beat: hash[1:0] of ing_info selects the
+slice, and a packet of class configuration goes to rsc_config instead. The
+beat is written into one broadcast register that drives all four slices, and
+only the target's bit of sl_valid is set.
+
+A configuration packet delivers bits [95:0] of its first beat on creq_data.
+The request is held in its own register until rsc_config takes it, and the
+first beat of a further configuration packet waits until then. Later beats of
+a configuration packet are taken and dropped.
+
+2.2 Input credit loop
+---------------------
+
+rsc_steer keeps one credit counter for each slice, reset to the depth of the
+input queue, 12. A beat sent to a slice takes a credit, and each in_credit
+pulse returns one. The table below follows one credit around the loop, from
+the cycle in which the steering stage takes a beat (cycle 0). W is the number
+of cycles the beat waits at the head of the input queue.
+
+.. list-table:: Input credit loop
+   :header-rows: 1
+
+   * - Cycle
+     - Event
+   * - 0
+     - Beat taken, credit counter decremented, broadcast register written
+   * - 1
+     - Beat on the spine, captured by the slice pin register (E0)
+   * - 2
+     - Beat in E0, written into the beat FIFO
+   * - 3
+     - Beat visible at the head of the FIFO (E1)
+   * - 3 + W
+     - Beat popped, in_credit register written
+   * - 4 + W
+     - in_credit on the spine, captured by rsc_steer
+   * - 5 + W
+     - Credit usable by the steering decision
+
+A credit therefore returns 5 + W cycles after it was spent, and one beat per
+cycle needs 5 + W credits. In a steady stream every beat waits as long as the
+first beat of its packet, which waits for its lookup and the aligner. The
+wait is derived below for the first beat, which is visible at E1 together
+with its header.
+
+.. list-table:: Wait of a packet's first beat
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - Read slot parity, issue at E1 or E2
+     - 1
+   * - Lookup C0 to C2, result seen in C3
+     - 3
+   * - Aligner control queue
+     - 1
+   * - Aligner packet register, then the pop
+     - 1
+   * - W
+     - 6
+
+The loop needs 11 credits. The queue holds 12 beats, and the spare beat covers
+a one-beat packet, whose lookup takes a two-cycle slot for one beat. With 12
+credits one beat per cycle holds for a wait of up to 7 cycles, and a wait of
+8 cycles gives 12 beats in every 13 cycles.
+
+2.3 Input queue
+---------------
+
+The pin register E0 captures every input in every cycle. A beat in E0 is
+written into the beat FIFO, and the header of a first beat into the header
+FIFO. Both FIFOs are show-ahead, pop in the cycle of hdr_pop or beat_pop, and
+hold 12 entries. A packet's first beat is popped only after its header, so
+the header FIFO never holds more headers than the beat FIFO holds packets.
+in_credit is registered and pulses once for each beat popped. The storage is
+listed in the following table.
+
+.. list-table:: rsc_inq storage
+   :header-rows: 1
+
+   * - Register
+     - Entries
+     - Bits
+     - Contents
+   * - E0
+     - 1
+     - 736
+     - in_valid, in_first, in_last, in_data, in_keep, in_info
+   * - Beat FIFO
+     - 12
+     - 577
+     - data, keep, last
+   * - Header FIFO
+     - 12
+     - 156
+     - in_info of a first beat
+
+3 Slice output queue
+====================
+
+3.1 Order within a slice
+------------------------
+
+rsc_outq takes the result of each lookup in the cycle the lookup presents it.
+Its order is d0, then the packet, then d1, and the slice's results form one
+sequence in lookup order. Each descriptor is tagged with the number of
+packets made before it, and each packet with the number of descriptors made
+up to and including its own d0. The tags and the done counts are 7-bit
+counters compared modulo 128. Fewer than 32 packets and fewer than 16
+descriptors of a slice can be made and not yet accepted, so the difference
+of two counts never reaches 64.
+
+The two rules of the interface specification (section 4.2) are applied to the
+heads of the queues, as listed in the following table.
+
+.. list-table:: Ordering rules in rsc_outq
+   :header-rows: 1
+
+   * - Item
+     - Leaves the slice when
+   * - Descriptor at the head of the descriptor queue
+     - The count of tx_done pulses reaches its tag, and a descriptor credit is
+       held
+   * - Open packet at the head of the request order
+     - The count of desc_done pulses reaches its tag
+   * - Single or append packet
+     - No descriptor condition
+
+A flush descriptor covers the packets of its context, all of which were made
+before it. The descriptor rule waits for every packet of the slice made
+before the descriptor, which includes them. A pulse held in the pin register
+counts in the cycle it arrives, so a tag one short of the count passes in that
+cycle.
+
+3.2 Queues and desc_free
+------------------------
+
+The storage of rsc_outq is listed in the following table.
+
+.. list-table:: rsc_outq storage
+   :header-rows: 1
+
+   * - Queue
+     - Entries
+     - Bits
+     - Contents
+   * - Beat queue
+     - 12
+     - 634
+     - data, keep, last and tx_user of one output beat
+   * - Packet queue
+     - 16
+     - 16
+     - open flag, descriptor tag, beats (act_beats)
+   * - Descriptor queue
+     - 8
+     - 135
+     - descriptor and packet tag, written through two ports (d0 and d1)
+
+desc_free is registered. It is the smaller of the free entries of the
+descriptor queue and of the packet queue, counting every push up to the
+previous cycle. Entries freed in a cycle are counted a cycle later. A lookup
+is issued only when desc_free, less two entries for each lookup in C1 or C2,
+is at least two, so a lookup can always push its two descriptors and its
+packet. The aligner is held by ab_ready, which is registered and low while
+the beat queue has no free entry for the next cycle.
+
+The beat queue must hold the last four beats of one packet together with the
+first four beats of the next, which are queued before the next packet is
+requested, and the beats that arrive during the two cycles of request latency
+and the cycle of the registered ab_ready. Ten entries are the least that keep
+one beat per cycle from one slice, and 12 leave two entries of margin.
+
+4 Packet pull
+=============
+
+4.1 Signals
+-----------
+
+The merge pulls whole packets from the slices. A slice announces each packet
+that is ready to be pulled, the merge grants packets one at a time, and the
+slice sends the beats of granted packets in order. The signals are described
+in the following table.
+
+.. list-table:: Pull signals
+   :header-rows: 1
+
+   * - Signal
+     - Meaning
+   * - tx_req
+     - One-cycle pulse for each packet ready to be pulled, in packet order
+   * - tx_req_beats
+     - Output beats of that packet, 1 to 255, valid with tx_req
+   * - tx_grant
+     - One-cycle pulse that pulls the oldest requested packet not yet granted
+   * - tx_stop
+     - Level. While it is seen high in the slice, no beat is sent. The merge
+       drives the same value to all four slices
+   * - tx_valid with tx_data, tx_keep, tx_last, tx_user
+     - One beat of a granted packet. The other four signals are zero while
+       tx_valid is low
+
+Only one slice sends a beat in any cycle, and idle slices drive zero, so the
+merge ORs the four beat buses into one landing register.
+
+4.2 Slots
+---------
+
+The merge decides a grant and the stop value in each cycle s. The slice sees
+both in cycle s+2 and sends a beat in that cycle only if the stop value
+decided in cycle s was low. That beat lands in the merge in cycle s+4. A
+cycle s in which the merge leaves stop low is called a slot. Each slot carries
+at most one beat, and the merge can assign every slot to a packet before the
+beats arrive. The following table gives the timing of one slot.
+
+.. list-table:: Timing of the slot opened in cycle s
+   :header-rows: 1
+
+   * - Cycle
+     - Event
+   * - s
+     - Merge decides grant and stop
+   * - s+1
+     - tx_grant and tx_stop on the spine, captured by rsc_outq
+   * - s+2
+     - Slice sends the beat (tx_valid register written)
+   * - s+3
+     - Beat on the spine, captured by the landing register
+   * - s+4
+     - Beat written into the port register or the output buffer
+   * - s+5
+     - Beat on ``tx_`` at the earliest
+
+4.3 Slice side
+--------------
+
+A packet of L beats is requested once its first min(L, 4) beats are in the
+beat queue, once desc_done covers its tag if it is an open packet, and while
+fewer than four of the slice's requests are still waiting for a grant. A
+slice makes at most one request every other cycle, which matches one lookup
+every other cycle. A request fired in cycle r can be granted in cycle r+2.
+
+Granted packets are sent in order, one beat in each cycle in which stop is
+seen low. The last four beats of a packet (all beats of a shorter one) are
+sent only once all of them are in the beat queue, so they go out in
+consecutive slots. Earlier beats go out as they arrive from the aligner and
+can leave gaps. A packet of four beats or fewer is requested only when it is
+complete, so it leaves in the slots that follow its grant.
+
+4.4 Grant schedule
+------------------
+
+The merge grants round robin over the slices with a waiting request, and
+grants only when the slot that opens in the current cycle cannot carry a beat
+of an earlier packet. The grant lead N is 4, the number of cycles from a slot
+to its landing.
+
+1. A packet of N beats or fewer takes the next L slots from the cycle of its
+   grant. The next grant can go out in the cycle after its last slot.
+2. A longer packet leaves the merge unlocked until its beat L-N lands. That
+   beat was sent in slot m-4 if it lands in cycle m. The remaining N-1 beats
+   take the next N-1 slots after it, and the merge knows the stop decisions of
+   cycles m-3 to m-1, so it knows the last slot. When all three were slots,
+   the next grant goes out in cycle m and its first beat follows the last one
+   with no gap.
+
+The merge counts the beats it is still owed by granted packets, so it finds
+the beat L-N as the arrival at which N beats are owed. Because no slot is ever
+assigned to two packets, the beats of different packets never interleave,
+whatever gaps the slices leave before the last N beats.
+
+4.5 Stop loop and output buffer
+-------------------------------
+
+Landed beats go straight into the ``tx_`` port register when it is empty or being
+taken and the buffer is empty, and otherwise into a shared buffer of four
+beats. The port register loads from the buffer, is clock-gated by
+``~tx_tvalid | tx_tready``, and drives ``tx_`` directly. A slot is opened in cycle s
+only if the fill below is at most 4::
+
+   fill = buffer + port register + landing(s) + slots(s-3 .. s-1) - departure(s)
+
+Here departure(s) is a transfer on ``tx_`` in cycle s. Every beat that can still
+arrive after cycle s is counted, so a beat always finds room. With tx_tready
+high, fill is 1 + 1 + 3 - 1 = 4 in every cycle, so every cycle is a slot and
+the port runs at one beat per cycle. A buffer of three beats would open only
+four slots in five.
+
+4.6 Request credits
+-------------------
+
+Each slice may have four requests waiting for a grant, and the merge holds
+four for each slice. A grant decided in cycle s is seen by the slice in cycle
+s+2, which may fire a new request that can be granted in cycle s+4. Four
+credits cover this loop even at one grant per cycle.
+
+5 Descriptor path
+=================
+
+5.1 Descriptor credits
+----------------------
+
+Each slice holds two descriptor credits, and the merge holds two entries for
+each slice, the pin register and one more. The loop is listed below for a
+descriptor sent in cycle t.
+
+.. list-table:: Descriptor credit loop
+   :header-rows: 1
+
+   * - Cycle
+     - Event
+   * - t
+     - Slice sends the descriptor (desc_valid register written)
+   * - t+1
+     - Descriptor on the spine, captured by the merge slice entry
+   * - t+2
+     - Descriptor wins arbitration, desc_credit register written
+   * - t+3
+     - desc_credit on the spine, captured by rsc_outq
+   * - t+4
+     - Credit usable by the slice
+
+The round trip is four cycles, so two credits let a slice hand over one
+descriptor every two cycles, one for each lookup slot. A slice whose lookups
+each make two descriptors is held back by desc_free instead.
+
+5.2 Arbitration and ``desc_`` port
+----------------------------------
+
+The merge arbitrates round robin over the four slices and the configuration
+answers and moves one descriptor per cycle into a two-entry output stage, the
+``desc_`` port register and a skid entry. A winner is taken only while the skid
+entry is empty, so tready reaches only the clock gate and the valid and done
+registers. Slice descriptors get the slice number in the slice field of the
+slot (bits 20:19). Configuration answers pass unchanged.
+
+While cmp_hold is high no slice descriptor wins. Descriptors already in the
+output stage still leave, so at most two completions follow the cycle in
+which the merge first sees cmp_hold high.
+
+6 Done returns
+==============
+
+The merge returns one pulse to a slice for each of its packets whose last
+beat is accepted on ``tx_``, and for each of its descriptors accepted on ``desc_``.
+It also pulses cmp_valid with the descriptor's queue on cmp_queue for every
+slice descriptor accepted on ``desc_``. Answers make no completion. Each pulse is
+registered in the cycle after the acceptance and counted by the slice one
+cycle later, as listed in the following table.
+
+.. list-table:: Done returns, for an acceptance in cycle T
+   :header-rows: 1
+
+   * - Signal
+     - On the spine
+     - Counted in the slice
+   * - tx_done
+     - T+1
+     - T+2
+   * - desc_done
+     - T+1
+     - T+2
+   * - cmp_valid, cmp_queue
+     - T+1, to rsc_intmod
+     -
+
+7 Loop summary
+==============
+
+The loops of the interconnect are summarised in the following table.
+
+.. list-table:: Credit and stop loops
+   :header-rows: 1
+
+   * - Loop
+     - Round trip (cycles)
+     - Buffering
+     - Rate covered
+   * - Input credits, steer to rsc_inq
+     - 5 + W = 11
+     - 12 beats
+     - One beat per cycle to one slice
+   * - Request credits
+     - 4
+     - 4 requests
+     - One grant per cycle
+   * - Grant to landing
+     - 4
+     - Lead of 4 beats held in rsc_outq
+     - Back-to-back packets with no gap
+   * - Stop, merge to slices
+     - 4
+     - 4-beat buffer and port register
+     - One beat per cycle on ``tx_``
+   * - Descriptor credits
+     - 4
+     - 2 entries per slice
+     - One descriptor per two cycles for each slice
+
+8 Cost of the ordering rules
+============================
+
+A rule of 3.1 that waits on a done count waits for a round trip across the
+spine. For a descriptor that covers a packet whose last beat is accepted in
+cycle T, tx_done is counted at T+2, the descriptor lands at T+4 and is
+presented on ``desc_`` at T+5. For an open packet that waits on that descriptor,
+accepted at T+5, desc_done is counted at T+7, the request fires at once and
+is granted at T+9, and the packet's first beat is presented at T+14.
+
+Such an open packet therefore leaves a gap of 13 cycles in its slice's
+``tx_`` stream. Other slices fill the gap. A single flow of two-beat segments
+in one slice reopens its context every 32 segments (SEGS), so that slice
+carries 64 beats in 77 cycles (0.83 beats per cycle) when every beat leaves
+as it came in. Appended segments leave without their headers and need fewer
+output beats, which covers part of the gap.
+
+A slice stream in which every lookup makes a descriptor is held by the
+descriptor queue, where each descriptor waits for its own packet's tx_done,
+about 18 cycles after its push. A lookup issues only while two entries are
+free beyond those of the lookup in C2, so at most six descriptors wait, and
+such a slice issues one lookup in three cycles (0.67 beats per cycle with
+two-beat packets).
+
+9 Reset
+=======
+
+While rst_n is low every valid, grant, credit and done register of the
+interconnect is cleared, the queues are emptied, tx_stop is high and
+tx_tvalid and desc_tvalid are low. A ``tx_`` packet that was being sent is
+abandoned without tlast. The slices leave reset one or two cycles after the
+top. Anything they send in the cycles between is dropped at the top's pin
+registers, and the top sends nothing to them then, because the ingress holds
+rx_tready low through the post-reset sweep.
