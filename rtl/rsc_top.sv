@@ -73,7 +73,7 @@ module rsc_top
   // ---------------------------------------------------------------------------
   localparam int SWEEP_CYCLES = 256;
 
-  logic [8:0] sweep_count;
+  logic [7:0] sweep_count;
   logic       sweep_done;
 
   always_ff @(posedge clk) begin
@@ -81,8 +81,8 @@ module rsc_top
       sweep_count <= '0;
       sweep_done  <= 1'b0;
     end else if (!sweep_done) begin
-      sweep_count <= sweep_count + 9'd1;
-      sweep_done  <= sweep_count == 9'(SWEEP_CYCLES - 1);
+      sweep_count <= sweep_count + 8'd1;
+      sweep_done  <= sweep_count == 8'(SWEEP_CYCLES - 1);
     end
   end
 
@@ -206,11 +206,11 @@ module rsc_top
   // One copy sits at each end of the spine: west for u_slice0 and u_slice2,
   // east for u_slice1 and u_slice3. The copies are kept apart in synthesis,
   // which would otherwise merge them.
-  logic [1:0]                       slice_rst_n;
-  logic [1:0]                       slice_cfg_valid;
-  logic [1:0][CFG_ADDR_W-1:0]       slice_cfg_addr;
-  logic [1:0][CFG_DATA_W-1:0]       slice_cfg_data;
-  logic [1:0][TIME_W-1:0]           slice_time_us;
+  logic [1:0]                 slice_rst_n;
+  logic [1:0]                 slice_cfg_valid;
+  logic [1:0][CFG_ADDR_W-1:0] slice_cfg_addr;
+  logic [1:0][CFG_DATA_W-1:0] slice_cfg_data;
+  logic [1:0][TIME_W-1:0]     slice_time_us;
 
   for (genvar side = 0; side < 2; side++) begin : gen_side
     (* keep *)

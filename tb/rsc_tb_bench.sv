@@ -1361,6 +1361,17 @@ package rsc_tb_bench;
       read_queue(16);
       if (irq.events[16] == events_before)
         fail("queue 16: its deadline never fired");
+
+      // a full event queue toward irq_ holds events back but neither completions nor desc_
+      set_ready(READY_IRQ, READY_LOW, 0, 0, 1);
+      for (int k = 0; k < 1200; k++)
+        send(other_packet(-1, (k % 3 == 0) ? 8 : (k % 3 == 1) ? 4 : 1, rng.range(46, 64)));
+      wait_quiet(12000, "completions while irq_tready is low");
+      set_ready(READY_IRQ, READY_HIGH, 100, 0, 1);
+      wait_cycles(6000);
+      read_queue(8);
+      read_queue(4);
+      read_queue(1);
       finish_test();
     endtask
 

@@ -270,6 +270,17 @@ package rsc_tb_model;
       if (clean[q] && value[MOD_DEADLINE +: 16] != 0)
         fail($sformatf("queue %0d entry reads deadline %0d after a write with no completion since",
                        q, value[MOD_DEADLINE +: 16]));
+
+      // the completion that raised pending from zero set the deadline
+      if (!clean[q] && pending > 0 && recent == 0 && maybe_taken[q] == 0 && pending == completions[q].size()) begin
+        logic [15:0] expected;
+        logic [15:0] offset;
+        expected = 16'(completion_us[q][0] + interval[q]);
+        offset   = value[MOD_DEADLINE +: 16] - expected;
+        if (offset > 16'd2 && offset < 16'hFFFE)
+          fail($sformatf("queue %0d entry reads deadline %0d, expected about %0d (first pending completion at %0d us, interval %0d)",
+                         q, value[MOD_DEADLINE +: 16], expected, completion_us[q][0], interval[q]));
+      end
     endfunction
   endclass
 

@@ -1,0 +1,32 @@
+# ==============================================================================
+# rsc_slice.toml : sign-off configuration of the slice
+# ==============================================================================
+include = "signoff/rsc_slice.limits.toml"
+design  = "designs/rsc_slice.json"
+
+[files]
+synth = "build/rsc_slice/synth.v"
+odb   = "build/rsc_slice/final.odb"
+gds   = "build/rsc_slice/final.gds"
+
+[[mode]]
+name = "func"
+sdc  = ["flow/constraints/rsc_slice.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["flow/constraints/rsc_slice.sdc"]
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.v"]
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and chains are added after synthesis"

@@ -1,0 +1,47 @@
+# ==============================================================================
+# rsc_top.toml : sign-off configuration of the top
+# ==============================================================================
+include = "signoff/rsc_top.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/rsc_top/synth.v"
+odb   = "build/rsc_top/final.odb"
+gds   = "build/rsc_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc  = ["flow/constraints/rsc_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["flow/constraints/rsc_top.sdc"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.v"]
+
+[[macro]]
+name = "rsc_slice"
+lef  = "build/rsc_slice/rsc_slice.lef"
+gds  = "build/rsc_slice/final.gds"
+lib  = { slow = "build/rsc_slice/rsc_slice_slow.lib", fast = "build/rsc_slice/rsc_slice_fast.lib", typical = "build/rsc_slice/rsc_slice_typical.lib" }
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and chains are added after synthesis"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["rst_n", "tb_rst_n"]
+reason = "asynchronous reset pins, each taken by a two-flop synchroniser in its own domain"
