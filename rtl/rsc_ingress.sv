@@ -7,6 +7,8 @@ module rsc_ingress
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
+  input  logic                 test_mode,
 
   input  logic [DATA_W-1:0]    rx_tdata,
   input  logic [KEEP_W-1:0]    rx_tkeep,
@@ -47,6 +49,11 @@ module rsc_ingress
   logic              skid_load;
   logic              skid_next;
   logic              ready1;
+  logic              test_en;
+  logic              main_gclk;
+  logic              skid_gclk;
+  logic              stage1_gclk;
+  logic              stage2_gclk;
 
   // rx_tready falls with the synchronised reset, a cycle before its register clears
   assign rx_tready = ready_q & rst_n;
@@ -74,13 +81,27 @@ module rsc_ingress
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (main_load) begin
-      main_beat <= skid_valid ? skid_beat : rx_beat;
-    end
-    if (skid_load) begin
-      skid_beat <= rx_beat;
-    end
+  assign test_en = scan_en | test_mode;
+
+  rsc_clock_gate u_main_gate (
+    .clk     (clk),
+    .en      (main_load),
+    .test_en (test_en),
+    .gclk    (main_gclk)
+  );
+  rsc_clock_gate u_skid_gate (
+    .clk     (clk),
+    .en      (skid_load),
+    .test_en (test_en),
+    .gclk    (skid_gclk)
+  );
+
+  always_ff @(posedge main_gclk) begin
+    main_beat <= skid_valid ? skid_beat : rx_beat;
+  end
+
+  always_ff @(posedge skid_gclk) begin
+    skid_beat <= rx_beat;
   end
 
   // ---------------------------------------------------------------------------
@@ -135,23 +156,28 @@ module rsc_ingress
   end
 
   // TCP fields are zero for the other classes
-  always_ff @(posedge clk) begin
-    if (main_pop) begin
-      first1   <= user[RXU_FIRST];
-      last1    <= main_beat[BEAT_LAST];
-      data1    <= main_beat[DATA_W-1:0];
-      keep1    <= main_beat[BEAT_KEEP +: KEEP_W];
-      class1   <= beat_class;
-      queue1   <= user[RXU_QUEUE +: QUEUE_W];
-      seq1     <= tcp ? user[RXU_SEQ +: 32] : 32'd0;
-      ack1     <= tcp ? user[RXU_ACK +: 32] : 32'd0;
-      flags1   <= tcp ? user[RXU_FLAGS +: 8] : 8'd0;
-      window1  <= tcp ? user[RXU_WINDOW +: 16] : 16'd0;
-      hdr_len1 <= user[RXU_HDR_LEN +: 8];
-      pay_len1 <= user[RXU_PAY_LEN +: 16];
-      low1     <= low_part;
-      high1    <= high_part;
-    end
+  rsc_clock_gate u_stage1_gate (
+    .clk     (clk),
+    .en      (main_pop),
+    .test_en (test_en),
+    .gclk    (stage1_gclk)
+  );
+
+  always_ff @(posedge stage1_gclk) begin
+    first1   <= user[RXU_FIRST];
+    last1    <= main_beat[BEAT_LAST];
+    data1    <= main_beat[DATA_W-1:0];
+    keep1    <= main_beat[BEAT_KEEP +: KEEP_W];
+    class1   <= beat_class;
+    queue1   <= user[RXU_QUEUE +: QUEUE_W];
+    seq1     <= tcp ? user[RXU_SEQ +: 32] : 32'd0;
+    ack1     <= tcp ? user[RXU_ACK +: 32] : 32'd0;
+    flags1   <= tcp ? user[RXU_FLAGS +: 8] : 8'd0;
+    window1  <= tcp ? user[RXU_WINDOW +: 16] : 16'd0;
+    hdr_len1 <= user[RXU_HDR_LEN +: 8];
+    pay_len1 <= user[RXU_PAY_LEN +: 16];
+    low1     <= low_part;
+    high1    <= high_part;
   end
 
   // ---------------------------------------------------------------------------
@@ -168,22 +194,27 @@ module rsc_ingress
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (load2) begin
-      ing_first                        <= first1;
-      ing_last                         <= last1;
-      ing_data                         <= data1;
-      ing_keep                         <= keep1;
-      ing_info[INF_CLASS +: 2]         <= class1;
-      ing_info[INF_HASH +: 32]         <= low1 ^ high1;
-      ing_info[INF_QUEUE +: QUEUE_W]   <= queue1;
-      ing_info[INF_SEQ +: 32]          <= seq1;
-      ing_info[INF_ACK +: 32]          <= ack1;
-      ing_info[INF_FLAGS +: 8]         <= flags1;
-      ing_info[INF_WINDOW +: 16]       <= window1;
-      ing_info[INF_HDR_LEN +: 8]       <= hdr_len1;
-      ing_info[INF_PAY_LEN +: 16]      <= pay_len1;
-    end
+  rsc_clock_gate u_stage2_gate (
+    .clk     (clk),
+    .en      (load2),
+    .test_en (test_en),
+    .gclk    (stage2_gclk)
+  );
+
+  always_ff @(posedge stage2_gclk) begin
+    ing_first                        <= first1;
+    ing_last                         <= last1;
+    ing_data                         <= data1;
+    ing_keep                         <= keep1;
+    ing_info[INF_CLASS +: 2]         <= class1;
+    ing_info[INF_HASH +: 32]         <= low1 ^ high1;
+    ing_info[INF_QUEUE +: QUEUE_W]   <= queue1;
+    ing_info[INF_SEQ +: 32]          <= seq1;
+    ing_info[INF_ACK +: 32]          <= ack1;
+    ing_info[INF_FLAGS +: 8]         <= flags1;
+    ing_info[INF_WINDOW +: 16]       <= window1;
+    ing_info[INF_HDR_LEN +: 8]       <= hdr_len1;
+    ing_info[INF_PAY_LEN +: 16]      <= pay_len1;
   end
 
 endmodule

@@ -113,6 +113,8 @@ module rsc_top
   rsc_ingress u_ingress (
     .clk        (clk),
     .rst_n      (unit_rst_n),
+    .scan_en    (scan_en),
+    .test_mode  (test_mode),
     .rx_tdata   (rx_tdata),
     .rx_tkeep   (rx_tkeep),
     .rx_tlast   (rx_tlast),

@@ -27,9 +27,9 @@ package rsc_tb_bench;
 
   class rsc_bench;
 
-    // ---------------------------------------------------------------------------
+    // -------------------------------------------------------------------------
     // Ports as the bench drives and samples them
-    // ---------------------------------------------------------------------------
+    // -------------------------------------------------------------------------
     logic                 rst_n;
     logic                 tb_rst_n;
     real                  reset_delay_ns;
@@ -54,9 +54,9 @@ package rsc_tb_bench;
     logic                 irq_tvalid;
     logic                 irq_tready;
 
-    // ---------------------------------------------------------------------------
+    // -------------------------------------------------------------------------
     // Run state
-    // ---------------------------------------------------------------------------
+    // -------------------------------------------------------------------------
     string           test_name;
     int              seed;
     real             period_ns;
@@ -119,9 +119,10 @@ package rsc_tb_bench;
     longint               reset_rise;
     int                   tb_divider;
     int                   us_count;
-    // ---------------------------------------------------------------------------
+
+    // -------------------------------------------------------------------------
     // Ingress driver and output readies, applied at the falling edge
-    // ---------------------------------------------------------------------------
+    // -------------------------------------------------------------------------
     function logic next_ready(int index);
       case (ready_mode[index])
         READY_RANDOM:
@@ -193,9 +194,9 @@ package rsc_tb_bench;
       irq_tready  = next_ready(READY_IRQ);
     endfunction
 
-    // ---------------------------------------------------------------------------
+    // -------------------------------------------------------------------------
     // Sampling just ahead of each rising edge
-    // ---------------------------------------------------------------------------
+    // -------------------------------------------------------------------------
     function void packet_taken(rsc_packet p);
       p.accept_cycle = cycle_now;
       p.accept_us    = us_now;
@@ -419,9 +420,9 @@ package rsc_tb_bench;
       end
     endfunction
 
-    // ---------------------------------------------------------------------------
+    // -------------------------------------------------------------------------
     // Resets
-    // ---------------------------------------------------------------------------
+    // -------------------------------------------------------------------------
     function void clk_reset_state();
       reset_window   = 1;
       reset_risen    = 0;
@@ -480,9 +481,9 @@ package rsc_tb_bench;
       wait_cycles(2);
     endtask
 
-    // ---------------------------------------------------------------------------
+    // -------------------------------------------------------------------------
     // Packets
-    // ---------------------------------------------------------------------------
+    // -------------------------------------------------------------------------
     function rsc_flow make_flow(int slice, int set, bit v6, int queue);
       rsc_flow flow;
       flow = new(model.flows.size());
@@ -612,9 +613,9 @@ package rsc_tb_bench;
       send_q.push_back(p);
     endfunction
 
-    // ---------------------------------------------------------------------------
+    // -------------------------------------------------------------------------
     // Waiting
-    // ---------------------------------------------------------------------------
+    // -------------------------------------------------------------------------
     task wait_cycles(int count);
       repeat (count)
         @(tick);
@@ -661,9 +662,9 @@ package rsc_tb_bench;
         set_ready(i, READY_HIGH, 100, 0, 1);
     endfunction
 
-    // ---------------------------------------------------------------------------
+    // -------------------------------------------------------------------------
     // Configuration requests, each waited for
-    // ---------------------------------------------------------------------------
+    // -------------------------------------------------------------------------
     task request(logic [3:0] op, logic [15:0] address, logic [63:0] value, int length);
       rsc_packet p;
       int        waited;
@@ -714,9 +715,9 @@ package rsc_tb_bench;
           @(tick);
     endtask
 
-    // ---------------------------------------------------------------------------
+    // -------------------------------------------------------------------------
     // Start and end of a run
-    // ---------------------------------------------------------------------------
+    // -------------------------------------------------------------------------
     task startup();
       all_ready();
       clk_reset_state();
@@ -771,7 +772,8 @@ package rsc_tb_bench;
       $display("NOTE lookups: %0d open, %0d append, %0d single; flushes %0d (evict %0d, timer %0d, flush-all %0d, scanner ahead of lookup %0d)",
                model.count_open, model.count_append, model.count_single, model.count_flush + model.count_timer + model.count_flush_all,
                model.count_evict, model.count_timer, model.count_flush_all, model.count_substituted);
-      $display("NOTE appends to a context whose timer had run out by the bench clock: %0d", model.count_expired_append);
+      $display("NOTE lookups with two descriptors: %0d; appends to a context whose timer had run out by the bench clock: %0d",
+               model.count_two_descriptors, model.count_expired_append);
       $display("NOTE ports: %0d rx beats, %0d tx packets, %0d descriptors, %0d irq events, %0d configuration answers",
                rx_beats, tx_packets, desc_count, irq.event_count, cfg.answers);
       $display("FIGURE cycles %0d", cycle_now);
@@ -806,9 +808,9 @@ package rsc_tb_bench;
         note($sformatf("%s %0.1f is below the goal %0.1f", figure, window_gbps(), GOAL_GBPS));
     endtask
 
-    // ---------------------------------------------------------------------------
+    // -------------------------------------------------------------------------
     // Tests
-    // ---------------------------------------------------------------------------
+    // -------------------------------------------------------------------------
     rsc_flow pool[$];
 
     function void self_test();
@@ -888,9 +890,9 @@ package rsc_tb_bench;
         fail($sformatf("%s: %0d contexts still open after %0d cycles", what, model.open_contexts(), limit_cycles));
     endtask
 
-    // ---------------------------------------------------------------------------
+    // -------------------------------------------------------------------------
     // workload: sustained mixed traffic of many flows, every output ready
-    // ---------------------------------------------------------------------------
+    // -------------------------------------------------------------------------
     task test_workload();
       int beats;
       int count;
@@ -937,9 +939,9 @@ package rsc_tb_bench;
       finish_test();
     endtask
 
-    // ---------------------------------------------------------------------------
+    // -------------------------------------------------------------------------
     // single_flow: one flow of two-beat segments at full rate into one slice
-    // ---------------------------------------------------------------------------
+    // -------------------------------------------------------------------------
     task test_single_flow();
       rsc_flow flow;
       startup();
@@ -953,9 +955,9 @@ package rsc_tb_bench;
       finish_test();
     endtask
 
-    // ---------------------------------------------------------------------------
+    // -------------------------------------------------------------------------
     // long: 24-beat segments from one slice at full rate, then under stalls
-    // ---------------------------------------------------------------------------
+    // -------------------------------------------------------------------------
     task test_long();
       rsc_flow flow;
       rsc_flow second;
@@ -977,9 +979,9 @@ package rsc_tb_bench;
       finish_test();
     endtask
 
-    // ---------------------------------------------------------------------------
+    // -------------------------------------------------------------------------
     // reset_clk: rst_n in mid-traffic, in mid-packet and in a tx packet
-    // ---------------------------------------------------------------------------
+    // -------------------------------------------------------------------------
     task test_reset_clk();
       rsc_flow long_flow;
       int      waited;
@@ -1049,9 +1051,9 @@ package rsc_tb_bench;
       finish_test();
     endtask
 
-    // ---------------------------------------------------------------------------
+    // -------------------------------------------------------------------------
     // reset_tb: tb_rst_n in mid-traffic; time stands still, timers still act
-    // ---------------------------------------------------------------------------
+    // -------------------------------------------------------------------------
     task test_reset_tb();
       rsc_flow first;
       rsc_flow second;
@@ -1089,9 +1091,9 @@ package rsc_tb_bench;
       finish_test();
     endtask
 
-    // ---------------------------------------------------------------------------
+    // -------------------------------------------------------------------------
     // desc_stall: descriptor back-pressure against opens, and long desc_ stalls
-    // ---------------------------------------------------------------------------
+    // -------------------------------------------------------------------------
     task check_held(rsc_packet p, string what);
       wait_cycles(400);
       if (p.tx_done >= 0)
@@ -1169,22 +1171,28 @@ package rsc_tb_bench;
       wait_quiet(20000, "filling six sets");
       set_ready(READY_DESC, READY_PATTERN, 0, 400, 40);
       set_ready(READY_TX, READY_RANDOM, 95, 0, 1);
-      for (int k = 0; k < 900; k++) begin
+      for (int k = 0; k < 480; k++) begin
         int choice;
         int g;
-        g      = rng.range(0, 5);
-        flow   = groups[g][rng.range(0, groups[g].size() - 1)];
+        g    = rng.range(0, 5);
+        flow = groups[g][rng.range(0, groups[g].size() - 1)];
+
+        // an in-order segment opens or appends, evicting in a full set
+        send(segment(flow, rng.range(1, 500), ACK));
+
+        // then a lookup that flushes it and leaves single, or a new flow's PSH segment
         choice = rng.range(0, 99);
         if (choice < 30)
           p = segment(flow, 0, ACK);
-        else if (choice < 50) begin
+        else if (choice < 55) begin
           flow.next_seq = flow.next_seq + 32'd1000;
           p = segment(flow, rng.range(1, 500), ACK | PSH);
-        end else if (choice < 65)
-          p = segment(flow, rng.range(1, 500), ACK | PSH);
-        else if (choice < 80)
+        end else if (choice < 75)
           p = segment(flow, rng.range(1, 500), ACK | FIN);
-        else
+        else if (choice < 90) begin
+          flow = groups[g][rng.range(0, groups[g].size() - 1)];
+          p    = segment(flow, rng.range(1, 500), ACK | PSH);
+        end else
           p = segment(flow, rng.range(1, 500), ACK);
         send(p);
       end
@@ -1192,9 +1200,9 @@ package rsc_tb_bench;
       finish_test();
     endtask
 
-    // ---------------------------------------------------------------------------
+    // -------------------------------------------------------------------------
     // scanner: two expired ways in a set while the second flow keeps sending
-    // ---------------------------------------------------------------------------
+    // -------------------------------------------------------------------------
     task test_scanner();
       startup();
       write_reg(REG_HOLD, 3);
@@ -1232,9 +1240,9 @@ package rsc_tb_bench;
       finish_test();
     endtask
 
-    // ---------------------------------------------------------------------------
+    // -------------------------------------------------------------------------
     // flags: window and ECN flags in mid-flow, limits, duplicate ACKs, collision
-    // ---------------------------------------------------------------------------
+    // -------------------------------------------------------------------------
     task test_flags();
       rsc_flow    flow;
       rsc_flow    first;
@@ -1317,9 +1325,9 @@ package rsc_tb_bench;
       finish_test();
     endtask
 
-    // ---------------------------------------------------------------------------
+    // -------------------------------------------------------------------------
     // moderation: thresholds, a deadline, and bank 0 under a completion burst
-    // ---------------------------------------------------------------------------
+    // -------------------------------------------------------------------------
     task test_moderation();
       int events_before;
       startup();
@@ -1375,9 +1383,9 @@ package rsc_tb_bench;
       finish_test();
     endtask
 
-    // ---------------------------------------------------------------------------
+    // -------------------------------------------------------------------------
     // idle_max: IDLE at the largest value honoured, across a stamp wrap
-    // ---------------------------------------------------------------------------
+    // -------------------------------------------------------------------------
     task test_idle_max();
       rsc_flow flows[4];
       int      idle_limit;
@@ -1407,9 +1415,9 @@ package rsc_tb_bench;
       finish_test();
     endtask
 
-    // ---------------------------------------------------------------------------
+    // -------------------------------------------------------------------------
     // flood: pure ACKs fill every read slot of a slice holding expiring contexts
-    // ---------------------------------------------------------------------------
+    // -------------------------------------------------------------------------
     task test_flood();
       rsc_flow held[SETS];
       rsc_flow acks[4];
@@ -1475,9 +1483,9 @@ package rsc_tb_bench;
       finish_test();
     endtask
 
-    // ---------------------------------------------------------------------------
+    // -------------------------------------------------------------------------
     // config: registers, queue entries, bad requests and the limits they set
-    // ---------------------------------------------------------------------------
+    // -------------------------------------------------------------------------
     task test_config();
       rsc_flow flow;
       rsc_packet p;
@@ -1569,9 +1577,9 @@ package rsc_tb_bench;
       finish_test();
     endtask
 
-    // ---------------------------------------------------------------------------
+    // -------------------------------------------------------------------------
     // Time base, called on every rising edge of tb_clk
-    // ---------------------------------------------------------------------------
+    // -------------------------------------------------------------------------
     function void time_base(logic time_reset_n, logic clk_reset_n);
       if (!time_reset_n)
         tb_divider = 0;
@@ -1587,9 +1595,9 @@ package rsc_tb_bench;
       end
     endfunction
 
-    // ---------------------------------------------------------------------------
+    // -------------------------------------------------------------------------
     // Run
-    // ---------------------------------------------------------------------------
+    // -------------------------------------------------------------------------
     function new(string name, int seed_value, real period);
       cycle_now       = 0;
       us_now          = 0;

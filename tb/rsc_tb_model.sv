@@ -314,6 +314,7 @@ package rsc_tb_model;
     int           count_evict;
     int           count_substituted;
     int           count_expired_append;
+    int           count_two_descriptors;
     longint       timer_cycles[$];
 
     function new();
@@ -731,6 +732,8 @@ package rsc_tb_model;
                          p.describe(), x.present, desc_accept_last[s]));
       end
 
+      if (d.old_way >= 0 && (d.kind == KIND_SINGLE || d.own_causes != 0))
+        count_two_descriptors++;
       if (d.old_way >= 0) begin
         c = table_[s][set][d.old_way];
         push_flush(s, c, 8'(1) << d.old_cause, 1, (d.kind == KIND_OPEN) ? x.present : -1);
