@@ -458,7 +458,9 @@ each open context; it is answered once every slice has taken the command, and
 its flushes can come before or after the answer. The sweep covers the next 256
 sets that the scanner visits, from wherever it stands, so a context opened
 after the command in a set not yet swept is flushed too, and a second command
-restarts the count.
+restarts the count. The answer to a flush all or a register write leaves at
+least two cycles after the command went out on cfg_, by which time every
+slice has taken it; lookups issued after that see the new value.
 
 5.3 Answer
 ----------
@@ -474,7 +476,7 @@ restarts the count.
      - 3
    * - status
      - 7:4
-     - 0 done, 1 unknown op, 2 address out of range
+     - 0 done, 1 unknown op, 2 address out of range (register above 5, queue above 1,023; flush all ignores its address)
    * - tag
      - 15:8
      - Request tag
@@ -494,7 +496,8 @@ restarts the count.
 tb_clk is divided by 250, and the resulting toggle (one edge a microsecond)
 is synchronised into clk, where each edge advances the 16-bit microsecond
 count time_us. A reset of the tb_clk domain alone stops the toggle, so time
-stands still and never steps back. A clk reset clears time_us.
+stands still and never steps back; the toggle's return to its reset value can
+add one microsecond as the reset takes hold. A clk reset clears time_us.
 
 6.2 Hold and idle
 -----------------
@@ -580,8 +583,10 @@ interval.
 
 An event fires for a queue when pending is at least a non-zero threshold, or
 when pending is above zero, the interval is non-zero and (time_us - deadline)
-mod 65,536 is below 32,768. Firing clears pending and places the event in an
-8-entry queue toward irq_. When that queue is full nothing fires, the entry
+mod 65,536 is below 32,768. The event carries every cause whose condition
+holds. Firing clears pending and places the event in an 8-entry queue toward
+irq_. Intervals must be below 32,768; a larger one fires at the next
+completion. When that queue is full nothing fires, the entry
 keeps its state, and the deadline scanner fires it later; completions are
 never lost and never stall desc_ except through the bank tables of 7.2.
 
@@ -590,8 +595,9 @@ never lost and never stall desc_ except through the bank tables of 7.2.
 
 Entries live in four banks by queue[1:0]. A bank finishes one read-modify-write
 every two cycles, and reserves one slot pair in eight for its deadline
-scanner, so a deadline fires at most one bank sweep (256 entries, 4,096
-cycles) late. Completions for a bank wait in a small table that merges events
+scanner, which also takes any slot pair that no completion needs, so a
+deadline fires at most one bank sweep (256 entries, 4,096 cycles, 3.9 us)
+late. Completions for a bank wait in a small table that merges events
 of one queue; the merge holds desc_ back while any table is nearly full.
 
 8 Reset
@@ -600,8 +606,9 @@ of one queue; the merge holds desc_ back while any table is nearly full.
 Both resets are taken asynchronously at the port, pass a two-flop synchroniser
 in their own domain, and then act synchronously on control registers only.
 The clk domain is in reset from the second clk edge after rst_n falls to the
-second edge after it rises, and the slices follow one or two cycles later.
-While in reset, rx_tready is low and tvalid is low on tx_, desc_ and irq_; a
+third edge after it rises; the slices' copy of the reset is one cycle later,
+and the top's units leave reset with it. From the second edge after rst_n
+falls, rx_tready is low and tvalid is low on tx_, desc_ and irq_; a
 tx_ packet that was being sent is abandoned without tlast, and contexts,
 pending descriptors, moderation state and register values are lost.
 

@@ -19,16 +19,17 @@ export SYNTH_HDL_FRONTEND = slang
 # ------------------------------------------------------------------------------
 # Memories and the hardened slice
 # ------------------------------------------------------------------------------
-# The slice is a black box whose views come from the placed slice. Its own
-# memories' views are read as well, because the front end parses every RTL
-# file and stops at an unknown module even where the slice hides it.
+# The slice is a black box from its RTL ports. Its Liberty view stays out of
+# synthesis, since that cell has none of the RTL's parameters and the
+# hierarchy check stops on it; the placement stages read it. The slice's own
+# memory views are read, because the front end parses every RTL file and
+# stops at an unknown module even where the slice hides it.
 export SYNTH_BLACKBOXES = rsc_slice
 export SLICE_MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
                           $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
 export ADDITIONAL_LEFS  = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
                           $(REPO_ROOT)/build/rsc_slice/rsc_slice.lef
 export ADDITIONAL_LIBS  = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
-                          $(REPO_ROOT)/build/rsc_slice/rsc_slice.lib \
                           $(SLICE_MACRO_LIBS)
 
 # ------------------------------------------------------------------------------
