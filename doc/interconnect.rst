@@ -60,7 +60,7 @@ registers at its two ends and the loop that controls it.
      - rsc_outq
      - rsc_merge slice entry
      - descriptor credits (5.1)
-   * - desc_credit, tx_done, desc_done
+   * - desc_credit
      - top to slice
      - rsc_merge
      - rsc_outq
@@ -147,8 +147,10 @@ written into the beat FIFO, and the header of a first beat into the header
 FIFO. Both FIFOs are show-ahead, pop in the cycle of hdr_pop or beat_pop, and
 hold 12 entries. A packet's first beat is popped only after its header, so
 the header FIFO never holds more headers than the beat FIFO holds packets.
-in_credit is registered and pulses once for each beat popped. The storage is
-listed in the following table.
+in_credit is registered and pulses once for each beat popped. Because tkeep is
+contiguous from lane 0, the beat FIFO keeps only the highest lane of each
+beat's tkeep and rebuilds the mask at its head. The storage is listed in the
+following table.
 
 .. list-table:: rsc_inq storage
    :header-rows: 1
@@ -163,8 +165,8 @@ listed in the following table.
      - in_valid, in_first, in_last, in_data, in_keep, in_info
    * - Beat FIFO
      - 12
-     - 577
-     - data, keep, last
+     - 519
+     - data, highest lane of tkeep, last
    * - Header FIFO
      - 12
      - 156
@@ -178,39 +180,62 @@ listed in the following table.
 
 rsc_outq takes the result of each lookup in the cycle the lookup presents it.
 Its order is d0, then the packet, then d1, and the slice's results form one
-sequence in lookup order. Each descriptor is tagged with the number of
-packets made before it, and each packet with the number of descriptors made
-up to and including its own d0. The tags and the done counts are 7-bit
-counters compared modulo 128. Fewer than 32 packets and fewer than 16
-descriptors of a slice can be made and not yet accepted, so the difference
-of two counts never reaches 64.
+sequence in lookup order. The slice does not wait for anything from the
+ports. It only keeps an order of sending that lets the merge apply the rules
+of the interface specification (section 4.2) at the ports (section 6):
 
-The two rules of the interface specification (section 4.2) are applied to the
-heads of the queues, as listed in the following table.
+1. A descriptor leaves the slice (desc_valid) only in a cycle after the one in
+   which the last beat of every packet that it covers left (tx_valid).
+2. The first beat of an open packet leaves the slice no earlier than the
+   cycle in which the last descriptor made before it leaves.
 
-.. list-table:: Ordering rules in rsc_outq
+Each descriptor is tagged with the number of packets it waits for, and each
+packet with the number of descriptors made up to and including its own d0.
+The tags and the counts of packets and descriptors sent are 6-bit counters
+compared modulo 64. At most 16 packets and 8 descriptors of a slice are made
+and not yet sent, so the difference of two counts never reaches 32.
+
+A descriptor waits for every packet made before it, with one exception. The
+packet queue keeps the flow slot of each unsent packet, and a flush of an old
+context (d0) whose slot matches none of them waits for no packet, so an
+eviction does not hold its slice behind packets of other flows. A scanner
+flush, which comes with no packet, is let go early only while no open packet
+is unsent, so it never reaches ``desc_`` while an open packet made before it
+is still on ``tx_``. Single packets carry a zero slot, which can only make the
+flush of way 0 in set 0 wait longer.
+
+The sending rules are applied to the heads of the queues, as listed in the
+following table.
+
+.. list-table:: Sending rules in rsc_outq
    :header-rows: 1
 
    * - Item
      - Leaves the slice when
    * - Descriptor at the head of the descriptor queue
-     - The count of tx_done pulses reaches its tag, and a descriptor credit is
-       held
-   * - Open packet at the head of the request order
-     - The count of desc_done pulses reaches its tag
+     - The count of packets sent reaches its tag, and a descriptor credit is
+       held. The count is registered, so the descriptor leaves at least a
+       cycle after the last beat it waits for
+   * - Open packet of four beats or fewer
+     - Requested only while at most one descriptor made before it is unsent
+       and that one holds a credit. That descriptor waits only for packets
+       sent ahead of the open packet, so it leaves no later than the open
+       packet's first beat
+   * - Open packet of more than four beats
+     - Requested as any other packet. Its first beat is sent only in a cycle
+       in which at most one descriptor made before it is unsent and that one
+       leaves, which the merge allows because such a packet may leave gaps
+       before its last four beats (4.4)
    * - Single or append packet
      - No descriptor condition
-
-A flush descriptor covers the packets of its context, all of which were made
-before it. The descriptor rule waits for every packet of the slice made
-before the descriptor, which includes them. A pulse held in the pin register
-counts in the cycle it arrives, so a tag one short of the count passes in that
-cycle.
 
 3.2 Queues and desc_free
 ------------------------
 
-The storage of rsc_outq is listed in the following table.
+The storage of rsc_outq is listed in the following table. A beat is stored
+without the parts of tx_user that are zero in a slice (the byte address below
+the line and the slice field of the slot), and with its tkeep, which is always
+one run of lanes, as the first and last lane of the run.
 
 .. list-table:: rsc_outq storage
    :header-rows: 1
@@ -221,15 +246,15 @@ The storage of rsc_outq is listed in the following table.
      - Contents
    * - Beat queue
      - 12
-     - 634
-     - data, keep, last and tx_user of one output beat
+     - 574
+     - data, first and last lane of tkeep, tx_user without its zero fields, last
    * - Packet queue
      - 16
-     - 16
-     - open flag, descriptor tag, beats (act_beats)
+     - 26
+     - open flag, descriptor tag, beats (act_beats), flow slot (way and set)
    * - Descriptor queue
      - 8
-     - 135
+     - 134
      - descriptor and packet tag, written through two ports (d0 and d1)
 
 desc_free is registered. It is the smaller of the free entries of the
@@ -240,11 +265,14 @@ is at least two, so a lookup can always push its two descriptors and its
 packet. The aligner is held by ab_ready, which is registered and low while
 the beat queue has no free entry for the next cycle.
 
-The beat queue must hold the last four beats of one packet together with the
-first four beats of the next, which are queued before the next packet is
-requested, and the beats that arrive during the two cycles of request latency
-and the cycle of the registered ab_ready. Ten entries are the least that keep
-one beat per cycle from one slice, and 12 leave two entries of margin.
+A slice sending one beat per cycle holds the four beats of a short packet
+from the cycle it is requested until its first beat leaves four cycles later
+(two cycles to the grant and two back), while four beats of the next packet
+arrive, so eight entries keep one beat per cycle from one slice. The queue
+holds 12, so that a slice whose packets wait while the merge serves the other
+slices takes four more beats before it holds the aligner. In the workload run
+of the testbench 10 and 8 entries lower the figure from 541.7 to 541.5 and
+541.4 Gb/s.
 
 4 Packet pull
 =============
@@ -309,11 +337,12 @@ beats arrive. The following table gives the timing of one slot.
 4.3 Slice side
 --------------
 
-A packet of L beats is requested once its first min(L, 4) beats are in the
-beat queue, once desc_done covers its tag if it is an open packet, and while
-fewer than four of the slice's requests are still waiting for a grant. A
-slice makes at most one request every other cycle, which matches one lookup
-every other cycle. A request fired in cycle r can be granted in cycle r+2.
+A packet of four beats or fewer is requested once all its beats are in the
+beat queue, and a longer one once its first beat is. A beat pushed in the
+cycle of the check counts. An open packet also meets the condition of 3.1. A
+slice requests only while fewer than four of its requests wait for a grant,
+and at most once every other cycle, which matches one lookup every other
+cycle. A request fired in cycle r can be granted in cycle r+2.
 
 Granted packets are sent in order, one beat in each cycle in which stop is
 seen low. The last four beats of a packet (all beats of a shorter one) are
@@ -349,9 +378,11 @@ whatever gaps the slices leave before the last N beats.
 
 Landed beats go straight into the ``tx_`` port register when it is empty or being
 taken and the buffer is empty, and otherwise into a shared buffer of four
-beats. The port register loads from the buffer, is clock-gated by
-``~tx_tvalid | tx_tready``, and drives ``tx_`` directly. A slot is opened in cycle s
-only if the fill below is at most 4::
+beats. The port register loads from the buffer when it is empty or its beat
+is taken, and drives ``tx_`` directly. The first beat of an open packet that
+still waits for a descriptor (section 6) stays in the port register with
+tx_tvalid low, so the register keeps counting as room below. A slot is opened
+in cycle s only if the fill below is at most 4::
 
    fill = buffer + port register + landing(s) + slots(s-3 .. s-1) - departure(s)
 
@@ -405,39 +436,82 @@ each make two descriptors is held back by desc_free instead.
 The merge arbitrates round robin over the four slices and the configuration
 answers and moves one descriptor per cycle into a two-entry output stage, the
 ``desc_`` port register and a skid entry. A winner is taken only while the skid
-entry is empty, so tready reaches only the clock gate and the valid and done
-registers. Slice descriptors get the slice number in the slice field of the
+entry is empty. A slice descriptor can win only once rule 1 of section 6
+allows it. Slice descriptors get the slice number in the slice field of the
 slot (bits 20:19). Configuration answers pass unchanged.
 
 While cmp_hold is high no slice descriptor wins. Descriptors already in the
-output stage still leave, so at most two completions follow the cycle in
-which the merge first sees cmp_hold high.
+output stage still leave, so after the cycle in which the merge first sees
+cmp_hold high at most three completions reach rsc_intmod: the registered
+cmp_valid of a descriptor accepted in the cycle before, and the port register
+and skid entry. The interrupt moderator allows four.
 
-6 Done returns
-==============
+cmp_valid pulses with the descriptor's queue on cmp_queue in the cycle after
+each slice descriptor is accepted on ``desc_``. Answers make no completion.
 
-The merge returns one pulse to a slice for each of its packets whose last
-beat is accepted on ``tx_``, and for each of its descriptors accepted on ``desc_``.
-It also pulses cmp_valid with the descriptor's queue on cmp_queue for every
-slice descriptor accepted on ``desc_``. Answers make no completion. Each pulse is
-registered in the cycle after the acceptance and counted by the slice one
-cycle later, as listed in the following table.
+6 Ordering at the ports
+=======================
 
-.. list-table:: Done returns, for an acceptance in cycle T
+The merge applies both rules of the interface specification (section 4.2)
+between its slice entries and its port registers, with counts kept per slice.
+The slices send in the order of 3.1, and a descriptor and a beat of one slice
+take the same number of cycles to reach the merge, so the order in which they
+arrive there is the order in which they were sent. A descriptor that arrives
+in its slice entry in the same cycle as a beat of its slice lands is taken as
+the earlier of the two. The two rules are applied as follows.
+
+1. Each descriptor that arrives in a slice entry takes the number of beats of
+   its slice that the output buffer and the port register hold, which are the
+   beats that landed in earlier cycles. The count falls with every beat of the
+   slice accepted on ``tx_``. The descriptor can win arbitration in a cycle in
+   which its count is zero, or one with that beat accepted in the same cycle,
+   so it is presented at the earliest in the cycle after the last beat of the
+   packets it covers is accepted.
+2. The first beat of an open packet (kind open, address 0) is marked when it
+   lands with the number of descriptors of its slice that have arrived in the
+   merge. It goes into the port register as usual, but tx_tvalid stays low
+   until as many descriptors of the slice have been accepted on ``desc_``,
+   counting one accepted in the same cycle. The beat is therefore presented at
+   the earliest in the cycle after its last descriptor is accepted.
+
+The counts of rule 2 are 3 bits wide. A slice has at most four descriptors in
+the merge (its two entries, the port register and the skid entry), and a
+descriptor that arrives after the marked beat waits for that beat under rule
+1, so the accepted count reaches the mark and never passes it while the beat
+waits. Only descriptors that rule 1 allows enter the shared output stage, and
+a marked beat waits only for descriptors of its own slice that arrived before
+it, so the waits of the two ports never form a loop. Rule 1 brings tx_tready
+into the arbitration of the same cycle, and rule 2 brings desc_tready into the
+one-bit wait register of the ``tx_`` port.
+
+The following table follows a context that is flushed and reopened in one
+slice, from the cycle x in which the slice sends the last beat of the flushed
+context's last packet P. The flush D and the open packet Q follow it.
+
+.. list-table:: Reopen of a slot, both ports ready
    :header-rows: 1
 
-   * - Signal
-     - On the spine
-     - Counted in the slice
-   * - tx_done
-     - T+1
-     - T+2
-   * - desc_done
-     - T+1
-     - T+2
-   * - cmp_valid, cmp_queue
-     - T+1, to rsc_intmod
-     -
+   * - Cycle
+     - Event
+   * - x
+     - Last beat of P sent (tx_valid register written)
+   * - x+1
+     - D sent, and the first beat of Q at the earliest
+   * - x+2
+     - Last beat of P in the landing register
+   * - x+3
+     - Last beat of P on ``tx_`` and accepted (T). D in its slice entry, wins
+       arbitration counting that beat. First beat of Q in the landing register
+   * - x+4
+     - D on ``desc_`` and accepted. First beat of Q in the port register with
+       tx_tvalid low
+   * - x+5
+     - First beat of Q on ``tx_`` (T+2)
+
+A reopen therefore leaves one cycle (T+1) without a beat of its slice on
+``tx_``, the least the two rules allow. Another slice's beat fills it when one
+was granted between P and Q. While ``desc_`` does not take D, Q waits in the
+port register and ``tx_`` carries no beat of any slice.
 
 7 Loop summary
 ==============
@@ -475,34 +549,57 @@ The loops of the interconnect are summarised in the following table.
 8 Cost of the ordering rules
 ============================
 
-A rule of 3.1 that waits on a done count waits for a round trip across the
-spine. For a descriptor that covers a packet whose last beat is accepted in
-cycle T, tx_done is counted at T+2, the descriptor lands at T+4 and is
-presented on ``desc_`` at T+5. For an open packet that waits on that descriptor,
-accepted at T+5, desc_done is counted at T+7, the request fires at once and
-is granted at T+9, and the packet's first beat is presented at T+14.
+A slice that streams one flow pays the gap of section 6 once for each context.
+A flow of two-beat segments (66-byte header, 62 bytes of payload) into one
+slice, at the reset value of SEGS (32), opens a context with a two-beat
+packet, appends 31 segments, and flushes the context with the last of them.
+The first append starts at buffer offset 128 and takes one line, and the
+other 30 start at offsets 62 down to 4 modulo 64 and take two lines each.
+The following table gives the balance for one context.
 
-Such an open packet therefore leaves a gap of 13 cycles in its slice's
-``tx_`` stream. Other slices fill the gap. A single flow of two-beat segments
-in one slice reopens its context every 32 segments (SEGS), so that slice
-carries 64 beats in 77 cycles (0.83 beats per cycle) when every beat leaves
-as it came in. Appended segments leave without their headers and need fewer
-output beats, which covers part of the gap.
+.. list-table:: One context of the single-flow case
+   :header-rows: 1
 
-A slice stream in which every lookup makes a descriptor is held by the
-descriptor queue, where each descriptor waits for its own packet's tx_done,
-about 18 cycles after its push. A lookup issues only while two entries are
-free beyond those of the lookup in C2, so at most six descriptors wait, and
-such a slice issues one lookup in three cycles (0.67 beats per cycle with
-two-beat packets).
+   * - Item
+     - Cycles
+   * - Input beats (32 segments of 2 beats)
+     - 64
+   * - Output beats (2 + 1 + 30 x 2)
+     - 63
+   * - Gap before the next open packet
+     - 1
+   * - Output cycles
+     - 64
+
+The ordering rules therefore allow exactly one beat per cycle, 542.9 Gb/s at
+943 ps, with no cycle to spare. Any other cycle lost on the slice's ``tx_``
+stream is lost at ``rx_``. The lookup rate, one every other cycle, also matches
+two-beat segments exactly.
+
+For segments of 24 beats (1,460 bytes of payload) at the reset value of BYTES
+(16,384), a context holds 11 segments: the open packet of 24 beats and 10
+appends, of which the two that start within the first 12 bytes of a line take
+23 lines and the rest 24. The next segment does not fit, flushes the context
+in its own lookup (d0, cause bytes) and opens a new one. A context takes 264
+input cycles and 262 output beats plus the gap, which leaves one cycle to
+spare.
+
+In mixed traffic an open packet that directly follows a packet of its own
+slice covered by a descriptor made before it (a single packet, or a context
+flushed by PSH) costs one cycle of ``tx_`` unless another slice had a packet
+granted in between. The output of the workload run of the testbench needs
+0.99 beats for each input beat, so these gaps decide how close that run
+comes to one beat per cycle.
 
 9 Reset
 =======
 
-While rst_n is low every valid, grant, credit and done register of the
+While rst_n is low every valid, grant, credit and count register of the
 interconnect is cleared, the queues are emptied, tx_stop is high and
-tx_tvalid and desc_tvalid are low. A ``tx_`` packet that was being sent is
-abandoned without tlast. The slices leave reset one or two cycles after the
-top. Anything they send in the cycles between is dropped at the top's pin
-registers, and the top sends nothing to them then, because the ingress holds
-rx_tready low through the post-reset sweep.
+tx_tvalid and desc_tvalid are low. tx_tvalid and desc_tvalid are gated with
+the synchronised reset, so they fall from the second clk edge after rst_n
+falls, a cycle before their registers clear, as rx_tready does. A ``tx_``
+packet that was being sent is abandoned without tlast. The slices leave reset
+one or two cycles after the top. Anything they send in the cycles between is
+dropped at the top's pin registers, and the top sends nothing to them then,
+because the ingress holds rx_tready low through the post-reset sweep.

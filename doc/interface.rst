@@ -651,8 +651,11 @@ A reset of tb_clk alone stops time (6.1) and disturbs nothing else.
 The slice (rsc_slice) is hardened once and placed four times. Every port is
 registered inside the slice, and the top registers its side, so each crossing
 of the spine takes one cycle each way. The slice leaves the slice field of
-slots zero; the merge fills it in. The protocols and the depth of every credit
-and stop loop are given in the interconnect section.
+slots zero; the merge fills it in. A slice sends each descriptor after the
+last beat of every packet that it covers, and the first beat of an open packet
+no earlier than every descriptor made before it. The merge applies the rules
+of 4.2 at the ports. The protocols and the depth of every credit and stop loop
+are given in the interconnect section.
 
 .. list-table:: rsc_slice ports
    :header-rows: 1
@@ -713,7 +716,3 @@ and stop loop are given in the interconnect section.
      - in
      - 1
      - One pulse for each descriptor entry freed in the merge
-   * - tx_done, desc_done
-     - in
-     - 1, 1
-     - One pulse for each of this slice's packets whose last beat, and each of its descriptors, was accepted at the top's ports

@@ -29,7 +29,8 @@ module rsc_inq
   // Must equal the credits that rsc_steer starts each slice with.
   localparam int DEPTH   = 12;
   localparam int COUNT_W = $clog2(DEPTH + 1);
-  localparam int BEAT_W  = DATA_W + KEEP_W + 1;
+  localparam int LANE_W  = $clog2(KEEP_W);
+  localparam int BEAT_W  = DATA_W + LANE_W + 1;
 
   logic               test_en;
   logic               pin_valid;
@@ -40,6 +41,8 @@ module rsc_inq
   logic [INFO_W-1:0]  pin_info;
   logic [COUNT_W-1:0] hdr_count;
   logic [COUNT_W-1:0] beat_count;
+  logic [LANE_W-1:0]  pin_top;
+  logic [LANE_W-1:0]  head_top;
 
   assign test_en = scan_en | test_mode;
 
@@ -64,6 +67,14 @@ module rsc_inq
   // ---------------------------------------------------------------------------
   // Header and beat FIFOs
   // ---------------------------------------------------------------------------
+  // tkeep is contiguous from lane 0, so a beat keeps only its highest lane
+  always_comb begin
+    pin_top = '0;
+    for (int lane = 1; lane < KEEP_W; lane++)
+      if (pin_keep[lane])
+        pin_top = LANE_W'(lane);
+  end
+
   rsc_fifo #(
     .WIDTH (INFO_W),
     .DEPTH (DEPTH)
@@ -87,12 +98,17 @@ module rsc_inq
     .rst_n     (rst_n),
     .test_en   (test_en),
     .push      (pin_valid),
-    .push_data ({pin_last, pin_keep, pin_data}),
+    .push_data ({pin_last, pin_top, pin_data}),
     .pop       (beat_pop),
     .head_en   (1'b1),
-    .head_data ({beat_last, beat_keep, beat_data}),
+    .head_data ({beat_last, head_top, beat_data}),
     .count     (beat_count)
   );
+
+  always_comb begin
+    for (int lane = 0; lane < KEEP_W; lane++)
+      beat_keep[lane] = LANE_W'(lane) <= head_top;
+  end
 
   assign hdr_valid  = hdr_count != '0;
   assign beat_valid = beat_count != '0;

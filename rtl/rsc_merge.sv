@@ -19,8 +19,6 @@ module rsc_merge
   input  logic [SLICES-1:0]           sl_desc_valid,
   input  logic [SLICES*DESC_W-1:0]    sl_desc_data,
   output logic [SLICES-1:0]           sl_desc_credit,
-  output logic [SLICES-1:0]           sl_tx_done,
-  output logic [SLICES-1:0]           sl_desc_done,
   input  logic                        cans_valid,
   input  logic [DESC_W-1:0]           cans_data,
   output logic                        cans_ready,
@@ -40,11 +38,19 @@ module rsc_merge
   input  logic                        test_mode
 );
 
-  logic test_en;
+  // width of a count of one slice's beats in the tx_ buffer and port register (up to 5)
+  localparam int HELD_W = 3;
+
+  logic                     test_en;
+  logic [SLICES*HELD_W-1:0] held_next;
+  logic [SLICES-1:0]        beat_depart;
+  logic [SLICES-1:0]        desc_depart;
 
   assign test_en = scan_en | test_mode;
 
-  rsc_merge_tx u_tx (
+  rsc_merge_tx #(
+    .HELD_W (HELD_W)
+  ) u_tx (
     .clk             (clk),
     .rst_n           (rst_n),
     .test_en         (test_en),
@@ -57,7 +63,10 @@ module rsc_merge
     .sl_tx_keep      (sl_tx_keep),
     .sl_tx_last      (sl_tx_last),
     .sl_tx_user      (sl_tx_user),
-    .sl_tx_done      (sl_tx_done),
+    .sl_desc_valid   (sl_desc_valid),
+    .desc_depart     (desc_depart),
+    .held_next       (held_next),
+    .beat_depart     (beat_depart),
     .tx_tdata        (tx_tdata),
     .tx_tkeep        (tx_tkeep),
     .tx_tlast        (tx_tlast),
@@ -66,14 +75,18 @@ module rsc_merge
     .tx_tready       (tx_tready)
   );
 
-  rsc_merge_desc u_desc (
+  rsc_merge_desc #(
+    .HELD_W (HELD_W)
+  ) u_desc (
     .clk            (clk),
     .rst_n          (rst_n),
     .test_en        (test_en),
     .sl_desc_valid  (sl_desc_valid),
     .sl_desc_data   (sl_desc_data),
     .sl_desc_credit (sl_desc_credit),
-    .sl_desc_done   (sl_desc_done),
+    .held_next      (held_next),
+    .beat_depart    (beat_depart),
+    .desc_depart    (desc_depart),
     .cans_valid     (cans_valid),
     .cans_data      (cans_data),
     .cans_ready     (cans_ready),

@@ -4,14 +4,18 @@
 
 module rsc_merge_desc
   import rsc_pkg::*;
-(
+#(
+  parameter int HELD_W = 3
+) (
   input  logic                     clk,
   input  logic                     rst_n,
   input  logic                     test_en,
   input  logic [SLICES-1:0]        sl_desc_valid,
   input  logic [SLICES*DESC_W-1:0] sl_desc_data,
   output logic [SLICES-1:0]        sl_desc_credit,
-  output logic [SLICES-1:0]        sl_desc_done,
+  input  logic [SLICES*HELD_W-1:0] held_next,
+  input  logic [SLICES-1:0]        beat_depart,
+  output logic [SLICES-1:0]        desc_depart,
   input  logic                     cans_valid,
   input  logic [DESC_W-1:0]        cans_data,
   output logic                     cans_ready,
@@ -36,15 +40,25 @@ module rsc_merge_desc
   // ---------------------------------------------------------------------------
   // Slice entries, pin register and hold entry
   // ---------------------------------------------------------------------------
+  // A slice sends a descriptor after the last beats of the packets it covers,
+  // so those beats are among the ones of that slice that the tx_ side holds
+  // when the descriptor arrives. Each entry counts them down as they leave,
+  // and the descriptor can win once none is left, counting one that is
+  // accepted in the same cycle.
   for (genvar i = 0; i < SLICES; i++) begin : gen_slice
     logic              in_valid;
     logic              in_clk;
     logic [DESC_W-1:0] in_data;
+    logic [HELD_W-1:0] in_wait;
     logic              hold_valid;
     logic              hold_clk;
     logic [DESC_W-1:0] hold_data;
+    logic [HELD_W-1:0] hold_wait;
     logic              move;
     logic [DESC_W-1:0] slice_data;
+    logic [HELD_W-1:0] in_left;
+    logic [HELD_W-1:0] hold_left;
+    logic [HELD_W-1:0] head_left;
 
     // The pin entry moves to the hold entry unless it leaves at once, so it
     // is free for the next arrival whenever the slice still has a credit.
@@ -81,11 +95,27 @@ module rsc_merge_desc
     end
 
     always_comb begin
+      in_left   = in_wait - HELD_W'((in_wait != '0) & beat_depart[i]);
+      hold_left = hold_wait - HELD_W'((hold_wait != '0) & beat_depart[i]);
+      head_left = hold_valid ? hold_left : in_left;
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        in_wait   <= '0;
+        hold_wait <= '0;
+      end else begin
+        in_wait   <= sl_desc_valid[i] ? held_next[i*HELD_W +: HELD_W] : in_left;
+        hold_wait <= move ? in_left : hold_left;
+      end
+    end
+
+    always_comb begin
       slice_data = hold_valid ? hold_data : in_data;
       slice_data[SLICE_BIT +: 2] = slice_data[SLICE_BIT +: 2] | 2'(i);
     end
 
-    assign cand_valid[i] = (hold_valid | in_valid) & ~cmp_hold;
+    assign cand_valid[i] = (hold_valid | in_valid) & (head_left == '0) & ~cmp_hold;
     assign cand_data[i]  = slice_data;
   end
 
@@ -144,7 +174,7 @@ module rsc_merge_desc
   logic [2:0]        skid_source;
 
   assign load_out = ~out_valid | desc_tready;
-  assign depart   = out_valid & desc_tready;
+  assign depart   = desc_tvalid & desc_tready;
 
   rsc_clock_gate u_out_gate (
     .clk     (clk),
@@ -181,21 +211,23 @@ module rsc_merge_desc
     end
   end
 
+  // desc_tvalid falls with the synchronised reset, a cycle before its register clears
   assign desc_tdata  = out_data;
-  assign desc_tvalid = out_valid;
+  assign desc_tvalid = out_valid & rst_n;
+
+  always_comb begin
+    for (int i = 0; i < SLICES; i++)
+      desc_depart[i] = depart & (out_source == 3'(i));
+  end
 
   // ---------------------------------------------------------------------------
-  // Completions and descriptor done, by slice
+  // Completions
   // ---------------------------------------------------------------------------
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      cmp_valid    <= 1'b0;
-      sl_desc_done <= '0;
-    end else begin
+    if (!rst_n)
+      cmp_valid <= 1'b0;
+    else
       cmp_valid <= depart & (out_source != ANSWER);
-      for (int i = 0; i < SLICES; i++)
-        sl_desc_done[i] <= depart & (out_source == 3'(i));
-    end
   end
 
   always_ff @(posedge clk)

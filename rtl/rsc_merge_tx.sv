@@ -4,7 +4,9 @@
 
 module rsc_merge_tx
   import rsc_pkg::*;
-(
+#(
+  parameter int HELD_W = 3
+) (
   input  logic                        clk,
   input  logic                        rst_n,
   input  logic                        test_en,
@@ -17,7 +19,10 @@ module rsc_merge_tx
   input  logic [SLICES*KEEP_W-1:0]    sl_tx_keep,
   input  logic [SLICES-1:0]           sl_tx_last,
   input  logic [SLICES*TX_USER_W-1:0] sl_tx_user,
-  output logic [SLICES-1:0]           sl_tx_done,
+  input  logic [SLICES-1:0]           sl_desc_valid,
+  input  logic [SLICES-1:0]           desc_depart,
+  output logic [SLICES*HELD_W-1:0]    held_next,
+  output logic [SLICES-1:0]           beat_depart,
   output logic [DATA_W-1:0]           tx_tdata,
   output logic [KEEP_W-1:0]           tx_tkeep,
   output logic                        tx_tlast,
@@ -35,6 +40,9 @@ module rsc_merge_tx
   localparam int BEAT_W    = 1 + TX_USER_W + KEEP_W + DATA_W;
   localparam int USER_LSB  = DATA_W + KEEP_W;
   localparam int SLICE_LSB = USER_LSB + TXU_SLOT + SLOT_W - 2;
+  localparam int ADDR_W    = TXU_WINDOW - TXU_ADDR;
+  localparam int MARK_W    = 3;
+  localparam int WORD_W    = 1 + MARK_W + BEAT_W;
 
   // ---------------------------------------------------------------------------
   // Requests, one FIFO per slice behind the pin register
@@ -140,7 +148,6 @@ module rsc_merge_tx
 
   always_comb begin
     history_count = 2'(history[0]) + 2'(history[1]) + 2'(history[2]);
-    depart        = out_valid & tx_tready;
     fill          = 4'(buf_count) + 4'(out_valid) + 4'(arrive) + 4'(history_count);
     go            = fill <= 4'(SKID) + 4'(depart);
   end
@@ -232,25 +239,79 @@ module rsc_merge_tx
     grant_beats_q <= win_beats;
 
   // ---------------------------------------------------------------------------
+  // Descriptors ahead of an open packet
+  // ---------------------------------------------------------------------------
+  // A slice sends an open packet's first beat no earlier than the last
+  // descriptor made before it, so every descriptor that it waits for has
+  // reached the merge when the beat lands. The beat is marked with the count
+  // of that slice's arrived descriptors and is presented once as many have
+  // been accepted on desc_. Descriptors that arrive later wait for this beat,
+  // so the accepted count never passes the mark.
+  logic [MARK_W-1:0] desc_arrived [SLICES];
+  logic [MARK_W-1:0] desc_left    [SLICES];
+  logic              arrive_open;
+  logic [MARK_W-1:0] arrive_mark;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int i = 0; i < SLICES; i++) begin
+        desc_arrived[i] <= '0;
+        desc_left[i]    <= '0;
+      end
+    end else begin
+      for (int i = 0; i < SLICES; i++) begin
+        desc_arrived[i] <= desc_arrived[i] + MARK_W'(sl_desc_valid[i]);
+        desc_left[i]    <= desc_left[i] + MARK_W'(desc_depart[i]);
+      end
+    end
+  end
+
+  assign arrive_open = (land[USER_LSB + TXU_KIND +: 2] == KIND_OPEN) & (land[USER_LSB + TXU_ADDR +: ADDR_W] == '0);
+  assign arrive_mark = desc_arrived[arrive_slice];
+
+  // ---------------------------------------------------------------------------
   // Shared output buffer and port register
   // ---------------------------------------------------------------------------
+  // A waiting open beat stays in the port register with tx_tvalid low, so the
+  // port register still counts as room in the stop loop.
   logic              load_out;
-  logic [BEAT_W-1:0] buf_head;
+  logic              from_buf;
+  logic              head_valid;
+  logic [WORD_W-1:0] buf_head;
+  logic [WORD_W-1:0] head;
+  logic [1:0]        head_slice;
+  logic              head_wait;
   logic              out_clk;
   logic [BEAT_W-1:0] out_word;
+  logic [MARK_W-1:0] out_mark;
+  logic [1:0]        out_slice;
+  logic              out_wait;
+  logic              out_wait_next;
 
-  assign load_out = ~out_valid | tx_tready;
+  always_comb begin
+    load_out   = ~out_valid | depart;
+    from_buf   = buf_count != '0;
+    head_valid = from_buf | arrive;
+    head       = from_buf ? buf_head : {arrive_open, arrive_mark, arrive_word};
+    head_slice = head[SLICE_LSB +: 2];
+    head_wait  = head[WORD_W-1]
+               & (desc_left[head_slice] + MARK_W'(desc_depart[head_slice]) != head[BEAT_W +: MARK_W]);
+    if (load_out)
+      out_wait_next = head_valid & head_wait;
+    else
+      out_wait_next = out_wait & (desc_left[out_slice] + MARK_W'(desc_depart[out_slice]) != out_mark);
+  end
 
   rsc_fifo #(
-    .WIDTH (BEAT_W),
+    .WIDTH (WORD_W),
     .DEPTH (SKID)
   ) u_buf (
     .clk       (clk),
     .rst_n     (rst_n),
     .test_en   (test_en),
-    .push      (arrive & ~(load_out & (buf_count == '0))),
-    .push_data (arrive_word),
-    .pop       (load_out & (buf_count != '0)),
+    .push      (arrive & ~(load_out & ~from_buf)),
+    .push_data ({arrive_open, arrive_mark, arrive_word}),
+    .pop       (load_out & from_buf),
     .head_en   (1'b1),
     .head_data (buf_head),
     .count     (buf_count)
@@ -263,31 +324,53 @@ module rsc_merge_tx
     .gclk    (out_clk)
   );
 
-  always_ff @(posedge out_clk)
-    out_word <= (buf_count != '0) ? buf_head : arrive_word;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      out_valid <= 1'b0;
-    else if (load_out)
-      out_valid <= (buf_count != '0) | arrive;
+  always_ff @(posedge out_clk) begin
+    out_word <= head[BEAT_W-1:0];
+    out_mark <= head[BEAT_W +: MARK_W];
   end
 
-  assign tx_tvalid = out_valid;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+      out_wait  <= 1'b0;
+    end else begin
+      if (load_out)
+        out_valid <= head_valid;
+      out_wait <= out_wait_next;
+    end
+  end
+
+  // tx_tvalid falls with the synchronised reset, a cycle before its register clears
+  assign tx_tvalid = out_valid & ~out_wait & rst_n;
   assign tx_tlast  = out_word[BEAT_W-1];
   assign tx_tuser  = out_word[USER_LSB +: TX_USER_W];
   assign tx_tkeep  = out_word[DATA_W +: KEEP_W];
   assign tx_tdata  = out_word[DATA_W-1:0];
+  assign out_slice = out_word[SLICE_LSB +: 2];
+  assign depart    = tx_tvalid & tx_tready;
 
   // ---------------------------------------------------------------------------
-  // Packet done, by slice
+  // Beats held, by slice
   // ---------------------------------------------------------------------------
+  // A descriptor of a slice waits for the beats of that slice held here when
+  // it arrives, since each of them left the slice before it.
+  logic [HELD_W-1:0] held [SLICES];
+
+  always_comb begin
+    for (int i = 0; i < SLICES; i++) begin
+      beat_depart[i]                 = depart & (out_slice == 2'(i));
+      held_next[i*HELD_W +: HELD_W]  = held[i] + HELD_W'(arrive_q[i]) - HELD_W'(beat_depart[i]);
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (!rst_n)
-      sl_tx_done <= '0;
-    else
+    if (!rst_n) begin
       for (int i = 0; i < SLICES; i++)
-        sl_tx_done[i] <= depart & tx_tlast & (out_word[SLICE_LSB +: 2] == 2'(i));
+        held[i] <= '0;
+    end else begin
+      for (int i = 0; i < SLICES; i++)
+        held[i] <= held_next[i*HELD_W +: HELD_W];
+    end
   end
 
 endmodule

@@ -10,6 +10,7 @@ module rsc_outq
   input  logic                 act_valid,
   input  logic                 act_open,
   input  logic [7:0]           act_beats,
+  input  logic [SLOT_W-3:0]    act_slot,
   input  logic                 d0_valid,
   input  logic [DESC_W-1:0]    d0_data,
   input  logic                 d1_valid,
@@ -33,8 +34,6 @@ module rsc_outq
   output logic                 desc_valid,
   output logic [DESC_W-1:0]    desc_data,
   input  logic                 desc_credit,
-  input  logic                 tx_done,
-  input  logic                 desc_done,
   input  logic                 scan_en,
   input  logic                 test_mode
 );
@@ -45,8 +44,12 @@ module rsc_outq
   localparam int BEATS      = 12;
   localparam int PACKETS    = 16;
   localparam int DESCS      = 8;
-  localparam int ORDER_W    = 7;
-  localparam int BEAT_W     = 1 + TX_USER_W + KEEP_W + DATA_W;
+  localparam int ORDER_W    = 6;
+  localparam int CTX_W      = SLOT_W - 2;
+  localparam int LANE_W     = $clog2(KEEP_W);
+  localparam int LINE_W     = TXU_WINDOW - TXU_ADDR - LANE_W;
+  localparam int USER_W     = 2 + CTX_W + QUEUE_W + LINE_W + (TX_USER_W - TXU_WINDOW);
+  localparam int BEAT_W     = 1 + USER_W + 2 * LANE_W + DATA_W;
   localparam int BEAT_CNT_W = $clog2(BEATS + 1);
   localparam int PKT_PTR_W  = $clog2(PACKETS) + 1;
   localparam int DESC_CNT_W = $clog2(DESCS + 1);
@@ -62,22 +65,16 @@ module rsc_outq
   logic grant_q;
   logic stop_q;
   logic credit_q;
-  logic tx_done_q;
-  logic desc_done_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      grant_q     <= 1'b0;
-      stop_q      <= 1'b1;
-      credit_q    <= 1'b0;
-      tx_done_q   <= 1'b0;
-      desc_done_q <= 1'b0;
+      grant_q  <= 1'b0;
+      stop_q   <= 1'b1;
+      credit_q <= 1'b0;
     end else begin
-      grant_q     <= tx_grant;
-      stop_q      <= tx_stop;
-      credit_q    <= desc_credit;
-      tx_done_q   <= tx_done;
-      desc_done_q <= desc_done;
+      grant_q  <= tx_grant;
+      stop_q   <= tx_stop;
+      credit_q <= desc_credit;
     end
   end
 
@@ -89,17 +86,20 @@ module rsc_outq
   // made up to and including its own d0.
   logic [ORDER_W-1:0] packets_made;
   logic [ORDER_W-1:0] descs_made;
-  logic [ORDER_W-1:0] desc_done_count;
+  logic [ORDER_W-1:0] packets_sent;
+  logic [ORDER_W-1:0] descs_sent;
+  logic               desc_credit_ready;
+  logic               packet_end;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      packets_made    <= '0;
-      descs_made      <= '0;
-      desc_done_count <= '0;
+      packets_made <= '0;
+      descs_made   <= '0;
+      packets_sent <= '0;
     end else begin
-      packets_made    <= packets_made + ORDER_W'(act_valid);
-      descs_made      <= descs_made + ORDER_W'(d0_valid) + ORDER_W'(d1_valid);
-      desc_done_count <= desc_done_count + ORDER_W'(desc_done_q);
+      packets_made <= packets_made + ORDER_W'(act_valid);
+      descs_made   <= descs_made + ORDER_W'(d0_valid) + ORDER_W'(d1_valid);
+      packets_sent <= packets_sent + ORDER_W'(packet_end);
     end
   end
 
@@ -112,37 +112,91 @@ module rsc_outq
   logic [PKT_PTR_W-1:0] pkt_send_next;
   logic [PKT_PTR_W-1:0] pkt_used_push;
   logic [PKT_W-1:0]     pkt_entry [PACKETS];
+  logic [PACKETS-1:0]   pkt_live;
+  logic [PACKETS-1:0]   pkt_match;
+  logic [PACKETS-1:0]   pkt_open;
+  logic                 d0_free;
 
+  // A flush of an old context whose flow slot matches no unsent packet waits
+  // for no packet. A scanner flush also waits while an open packet is unsent,
+  // so it never reaches desc_ ahead of the data of a context opened before
+  // it. Single packets carry a zero slot, which at worst holds a flush of way
+  // 0 in set 0 longer.
   for (genvar e = 0; e < PACKETS; e++) begin : gen_pkt
     logic             entry_clk;
     logic [PKT_W-1:0] stored;
+    logic [CTX_W-1:0] slot;
+    logic             push_here;
+
+    assign push_here = act_valid & (pkt_write[PKT_PTR_W-2:0] == (PKT_PTR_W-1)'(e));
 
     rsc_clock_gate u_gate (
       .clk     (clk),
-      .en      (act_valid & (pkt_write[PKT_PTR_W-2:0] == (PKT_PTR_W-1)'(e))),
+      .en      (push_here),
       .test_en (test_en),
       .gclk    (entry_clk)
     );
 
-    always_ff @(posedge entry_clk)
+    always_ff @(posedge entry_clk) begin
       stored <= {act_open, descs_made + ORDER_W'(d0_valid), act_beats};
+      slot   <= act_slot;
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        pkt_live[e] <= 1'b0;
+      else if (push_here)
+        pkt_live[e] <= 1'b1;
+      else if (packet_end & (pkt_send[PKT_PTR_W-2:0] == (PKT_PTR_W-1)'(e)))
+        pkt_live[e] <= 1'b0;
+    end
 
     assign pkt_entry[e] = stored;
+    assign pkt_match[e] = pkt_live[e] & (slot == d0_data[DSC_SLOT +: CTX_W]);
+    assign pkt_open[e]  = pkt_live[e] & stored[PKT_W-1];
   end
+
+  assign d0_free = (pkt_match == '0) & (act_valid | (pkt_open == '0));
 
   // ---------------------------------------------------------------------------
   // Beat queue
   // ---------------------------------------------------------------------------
+  // A beat is stored without the parts of tx_user that are zero in the slice
+  // (the byte address below the line and the slice field of the slot), and
+  // its tkeep, which is always one contiguous run of lanes, as the first and
+  // last lane of that run.
   logic                  beat_push;
   logic                  send;
   logic [BEAT_CNT_W-1:0] beat_count;
   logic [BEAT_CNT_W-1:0] beat_count_next;
+  logic [USER_W-1:0]     push_user;
+  logic [LANE_W-1:0]     push_first;
+  logic [LANE_W-1:0]     push_last;
   logic                  tx_last_next;
+  logic [USER_W-1:0]     head_user;
+  logic [LANE_W-1:0]     head_first;
+  logic [LANE_W-1:0]     head_last;
+  logic [DATA_W-1:0]     tx_data_next;
   logic [TX_USER_W-1:0]  tx_user_next;
   logic [KEEP_W-1:0]     tx_keep_next;
-  logic [DATA_W-1:0]     tx_data_next;
 
   assign beat_push = ab_valid & ab_ready;
+
+  always_comb begin
+    push_user = {ab_user[TX_USER_W-1:TXU_WINDOW],
+                 ab_user[TXU_ADDR + LANE_W +: LINE_W],
+                 ab_user[TXU_QUEUE +: QUEUE_W],
+                 ab_user[TXU_SLOT +: CTX_W],
+                 ab_user[TXU_KIND +: 2]};
+    push_first = '0;
+    for (int lane = KEEP_W - 1; lane >= 0; lane--)
+      if (ab_keep[lane])
+        push_first = LANE_W'(lane);
+    push_last = '0;
+    for (int lane = 0; lane < KEEP_W; lane++)
+      if (ab_keep[lane])
+        push_last = LANE_W'(lane);
+  end
 
   rsc_fifo #(
     .WIDTH (BEAT_W),
@@ -152,12 +206,24 @@ module rsc_outq
     .rst_n     (rst_n),
     .test_en   (test_en),
     .push      (beat_push),
-    .push_data ({ab_last, ab_user, ab_keep, ab_data}),
+    .push_data ({ab_last, push_user, push_first, push_last, ab_data}),
     .pop       (send),
     .head_en   (send),
-    .head_data ({tx_last_next, tx_user_next, tx_keep_next, tx_data_next}),
+    .head_data ({tx_last_next, head_user, head_first, head_last, tx_data_next}),
     .count     (beat_count)
   );
+
+  // the head is zero while no beat is sent, so only tkeep needs the send term
+  always_comb begin
+    tx_user_next = '0;
+    tx_user_next[TX_USER_W-1:TXU_WINDOW]        = head_user[USER_W-1 -: TX_USER_W - TXU_WINDOW];
+    tx_user_next[TXU_ADDR + LANE_W +: LINE_W]   = head_user[2 + CTX_W + QUEUE_W +: LINE_W];
+    tx_user_next[TXU_QUEUE +: QUEUE_W]          = head_user[2 + CTX_W +: QUEUE_W];
+    tx_user_next[TXU_SLOT +: CTX_W]             = head_user[2 +: CTX_W];
+    tx_user_next[TXU_KIND +: 2]                 = head_user[1:0];
+    for (int lane = 0; lane < KEEP_W; lane++)
+      tx_keep_next[lane] = send & (LANE_W'(lane) >= head_first) & (LANE_W'(lane) <= head_last);
+  end
 
   assign beat_count_next = beat_count + BEAT_CNT_W'(beat_push) - BEAT_CNT_W'(send);
 
@@ -171,14 +237,19 @@ module rsc_outq
   // ---------------------------------------------------------------------------
   // Requests
   // ---------------------------------------------------------------------------
-  // A packet is requested once its first LEAD beats (all of a shorter one)
-  // are queued and, for an open packet, once desc_done covers its tag. At
-  // most one request every other cycle, so avail can take the length late.
+  // A packet of LEAD beats or fewer takes the slots that follow its grant, so
+  // it waits for all its beats, a longer one only for its first. A beat
+  // pushed in this cycle counts. A short open packet also waits until at most
+  // one descriptor made before it is unsent and that one holds a credit, so
+  // that descriptor leaves no later than the packet's first beat. At most one
+  // request every other cycle, so avail can take the length late.
   logic [PKT_W-1:0]   req_entry;
   logic               req_open;
+  logic               req_long;
   logic [ORDER_W-1:0] req_tag;
   logic [7:0]         req_beats;
   logic [7:0]         req_need;
+  logic               req_ready;
   logic [8:0]         avail;
   logic [ORDER_W-1:0] desc_wait;
   logic               desc_covered;
@@ -190,11 +261,13 @@ module rsc_outq
     req_beats    = req_entry[7:0];
     req_tag      = req_entry[8 +: ORDER_W];
     req_open     = req_entry[PKT_W-1];
-    req_need     = (req_beats > 8'(LEAD)) ? 8'(LEAD) : req_beats;
-    desc_wait    = req_tag - desc_done_count;
-    desc_covered = desc_wait[ORDER_W-1] | (desc_wait == '0) | ((desc_wait == ORDER_W'(1)) & desc_done_q);
+    req_long     = req_beats > 8'(LEAD);
+    req_need     = req_long ? 8'd1 : req_beats;
+    req_ready    = ($signed(avail) >= $signed({1'b0, req_need})) | (beat_push & (avail == {1'b0, req_need} - 9'd1));
+    desc_wait    = req_tag - descs_sent;
+    desc_covered = desc_wait[ORDER_W-1] | (desc_wait == '0) | ((desc_wait == ORDER_W'(1)) & desc_credit_ready);
     req_fire     = (pkt_req != pkt_write) & ~tx_req & ((req_out != 3'(REQS)) | grant_q)
-                 & ($signed(avail) >= $signed({1'b0, req_need})) & (~req_open | desc_covered);
+                 & req_ready & (~req_open | req_long | desc_covered);
   end
 
   always_ff @(posedge clk) begin
@@ -218,35 +291,50 @@ module rsc_outq
   // Beat stream
   // ---------------------------------------------------------------------------
   // The last LEAD beats of a packet leave only when all of them are queued,
-  // so the merge can grant the next packet LEAD slots ahead. send_ok is
-  // worked out a cycle early, which leaves only the grant and stop pins on
-  // the path to the 634 read selects.
-  logic [2:0] granted;
-  logic       active;
-  logic [7:0] remain;
-  logic [7:0] remain_now;
-  logic [7:0] remain_next;
-  logic [7:0] send_beats;
-  logic [7:0] next_beats;
-  logic       active_next;
-  logic       packet_end;
-  logic       send_ok;
-  logic       send_ok_next;
+  // so the merge can grant the next packet LEAD slots ahead. Gaps before them
+  // are allowed, so a longer open packet holds back its first beat until at
+  // most one descriptor made before it is unsent and that one fires. send_ok
+  // is worked out a cycle early, which leaves only the grant and stop pins on
+  // the path to the read selects.
+  logic [2:0]         granted;
+  logic               active;
+  logic [7:0]         remain;
+  logic [7:0]         remain_now;
+  logic [7:0]         remain_next;
+  logic [PKT_W-1:0]   send_entry;
+  logic [PKT_W-1:0]   next_entry;
+  logic [PKT_W-1:0]   first_entry;
+  logic [ORDER_W-1:0] send_wait;
+  logic [ORDER_W-1:0] next_wait;
+  logic [ORDER_W-1:0] first_wait;
+  logic               first_clear;
+  logic               active_next;
+  logic               send_ok;
+  logic               send_ok_next;
+  logic               desc_fire;
+  logic               desc_credit_next;
 
   assign send = send_ok & ((granted != '0) | grant_q) & ~stop_q;
 
   always_comb begin
-    send_beats    = pkt_entry[pkt_send[PKT_PTR_W-2:0]][7:0];
-    next_beats    = pkt_entry[pkt_send[PKT_PTR_W-2:0] + 1'b1][7:0];
-    remain_now    = active ? remain : send_beats;
+    send_entry    = pkt_entry[pkt_send[PKT_PTR_W-2:0]];
+    next_entry    = pkt_entry[pkt_send[PKT_PTR_W-2:0] + 1'b1];
+    remain_now    = active ? remain : send_entry[7:0];
     packet_end    = send & (remain_now == 8'd1);
     active_next   = send ? ~packet_end : active;
     remain_next   = send ? remain_now - 8'd1 : remain;
     pkt_send_next = pkt_send + PKT_PTR_W'(packet_end);
+    first_entry   = packet_end ? next_entry : send_entry;
     if (!active_next)
-      remain_next = packet_end ? next_beats : send_beats;
+      remain_next = first_entry[7:0];
+    send_wait     = send_entry[8 +: ORDER_W] - descs_sent;
+    next_wait     = next_entry[8 +: ORDER_W] - descs_sent;
+    first_wait    = packet_end ? next_wait : send_wait;
+    first_clear   = active_next | ~first_entry[PKT_W-1] | first_wait[ORDER_W-1] | (first_wait == '0)
+                  | ((first_wait == ORDER_W'(1)) & (desc_fire | desc_credit_next))
+                  | ((first_wait == ORDER_W'(2)) & desc_fire & desc_credit_next);
     if (remain_next > 8'(LEAD))
-      send_ok_next = beat_count_next != '0;
+      send_ok_next = (beat_count_next != '0) & first_clear;
     else
       send_ok_next = {4'd0, beat_count_next} >= remain_next;
   end
@@ -302,20 +390,25 @@ module rsc_outq
     .DEPTH   (DESCS),
     .ORDER_W (ORDER_W)
   ) u_desc (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .test_en    (test_en),
-    .d0_valid   (d0_valid),
-    .d0_data    (d0_data),
-    .d0_tag     (packets_made),
-    .d1_valid   (d1_valid),
-    .d1_data    (d1_data),
-    .d1_tag     (packets_made + ORDER_W'(act_valid)),
-    .tx_done_q  (tx_done_q),
-    .credit_q   (credit_q),
-    .count_push (desc_count_push),
-    .desc_valid (desc_valid),
-    .desc_data  (desc_data)
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .test_en      (test_en),
+    .d0_valid     (d0_valid),
+    .d0_data      (d0_data),
+    .d0_tag       (d0_free ? packets_sent : packets_made),
+    .d1_valid     (d1_valid),
+    .d1_data      (d1_data),
+    .d1_tag       (packets_made + ORDER_W'(act_valid)),
+    .packets_sent (packets_sent),
+    .desc_credit  (desc_credit),
+    .credit_q     (credit_q),
+    .count_push   (desc_count_push),
+    .sent         (descs_sent),
+    .fire         (desc_fire),
+    .credit_ready (desc_credit_ready),
+    .credit_next  (desc_credit_next),
+    .desc_valid   (desc_valid),
+    .desc_data    (desc_data)
   );
 
   // ---------------------------------------------------------------------------

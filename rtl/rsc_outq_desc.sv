@@ -17,9 +17,14 @@ module rsc_outq_desc
   input  logic                       d1_valid,
   input  logic [DESC_W-1:0]          d1_data,
   input  logic [ORDER_W-1:0]         d1_tag,
-  input  logic                       tx_done_q,
+  input  logic [ORDER_W-1:0]         packets_sent,
+  input  logic                       desc_credit,
   input  logic                       credit_q,
   output logic [$clog2(DEPTH+1)-1:0] count_push,
+  output logic [ORDER_W-1:0]         sent,
+  output logic                       fire,
+  output logic                       credit_ready,
+  output logic                       credit_next,
   output logic                       desc_valid,
   output logic [DESC_W-1:0]          desc_data
 );
@@ -36,12 +41,12 @@ module rsc_outq_desc
   logic [WORD_W-1:0]  entry [DEPTH];
   logic [PTR_W-1:0]   second_ptr;
   logic [1:0]         credits;
-  logic [ORDER_W-1:0] done_count;
+  logic [1:0]         credits_next;
   logic [WORD_W-1:0]  head;
   logic [ORDER_W-1:0] head_tag;
   logic [ORDER_W-1:0] wait_count;
   logic               covered;
-  logic               fire;
+  logic [ORDER_W-1:0] sent_next;
 
   // ---------------------------------------------------------------------------
   // Two write ports, d0 ahead of d1
@@ -71,19 +76,27 @@ module rsc_outq_desc
   end
 
   // ---------------------------------------------------------------------------
-  // Head and the tx_done rule
+  // Head, sent after the packets it covers
   // ---------------------------------------------------------------------------
-  // The tag is the number of packets made before the descriptor. A tx_done
-  // pulse in the pin register counts at once, so a tag that is one short
-  // still passes.
+  // The tag is the number of packets made before the descriptor. The sent
+  // count is registered, so the descriptor leaves at least a cycle after the
+  // last beat of the last packet it covers.
   always_comb begin
     head = '0;
     for (int e = 0; e < DEPTH; e++)
       head = head | (entry[e] & {WORD_W{read_ptr[e]}});
-    head_tag   = head[DESC_W +: ORDER_W];
-    wait_count = head_tag - done_count;
-    covered    = wait_count[ORDER_W-1] | (wait_count == '0) | ((wait_count == ORDER_W'(1)) & tx_done_q);
-    fire       = (count != '0) & covered & ((credits != '0) | credit_q);
+    head_tag     = head[DESC_W +: ORDER_W];
+    wait_count   = head_tag - packets_sent;
+    covered      = wait_count[ORDER_W-1] | (wait_count == '0);
+    credit_ready = (credits != '0) | credit_q;
+    fire         = (count != '0) & covered & credit_ready;
+  end
+
+  // state of the next cycle, for the open packet check in rsc_outq
+  always_comb begin
+    sent_next    = sent + ORDER_W'(fire);
+    credits_next = credits + 2'(credit_q) - 2'(fire);
+    credit_next  = (credits_next != '0) | desc_credit;
   end
 
   assign count_push = count + COUNT_W'(d0_valid) + COUNT_W'(d1_valid);
@@ -94,15 +107,15 @@ module rsc_outq_desc
       read_ptr   <= DEPTH'(1);
       count      <= '0;
       credits    <= 2'(CREDITS);
-      done_count <= '0;
+      sent       <= '0;
       desc_valid <= 1'b0;
     end else begin
       write_ptr  <= write_ptr + PTR_W'(d0_valid) + PTR_W'(d1_valid);
       if (fire)
         read_ptr <= {read_ptr[DEPTH-2:0], read_ptr[DEPTH-1]};
       count      <= count_push - COUNT_W'(fire);
-      credits    <= credits + 2'(credit_q) - 2'(fire);
-      done_count <= done_count + ORDER_W'(tx_done_q);
+      credits    <= credits_next;
+      sent       <= sent_next;
       desc_valid <= fire;
     end
   end

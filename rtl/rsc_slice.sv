@@ -43,9 +43,7 @@ module rsc_slice
 
   output logic                  desc_valid,
   output logic [DESC_W-1:0]     desc_data,
-  input  logic                  desc_credit,
-  input  logic                  tx_done,
-  input  logic                  desc_done
+  input  logic                  desc_credit
 );
 
   // The control queue must hold one entry for every packet that the input
@@ -250,6 +248,7 @@ module rsc_slice
     .act_valid    (act_valid),
     .act_open     (act_open),
     .act_beats    (act.beats),
+    .act_slot     (act.user[TXU_SLOT +: SLOT_W-2]),
     .d0_valid     (d0_valid),
     .d0_data      (d0_data),
     .d1_valid     (d1_valid),
@@ -273,8 +272,6 @@ module rsc_slice
     .desc_valid   (desc_valid),
     .desc_data    (desc_data),
     .desc_credit  (desc_credit),
-    .tx_done      (tx_done),
-    .desc_done    (desc_done),
     .scan_en      (scan_en),
     .test_mode    (test_mode)
   );

@@ -248,8 +248,6 @@ module rsc_top
   logic [3:0]                 desc_valid;
   logic [3:0][DESC_W-1:0]     desc_data;
   logic [3:0]                 desc_credit;
-  logic [3:0]                 tx_done;
-  logic [3:0]                 desc_done;
 
   rsc_slice u_slice0 (
     .clk          (clk),
@@ -280,9 +278,7 @@ module rsc_top
     .tx_user      (tx_user[0]),
     .desc_valid   (desc_valid[0]),
     .desc_data    (desc_data[0]),
-    .desc_credit  (desc_credit[0]),
-    .tx_done      (tx_done[0]),
-    .desc_done    (desc_done[0])
+    .desc_credit  (desc_credit[0])
   );
 
   rsc_slice u_slice1 (
@@ -314,9 +310,7 @@ module rsc_top
     .tx_user      (tx_user[1]),
     .desc_valid   (desc_valid[1]),
     .desc_data    (desc_data[1]),
-    .desc_credit  (desc_credit[1]),
-    .tx_done      (tx_done[1]),
-    .desc_done    (desc_done[1])
+    .desc_credit  (desc_credit[1])
   );
 
   rsc_slice u_slice2 (
@@ -348,9 +342,7 @@ module rsc_top
     .tx_user      (tx_user[2]),
     .desc_valid   (desc_valid[2]),
     .desc_data    (desc_data[2]),
-    .desc_credit  (desc_credit[2]),
-    .tx_done      (tx_done[2]),
-    .desc_done    (desc_done[2])
+    .desc_credit  (desc_credit[2])
   );
 
   rsc_slice u_slice3 (
@@ -382,9 +374,7 @@ module rsc_top
     .tx_user      (tx_user[3]),
     .desc_valid   (desc_valid[3]),
     .desc_data    (desc_data[3]),
-    .desc_credit  (desc_credit[3]),
-    .tx_done      (tx_done[3]),
-    .desc_done    (desc_done[3])
+    .desc_credit  (desc_credit[3])
   );
 
   // the tb_clk chain holds no slice segment
@@ -412,8 +402,6 @@ module rsc_top
     .sl_desc_valid   (desc_valid),
     .sl_desc_data    (desc_data),
     .sl_desc_credit  (desc_credit),
-    .sl_tx_done      (tx_done),
-    .sl_desc_done    (desc_done),
     .cans_valid      (cans_valid),
     .cans_data       (cans_data),
     .cans_ready      (cans_ready),

@@ -488,7 +488,7 @@ package rsc_tb_model;
 
       set         = p.set();
       other_flags = p.flags & ~(8'(1) << FLAG_ACK) & ~(8'(1) << FLAG_PSH);
-      appendable  = p.regs.control && p.pay_len != 0 && other_flags == 0;
+      appendable  = p.regs.control && p.hdr_len >= 64 && p.pay_len != 0 && other_flags == 0;
       hit         = -1;
       for (int w = 0; w < way_count(); w++)
         if (table_[s][set][w] != null && table_[s][set][w].tag == p.tag())
@@ -511,7 +511,7 @@ package rsc_tb_model;
             d.own_causes[CAUSE_PSH] = 1;
           if (c.offset + int'(p.pay_len) == int'(p.regs.bytes))
             d.own_causes[CAUSE_BYTES] = 1;
-          if (c.segs + 1 == int'(p.regs.segs))
+          if (c.segs + 1 >= int'(p.regs.segs))
             d.own_causes[CAUSE_SEGS] = 1;
           return d;
         end
@@ -522,9 +522,10 @@ package rsc_tb_model;
       can_open = appendable && !p.flags[FLAG_PSH] && p.regs.segs >= 2 && p.length() < int'(p.regs.bytes);
       if (can_open) begin
         int free_way;
-        free_way = -1;
-        for (int w = way_count() - 1; w >= 0; w--)
-          if (table_[s][set][w] == null || w == d.old_way)
+        // the way just flushed, else the lowest free way
+        free_way = d.old_way;
+        for (int w = way_count() - 1; w >= 0 && d.old_way < 0; w--)
+          if (table_[s][set][w] == null)
             free_way = w;
         if (free_way < 0) begin
           free_way    = victim(s, set);
