@@ -73,7 +73,7 @@ The table lists every finding with its state.
      - At WAYS = 3 the slices narrow and the 3:2 outline shrinks the spine below the 42 um moderation macros.
      - minor
      - Outline and moderation macro placement are derived again at the selected WAYS.
-     - Floorplan run and the floorplan check; WAYS stays 4 (section 2).
+     - Floorplan run and the floorplan check; WAYS stays 4 (specification, 3.4).
    * - DR-11
      - A 40 ps SRAM clock lead set at SS shrinks to about 22 ps at FF, and a lightly loaded input misses the 50 ps hold.
      - serious
@@ -88,7 +88,7 @@ The table lists every finding with its state.
      - The size check allows 1.5 times the planned cells and the top's stages hold about 10,000 flops.
      - minor
      - Not changed; the measured count of each level is reported.
-     - First synthesis of each level (section 2).
+     - First synthesis of each level (specification, 3.4).
    * - DR-14
      - Counting supply pins, NAND2 and DFFHQN have five pins.
      - minor
@@ -160,7 +160,7 @@ The table lists every finding with its state.
    * - DR-25
      - The slice's queue storage (input queue 12 x 577 bits, output queue 12 x 634 bits, aligner registers) was not in the plan's estimate, so a slice synthesises to about 58,000 cells against 24,000, and no WAYS from 3 to 6 comes near it.
      - minor
-     - Reported; WAYS stays at 4 (section 2 of the specification).
+     - Reported; WAYS stays at 4 (specification, 3.4).
      - First synthesis of each level.
    * - DR-26
      - A round-robin loop that indexes with a size cast of an int sum (2'(int'(last) + k)) elaborates to a grant of zero in Yosys's reading while Verilator simulates it correctly, so the synthesised merge never grants.

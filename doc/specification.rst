@@ -157,11 +157,26 @@ width follows WAYS (interface specification, 6.2).
 
 A lookup makes at most two descriptors, a flush of an old context and its own
 closing or single descriptor. The issue rule reserves them before issue, so
-back-to-back lookups need four free entries, and the descriptor credits to
-the merge and the wait for tx_ acceptance (rule 1 of the interface
-specification, 4.2) need the rest; the queue holds eight.
+back-to-back lookups need four free entries. A descriptor leaves the slice
+once the packets it covers have been sent to the merge, and the merge's port
+stage keeps both ordering rules (interconnect specification), so the queue
+holds eight entries: four for back-to-back lookups and the rest for the
+descriptor credits toward the merge.
 
-3.4 SRAM read cycle
+3.4 Size and WAYS
+-----------------
+
+WAYS was to be set from 3 to 6 to bring each slice nearest 24,000 cells.
+The first synthesis of the slice (ORFS, ASAP7, corner WC) gave 58,358 cells
+at WAYS = 4 and 57,927 at WAYS = 3, including the SRAM macros. The queue
+storage that the plan's estimate left out dominates: the input queue holds
+12 beats of 577 bits and the output queue 12 beats of 634 bits, with about
+23,000 flip-flops in the slice. One way adds about 430 cells, under 1% of the
+slice, so no WAYS from 3 to 6 brings the slice within a factor of two of the
+estimate. WAYS stays at 4, which keeps 4,096 flow contexts and 24 SRAMs;
+WAYS = 3 would save 0.7% of the cells for a quarter of the capacity.
+
+3.5 SRAM read cycle
 -------------------
 
 The read cycle C1 carries the tightest logic. Its budget at SS is given below.
@@ -188,7 +203,7 @@ The read cycle C1 carries the tightest logic. Its budget at SS is given below.
    * - Total, of 943
      - 558
 
-3.5 Interrupt moderation
+3.6 Interrupt moderation
 ------------------------
 
 Completions arrive at up to one a cycle, and a bank completes one

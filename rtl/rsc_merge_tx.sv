@@ -19,7 +19,10 @@ module rsc_merge_tx
   input  logic [SLICES*KEEP_W-1:0]    sl_tx_keep,
   input  logic [SLICES-1:0]           sl_tx_last,
   input  logic [SLICES*TX_USER_W-1:0] sl_tx_user,
-  input  logic [SLICES-1:0]           sl_desc_valid,
+  output logic [SLICES-1:0]           land_slice,
+  output logic                        land_open,
+  output logic [SLOT_W-3:0]           land_slot,
+  input  logic [2:0]                  open_need,
   input  logic [SLICES-1:0]           desc_depart,
   output logic [SLICES*HELD_W-1:0]    held_next,
   output logic [SLICES-1:0]           beat_depart,
@@ -41,8 +44,8 @@ module rsc_merge_tx
   localparam int USER_LSB  = DATA_W + KEEP_W;
   localparam int SLICE_LSB = USER_LSB + TXU_SLOT + SLOT_W - 2;
   localparam int ADDR_W    = TXU_WINDOW - TXU_ADDR;
-  localparam int MARK_W    = 3;
-  localparam int WORD_W    = 1 + MARK_W + BEAT_W;
+  localparam int MARK_W    = 4;
+  localparam int WORD_W    = MARK_W + BEAT_W;
 
   // ---------------------------------------------------------------------------
   // Requests, one FIFO per slice behind the pin register
@@ -175,6 +178,7 @@ module rsc_merge_tx
   logic       lock;
   logic       slot_free;
   logic [1:0] last_slice;
+  logic [1:0] pick;
   logic       found;
   logic [7:0] win_beats;
   logic       win_short;
@@ -188,11 +192,15 @@ module rsc_merge_tx
     lock      = unlocked & arrive & (owed == 9'(LEAD));
     slot_free = unlocked ? (lock & (lead == '0)) : (left == '0);
 
+    // The index is a two-bit variable, because Yosys elaborates a size cast
+    // of an int sum here to a grant of zero.
     grant = '0;
     found = 1'b0;
+    pick  = last_slice;
     for (int k = 1; k <= SLICES; k++) begin
-      if (!found && slot_free && candidate[2'(int'(last_slice) + k)]) begin
-        grant[2'(int'(last_slice) + k)] = 1'b1;
+      pick = pick + 2'd1;
+      if (!found && slot_free && candidate[pick]) begin
+        grant[pick] = 1'b1;
         found = 1'b1;
       end
     end
@@ -239,35 +247,31 @@ module rsc_merge_tx
     grant_beats_q <= win_beats;
 
   // ---------------------------------------------------------------------------
-  // Descriptors ahead of an open packet
+  // Flushes ahead of an open packet
   // ---------------------------------------------------------------------------
   // A slice sends an open packet's first beat no earlier than the last
-  // descriptor made before it, so every descriptor that it waits for has
-  // reached the merge when the beat lands. The beat is marked with the count
-  // of that slice's arrived descriptors and is presented once as many have
-  // been accepted on desc_. Descriptors that arrive later wait for this beat,
-  // so the accepted count never passes the mark.
-  logic [MARK_W-1:0] desc_arrived [SLICES];
-  logic [MARK_W-1:0] desc_left    [SLICES];
-  logic              arrive_open;
+  // descriptor made before it, so every flush of the beat's slot that it
+  // waits for is in the merge when it lands. open_need counts that slice's
+  // descriptors in the merge up to the last such flush, and the beat is marked
+  // with the accepted count that it must reach. Descriptors behind that flush
+  // may leave before the beat, so the mark is compared as a signed difference.
+  logic [MARK_W-1:0] desc_left [SLICES];
   logic [MARK_W-1:0] arrive_mark;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      for (int i = 0; i < SLICES; i++) begin
-        desc_arrived[i] <= '0;
-        desc_left[i]    <= '0;
-      end
+      for (int i = 0; i < SLICES; i++)
+        desc_left[i] <= '0;
     end else begin
-      for (int i = 0; i < SLICES; i++) begin
-        desc_arrived[i] <= desc_arrived[i] + MARK_W'(sl_desc_valid[i]);
-        desc_left[i]    <= desc_left[i] + MARK_W'(desc_depart[i]);
-      end
+      for (int i = 0; i < SLICES; i++)
+        desc_left[i] <= desc_left[i] + MARK_W'(desc_depart[i]);
     end
   end
 
-  assign arrive_open = (land[USER_LSB + TXU_KIND +: 2] == KIND_OPEN) & (land[USER_LSB + TXU_ADDR +: ADDR_W] == '0);
-  assign arrive_mark = desc_arrived[arrive_slice];
+  assign land_slice  = arrive_q;
+  assign land_open   = (land[USER_LSB + TXU_KIND +: 2] == KIND_OPEN) & (land[USER_LSB + TXU_ADDR +: ADDR_W] == '0);
+  assign land_slot   = land[USER_LSB + TXU_SLOT +: SLOT_W - 2];
+  assign arrive_mark = desc_left[arrive_slice] + MARK_W'(open_need);
 
   // ---------------------------------------------------------------------------
   // Shared output buffer and port register
@@ -280,6 +284,7 @@ module rsc_merge_tx
   logic [WORD_W-1:0] buf_head;
   logic [WORD_W-1:0] head;
   logic [1:0]        head_slice;
+  logic [MARK_W-1:0] head_ahead;
   logic              head_wait;
   logic              out_clk;
   logic [BEAT_W-1:0] out_word;
@@ -292,10 +297,11 @@ module rsc_merge_tx
     load_out   = ~out_valid | depart;
     from_buf   = buf_count != '0;
     head_valid = from_buf | arrive;
-    head       = from_buf ? buf_head : {arrive_open, arrive_mark, arrive_word};
+    head       = from_buf ? buf_head : {arrive_mark, arrive_word};
     head_slice = head[SLICE_LSB +: 2];
-    head_wait  = head[WORD_W-1]
-               & (desc_left[head_slice] + MARK_W'(desc_depart[head_slice]) != head[BEAT_W +: MARK_W]);
+    head_ahead = from_buf ? buf_head[BEAT_W +: MARK_W] - desc_left[head_slice] : MARK_W'(open_need);
+    head_wait  = ~head_ahead[MARK_W-1] & (head_ahead != '0)
+               & ~((head_ahead == MARK_W'(1)) & desc_depart[head_slice]);
     if (load_out)
       out_wait_next = head_valid & head_wait;
     else
@@ -310,7 +316,7 @@ module rsc_merge_tx
     .rst_n     (rst_n),
     .test_en   (test_en),
     .push      (arrive & ~(load_out & ~from_buf)),
-    .push_data ({arrive_open, arrive_mark, arrive_word}),
+    .push_data ({arrive_mark, arrive_word}),
     .pop       (load_out & from_buf),
     .head_en   (1'b1),
     .head_data (buf_head),
