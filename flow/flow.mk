@@ -14,6 +14,8 @@ PLATFORM_DIR  := $(FLOW_HOME)/platforms/asap7
 # DFFHQx4 has no scan twin.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
+CHECK_STAGE   ?= placed
+
 RTL    := $(wildcard rtl/*.sv)
 COMMON := flow/scripts/setup.tcl flow/scripts/rules.tcl
 
@@ -23,7 +25,7 @@ COMMON := flow/scripts/setup.tcl flow/scripts/rules.tcl
 define run_stage
 	@mkdir -p build/$(1)/logs
 	@echo "$(1) $(2)"
-	@LEVEL=$(1) FLOW_THREADS=$(4) $(OPENROAD) -no_init -exit $(3) > build/$(1)/logs/$(2).log 2>&1 \
+	@LEVEL=$(1) STAGE=$(CHECK_STAGE) FLOW_THREADS=$(4) $(OPENROAD) -no_init -exit $(3) > build/$(1)/logs/$(2).log 2>&1 \
 	  || (tail -20 build/$(1)/logs/$(2).log; exit 1)
 endef
 
@@ -33,7 +35,7 @@ endef
 define level_rules
 # The netlist is replaced only when it changes, so that an unchanged
 # synthesis result leaves the later stages alone.
-build/$(1)/synth.stamp: $(RTL) flow/$(1)/config.mk flow/constraints/$(1).sdc $(2)
+build/$(1)/synth.stamp: $(RTL) $(wildcard flow/$(1)/config.mk flow/$(1)/synth_*.tcl) flow/constraints/$(1).sdc $(2)
 	@mkdir -p build/$(1)/logs
 	@echo "$(1) synth"
 	@$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/$(1)/config.mk \
@@ -81,8 +83,9 @@ $(1)-global:    build/$(1)/global.odb
 $(1)-place:     build/$(1)/placed.odb
 $(1)-report:    build/$(1)/reports/placed.summary.rpt
 $(1)-image:     build/$(1)/$(1).png
-$(1)-check: build/$(1)/placed.odb
+$(1)-check: build/$(1)/$$(CHECK_STAGE).odb
 	$$(call run_stage,$(1),check_floorplan,scripts/check_floorplan.tcl,$(SYNTH_THREADS))
+	@grep "^check_floorplan" build/$(1)/logs/check_floorplan.log
 
 .PHONY: $(1)-synth $(1)-floorplan $(1)-scan $(1)-pdn $(1)-global $(1)-place $(1)-report $(1)-image $(1)-check
 endef
@@ -105,9 +108,10 @@ rsc_slice-abstract: $(SLICE_VIEWS)
 # ------------------------------------------------------------------------------
 # CI: the slice through global placement
 # ------------------------------------------------------------------------------
+ci: CHECK_STAGE = global
 ci: build/rsc_slice/global.odb
 	$(call run_stage,rsc_slice,ci_check,flow/scripts/ci_check.tcl,$(SYNTH_THREADS))
-	@cat build/rsc_slice/logs/ci_check.log | grep "^ci_check"
-	@STAGE=global $(MAKE) --no-print-directory -f flow/flow.mk rsc_slice-check
+	@grep "^ci_check" build/rsc_slice/logs/ci_check.log
+	@$(MAKE) --no-print-directory -f flow/flow.mk CHECK_STAGE=global rsc_slice-check
 
 .PHONY: ci rsc_slice-abstract

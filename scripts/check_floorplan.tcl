@@ -126,7 +126,8 @@ if {![file readable $database]} {
   set block [ord::get_db_block]
 }
 
-if {$block ne ""} {
+# Any error below is a failure too, never a pass.
+if {$block ne "" && [catch {
   set dbu  [$block getDbUnitsPerMicron]
   set die  [$block getDieArea]
   set core [$block getCoreArea]
@@ -219,7 +220,7 @@ if {$block ne ""} {
       if {$orient ne $expected} { fail "design: [$inst getName] is $orient, expected $expected" }
       # The pin edge (west at R0, east at MY) must face a channel of logic.
       lassign [box [$inst getBBox]] x0 y0 x1 y1
-      set reach [expr {round($channel / 2 * $dbu)}]
+      set reach [expr {$channel eq "" ? 0 : round($channel / 2 * $dbu)}]
       if {$orient eq "R0"} {
         set face [list [expr {$x0 - $reach}] $y0 $x0 $y1]
       } else {
@@ -242,7 +243,7 @@ if {$block ne ""} {
       if {[$inst getOrient] ne $orient} { fail "design: $name is [$inst getOrient], expected $orient" }
     }
   }
-  set halo_dbu [expr {round($halo * $dbu) - 1}]
+  set halo_dbu [expr {$halo eq "" ? 0 : round($halo * $dbu) - 1}]
   set intruders 0
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
@@ -329,6 +330,28 @@ if {$block ne ""} {
     return {}
   }
 
+  # Clock port of a flop, back through clock gates and buffers
+  proc clock_root {iterm} {
+    for {set depth 0} {$depth < 16} {incr depth} {
+      set net [$iterm getNet]
+      if {$net eq "NULL"} { return "" }
+      foreach bterm [$net getBTerms] { return [$bterm getName] }
+      set driver ""
+      foreach candidate [$net getITerms] {
+        if {[$candidate isOutputSignal]} { set driver $candidate }
+      }
+      if {$driver eq ""} { return "" }
+      set inst [$driver getInst]
+      set iterm ""
+      foreach pin {CLK A} {
+        set found [$inst findITerm $pin]
+        if {$found ne "NULL"} { set iterm $found; break }
+      }
+      if {$iterm eq ""} { return "" }
+    }
+    return ""
+  }
+
   set scan_flops {}
   foreach inst [$block getInsts] {
     if {[string match SDF* [[$inst getMaster] getName]]} { dict set scan_flops [$inst getName] 0 }
@@ -341,6 +364,7 @@ if {$block ne ""} {
     set length 0
     set last ""
     set reached ""
+    set roots {}
     while {1} {
       set stop [next_stop $net]
       if {![llength $stop]} break
@@ -353,6 +377,7 @@ if {$block ne ""} {
       }
       if {[dict get $scan_flops [$what getName]]} { fail "design: chain $index loops"; break }
       dict set scan_flops [$what getName] 1
+      dict set roots [clock_root [$what findITerm CLK]] 1
       incr length
       set last $what
       set net [[$what findITerm QN] getNet]
@@ -363,9 +388,10 @@ if {$block ne ""} {
     if {$last ne "" && [regexp {sync[^/.]*[/.]stage1\M} [$last getName]]} {
       fail "design: chain $index ends on synchroniser stage [$last getName]"
     }
+    if {[dict size $roots] > 1} { fail "design: chain $index mixes clocks [dict keys $roots]" }
     incr chains
     incr linked $length
-    note "chain $index: $length flops"
+    note "chain $index: $length flops on [dict keys $roots]"
   }
   if {$chains != [dict get $targets chains]} {
     fail "design: $chains scan inputs, target [dict get $targets chains]"
@@ -373,6 +399,8 @@ if {$block ne ""} {
   set loose [llength [lmap {name seen} $scan_flops {if {$seen} continue; set name}]]
   if {$loose} { fail "design: $loose scan flops are in no chain" }
   note "scan: $linked flops in $chains chains"
+} message]} {
+  fail "design: the check stopped: $message"
 }
 
 # ------------------------------------------------------------------------------

@@ -2,10 +2,14 @@
 # rsc_slice.sdc : slice constraints, func and shift modes
 # ==============================================================================
 
-# SIGNOFF_MODE selects the mode; the flow runs func when it is unset.
+# SIGNOFF_MODE selects the mode. Without it the flow times func with the
+# scan controls left free, so that their nets are buffered and shift paths
+# are repaired along with the functional ones.
 set mode func
+set held 0
 if {[info exists ::env(SIGNOFF_MODE)] && $::env(SIGNOFF_MODE) ne ""} {
   set mode $::env(SIGNOFF_MODE)
+  set held 1
 }
 if {$mode ni {func shift}} {
   error "rsc_slice.sdc: unknown mode '$mode'"
@@ -25,8 +29,14 @@ set_clock_uncertainty -hold  10 [get_clocks clk]
 # Function holds both scan controls low; shift holds both high, which also
 # opens every clock gate through its test enable.
 set test_value [expr {$mode eq "shift" ? 1 : 0}]
-set_case_analysis $test_value [get_ports scan_en]
-set_case_analysis $test_value [get_ports test_mode]
+if {$held} {
+  set_case_analysis $test_value [get_ports scan_en]
+  set_case_analysis $test_value [get_ports test_mode]
+} else {
+  # Flow only: a change of scan_en or test_mode is timed in no mode, since
+  # every mode holds both, so their own paths are left out here.
+  set_false_path -from [get_ports {scan_en test_mode}]
+}
 
 # ------------------------------------------------------------------------------
 # Drivers, loads and derates

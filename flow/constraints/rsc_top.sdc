@@ -2,10 +2,14 @@
 # rsc_top.sdc : top constraints, func and shift modes
 # ==============================================================================
 
-# SIGNOFF_MODE selects the mode; the flow runs func when it is unset.
+# SIGNOFF_MODE selects the mode. Without it the flow times func with the
+# scan controls left free, so that their nets are buffered and shift paths
+# are repaired along with the functional ones.
 set mode func
+set held 0
 if {[info exists ::env(SIGNOFF_MODE)] && $::env(SIGNOFF_MODE) ne ""} {
   set mode $::env(SIGNOFF_MODE)
+  set held 1
 }
 if {$mode ni {func shift}} {
   error "rsc_top.sdc: unknown mode '$mode'"
@@ -27,8 +31,14 @@ set_clock_uncertainty -hold  10 [all_clocks]
 # Function holds both scan controls low; shift holds both high, which also
 # opens every clock gate through its test enable.
 set test_value [expr {$mode eq "shift" ? 1 : 0}]
-set_case_analysis $test_value [get_ports scan_en]
-set_case_analysis $test_value [get_ports test_mode]
+if {$held} {
+  set_case_analysis $test_value [get_ports scan_en]
+  set_case_analysis $test_value [get_ports test_mode]
+} else {
+  # Flow only: a change of scan_en or test_mode is timed in no mode, since
+  # every mode holds both, so their own paths are left out here.
+  set_false_path -from [get_ports {scan_en test_mode}]
+}
 
 # ------------------------------------------------------------------------------
 # Drivers, loads and derates
@@ -106,9 +116,11 @@ set_input_delay  {*}$outside -min 0           $irq_inputs
 set_output_delay {*}$outside -max $irq_budget $irq_outputs
 set_output_delay {*}$outside -min 0           $irq_outputs
 
-# Scan, 30% of each chain's clock in both modes; chain 32 is in tb_clk
-set scan_budget    [expr {0.3 * $period}]
-set tb_scan_budget [expr {0.3 * $tb_period}]
+# Scan, 30% of each chain's clock in shift; chain 32 is in tb_clk. In func the
+# scan ports carry nothing, so they are held only to the cycle.
+set scan_share     [expr {$mode eq "shift" ? 0.3 : 0.0}]
+set scan_budget    [expr {$scan_share * $period}]
+set tb_scan_budget [expr {$scan_share * $tb_period}]
 set clk_scan_in    {}
 set clk_scan_out   {}
 for {set chain 0} {$chain < 32} {incr chain} {

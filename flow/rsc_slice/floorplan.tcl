@@ -58,15 +58,15 @@ initialize_floorplan -site asap7sc7p5t \
 # Tracks
 # ------------------------------------------------------------------------------
 # The kit's grid, with one track in four of the reserved layer left out.
-set channel [open [file join $platform openRoad make_tracks.tcl]]
-foreach line [split [read $channel] \n] {
+set track_file [open [file join $platform openRoad make_tracks.tcl]]
+foreach line [split [read $track_file] \n] {
   if {[regexp "^make_tracks $rule(reserved) " $line]} {
     regexp {(-[xy]_offset \S+ -[xy]_pitch \S+)} $line -> cross
     continue
   }
   if {[string trim $line] ne ""} { eval $line }
 }
-close $channel
+close $track_file
 if {$rule(reserved_axis) eq "y"} {
   regexp {\-x_offset (\S+) -x_pitch (\S+)} $cross -> other_offset other_pitch
   foreach {offset pitch} $rule(routing_tracks) {
@@ -152,24 +152,24 @@ proc clear_of_straps {x} {
   return 1
 }
 
-set ports {}
-foreach group {clk rst_n scan_en test_mode
-               tx_req tx_req_beats tx_valid tx_last tx_keep tx_user tx_data desc_valid desc_data
-               in_credit scan_out scan_in
-               in_valid in_first in_last in_keep in_info in_data cfg_valid cfg_addr cfg_data time_us
-               tx_grant tx_stop desc_credit tx_done desc_done} {
-  set bits {}
-  foreach bterm [$block getBTerms] {
-    set name [$bterm getName]
-    if {$name eq $group} { lappend bits [list -1 $name] }
-    if {[regexp "^${group}\\\[(\\d+)\\\]$" $name -> bit]} { lappend bits [list $bit $name] }
-  }
-  if {![llength $bits]} { error "floorplan: no port $group" }
-  foreach bit [lsort -integer -index 0 $bits] { lappend ports [lindex $bit 1] }
+# Ports in this order of groups, any other port after them, bits ascending
+set groups {clk rst_n scan_en test_mode
+            tx_req tx_req_beats tx_valid tx_last tx_keep tx_user tx_data desc_valid desc_data
+            in_credit scan_out scan_in
+            in_valid in_first in_last in_keep in_info in_data cfg_valid cfg_addr cfg_data time_us
+            tx_grant tx_stop desc_credit}
+set keyed {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  regexp {^([^\[]+)(?:\[(\d+)\])?$} $name -> base bit
+  set rank [lsearch $groups $base]
+  if {$rank < 0} { set rank [llength $groups] }
+  lappend keyed [list $rank $base [expr {$bit eq "" ? -1 : $bit}] $name]
 }
-if {[llength $ports] != [llength [$block getBTerms]]} {
-  error "floorplan: [expr {[llength [$block getBTerms]] - [llength $ports]}] ports have no place"
-}
+set keyed [lsort -integer -index 2 $keyed]
+set keyed [lsort -index 1 $keyed]
+set ports [lmap entry [lsort -integer -index 0 $keyed] {lindex $entry 3}]
 
 set track [expr {int(floor(($die_width - $core_right - $offset) / $pitch))}]
 foreach port $ports {

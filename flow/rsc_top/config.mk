@@ -24,7 +24,8 @@ export SYNTH_HDL_FRONTEND = slang
 # hierarchy check stops on it; the placement stages read it. The slice's own
 # memory views are read, because the front end parses every RTL file and
 # stops at an unknown module even where the slice hides it.
-export SYNTH_BLACKBOXES = rsc_slice
+export SYNTH_BLACKBOXES       = rsc_slice
+export SYNTH_CANONICALIZE_TCL = $(REPO_ROOT)/flow/rsc_top/synth_canonicalize.tcl
 export SLICE_MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
                           $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
 export ADDITIONAL_LEFS  = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \

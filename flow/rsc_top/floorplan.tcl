@@ -46,15 +46,15 @@ initialize_floorplan -site asap7sc7p5t \
 # Tracks
 # ------------------------------------------------------------------------------
 # The kit's grid, with one track in four of the reserved layer left out.
-set channel_file [open [file join $platform openRoad make_tracks.tcl]]
-foreach line [split [read $channel_file] \n] {
+set track_file [open [file join $platform openRoad make_tracks.tcl]]
+foreach line [split [read $track_file] \n] {
   if {[regexp "^make_tracks $rule(reserved) " $line]} {
     regexp {\-y_offset (\S+) -y_pitch (\S+)} $line -> other_offset other_pitch
     continue
   }
   if {[string trim $line] ne ""} { eval $line }
 }
-close $channel_file
+close $track_file
 foreach {offset pitch} $rule(routing_tracks) {
   make_tracks $rule(reserved) -x_offset $offset -x_pitch $pitch -y_offset $other_offset -y_pitch $other_pitch
 }

@@ -42,9 +42,12 @@ set strap_width      0.120
 set strap_spacing    0.072
 set strap_pitch      5.376
 set strap_offset     0.300
+# M8 centres fall on the slices' reserved M6 tracks (0.080 modulo 1.024 from
+# the core origin), and width plus spacing is a whole number of those.
 set mesh_width       1.600
-set mesh_spacing     0.400
+set mesh_spacing     0.448
 set mesh_pitch       10.240
+set mesh_offset      5.168
 
 # ------------------------------------------------------------------------------
 # Scan

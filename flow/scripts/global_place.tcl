@@ -15,6 +15,10 @@ set_placement_padding -masters $rule(padded_masters) \
 set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}]
 set_routing_layers -signal M2-$max_layer -clock M2-$max_layer
 
+# Block pins carry no slew limit of their own, so long nets into the slices
+# and memories would go unbuffered without one for the whole design.
+set_max_transition 320 [current_design]
+
 # ------------------------------------------------------------------------------
 # Global placement
 # ------------------------------------------------------------------------------

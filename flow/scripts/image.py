@@ -15,7 +15,7 @@ config.cell_outline_layer = "OUTLINE"
 config.produce_labels = False
 config.produce_lef_labels = False
 config.produce_pin_names = False
-config.produce_obstructions = False
+config.produce_obstructions = True
 config.produce_routing = True
 config.produce_special_routing = True
 config.macro_resolution_mode = 1
@@ -28,13 +28,15 @@ view.set_config("cell-box-visible", "false")
 index = view.load_layout(def_file, options, True)
 layout = view.cellview(index).layout()
 
-# Cell outlines in grey, macros and supply metal on top in colour
-colours = {"OUTLINE": 0x7a7a7a, "M4": 0xc08040, "M5": 0xc04040, "M6": 0x8040c0,
+# Cell pins stand for the placed cells, macro obstructions for the memories,
+# with supply and pins on top
+colours = {"OUTLINE": 0x303030, "M1.PIN": 0x5070c0, "M4.OBS": 0xb0b0b0, "M4.PIN": 0xc08040,
+           "M5": 0xc04040, "M5.PIN": 0x20a020, "M6": 0x8040c0, "M6.PIN": 0x20a020,
            "M7": 0x40a0a0, "M8": 0xa0a040, "M9": 0x606060}
 view.clear_layers()
 for layer_index in layout.layer_indexes():
     info = layout.get_info(layer_index)
-    name = info.name.split(".")[0] if info.name else ""
+    name = info.name or ""
     if name not in colours:
         continue
     node = lay.LayerPropertiesNode()
@@ -42,7 +44,7 @@ for layer_index in layout.layer_indexes():
     node.source_cellview = index
     node.fill_color = colours[name]
     node.frame_color = colours[name]
-    node.dither_pattern = 1 if name == "OUTLINE" else 2
+    node.dither_pattern = 1 if name == "OUTLINE" else 0
     node.width = 0
     view.insert_layer(view.end_layers(), node)
 

@@ -22,6 +22,20 @@ report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \
 report_checks -path_delay max -group_path_count 200 -endpoint_path_count 1 -format end \
   > [file join $reports $stage.setup_ends.rpt]
 
+# Worst paths: slack, levels of logic, start and end
+set paths [open [file join $reports $stage.worst_paths.rpt] w]
+puts $paths [format "%9s %6s  %-50s %s" slack levels startpoint endpoint]
+foreach path_end [find_timing_paths -path_delay max -group_path_count 40 -endpoint_path_count 1 -sort_by_slack] {
+  set cells {}
+  foreach point [get_property $path_end points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] eq "output"} { lappend cells [get_full_name $pin] }
+  }
+  puts $paths [format "%9.1f %6d  %-50s %s" [get_property $path_end slack] [llength $cells] \
+    [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]]
+}
+close $paths
+
 set block  [ord::get_db_block]
 set wns    [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set tns    [sta::time_sta_ui [sta::total_negative_slack_cmd max]]

@@ -7,8 +7,9 @@
 # ------------------------------------------------------------------------------
 # Kit layers from the technology LEF
 # ------------------------------------------------------------------------------
-set lef_text [read [set channel [open $tech_lef]]]
-close $channel
+set lef_file [open $tech_lef]
+set lef_text [read $lef_file]
+close $lef_file
 
 proc lef_layer {name} {
   if {![regexp "\nLAYER $name\n(.*?)\nEND $name\n" $::lef_text -> body]} {
@@ -51,8 +52,9 @@ proc require {condition message} {
 # ------------------------------------------------------------------------------
 # Kit track grid from the platform's track script
 # ------------------------------------------------------------------------------
-set track_text [read [set channel [open [file join $platform openRoad make_tracks.tcl]]]]
-close $channel
+set track_file [open [file join $platform openRoad make_tracks.tcl]]
+set track_text [read $track_file]
+close $track_file
 
 proc kit_track {name} {
   set axis [expr {[dict get [lef_layer $name] direction] eq "HORIZONTAL" ? "y" : "x"}]
@@ -66,19 +68,21 @@ proc kit_track {name} {
 # Level settings
 # ------------------------------------------------------------------------------
 # The reserved layer's phase is the track index, modulo 4, that stays free.
-set settings [dict get {
+array set level_rule [dict get {
   rsc_slice {signal {M1 M6} trunk {M5 M6} reserved M6 phase 1 every 4 landing {}}
   rsc_top   {signal {M1 M7} trunk {M6 M7} reserved M7 phase 2 every 4 landing M7}
 } $level]
-dict with settings {}
 
-set rule(signal_layers) $signal
-set rule(trunk_layers)  $trunk
-set rule(reserved)      $reserved
+set rule(signal_layers) $level_rule(signal)
+set rule(trunk_layers)  $level_rule(trunk)
+set rule(reserved)      $level_rule(reserved)
 
 # ------------------------------------------------------------------------------
 # Reserved tracks
 # ------------------------------------------------------------------------------
+set reserved     $level_rule(reserved)
+set every        $level_rule(every)
+set phase        $level_rule(phase)
 set kit_layer    [lef_layer $reserved]
 set kit_grid     [kit_track $reserved]
 set grid_pitch   [dict get $kit_grid pitch]
@@ -88,14 +92,14 @@ require {abs($grid_pitch - [dict get $kit_layer pitch]) < 1e-9} \
 require {$every >= 2 && $phase >= 0 && $phase < $every} "reserving track $phase in $every"
 
 set rule(reserved_axis)   [dict get $kit_grid axis]
-set rule(reserved_offset) [expr {$grid_offset + $phase * $grid_pitch}]
-set rule(reserved_pitch)  [expr {$every * $grid_pitch}]
+set rule(reserved_offset) [format %.4f [expr {$grid_offset + $phase * $grid_pitch}]]
+set rule(reserved_pitch)  [format %.4f [expr {$every * $grid_pitch}]]
 
 # The routing grid keeps the other tracks of each group of four.
 set rule(routing_tracks) {}
 for {set index 0} {$index < $every} {incr index} {
   if {$index == $phase} continue
-  lappend rule(routing_tracks) [expr {$grid_offset + $index * $grid_pitch}] $rule(reserved_pitch)
+  lappend rule(routing_tracks) [format %.4f [expr {$grid_offset + $index * $grid_pitch}]] $rule(reserved_pitch)
 }
 
 # ------------------------------------------------------------------------------
@@ -110,8 +114,8 @@ foreach width [dict get $kit_layer widths] {
   if {$width <= $room + 1e-9} { set rule(strap_width) $width }
 }
 require {$rule(strap_width) >= [dict get $kit_layer width]} "no strap between reserved $reserved tracks"
-if {$landing ne ""} {
-  require {$landing eq $reserved} "landings on $landing"
+if {$level_rule(landing) ne ""} {
+  require {$level_rule(landing) eq $reserved} "landings on $level_rule(landing)"
 }
 
 # ------------------------------------------------------------------------------
@@ -138,8 +142,8 @@ require {[llength $rule(padded_masters)] > 0} "an empty padded list"
 # Layer limits
 # ------------------------------------------------------------------------------
 set layer_order {M1 M2 M3 M4 M5 M6 M7 M8 M9}
-foreach layer $trunk {
-  require {[lsearch $layer_order $layer] <= [lsearch $layer_order [lindex $signal 1]]} \
+foreach layer $level_rule(trunk) {
+  require {[lsearch $layer_order $layer] <= [lsearch $layer_order [lindex $level_rule(signal) 1]]} \
     "a clock trunk on $layer above the signal layers"
 }
 
