@@ -271,8 +271,8 @@ from the cycle it is requested until its first beat leaves four cycles later
 arrive, so eight entries keep one beat per cycle from one slice. The queue
 holds 12, so that a slice whose packets wait while the merge serves the other
 slices takes four more beats before it holds the aligner. In the workload run
-of the testbench 10 and 8 entries lower the figure from 541.7 to 541.5 and
-541.4 Gb/s.
+of the testbench (seed 1) 10 and 8 entries lower the figure from 542.8 to
+542.7 and 542.6 Gb/s.
 
 4 Packet pull
 =============
@@ -380,9 +380,9 @@ Landed beats go straight into the ``tx_`` port register when it is empty or bein
 taken and the buffer is empty, and otherwise into a shared buffer of four
 beats. The port register loads from the buffer when it is empty or its beat
 is taken, and drives ``tx_`` directly. The first beat of an open packet that
-still waits for a descriptor (section 6) stays in the port register with
-tx_tvalid low, so the register keeps counting as room below. A slot is opened
-in cycle s only if the fill below is at most 4::
+still waits for a flush of its slot (section 6) stays in the port register
+with tx_tvalid low, so the register keeps counting as room below. A slot is
+opened in cycle s only if the fill below is at most 4::
 
    fill = buffer + port register + landing(s) + slots(s-3 .. s-1) - departure(s)
 
@@ -467,22 +467,48 @@ the earlier of the two. The two rules are applied as follows.
    which its count is zero, or one with that beat accepted in the same cycle,
    so it is presented at the earliest in the cycle after the last beat of the
    packets it covers is accepted.
-2. The first beat of an open packet (kind open, address 0) is marked when it
-   lands with the number of descriptors of its slice that have arrived in the
-   merge. It goes into the port register as usual, but tx_tvalid stays low
-   until as many descriptors of the slice have been accepted on ``desc_``,
-   counting one accepted in the same cycle. The beat is therefore presented at
-   the earliest in the cycle after its last descriptor is accepted.
+2. When the first beat of an open packet (kind open, address 0) lands, its
+   slot (set and way) is compared with the flushes of its slice that are in
+   the merge. Every flush of that slot made before the packet is among them
+   or already accepted, because the slice sends it no later than the
+   packet's first beat. The beat is marked with the count of accepted
+   descriptors of its slice that the last such flush completes, or with the
+   current count when there is none. It goes into the port register as
+   usual, but tx_tvalid stays low until the slice's accepted count reaches
+   the mark, counting one accepted in the same cycle. The beat is therefore
+   presented at the earliest in the cycle after the last flush of its slot
+   is accepted. Single descriptors and flushes of other slots never hold it.
 
-The counts of rule 2 are 3 bits wide. A slice has at most four descriptors in
-the merge (its two entries, the port register and the skid entry), and a
-descriptor that arrives after the marked beat waits for that beat under rule
-1, so the accepted count reaches the mark and never passes it while the beat
-waits. Only descriptors that rule 1 allows enter the shared output stage, and
-a marked beat waits only for descriptors of its own slice that arrived before
-it, so the waits of the two ports never form a loop. Rule 1 brings tx_tready
-into the arbitration of the same cycle, and rule 2 brings desc_tready into the
-one-bit wait register of the ``tx_`` port.
+A slice has at most four descriptors in the merge, and they leave ``desc_`` in
+the order of the following table, so the mark is the accepted count plus the
+position of the last matching entry.
+
+.. list-table:: Descriptors of one slice in the merge, in leaving order
+   :header-rows: 1
+
+   * - Position
+     - Entry
+   * - 1
+     - ``desc_`` port register, when it holds a descriptor of the slice
+   * - 2
+     - Skid entry, when it holds a descriptor of the slice
+   * - 3
+     - Hold entry of the slice
+   * - 4
+     - Pin entry of the slice
+
+The accepted counts and marks are 4 bits wide, and a beat waits while the
+mark less the count is positive. A descriptor that arrives after the marked
+beat waits for that beat under rule 1, but descriptors behind the last
+matching flush may leave before the beat reaches the port register, so the
+count can pass the mark by up to four. The difference therefore stays within
+-4 to 4 and is read as a signed number. Only descriptors that rule 1 allows
+enter the shared output stage, and a marked beat waits only for descriptors
+of its own slice that arrived before it, so the waits of the two ports never
+form a loop. Rule 1 brings tx_tready into the arbitration of the same cycle, and
+rule 2 brings desc_tready into the one-bit wait register of the ``tx_`` port.
+The slot compare (11 bits against four entries) starts from registers and
+ends in the mark and the wait register.
 
 The following table follows a context that is flushed and reopened in one
 slice, from the cycle x in which the slice sends the last beat of the flushed
@@ -510,7 +536,8 @@ context's last packet P. The flush D and the open packet Q follow it.
 
 A reopen therefore leaves one cycle (T+1) without a beat of its slice on
 ``tx_``, the least the two rules allow. Another slice's beat fills it when one
-was granted between P and Q. While ``desc_`` does not take D, Q waits in the
+was granted between P and Q. An open packet of another slot in the place of Q
+would be presented at T+1. While ``desc_`` does not take D, Q waits in the
 port register and ``tx_`` carries no beat of any slice.
 
 7 Loop summary
@@ -584,12 +611,14 @@ in its own lookup (d0, cause bytes) and opens a new one. A context takes 264
 input cycles and 262 output beats plus the gap, which leaves one cycle to
 spare.
 
-In mixed traffic an open packet that directly follows a packet of its own
-slice covered by a descriptor made before it (a single packet, or a context
-flushed by PSH) costs one cycle of ``tx_`` unless another slice had a packet
-granted in between. The output of the workload run of the testbench needs
-0.99 beats for each input beat, so these gaps decide how close that run
-comes to one beat per cycle.
+In mixed traffic the gap is paid only where a slot is reopened, that is, where
+an open packet directly follows the last packet of a context flushed from the
+same slot, in the open packet's own lookup or earlier (by PSH, for example),
+unless another slice had a packet granted in between. A single packet or a
+flush of another slot ahead of an open packet costs no cycle. The output of
+the workload run of the testbench needs 0.99 beats for each input beat. Its
+window of 10,000 cycles takes 10,000 input beats for seeds 2 to 10 and 9,997
+for seed 1 (542.8 to 542.9 Gb/s).
 
 9 Reset
 =======

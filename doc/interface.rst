@@ -365,11 +365,13 @@ Two rules hold per slice. "After" means in a later cycle.
 1. A descriptor is presented on desc_ only after the last tx_ beat of every
    packet that it covers has been accepted. A flush covers the packets of its
    context, a single descriptor its own packet.
-2. An open packet is presented on tx_ only after every descriptor that its
-   slice made before that packet's lookup, and the flush of the old context
-   that its own lookup made (eviction, mismatch or bytes), has been accepted
-   on desc_. Because a flow slot is reused at once after a flush, this keeps
-   the old buffer's data and descriptor ahead of the new context's data.
+2. An open packet is presented on tx\_ only after every flush descriptor of
+   its own flow slot (same slice, set and way) that its slice made before
+   that packet's lookup, and the flush of the old context that its own lookup
+   made (eviction, mismatch or bytes), has been accepted on desc\_. Because a
+   flow slot is reused at once after a flush, this keeps the old buffer's data
+   and descriptor ahead of the new context's data. Single descriptors and
+   flushes of other slots do not hold an open packet.
 
 Rule 2 never waits for the descriptor that closes the packet's own context,
 because a segment that would be closed in its own lookup leaves single. Single

@@ -142,8 +142,9 @@ because a full event queue delays events beyond these bounds.
 section 4.2, to the cycles of a trace. A descriptor or an open packet is
 shown in its first cycle with tvalid high, and it must be shown in a cycle
 after the one in which the packet or descriptor that it waits for was
-accepted. ``check_trace`` runs it after the content checks, with the made
-order found there.
+accepted. Under rule 2 an open packet waits for the flushes of its own slot
+that the made order puts before it. ``check_trace`` runs it after the content
+checks, with the made order found there.
 
 1.6 Readings of the specification
 ---------------------------------
@@ -233,10 +234,11 @@ lookup, for one slot, are listed below.
 
 Rule 1 lets a flush go when the packets of its own context have been
 accepted, and a single descriptor when its own packet has. Rule 2 lets an
-open packet go when every descriptor made before it has been accepted, the
-flush of its own lookup included. An open packet has no closing descriptor
-of its own, because a segment that would close at once leaves single, so the
-rule never waits for one.
+open packet go when every flush of its own slot made before it has been
+accepted, the flush of its own lookup included. Single descriptors and
+flushes of the other slot do not hold it. An open packet has no closing
+descriptor of its own, because a segment that would close at once leaves
+single, so the rule never waits for one.
 
 The DMA engine keeps, for each slot, whether a buffer is open, the context
 that owns it and its bytes. Any message that it does not expect stops the
@@ -270,10 +272,15 @@ The model was run with the sizes below.
      - 4
      - Contexts of one slot that the checks tell apart
 
-It found no error in 4,503,168 states (116 bits each) in 108 s with two
-threads. Its three cover properties were all reached: an open packet waiting
-for the flush of its own lookup, a flush waiting for an append of its
-context, and three contexts of one slot in flight.
+It found no error in 4,503,168 states (116 bits each) in 120 s with two
+threads. Its four cover properties were all reached: an open packet waiting
+for the flush of its own lookup, an open packet passing a descriptor made
+before it, a flush waiting for an append of its context, and three contexts
+of one slot in flight. With rule 2 applied over the whole slice, the model
+reaches the same 4,503,168 states. A state holds only what is not yet
+accepted, and lookups of different slots can be made in either order, so an
+open packet that passes a descriptor of another slot leads to a state that
+the wider rule also reaches.
 
 The model leaves out the merge's buffers and credit loops, other slices,
 reset and configuration. The DMA engine takes each packet or descriptor in
@@ -452,7 +459,7 @@ Both commands below were run for the figures above.
      - 4 s
    * - ``make -C model model``
      - Both Murphi models, which must pass, and the three variants, which must fail
-     - Under 4 min (two threads for the models, one for the variants)
+     - About 4 min (two threads for the models, one for the variants)
 
 Rumur writes each verifier as C, which is compiled with ``gcc -O2 -mcx16
 -pthread``. The verifiers, their logs and the counterexample traces are kept

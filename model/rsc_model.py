@@ -1538,14 +1538,15 @@ def check_ordering(trace, made, covers):
     descriptors, as ('tx', n) and ('desc', n) entries, n counting the slice's
     packets or descriptors. covers holds, per slice and descriptor, the
     packet numbers that the descriptor covers. A beat or descriptor without
-    valid_cycle is taken as shown in its accept_cycle.
+    valid_cycle is taken as shown in its accept_cycle. Rule 2 holds an open
+    packet to the flushes of its own slot made before it.
     """
     obs_packets, obs_descs, _ = split_trace(trace)
     errors = []
     for slice_index in range(SLICES):
         packets = obs_packets[slice_index]
         descs = obs_descs[slice_index]
-        latest_desc = None
+        latest_flush = {}
         for kind, index in made[slice_index]:
             if kind == "desc":
                 if index >= len(descs):
@@ -1560,9 +1561,13 @@ def check_ordering(trace, made, covers):
                         errors.append(
                             f"slice {slice_index}: rule 1, {Descriptor(desc.value).summary()} "
                             f"shown in cycle {shown}, packet {packet} ended in cycle {ended}")
+                if get_field(desc.value, DESC_FIELDS, "kind") != DESC_FLUSH:
+                    continue
+                slot = get_field(desc.value, DESC_FIELDS, "slot")
+                latest = latest_flush.get(slot)
                 if desc.accept_cycle is not None and (
-                        latest_desc is None or desc.accept_cycle > latest_desc[0]):
-                    latest_desc = (desc.accept_cycle, desc)
+                        latest is None or desc.accept_cycle > latest[0]):
+                    latest_flush[slot] = (desc.accept_cycle, desc)
                 continue
             if index >= len(packets):
                 continue
@@ -1570,11 +1575,12 @@ def check_ordering(trace, made, covers):
             if get_field(beat.user, TX_FIELDS, "kind") != KIND_OPEN:
                 continue
             shown = beat.valid_cycle if beat.valid_cycle is not None else beat.accept_cycle
-            if shown is not None and latest_desc is not None and shown <= latest_desc[0]:
+            latest = latest_flush.get(get_field(beat.user, TX_FIELDS, "slot"))
+            if shown is not None and latest is not None and shown <= latest[0]:
                 errors.append(
                     f"slice {slice_index}: rule 2, open packet {index} shown in cycle "
-                    f"{shown}, {Descriptor(latest_desc[1].value).summary()} accepted "
-                    f"in cycle {latest_desc[0]}")
+                    f"{shown}, {Descriptor(latest[1].value).summary()} accepted "
+                    f"in cycle {latest[0]}")
     return errors
 
 

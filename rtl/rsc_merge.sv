@@ -45,6 +45,10 @@ module rsc_merge
   logic [SLICES*HELD_W-1:0] held_next;
   logic [SLICES-1:0]        beat_depart;
   logic [SLICES-1:0]        desc_depart;
+  logic [SLICES-1:0]        land_slice;
+  logic                     land_open;
+  logic [SLOT_W-3:0]        land_slot;
+  logic [2:0]               open_need;
 
   assign test_en = scan_en | test_mode;
 
@@ -63,7 +67,10 @@ module rsc_merge
     .sl_tx_keep      (sl_tx_keep),
     .sl_tx_last      (sl_tx_last),
     .sl_tx_user      (sl_tx_user),
-    .sl_desc_valid   (sl_desc_valid),
+    .land_slice      (land_slice),
+    .land_open       (land_open),
+    .land_slot       (land_slot),
+    .open_need       (open_need),
     .desc_depart     (desc_depart),
     .held_next       (held_next),
     .beat_depart     (beat_depart),
@@ -87,6 +94,10 @@ module rsc_merge
     .held_next      (held_next),
     .beat_depart    (beat_depart),
     .desc_depart    (desc_depart),
+    .land_slice     (land_slice),
+    .land_open      (land_open),
+    .land_slot      (land_slot),
+    .open_need      (open_need),
     .cans_valid     (cans_valid),
     .cans_data      (cans_data),
     .cans_ready     (cans_ready),

@@ -16,6 +16,10 @@ module rsc_merge_desc
   input  logic [SLICES*HELD_W-1:0] held_next,
   input  logic [SLICES-1:0]        beat_depart,
   output logic [SLICES-1:0]        desc_depart,
+  input  logic [SLICES-1:0]        land_slice,
+  input  logic                     land_open,
+  input  logic [SLOT_W-3:0]        land_slot,
+  output logic [2:0]               open_need,
   input  logic                     cans_valid,
   input  logic [DESC_W-1:0]        cans_data,
   output logic                     cans_ready,
@@ -30,12 +34,25 @@ module rsc_merge_desc
   // Sources are the four slices and then the configuration answers.
   localparam int         SOURCES   = SLICES + 1;
   localparam logic [2:0] ANSWER    = 3'(SLICES);
-  localparam int         SLICE_BIT = DSC_SLOT + SLOT_W - 2;
+  localparam int         CTX_W     = SLOT_W - 2;
+  localparam int         SLICE_BIT = DSC_SLOT + CTX_W;
 
   logic [SOURCES-1:0] cand_valid;
   logic [DESC_W-1:0]  cand_data [SOURCES];
   logic [SOURCES-1:0] win;
+  logic               out_valid;
+  logic [DESC_W-1:0]  out_data;
+  logic [2:0]         out_source;
   logic               skid_valid;
+  logic [DESC_W-1:0]  skid_data;
+  logic [2:0]         skid_source;
+  logic               out_match;
+  logic               skid_match;
+  logic [2:0]         slice_need [SLICES];
+
+  function automatic logic is_flush_of(logic [DESC_W-1:0] data, logic [CTX_W-1:0] slot);
+    return (data[DSC_KIND +: 4] == DESC_FLUSH) & (data[DSC_SLOT +: CTX_W] == slot);
+  endfunction
 
   // ---------------------------------------------------------------------------
   // Slice entries, pin register and hold entry
@@ -59,6 +76,10 @@ module rsc_merge_desc
     logic [HELD_W-1:0] in_left;
     logic [HELD_W-1:0] hold_left;
     logic [HELD_W-1:0] head_left;
+    logic              out_mine;
+    logic              skid_mine;
+    logic              in_match;
+    logic              hold_match;
 
     // The pin entry moves to the hold entry unless it leaves at once, so it
     // is free for the next arrival whenever the slice still has a credit.
@@ -117,10 +138,43 @@ module rsc_merge_desc
 
     assign cand_valid[i] = (hold_valid | in_valid) & (head_left == '0) & ~cmp_hold;
     assign cand_data[i]  = slice_data;
+
+    // descriptors of this slice up to the last flush of the landing slot
+    always_comb begin
+      out_mine   = out_valid & (out_source == 3'(i));
+      skid_mine  = skid_valid & (skid_source == 3'(i));
+      in_match   = in_valid & is_flush_of(in_data, land_slot);
+      hold_match = hold_valid & is_flush_of(hold_data, land_slot);
+      if (in_match)
+        slice_need[i] = 3'(out_mine) + 3'(skid_mine) + 3'(hold_valid) + 3'd1;
+      else if (hold_match)
+        slice_need[i] = 3'(out_mine) + 3'(skid_mine) + 3'd1;
+      else if (skid_mine & skid_match)
+        slice_need[i] = 3'(out_mine) + 3'd1;
+      else if (out_mine & out_match)
+        slice_need[i] = 3'd1;
+      else
+        slice_need[i] = '0;
+    end
   end
 
   assign cand_valid[SLICES] = cans_valid;
   assign cand_data[SLICES]  = cans_data;
+
+  // ---------------------------------------------------------------------------
+  // Flushes ahead of a landing open packet
+  // ---------------------------------------------------------------------------
+  // A slice's descriptors in the merge leave in the order port register, skid
+  // entry, hold entry, pin entry. The landing first beat of an open packet
+  // waits for the last flush of its own slot among them.
+  always_comb begin
+    out_match  = out_valid & is_flush_of(out_data, land_slot);
+    skid_match = skid_valid & is_flush_of(skid_data, land_slot);
+    open_need  = '0;
+    for (int i = 0; i < SLICES; i++)
+      open_need = open_need | (slice_need[i] & {3{land_slice[i]}});
+    open_need = open_need & {3{land_open}};
+  end
 
   // ---------------------------------------------------------------------------
   // Round robin over the slices and the answers
@@ -165,13 +219,8 @@ module rsc_merge_desc
   // ---------------------------------------------------------------------------
   logic              load_out;
   logic              depart;
-  logic              out_valid;
   logic              out_clk;
-  logic [DESC_W-1:0] out_data;
-  logic [2:0]        out_source;
   logic              skid_clk;
-  logic [DESC_W-1:0] skid_data;
-  logic [2:0]        skid_source;
 
   assign load_out = ~out_valid | desc_tready;
   assign depart   = desc_tvalid & desc_tready;

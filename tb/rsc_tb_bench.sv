@@ -1326,7 +1326,8 @@ package rsc_tb_bench;
     endtask
 
     // -------------------------------------------------------------------------
-    // moderation: thresholds, a deadline, and bank 0 under a completion burst
+    // moderation: thresholds, a deadline, bank 0 under a completion burst,
+    // merges in bank 3 and the completion rate of one bank
     // -------------------------------------------------------------------------
     task test_moderation();
       int events_before;
@@ -1380,11 +1381,52 @@ package rsc_tb_bench;
       read_queue(8);
       read_queue(4);
       read_queue(1);
+
+      // bursts of four queues in bank 3, merged in its table, read back exactly
+      for (int k = 0; k < 4; k++)
+        write_queue(3 + 4 * k, 0, 0);
+      set_ready(READY_DESC, READY_PATTERN, 0, 300, 300);
+      for (int k = 0; k < 2400; k++)
+        send(other_packet(-1, 3 + 4 * rng.range(0, 3), rng.range(46, 64)));
+      wait_quiet(60000, "bank 3 merges");
+      set_ready(READY_DESC, READY_HIGH, 100, 0, 1);
+      wait_cycles(100);
+      for (int k = 0; k < 4; k++)
+        read_queue(3 + 4 * k);
+
+      completion_rate();
       finish_test();
     endtask
 
+    // Distinct queues of bank 2 allow no merge, so desc_ runs at the bank's
+    // rate of seven completions in 16 cycles. The margin covers the window's
+    // phase against the slot pairs.
+    task completion_rate();
+      longint start;
+      longint first;
+      real    rate;
+      int     minimum;
+      for (int k = 0; k < 3600; k++)
+        send(other_packet(-1, 4 * (k % 256) + 2, 46));
+      while (send_q.size() > 3500)
+        @(tick);
+      wait_cycles(500);
+      start = cycle_now;
+      first = desc_count;
+      wait_cycles(4096);
+      rate = real'(desc_count - first) / 4096.0;
+      $display("FIGURE bank_completions_per_cycle %0.4f", rate);
+      note($sformatf("one bank: %0d completions in 4096 cycles from cycle %0d", desc_count - first, start));
+      minimum = 4096 / 16 * 7 - 16;
+      if (desc_count - first < minimum)
+        fail($sformatf("one bank: %0d completions in 4096 cycles, at least %0d with one slot pair in eight reserved",
+                       desc_count - first, minimum));
+      wait_quiet(60000, "one-bank completion load");
+    endtask
+
     // -------------------------------------------------------------------------
-    // idle_max: IDLE at the largest value honoured, across a stamp wrap
+    // idle_max: IDLE at the largest value honoured and above it, across a
+    // stamp wrap
     // -------------------------------------------------------------------------
     task test_idle_max();
       rsc_flow flows[4];
@@ -1403,6 +1445,10 @@ package rsc_tb_bench;
       wait_us(us_now + idle_limit * 2 / 3);
       send(segment(flows[0], 300, ACK));
 
+      // the register's largest value acts as the largest honoured one
+      write_reg(REG_IDLE, 63);
+      read_reg(16'(REG_IDLE));
+
       // the last open's idle time crosses the stamp's wrap
       wrap_us = (1 << model.stamp_width) - idle_limit + 1;
       if (idle_limit <= 63)
@@ -1416,7 +1462,8 @@ package rsc_tb_bench;
     endtask
 
     // -------------------------------------------------------------------------
-    // flood: pure ACKs fill every read slot of a slice holding expiring contexts
+    // flood: pure ACKs fill every read slot of a slice holding expiring
+    // contexts, then a descriptor stall ahead of a stream of appends
     // -------------------------------------------------------------------------
     task test_flood();
       rsc_flow held[SETS];
@@ -1479,8 +1526,87 @@ package rsc_tb_bench;
         fail($sformatf("flood of pure ACKs: %0d timer flushes in the %0d cycles from the earliest expiry to the end of the flood, at least %0d",
                        timers, flood_end - expired_cycle, minimum));
       wait_open_contexts_gone(6000, "timer flushes after the flood");
+      forced_slot(held);
+      wait_open_contexts_gone(8000, "timer flushes after the stream");
       model.sweep_allow_us = 2;
       finish_test();
+    endtask
+
+    // A descriptor stall leaves the read slots of slice 0 empty while headers
+    // wait. Those slots count toward the scanner's forced slot, so the first
+    // slot after the stall is the scanner's, ahead of the waiting headers.
+    // Expired contexts in every set make each scanner visit a flush.
+    task forced_slot(rsc_flow held[SETS]);
+      int        expiry_us;
+      rsc_flow   stream;
+      rsc_packet p;
+      longint    released;
+      longint    stream_end;
+      int        timers;
+      int        singles;
+      int        waited;
+      int        minimum;
+      int        count;
+      stream         = make_flow(0, -1, 0, 17);
+      stream.hdr_len = 8'd66;
+      for (int i = 0; i < SETS; i++)
+        send(segment(held[i], 60, ACK));
+      wait_quiet(20000, "opening before the descriptor stall");
+      expiry_us = 0;
+      for (int i = 0; i < SETS; i++)
+        if (held[i].sent[held[i].sent.size() - 1].accept_us + 4 + 2 > expiry_us)
+          expiry_us = held[i].sent[held[i].sent.size() - 1].accept_us + 4 + 2;
+
+      // singles fill the descriptor path until one waits in the slice
+      set_ready(READY_DESC, READY_LOW, 0, 0, 1);
+      singles = 0;
+      do begin
+        p = other_packet(0, 18, 46);
+        send(p);
+        singles++;
+        waited = 0;
+        while (p.tx_done < 0 && waited < 100) begin
+          @(tick);
+          waited++;
+        end
+      end while (p.tx_done >= 0 && singles < 64);
+      if (p.tx_done >= 0)
+        fail("descriptor stall: 64 single packets left on tx_ while desc_tready was low");
+      for (int i = 0; i < 5000; i++)
+        send(segment(stream, 62, ACK));
+      wait_us(expiry_us);
+      wait_cycles(4400);
+
+      timers   = model.timer_cycles.size();
+      released = cycle_now;
+      set_ready(READY_DESC, READY_HIGH, 100, 0, 1);
+      while (model.timer_cycles.size() == timers && cycle_now < released + 8000)
+        @(tick);
+      if (model.timer_cycles.size() == timers)
+        fail("descriptor stall: no timer flush within 8000 cycles after desc_tready rose");
+      else begin
+        note($sformatf("descriptor stall with %0d singles, released at cycle %0d: first timer flush taken %0d cycles later",
+                       singles, released, model.timer_cycles[timers] - released));
+        // only the descriptors queued in the stall may leave ahead of it
+        if (model.timer_cycles[timers] - released > 200)
+          fail($sformatf("descriptor stall: first timer flush taken %0d cycles after desc_tready rose, behind the waiting headers",
+                         model.timer_cycles[timers] - released));
+      end
+
+      // later forced slots, one in 2,048 read slots under the stream
+      while (!driver_idle())
+        @(tick);
+      stream_end = cycle_now;
+      count = 0;
+      for (int i = timers; i < model.timer_cycles.size(); i++)
+        if (model.timer_cycles[i] > released + 200 && model.timer_cycles[i] <= stream_end)
+          count++;
+      minimum = int'((stream_end - released - 200) / 4096);
+      note($sformatf("stream from cycle %0d to %0d: %0d later timer flushes, at least %0d required",
+                     released, stream_end, count, minimum));
+      if (count < minimum)
+        fail($sformatf("stream of appends: %0d timer flushes in %0d cycles, at least %0d",
+                       count, stream_end - released - 200, minimum));
     endtask
 
     // -------------------------------------------------------------------------

@@ -300,7 +300,7 @@ package rsc_tb_model;
     rsc_tx_packet txq[SLICES][$];
     rsc_desc      dq[SLICES][$];
     rsc_expect    exq[SLICES][$];
-    longint       desc_accept_last[SLICES];
+    longint       desc_accept_last[SLICES][SETS][MAX_WAYS];
     longint       stall_since[SLICES];
     longint       progress_cycle[SLICES];
     rsc_flow      flows[$];
@@ -335,12 +335,12 @@ package rsc_tb_model;
             table_[s][set][w]    = null;
             use_order[s][set][w] = 0;
             recent[s][set][w]    = 0;
+            desc_accept_last[s][set][w] = -1;
           end
         inq[s].delete();
         txq[s].delete();
         dq[s].delete();
         exq[s].delete();
-        desc_accept_last[s] = -1;
         stall_since[s]      = -1;
         progress_cycle[s]   = cycle_now;
       end
@@ -385,6 +385,13 @@ package rsc_tb_model;
     // ------------------------------------------------------------------
     // Timer windows, in bench microseconds
     // ------------------------------------------------------------------
+    // an IDLE above the largest honoured value acts as that value
+    function int idle_limit();
+      if (stamp_width > 0 && int'(regs.idle) > idle_max())
+        return idle_max();
+      return int'(regs.idle);
+    endfunction
+
     function int earliest_expiry(rsc_context c);
       int result;
       result = NEVER;
@@ -395,8 +402,8 @@ package rsc_tb_model;
         int since;
         tick  = 1 << regs.idle_shift;
         since = (c.last_us > 2) ? c.last_us - 2 : 0;
-        if ((since / tick + int'(regs.idle)) * tick - 2 < result)
-          result = (since / tick + int'(regs.idle)) * tick - 2;
+        if ((since / tick + idle_limit()) * tick - 2 < result)
+          result = (since / tick + idle_limit()) * tick - 2;
       end
       return result;
     endfunction
@@ -411,9 +418,9 @@ package rsc_tb_model;
         int sweep_ticks;
         tick        = 1 << regs.idle_shift;
         sweep_ticks = (sweep_allow_us + tick - 1) / tick + 1;
-        if (int'(regs.idle) + sweep_ticks < (1 << stamp_width)) begin
+        if (idle_limit() + sweep_ticks < (1 << stamp_width)) begin
           int idle_bound;
-          idle_bound = ((c.last_us + 2) / tick + int'(regs.idle)) * tick + 2 + sweep_allow_us;
+          idle_bound = ((c.last_us + 2) / tick + idle_limit()) * tick + 2 + sweep_allow_us;
           if (idle_bound < result)
             result = idle_bound;
         end
@@ -726,11 +733,12 @@ package rsc_tb_model;
       // ordering rule 2: an open waits for every earlier descriptor of its slice
       if (d.kind == KIND_OPEN) begin
         foreach (exq[s][i])
-          if (exq[s][i].accept_by < 0 || exq[s][i].accept_by > x.present)
+          if (exq[s][i].context_ != null && exq[s][i].context_.set == set && exq[s][i].context_.way == d.way
+              && (exq[s][i].accept_by < 0 || exq[s][i].accept_by > x.present))
             exq[s][i].accept_by = x.present;
-        if (desc_accept_last[s] >= x.present)
-          fail($sformatf("%s: open presented at cycle %0d, before a descriptor of an earlier lookup was taken at cycle %0d",
-                         p.describe(), x.present, desc_accept_last[s]));
+        if (desc_accept_last[s][set][d.way] >= x.present)
+          fail($sformatf("%s: open presented at cycle %0d, before a flush of its slot from an earlier lookup was taken at cycle %0d",
+                         p.describe(), x.present, desc_accept_last[s][set][d.way]));
       end
 
       if (d.old_way >= 0 && (d.kind == KIND_SINGLE || d.own_causes != 0))
@@ -830,7 +838,7 @@ package rsc_tb_model;
                          c.describe(), o.present_us, latest, regs.hold, regs.idle, regs.idle_shift));
       end
       close_context(c, o);
-      desc_accept_last[s] = o.accept;
+      desc_accept_last[s][c.set][c.way] = o.accept;
     endfunction
 
     function void accept_expect(int s, rsc_desc o, rsc_expect e);
@@ -845,7 +853,8 @@ package rsc_tb_model;
                          e.packet.describe(), o.present, e.packet.tx_done));
         deliver(e.packet);
       end
-      desc_accept_last[s] = o.accept;
+      if (e.context_ != null)
+        desc_accept_last[s][e.context_.set][e.context_.way] = o.accept;
     endfunction
 
     function bit match_descriptors(int s);

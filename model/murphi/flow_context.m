@@ -103,15 +103,18 @@ begin
   return ITEMS;
 end;
 
--- Rule 2: an open packet waits for every descriptor made before it. The
--- variant lets it pass the flush that its own lookup made just before it.
+-- Rule 2: an open packet waits for every flush of its own slot made before
+-- it. The variant lets it pass the flush that its own lookup made just
+-- before it.
 function open_may_go(position : index_t) : boolean;
 begin
   for i : index_t do
     if i < position then
-      if !is_packet(made[i].kind) then
-        if OWN_FLUSH_WAIT | !(made[position].own_flush & i = position - 1) then
-          return false;
+      if made[i].kind = FLUSH_DESC then
+        if made[i].slot = made[position].slot then
+          if OWN_FLUSH_WAIT | !(made[position].own_flush & i = position - 1) then
+            return false;
+          endif;
         endif;
       endif;
     endif;
@@ -322,8 +325,22 @@ begin
   return false;
 end;
 
+-- an open packet that may go while a descriptor made before it waits
+function open_passes_desc() : boolean;
+begin
+  if first_packet() < ITEMS then
+    if made[first_packet()].kind = OPEN_PACKET then
+      return first_desc() < first_packet() & open_may_go(first_packet());
+    endif;
+  endif;
+  return false;
+end;
+
 cover "an open packet waits for the flush of its own lookup"
   open_waits_for_own_flush();
+
+cover "an open packet passes a descriptor made before it"
+  open_passes_desc();
 
 cover "a flush waits for an append of its context"
   first_desc() < ITEMS & !desc_may_go(first_desc());
