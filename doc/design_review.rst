@@ -37,8 +37,8 @@ The table lists every finding with its state.
    * - DR-3
      - Flow F reaches the byte limit at packet P and its next packet Q reopens slot s at offset 0. With desc_tready low and tx_tready high, Q's data reaches the DMA engine before P's flush descriptor.
      - serious
-     - Per slice, an open packet leaves on tx\_ only after every descriptor its slice made before its lookup has been accepted (extended by DR-17).
-     - Ordering checker on every bench run (per slot and per slice); bench desc_stall. Murphi flow_context.
+     - An open packet leaves on tx\_ only after the flushes of its own slot that its slice made before its lookup have been accepted (extended by DR-17, narrowed to the slot by DR-27).
+     - Ordering checker on every bench run, per slot; bench desc_stall. Murphi flow_context.
    * - DR-4
      - One merge register per slice frees a credit that returns in four cycles, so one slice streams at a quarter of the rate; an 8-beat input queue loses a cycle on long packets with one extra stage.
      - serious
@@ -167,3 +167,8 @@ The table lists every finding with its state.
      - serious
      - The index is kept in a variable of its own width; every run of the bench passes on the RTL as Yosys reads it before the mutants are drawn.
      - Mutants check with no mutant on.
+   * - DR-27
+     - Rule 2 held an open packet for every earlier descriptor of its slice, including single descriptors and flushes of other slots, which cost a tx\_ cycle with nothing else to send about 25 times in 10,000 cycles of the workload (541.7 Gb/s).
+     - serious
+     - Rule 2 is narrowed to the slot: the merge compares the open packet's slot with its slice's flushes that have landed and are not yet accepted. Reviewed against the DMA engine's view, which needs only the order within one slot; the Murphi flow-context model was changed to the per-slot rule and still fails without the own-lookup wait.
+     - Bench workload (542.8 Gb/s on seed 1, 542.9 on seeds 2 to 10); per-slot ordering checker on every run; Murphi flow_context.

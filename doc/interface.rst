@@ -169,7 +169,7 @@ the low 32 bits of the address fields, with zeros above.
      - 56:41
      - TCP window of the packet that the beat comes from (zero for class other)
 
-Every tx_ beat is one 64-byte line of a host buffer. The beats of a single or
+Every tx\_ beat is one 64-byte line of a host buffer. The beats of a single or
 open packet carry the frame unchanged, with addresses 0, 64, 128 and so on.
 The beats of an append carry only the payload, rotated so that payload byte 0
 sits at buffer address ``offset``; tkeep marks the bytes to write, and the
@@ -188,7 +188,7 @@ hash[1:0] selects the slice, hash[9:2] the set and hash[25:10] is the tag.
 Configuration packets go to the configuration unit and no slice. Packets of
 class other go to a slice by hash and leave as single packets.
 
-Per slice, packets leave on tx_ in the order in which they entered the slice,
+Per slice, packets leave on tx\_ in the order in which they entered the slice,
 and descriptors leave in the order in which the slice made them. Packets and
 descriptors of different slices are interleaved freely.
 
@@ -362,7 +362,7 @@ Bits not listed are zero. Configuration answers are given in 5.3.
 
 Two rules hold per slice. "After" means in a later cycle.
 
-1. A descriptor is presented on desc_ only after the last tx_ beat of every
+1. A descriptor is presented on desc\_ only after the last tx\_ beat of every
    packet that it covers has been accepted. A flush covers the packets of its
    context, a single descriptor its own packet.
 2. An open packet is presented on tx\_ only after every flush descriptor of
@@ -385,7 +385,7 @@ and append packets wait for no descriptor.
 
 A frame of class configuration carries one request in bits [95:0] of its first
 beat. Later beats are dropped. Each request is answered by one descriptor on
-desc_, in request order.
+desc\_, in request order.
 
 .. list-table:: Request fields
    :header-rows: 1
@@ -409,7 +409,7 @@ desc_, in request order.
 5.2 Registers
 -------------
 
-Writes to the global registers reach every slice over the slice's cfg_ bus and
+Writes to the global registers reach every slice over the slice's cfg\_ bus and
 apply to lookups that the slice issues after the write arrives there. A
 register read returns the value last written. Unused bits read as zero and
 ignore writes.
@@ -461,13 +461,13 @@ its flushes can come before or after the answer. The sweep covers the next 256
 sets that the scanner visits, from wherever it stands, so a context opened
 after the command in a set not yet swept is flushed too, and a second command
 restarts the count. The answer to a flush all or a register write leaves at
-least two cycles after the command went out on cfg_, by which time every
+least two cycles after the command went out on cfg\_, by which time every
 slice has taken it; lookups issued after that see the new value.
 
 5.3 Answer
 ----------
 
-.. list-table:: Configuration answer on desc_
+.. list-table:: Configuration answer on desc\_
    :header-rows: 1
 
    * - Field
@@ -579,7 +579,7 @@ limit.
 
 Each queue has a 64-bit entry: pending [15:0], threshold [31:16], interval
 [47:32] in microseconds, deadline [63:48] in time_us. Every flush or single
-descriptor accepted on desc_ is a completion for its queue: pending rises by
+descriptor accepted on desc\_ is a completion for its queue: pending rises by
 one (saturating), and when it rises from zero the deadline becomes time_us +
 interval.
 
@@ -587,10 +587,10 @@ An event fires for a queue when pending is at least a non-zero threshold, or
 when pending is above zero, the interval is non-zero and (time_us - deadline)
 mod 65,536 is below 32,768. The event carries every cause whose condition
 holds. Firing clears pending and places the event in an 8-entry queue toward
-irq_. Intervals must be below 32,768; a larger one fires at the next
+irq\_. Intervals must be below 32,768; a larger one fires at the next
 completion. When that queue is full nothing fires, the entry
 keeps its state, and the deadline scanner fires it later; completions are
-never lost and never stall desc_ except through the bank tables of 7.2.
+never lost and never stall desc\_ except through the bank tables of 7.2.
 
 7.2 Banks
 ---------
@@ -600,7 +600,7 @@ every two cycles, and reserves one slot pair in eight for its deadline
 scanner, which also takes any slot pair that no completion needs, so a
 deadline fires at most one bank sweep (256 entries, 4,096 cycles, 3.9 us)
 late. Completions for a bank wait in a small table that merges events
-of one queue; the merge holds desc_ back while any table is nearly full.
+of one queue; the merge holds desc\_ back while any table is nearly full.
 
 8 Reset
 =======
@@ -610,8 +610,8 @@ in their own domain, and then act synchronously on control registers only.
 The clk domain is in reset from the second clk edge after rst_n falls to the
 third edge after it rises; the slices' copy of the reset is one cycle later,
 and the top's units leave reset with it. From the second edge after rst_n
-falls, rx_tready is low and tvalid is low on tx_, desc_ and irq_; a
-tx_ packet that was being sent is abandoned without tlast, and contexts,
+falls, rx_tready is low and tvalid is low on tx\_, desc\_ and irq\_; a
+tx\_ packet that was being sent is abandoned without tlast, and contexts,
 pending descriptors, moderation state and register values are lost.
 
 After reset a 256-cycle sweep clears the flow tables, aging words and
