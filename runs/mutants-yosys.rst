@@ -1,0 +1,38 @@
+====================================
+Mutants and the RTL as Yosys reads it
+====================================
+
+1 The bench failed on Yosys's reading
+=====================================
+
+The first mutation run (``signoff run signoff/rsc_top.toml --only
+mutants``, commit dda0717) stopped before drawing any mutant::
+
+    ERROR mutants      0 of 1 items passed, 154 s
+            error run: with no mutant on, run test=workload,seed=1 of rsc_tb does not pass on the RTL as Yosys reads it: BENCH FAIL (327 errors), after: ERROR cycle 40001 time_us 37: slice 3: no progress for 40000 cycles
+
+The RTL passed in Verilator, also with random initial values. A flattened
+netlist written by the same Yosys script, with names kept, failed the same
+way, and probes in both showed the merge's ``found`` set with ``grant`` zero
+in the netlist. A five-line module reproduced it: Yosys elaborates the index
+``2'(int'(last_slice) + k)`` inside the round-robin loop to no grant at all,
+while a two-bit index variable and the ``%`` form are read correctly. The
+synthesised top would have carried the same fault.
+
+Commit d89819c keeps the index in a two-bit variable (review finding DR-26).
+
+2 Survivors
+===========
+
+The next run passed with three survivors among the 50 drawn: the count of
+merged completions in one entry of bank 3's table, the deadline scanner's
+slot reservation, and the IDLE clamp. Commit 91c9b4b added a test for each
+(read-back of pending counts after bursts into bank 3, the completion rate
+under a one-beat load, and IDLE written above its honoured value)::
+
+    PASS  mutants      2 of 2 items passed, 478 s
+
+30 of 30 over all modules and 20 of 20 in control logic were caught. Each new
+test was also seen to fail on a copy of the RTL with its mutant applied by
+hand. One weakness stays: no port-level test tells whether read slots left
+empty for lack of descriptor room count toward the scanner's 2,047.
