@@ -5,6 +5,7 @@
 SHELL   := /bin/bash
 SIGNOFF ?= signoff
 PYTHON  ?= python3
+SIGNOFF_CORES ?= 8
 LEVELS  := rsc_slice rsc_top
 FLOW    := $(MAKE) --no-print-directory -f flow/flow.mk
 
@@ -28,10 +29,10 @@ model-test:
 model:
 	$(MAKE) --no-print-directory -C model model
 
-# Lock, design description and bench at both levels
+# Lock, design description, bench, coverage and mutants at both levels
 function:
-	$(SIGNOFF) run signoff/rsc_slice.toml --only lock,design,bench
-	$(SIGNOFF) run signoff/rsc_top.toml --only lock,design,bench
+	$(SIGNOFF) run signoff/rsc_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/rsc_slice.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES)
 
 bench:
 	$(MAKE) --no-print-directory -f tb/bench.mk bench

@@ -506,9 +506,17 @@ count can pass the mark by up to four. The difference therefore stays within
 enter the shared output stage, and a marked beat waits only for descriptors
 of its own slice that arrived before it, so the waits of the two ports never
 form a loop. Rule 1 brings tx_tready into the arbitration of the same cycle, and
-rule 2 brings desc_tready into the one-bit wait register of the ``tx_`` port.
-The slot compare (11 bits against four entries) starts from registers and
-ends in the mark and the wait register.
+rule 2 brings desc_tready into the wait register and the tx_tvalid register of
+the ``tx_`` port. The slot compare (11 bits against four entries) starts from
+registers and ends in the mark and the wait register.
+
+Because tx_tready and desc_tready arrive late in the cycle, each only selects
+between results that are worked out from registers for both of its levels.
+With the beat on ``tx_`` taken, the one descriptor that can join the
+candidates is the head entry of that beat's slice with a count of one, so the
+winner is either the same or that entry. The stop decision, the buffer fill
+and the beat counts are selected by tx_tready in the same way, and the wait
+and tx_tvalid registers by both.
 
 The following table follows a context that is flushed and reopened in one
 slice, from the cycle x in which the slice sends the last beat of the flushed
@@ -623,12 +631,13 @@ for seed 1 (542.8 to 542.9 Gb/s).
 9 Reset
 =======
 
-While rst_n is low every valid, grant, credit and count register of the
-interconnect is cleared, the queues are emptied, tx_stop is high and
-tx_tvalid and desc_tvalid are low. tx_tvalid and desc_tvalid are gated with
-the synchronised reset, so they fall from the second clk edge after rst_n
-falls, a cycle before their registers clear, as rx_tready does. A ``tx_``
-packet that was being sent is abandoned without tlast. The slices leave reset
-one or two cycles after the top. Anything they send in the cycles between is
-dropped at the top's pin registers, and the top sends nothing to them then,
+While the reset of the top's units is low every valid, grant, credit and
+count register of the interconnect is cleared, the queues are emptied, tx_stop
+is high and tx_tvalid and desc_tvalid are low. tx_tvalid and desc_tvalid come
+straight from registers of their own, which the synchroniser's output clears
+at the edge at which the units' reset falls, as it does rx_tready (interface
+specification, section 8). A ``tx_`` packet that was being sent is abandoned
+without tlast. The slices enter reset one edge after the top's units and
+leave it at the same edge. Anything they send in the cycles between is dropped
+at the top's pin registers, and the top sends nothing to them after reset,
 because the ingress holds rx_tready low through the post-reset sweep.

@@ -607,12 +607,38 @@ of one queue; the merge holds desc\_ back while any table is nearly full.
 
 Both resets are taken asynchronously at the port, pass a two-flop synchroniser
 in their own domain, and then act synchronously on control registers only.
-The clk domain is in reset from the second clk edge after rst_n falls to the
-third edge after it rises; the slices' copy of the reset is one cycle later,
-and the top's units leave reset with it. From the second edge after rst_n
-falls, rx_tready is low and tvalid is low on tx\_, desc\_ and irq\_; a
-tx\_ packet that was being sent is abandoned without tlast, and contexts,
-pending descriptors, moderation state and register values are lost.
+In the clk domain the synchroniser's output clears only the registers that
+drive rx_tready and tvalid on tx\_, desc\_ and irq\_. A registered copy of
+it resets the top's units one edge later, and the slices take their copy one
+edge later still through the spine registers. The units stay in reset until
+the slices leave it. rx_tready and each tvalid therefore go low at the edge
+at which the logic behind them enters reset, and no port accepts a transfer
+while that logic is in reset. A tx\_ packet that was being sent is abandoned
+without tlast, and contexts, pending descriptors, moderation state and
+register values are lost.
+
+The edges are given in the following table, counted from the first clk edge
+after rst_n changes. A signal listed at edge n takes its new value at that
+edge, and a register under a reset takes its reset value at the next edge.
+
+.. list-table:: Reset edges in the clk domain
+   :header-rows: 1
+
+   * - Signal
+     - Low from edge, after rst_n falls
+     - High from edge, after rst_n rises
+   * - Synchroniser output
+     - 2
+     - 2
+   * - Reset of the top's units
+     - 3
+     - 4
+   * - Reset of the slices
+     - 4
+     - 4
+   * - rx_tready, and tvalid on tx\_, desc\_ and irq\_
+     - 3
+     - 5 at the earliest
 
 After reset a 256-cycle sweep clears the flow tables, aging words and
 moderation entries, and rx_tready stays low until it ends, at most 300 cycles

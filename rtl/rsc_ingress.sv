@@ -7,6 +7,7 @@ module rsc_ingress
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 port_rst_n,
   input  logic                 scan_en,
   input  logic                 test_mode,
 
@@ -36,7 +37,6 @@ module rsc_ingress
   // ---------------------------------------------------------------------------
   // I0: port register and skid
   // ---------------------------------------------------------------------------
-  logic              ready_q;
   logic              synced;
   logic              main_valid;
   logic              skid_valid;
@@ -55,27 +55,31 @@ module rsc_ingress
   logic              stage1_gclk;
   logic              stage2_gclk;
 
-  // rx_tready falls with the synchronised reset, a cycle before its register clears
-  assign rx_tready = ready_q & rst_n;
-
   assign rx_beat = {rx_tuser, rx_tlast, rx_tkeep, rx_tdata};
 
   // beats ahead of the first frame start after reset are taken and dropped
-  assign push      = rx_tvalid & ready_q & (synced | rx_tuser[RXU_FIRST]);
+  assign push      = rx_tvalid & rx_tready & (synced | rx_tuser[RXU_FIRST]);
   assign main_pop  = main_valid & ready1;
   assign main_load = (skid_valid & main_pop) | (push & (~main_valid | main_pop));
   assign skid_load = push & main_valid & ~main_pop;
   assign skid_next = skid_valid ? ~main_pop : skid_load;
 
+  // rx_tready is cleared by the synchroniser's output, an edge ahead of the
+  // rest of the ingress
+  always_ff @(posedge clk) begin
+    if (!rst_n || !port_rst_n)
+      rx_tready <= 1'b0;
+    else
+      rx_tready <= sweep_done & ~skid_next;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ready_q    <= 1'b0;
       synced     <= 1'b0;
       main_valid <= 1'b0;
       skid_valid <= 1'b0;
     end else begin
-      ready_q    <= sweep_done & ~skid_next;
-      synced     <= synced | (rx_tvalid & ready_q & rx_tuser[RXU_FIRST]);
+      synced     <= synced | (rx_tvalid & rx_tready & rx_tuser[RXU_FIRST]);
       main_valid <= skid_valid | push | (main_valid & ~main_pop);
       skid_valid <= skid_next;
     end

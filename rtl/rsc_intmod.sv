@@ -7,6 +7,7 @@ module rsc_intmod
 (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               port_rst_n,
   input  logic               scan_en,
   input  logic               test_mode,
 
@@ -222,6 +223,7 @@ module rsc_intmod
   rsc_intmod_events u_events (
     .clk        (clk),
     .rst_n      (rst_n),
+    .port_rst_n (port_rst_n),
     .scan_en    (scan_en),
     .test_mode  (test_mode),
     .push       (event_valid),

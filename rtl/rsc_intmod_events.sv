@@ -7,6 +7,7 @@ module rsc_intmod_events
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  port_rst_n,
   input  logic                  scan_en,
   input  logic                  test_mode,
 
@@ -90,39 +91,53 @@ module rsc_intmod_events
   // ---------------------------------------------------------------------------
   // irq_ port register and skid
   // ---------------------------------------------------------------------------
-  logic        out_valid;
+  // The skid keeps irq_tready out of the queue's pointers. An empty skid
+  // entry copies the head in every cycle, so irq_tready enables only the
+  // port register, through its clock gate.
+  logic        out_free;
+  logic        out_gclk;
   logic [11:0] out_data;
   logic        skid_valid;
   logic [11:0] skid_data;
-  logic        out_free;
 
-  // the skid keeps irq_tready out of the queue's pointers
   assign pop      = (count != 4'd0) & ~skid_valid;
-  assign out_free = ~out_valid | irq_tready;
+  assign out_free = ~irq_tvalid | irq_tready;
 
+  // irq_tvalid is cleared by the synchroniser's output, an edge ahead of the
+  // rest of the moderator
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      out_valid  <= 1'b0;
-      skid_valid <= 1'b0;
-    end else if (out_free) begin
-      out_valid  <= skid_valid | pop;
-      skid_valid <= 1'b0;
-    end else if (pop) begin
-      skid_valid <= 1'b1;
-    end
+    if (!rst_n || !port_rst_n)
+      irq_tvalid <= 1'b0;
+    else if (out_free)
+      irq_tvalid <= skid_valid | pop;
   end
 
   always_ff @(posedge clk) begin
-    if (out_free) begin
-      out_data <= skid_valid ? skid_data : slot[read_ptr];
-    end
-    if (!out_free && pop) begin
+    if (!rst_n)
+      skid_valid <= 1'b0;
+    else if (out_free)
+      skid_valid <= 1'b0;
+    else if (pop)
+      skid_valid <= 1'b1;
+  end
+
+  rsc_clock_gate u_out_gate (
+    .clk     (clk),
+    .en      (out_free),
+    .test_en (scan_en | test_mode),
+    .gclk    (out_gclk)
+  );
+
+  always_ff @(posedge out_gclk) begin
+    out_data <= skid_valid ? skid_data : slot[read_ptr];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!skid_valid) begin
       skid_data <= slot[read_ptr];
     end
   end
 
-  // irq_tvalid falls with the synchronised reset, a cycle before its register clears
-  assign irq_tvalid = out_valid & rst_n;
-  assign irq_tdata  = IRQ_W'(out_data);
+  assign irq_tdata = IRQ_W'(out_data);
 
 endmodule

@@ -7,6 +7,7 @@ module rsc_merge
 (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        port_rst_n,
   input  logic [SLICES-1:0]           sl_tx_req,
   input  logic [SLICES*8-1:0]         sl_tx_req_beats,
   output logic [SLICES-1:0]           sl_tx_grant,
@@ -42,9 +43,9 @@ module rsc_merge
   localparam int HELD_W = 3;
 
   logic                     test_en;
-  logic [SLICES*HELD_W-1:0] held_next;
-  logic [SLICES-1:0]        beat_depart;
-  logic [SLICES-1:0]        desc_depart;
+  logic [SLICES*HELD_W-1:0] held_stay;
+  logic [SLICES-1:0]        beat_slice;
+  logic [SLICES-1:0]        desc_slice;
   logic [SLICES-1:0]        land_slice;
   logic                     land_open;
   logic [SLOT_W-3:0]        land_slot;
@@ -57,6 +58,7 @@ module rsc_merge
   ) u_tx (
     .clk             (clk),
     .rst_n           (rst_n),
+    .port_rst_n      (port_rst_n),
     .test_en         (test_en),
     .sl_tx_req       (sl_tx_req),
     .sl_tx_req_beats (sl_tx_req_beats),
@@ -71,9 +73,10 @@ module rsc_merge
     .land_open       (land_open),
     .land_slot       (land_slot),
     .open_need       (open_need),
-    .desc_depart     (desc_depart),
-    .held_next       (held_next),
-    .beat_depart     (beat_depart),
+    .desc_slice      (desc_slice),
+    .desc_tready     (desc_tready),
+    .held_stay       (held_stay),
+    .beat_slice      (beat_slice),
     .tx_tdata        (tx_tdata),
     .tx_tkeep        (tx_tkeep),
     .tx_tlast        (tx_tlast),
@@ -87,13 +90,15 @@ module rsc_merge
   ) u_desc (
     .clk            (clk),
     .rst_n          (rst_n),
+    .port_rst_n     (port_rst_n),
     .test_en        (test_en),
     .sl_desc_valid  (sl_desc_valid),
     .sl_desc_data   (sl_desc_data),
     .sl_desc_credit (sl_desc_credit),
-    .held_next      (held_next),
-    .beat_depart    (beat_depart),
-    .desc_depart    (desc_depart),
+    .held_stay      (held_stay),
+    .beat_slice     (beat_slice),
+    .tx_tready      (tx_tready),
+    .desc_slice     (desc_slice),
     .land_slice     (land_slice),
     .land_open      (land_open),
     .land_slot      (land_slot),

@@ -9,6 +9,7 @@ module rsc_merge_tx
 ) (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        port_rst_n,
   input  logic                        test_en,
   input  logic [SLICES-1:0]           sl_tx_req,
   input  logic [SLICES*8-1:0]         sl_tx_req_beats,
@@ -23,9 +24,10 @@ module rsc_merge_tx
   output logic                        land_open,
   output logic [SLOT_W-3:0]           land_slot,
   input  logic [2:0]                  open_need,
-  input  logic [SLICES-1:0]           desc_depart,
-  output logic [SLICES*HELD_W-1:0]    held_next,
-  output logic [SLICES-1:0]           beat_depart,
+  input  logic [SLICES-1:0]           desc_slice,
+  input  logic                        desc_tready,
+  output logic [SLICES*HELD_W-1:0]    held_stay,
+  output logic [SLICES-1:0]           beat_slice,
   output logic [DATA_W-1:0]           tx_tdata,
   output logic [KEEP_W-1:0]           tx_tkeep,
   output logic                        tx_tlast,
@@ -143,16 +145,22 @@ module rsc_merge_tx
   // its way, which is this cycle's landing and the last three open slots.
   logic [2:0]            history;
   logic [1:0]            history_count;
-  logic [SKID_CNT_W-1:0] buf_count;
+  logic [SKID_CNT_W-1:0] buf_fill;
   logic                  out_valid;
   logic                  depart;
   logic [3:0]            fill;
+  logic                  go_stay;
+  logic                  go_depart;
   logic                  go;
 
+  // A departure on tx_ frees one more place. It only selects between the two
+  // decisions, so that tx_tready passes few gates.
   always_comb begin
     history_count = 2'(history[0]) + 2'(history[1]) + 2'(history[2]);
-    fill          = 4'(buf_count) + 4'(out_valid) + 4'(arrive) + 4'(history_count);
-    go            = fill <= 4'(SKID) + 4'(depart);
+    fill          = 4'(buf_fill) + 4'(out_valid) + 4'(arrive) + 4'(history_count);
+    go_stay       = fill <= 4'(SKID);
+    go_depart     = fill <= 4'(SKID + 1);
+    go            = depart ? go_depart : go_stay;
   end
 
   always_ff @(posedge clk) begin
@@ -255,8 +263,10 @@ module rsc_merge_tx
   // descriptors in the merge up to the last such flush, and the beat is marked
   // with the accepted count that it must reach. Descriptors behind that flush
   // may leave before the beat, so the mark is compared as a signed difference.
-  logic [MARK_W-1:0] desc_left [SLICES];
-  logic [MARK_W-1:0] arrive_mark;
+  // The counts are a packed array, because synthesis would otherwise make a
+  // memory of them and merge its read ports behind the load_out select.
+  logic [SLICES-1:0][MARK_W-1:0] desc_left;
+  logic [MARK_W-1:0]             arrive_mark;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -264,7 +274,8 @@ module rsc_merge_tx
         desc_left[i] <= '0;
     end else begin
       for (int i = 0; i < SLICES; i++)
-        desc_left[i] <= desc_left[i] + MARK_W'(desc_depart[i]);
+        if (desc_slice[i] & desc_tready)
+          desc_left[i] <= desc_left[i] + MARK_W'(1);
     end
   end
 
@@ -277,35 +288,63 @@ module rsc_merge_tx
   // Shared output buffer and port register
   // ---------------------------------------------------------------------------
   // A waiting open beat stays in the port register with tx_tvalid low, so the
-  // port register still counts as room in the stop loop.
-  logic              load_out;
-  logic              from_buf;
-  logic              head_valid;
-  logic [WORD_W-1:0] buf_head;
-  logic [WORD_W-1:0] head;
-  logic [1:0]        head_slice;
-  logic [MARK_W-1:0] head_ahead;
-  logic              head_wait;
-  logic              out_clk;
-  logic [BEAT_W-1:0] out_word;
-  logic [MARK_W-1:0] out_mark;
-  logic [1:0]        out_slice;
-  logic              out_wait;
-  logic              out_wait_next;
+  // port register still counts as room in the stop loop. The next state is
+  // worked out for a port register that loads and for one that holds, each
+  // with and without a descriptor taken on desc_, and load_out (which carries
+  // tx_tready) and desc_tready only select, so that both pass few gates. The
+  // fill is counted here rather than in the FIFO, whose count would put its
+  // adder after tx_tready.
+  logic                  load_out;
+  logic                  from_buf;
+  logic                  head_valid;
+  logic [WORD_W-1:0]     buf_head;
+  logic [WORD_W-1:0]     head;
+  logic [1:0]            head_slice;
+  logic [MARK_W-1:0]     head_ahead;
+  logic                  head_waits;
+  logic                  head_mine;
+  logic [MARK_W-1:0]     out_left;
+  logic                  out_mine;
+  logic                  out_clk;
+  logic [BEAT_W-1:0]     out_word;
+  logic [MARK_W-1:0]     out_mark;
+  logic [1:0]            out_slice;
+  logic                  out_wait;
+  logic [1:0]            wait_load;
+  logic [1:0]            wait_hold;
+  logic [1:0]            send_load;
+  logic [1:0]            send_hold;
+  logic [SKID_CNT_W-1:0] fill_load;
+  logic [SKID_CNT_W-1:0] fill_hold;
+  logic                  buf_push;
+  logic                  buf_pop;
 
+  // the beat waits while its mark is ahead of the accepted count, counting one accepted now
   always_comb begin
-    load_out   = ~out_valid | depart;
-    from_buf   = buf_count != '0;
+    from_buf   = buf_fill != '0;
     head_valid = from_buf | arrive;
     head       = from_buf ? buf_head : {arrive_mark, arrive_word};
     head_slice = head[SLICE_LSB +: 2];
     head_ahead = from_buf ? buf_head[BEAT_W +: MARK_W] - desc_left[head_slice] : MARK_W'(open_need);
-    head_wait  = ~head_ahead[MARK_W-1] & (head_ahead != '0)
-               & ~((head_ahead == MARK_W'(1)) & desc_depart[head_slice]);
-    if (load_out)
-      out_wait_next = head_valid & head_wait;
-    else
-      out_wait_next = out_wait & (desc_left[out_slice] + MARK_W'(desc_depart[out_slice]) != out_mark);
+    head_waits = ~head_ahead[MARK_W-1] & (head_ahead != '0);
+    head_mine  = (head_ahead == MARK_W'(1)) & desc_slice[head_slice];
+    out_left   = desc_left[out_slice];
+    out_mine   = desc_slice[out_slice];
+
+    // index: desc_tready
+    wait_load[0] = head_valid & head_waits;
+    wait_load[1] = head_valid & head_waits & ~head_mine;
+    wait_hold[0] = out_wait & (out_left != out_mark);
+    wait_hold[1] = out_wait & (out_mine ? (out_left + MARK_W'(1) != out_mark) : (out_left != out_mark));
+    send_load    = {2{head_valid}} & ~wait_load;
+    send_hold    = {2{out_valid}} & ~wait_hold;
+
+    fill_load = from_buf ? buf_fill + SKID_CNT_W'(arrive) - SKID_CNT_W'(1) : '0;
+    fill_hold = buf_fill + SKID_CNT_W'(arrive);
+
+    load_out = ~out_valid | depart;
+    buf_push = arrive & ~(load_out & ~from_buf);
+    buf_pop  = load_out & from_buf;
   end
 
   rsc_fifo #(
@@ -315,12 +354,12 @@ module rsc_merge_tx
     .clk       (clk),
     .rst_n     (rst_n),
     .test_en   (test_en),
-    .push      (arrive & ~(load_out & ~from_buf)),
+    .push      (buf_push),
     .push_data ({arrive_mark, arrive_word}),
-    .pop       (load_out & from_buf),
+    .pop       (buf_pop),
     .head_en   (1'b1),
     .head_data (buf_head),
-    .count     (buf_count)
+    .count     ()
   );
 
   rsc_clock_gate u_out_gate (
@@ -337,17 +376,25 @@ module rsc_merge_tx
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      buf_fill  <= '0;
       out_valid <= 1'b0;
       out_wait  <= 1'b0;
     end else begin
-      if (load_out)
-        out_valid <= head_valid;
-      out_wait <= out_wait_next;
+      buf_fill  <= load_out ? fill_load : fill_hold;
+      out_valid <= load_out ? head_valid : out_valid;
+      out_wait  <= load_out ? wait_load[desc_tready] : wait_hold[desc_tready];
     end
   end
 
-  // tx_tvalid falls with the synchronised reset, a cycle before its register clears
-  assign tx_tvalid = out_valid & ~out_wait & rst_n;
+  // tx_tvalid has its own register, cleared by the synchroniser's output an
+  // edge ahead of the rest of the merge
+  always_ff @(posedge clk) begin
+    if (!rst_n || !port_rst_n)
+      tx_tvalid <= 1'b0;
+    else
+      tx_tvalid <= load_out ? send_load[desc_tready] : send_hold[desc_tready];
+  end
+
   assign tx_tlast  = out_word[BEAT_W-1];
   assign tx_tuser  = out_word[USER_LSB +: TX_USER_W];
   assign tx_tkeep  = out_word[DATA_W +: KEEP_W];
@@ -359,13 +406,14 @@ module rsc_merge_tx
   // Beats held, by slice
   // ---------------------------------------------------------------------------
   // A descriptor of a slice waits for the beats of that slice held here when
-  // it arrives, since each of them left the slice before it.
+  // it arrives, since each of them left the slice before it. held_stay counts
+  // them as if the beat on tx_ stayed, and the beat's slice is given apart.
   logic [HELD_W-1:0] held [SLICES];
 
   always_comb begin
     for (int i = 0; i < SLICES; i++) begin
-      beat_depart[i]                 = depart & (out_slice == 2'(i));
-      held_next[i*HELD_W +: HELD_W]  = held[i] + HELD_W'(arrive_q[i]) - HELD_W'(beat_depart[i]);
+      beat_slice[i]                 = tx_tvalid & (out_slice == 2'(i));
+      held_stay[i*HELD_W +: HELD_W] = held[i] + HELD_W'(arrive_q[i]);
     end
   end
 
@@ -375,7 +423,10 @@ module rsc_merge_tx
         held[i] <= '0;
     end else begin
       for (int i = 0; i < SLICES; i++)
-        held[i] <= held_next[i*HELD_W +: HELD_W];
+        if (beat_slice[i] & tx_tready)
+          held[i] <= held_stay[i*HELD_W +: HELD_W] - HELD_W'(1);
+        else
+          held[i] <= held_stay[i*HELD_W +: HELD_W];
     end
   end
 

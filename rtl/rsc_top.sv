@@ -56,17 +56,19 @@ module rsc_top
     .q   (tb_clk_rst_n)
   );
 
-  // The slices take the reset a cycle late. The top's units stay in reset
-  // until the slices leave it too, so that they never count a credit or take
-  // a descriptor from a slice that has not been cleared yet.
+  // The synchroniser's output clears only the port valid and ready
+  // registers. The units take a registered copy, so that each port falls at
+  // the edge at which the logic behind it enters reset. The slices take the
+  // reset one edge later still through the spine registers, and the units
+  // stay in reset until the slices leave it too, so that they never count a
+  // credit or take a descriptor from a slice that has not been cleared yet.
   logic lag_rst_n;
   logic unit_rst_n;
 
   always_ff @(posedge clk) begin
-    lag_rst_n <= clk_rst_n;
+    lag_rst_n  <= clk_rst_n;
+    unit_rst_n <= clk_rst_n & lag_rst_n;
   end
-
-  assign unit_rst_n = clk_rst_n & lag_rst_n;
 
   // ---------------------------------------------------------------------------
   // Post-reset sweep
@@ -95,7 +97,7 @@ module rsc_top
     .tb_clk   (tb_clk),
     .tb_rst_n (tb_clk_rst_n),
     .clk      (clk),
-    .rst_n    (clk_rst_n),
+    .rst_n    (unit_rst_n),
     .time_us  (time_us)
   );
 
@@ -113,6 +115,7 @@ module rsc_top
   rsc_ingress u_ingress (
     .clk        (clk),
     .rst_n      (unit_rst_n),
+    .port_rst_n (clk_rst_n),
     .scan_en    (scan_en),
     .test_mode  (test_mode),
     .rx_tdata   (rx_tdata),
@@ -217,7 +220,7 @@ module rsc_top
   for (genvar side = 0; side < 2; side++) begin : gen_side
     (* keep *)
     always_ff @(posedge clk) begin
-      slice_rst_n[side]    <= clk_rst_n;
+      slice_rst_n[side]    <= lag_rst_n;
       slice_cfg_addr[side] <= cfg_addr;
       slice_cfg_data[side] <= cfg_data;
       slice_time_us[side]  <= time_us;
@@ -225,7 +228,7 @@ module rsc_top
 
     (* keep *)
     always_ff @(posedge clk) begin
-      if (!clk_rst_n) begin
+      if (!unit_rst_n) begin
         slice_cfg_valid[side] <= 1'b0;
       end else begin
         slice_cfg_valid[side] <= cfg_valid;
@@ -390,6 +393,7 @@ module rsc_top
   rsc_merge u_merge (
     .clk             (clk),
     .rst_n           (unit_rst_n),
+    .port_rst_n      (clk_rst_n),
     .sl_tx_req       (tx_req),
     .sl_tx_req_beats (tx_req_beats),
     .sl_tx_grant     (tx_grant),
@@ -424,6 +428,7 @@ module rsc_top
   rsc_intmod u_intmod (
     .clk        (clk),
     .rst_n      (unit_rst_n),
+    .port_rst_n (clk_rst_n),
     .scan_en    (scan_en),
     .test_mode  (test_mode),
     .time_us    (time_us),
