@@ -239,8 +239,11 @@ that drive them by about 40 ps at FF (about 70 ps at SS), and one or two hold
 cells are budgeted for each lightly loaded SRAM input.
 
 Both resets pass a two-flop synchroniser in their own domain and then act
-synchronously on control registers only. The slices take the top's
-synchronised reset through a register at each end of the spine.
+synchronously on control registers only. The synchroniser's output clears the
+port flip-flops (rx_tready and the tvalid outputs), a registered copy resets
+the top's units one edge later, and the slices take a further copy through a
+register at each end of the spine; the top's units leave reset with the
+slices (interface specification, section 8).
 
 Scan is mux-D with SDFHx1 flops (QN only, so chains invert) and ICGx1 clock
 gates whose test enable is scan_en or test_mode. A chain holds one clock domain
