@@ -173,6 +173,8 @@ package rsc_tb_bench;
         beat_index = beat_index + 1;
         if (beat_index >= current.beats())
           current = null;
+        else
+          gap_left = current.beat_gap;
       end
       if (current == null && send_q.size() > 0) begin
         current    = send_q.pop_front();
@@ -959,8 +961,9 @@ package rsc_tb_bench;
     // long: 24-beat segments from one slice at full rate, then under stalls
     // -------------------------------------------------------------------------
     task test_long();
-      rsc_flow flow;
-      rsc_flow second;
+      rsc_flow   flow;
+      rsc_flow   second;
+      rsc_packet p;
       startup();
       flow         = make_flow(1, -1, 0, 7);
       flow.hdr_len = 8'd66;
@@ -976,6 +979,15 @@ package rsc_tb_bench;
       second = make_flow(1, -1, 1, 8);
       for (int i = 0; i < 120; i++)
         send(segment(rng.chance(50) ? flow : second, rng.range(600, 1460), rng.chance(10) ? (ACK | PSH) : ACK));
+      wait_quiet(40000, "long segments under stalls");
+
+      // rx_tvalid low between beats, so a slice's beat queue runs dry in mid-packet
+      all_ready();
+      for (int i = 0; i < 40; i++) begin
+        p          = segment(rng.chance(50) ? flow : second, rng.range(500, 1460), ACK);
+        p.beat_gap = rng.range(1, 3);
+        send(p);
+      end
       finish_test();
     endtask
 
@@ -1237,6 +1249,17 @@ package rsc_tb_bench;
           send(segment(second[k % 20], rng.range(100, 122), ACK));
         wait_open_contexts_gone(30000, "scanner flushes");
       end
+
+      // three ways per set under a hold that ends well after a sweep
+      write_reg(REG_HOLD, 12);
+      for (int i = 0; i < 12; i++) begin
+        int set;
+        set = rng.range(0, SETS - 1);
+        for (int w = 0; w < 3; w++)
+          send(segment(make_flow(3, set, 0, 4), 100, ACK));
+      end
+      wait_quiet(20000, "opening three ways");
+      wait_open_contexts_gone(40000, "three-way hold flushes");
       finish_test();
     endtask
 

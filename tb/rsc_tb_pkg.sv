@@ -150,6 +150,7 @@ package rsc_tb_pkg;
     logic [31:0]  hash;
     byte unsigned data[];
     int           gap;
+    int           beat_gap;
 
     // set when the first beat is taken
     longint       accept_cycle;
@@ -164,6 +165,7 @@ package rsc_tb_pkg;
       flow         = -1;
       index        = 0;
       gap          = 0;
+      beat_gap     = 0;
       accept_cycle = -1;
       accept_us    = 0;
       lost         = 0;
