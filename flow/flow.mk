@@ -30,7 +30,7 @@ define run_stage
 endef
 
 # ------------------------------------------------------------------------------
-# Level rules: level, extra synthesis inputs, macro LEFs for pictures
+# Level rules: level, extra synthesis inputs, macro LEFs and layers for pictures
 # ------------------------------------------------------------------------------
 define level_rules
 # The netlist is replaced only when it changes, so that an unchanged
@@ -73,7 +73,7 @@ build/$(1)/$(1).png: build/$(1)/placed.odb flow/scripts/image.py
 	  | $(OPENROAD) -no_init -exit > build/$(1)/logs/image.log 2>&1
 	@$(KLAYOUT) -zz -r flow/scripts/image.py -rd def_file=build/$(1)/placed.def \
 	  -rd lef_files="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(3)" \
-	  -rd lyp=$(PLATFORM_DIR)/KLayout/asap7.lyp -rd png=$$@ >> build/$(1)/logs/image.log 2>&1
+	  -rd layers="$(4)" -rd png=$$@ >> build/$(1)/logs/image.log 2>&1
 
 $(1)-synth:     build/$(1)/synth.stamp
 $(1)-floorplan: build/$(1)/floorplan.odb
@@ -92,10 +92,10 @@ endef
 
 SLICE_VIEWS := build/rsc_slice/rsc_slice.lef build/rsc_slice/rsc_slice.lib
 SLICE_LEFS  := $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
-TOP_LEFS    := $(PLATFORM_DIR)/lef/fakeram_256x64.lef build/rsc_slice/rsc_slice.lef
+TOP_LEFS    := $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(abspath build/rsc_slice/rsc_slice.lef)
 
-$(eval $(call level_rules,rsc_slice,,$(SLICE_LEFS)))
-$(eval $(call level_rules,rsc_top,$(SLICE_VIEWS),$(TOP_LEFS)))
+$(eval $(call level_rules,rsc_slice,,$(SLICE_LEFS),OUTLINE M1.PIN M4.OBS M5 M5.PIN))
+$(eval $(call level_rules,rsc_top,$(SLICE_VIEWS),$(TOP_LEFS),OUTLINE M1.PIN M4.OBS M5.OBS M4.PIN M6.PIN))
 
 # ------------------------------------------------------------------------------
 # Slice views for the top
@@ -114,4 +114,17 @@ ci: build/rsc_slice/global.odb
 	@grep "^ci_check" build/rsc_slice/logs/ci_check.log
 	@$(MAKE) --no-print-directory -f flow/flow.mk CHECK_STAGE=global rsc_slice-check
 
-.PHONY: ci rsc_slice-abstract
+# ------------------------------------------------------------------------------
+# Floorplan checks: the slice as CI places it, and the planted bad case,
+# which must fail
+# ------------------------------------------------------------------------------
+checks: CHECK_STAGE = global
+checks: build/rsc_slice/global.odb
+	@$(MAKE) --no-print-directory -f flow/flow.mk CHECK_STAGE=global rsc_slice-check
+	@echo "rsc_slice check_floorplan on tests/cases/floorplan_wrong_pin_side.tcl"
+	@if LEVEL=rsc_slice STAGE=global SETTINGS=tests/cases/floorplan_wrong_pin_side.tcl \
+	  $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl > build/rsc_slice/logs/check_floorplan_bad.log 2>&1; \
+	  then echo "the bad case passed"; exit 1; \
+	  else grep "^check_floorplan\|FAIL  settings" build/rsc_slice/logs/check_floorplan_bad.log; fi
+
+.PHONY: ci checks rsc_slice-abstract

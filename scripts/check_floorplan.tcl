@@ -17,12 +17,12 @@ proc note {message} { lappend ::notes $message }
 set targets [dict get {
   rsc_slice {
     utilisation 0.56 height {96.0 104.0} chains 8 clocks {clk} max_layer M6
-    reserved M6 supply_top M5
+    reserved M6 supply_top M5 landings 0
     pin_sides {* south}
   }
   rsc_top {
     ratio 1.5 channel 12.0 chains 33 clocks {clk tb_clk} max_layer M7
-    reserved M7 supply_top M9
+    reserved M7 supply_top M9 landings 1
     pin_sides {rx_* west tx_* east desc_* east irq_* north clk south tb_clk south
                rst_n south tb_rst_n south scan_* south test_mode south}
     slices {u_slice0 R0 u_slice1 MY u_slice2 MX u_slice3 R180}
@@ -256,22 +256,6 @@ if {$block ne "" && [catch {
   }
   if {$intruders && $stage ne "global"} { fail "design: $intruders cells inside a macro keep-out" }
 
-  # Supplies stay off the reserved layer
-  foreach name {VDD VSS} {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} { fail "design: no $name net"; continue }
-    foreach swire [$net getSWires] {
-      foreach wire [$swire getWires] {
-        if {[$wire isVia]} continue
-        set layer [[$wire getTechLayer] getName]
-        if {$layer eq [dict get $targets reserved]} { fail "design: $name strap on reserved $layer"; break }
-        if {[layer_index $layer] > [layer_index [dict get $targets supply_top]]} {
-          fail "design: $name on $layer above [dict get $targets supply_top]"; break
-        }
-      }
-    }
-  }
-
   # Reserved tracks: the routing grid of the reserved layer skips one in four
   set layer [[$block getTech] findLayer [dict get $targets reserved]]
   set grid  [$block findTrackGrid $layer]
@@ -328,6 +312,39 @@ if {$block ne "" && [catch {
       }
     }
     return {}
+  }
+
+  # Supplies stay off the reserved layer, apart from minimum-width landings
+  # on its routing tracks where the level allows them
+  set reserved_layer [[$block getTech] findLayer [dict get $targets reserved]]
+  set routing_tracks [expr {[info exists tracks] ? $tracks : {}}]
+  foreach name {VDD VSS} {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { fail "design: no $name net"; continue }
+    set bad 0
+    set landings 0
+    foreach swire [$net getSWires] {
+      foreach wire [$swire getWires] {
+        if {[$wire isVia]} continue
+        set layer [[$wire getTechLayer] getName]
+        if {[layer_index $layer] > [layer_index [dict get $targets supply_top]]} {
+          incr bad
+          continue
+        }
+        if {$layer ne [dict get $targets reserved]} continue
+        set horizontal [expr {[$reserved_layer getDirection] eq "HORIZONTAL"}]
+        set width  [expr {$horizontal ? [$wire yMax] - [$wire yMin] : [$wire xMax] - [$wire xMin]}]
+        set centre [expr {$horizontal ? ([$wire yMin] + [$wire yMax]) / 2 : ([$wire xMin] + [$wire xMax]) / 2}]
+        if {![dict get $targets landings] || $width != [$reserved_layer getWidth] ||
+            [lsearch -sorted -integer $routing_tracks $centre] < 0} {
+          incr bad
+        } else {
+          incr landings
+        }
+      }
+    }
+    if {$bad} { fail "design: $bad $name shapes on the reserved layer or above [dict get $targets supply_top]" }
+    if {$landings} { note "$name: $landings landings on [dict get $targets reserved] routing tracks" }
   }
 
   # Clock port of a flop, back through clock gates and buffers

@@ -50,6 +50,18 @@ stage  = "layout"
 reason = "scan flops and chains are added after synthesis"
 
 [[crossing]]
-scheme = "synchroniser"
+scheme = "reset"
 from   = ["rst_n", "tb_rst_n"]
+modes  = ["func"]
 reason = "asynchronous reset pins, each taken by a two-flop synchroniser in its own domain"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "tb_rst_n"]
+modes  = ["shift"]
+reason = "in shift the synchronisers are scan flops like any other, and the tester holds both resets"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_timebase.toggle"]
+reason = "the microsecond toggle of tb_clk, taken into clk by a two-flop synchroniser"

@@ -16,7 +16,6 @@ source [file join $repo flow scripts rules.tcl]
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 proc um {value}  { return [expr {double($value) / $::dbu}] }
-proc dbu {value} { return [expr {round($value * $::dbu)}] }
 proc snap_down {value grid} { return [expr {floor($value / $grid + 1e-9) * $grid}] }
 proc snap_up   {value grid} { return [expr {ceil($value / $grid - 1e-9) * $grid}] }
 
@@ -106,21 +105,17 @@ if {[llength $ways] < 3 || [llength $aging] != 1} {
   error "floorplan: [llength $ways] way and [llength $aging] aging macros"
 }
 
+# A channel follows every MY macro, whose pins face east.
 set cursor $core_left
-set last_orient ""
 foreach inst [concat $ways $aging] {
   set width  [um [[$inst getMaster] getWidth]]
   set height [um [[$inst getMaster] getHeight]]
   set orient [expr {$inst in $ways && [way_index $inst] % 2 ? "R0" : "MY"}]
-  if {$orient eq "MY" && $last_orient eq "MY"} {
-    set cursor [expr {$cursor + $macro_channel}]
-  }
   set x [snap_up $cursor $macro_grid]
   set y [snap_down [expr {$core_ymax - $height}] 0.048]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
   set cursor [expr {$x + $width}]
   if {$orient eq "MY"} { set cursor [expr {$cursor + $macro_channel}] }
-  set last_orient $orient
 }
 set macro_east $cursor
 

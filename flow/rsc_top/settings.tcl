@@ -32,6 +32,7 @@ set pin_sides        {rx_* west tx_* east desc_* east irq_* north clk south tb_c
 set side_layers      {west {M4 M6} east {M4 M6} north {M5} south {M5}}
 set side_tracks      {west 1 east 1 north 2 south 2}
 set pin_length       0.192
+set port_register_sides {west east north}
 
 # ------------------------------------------------------------------------------
 # Power

@@ -22,7 +22,18 @@ set_max_transition 320 [current_design]
 # ------------------------------------------------------------------------------
 # Global placement
 # ------------------------------------------------------------------------------
+# The global placer counts no padding by master; the target density leaves
+# room for it, and detailed placement applies it.
 global_placement -timing_driven -routability_driven -skip_io -density $place_density
+
+# Port registers go beside their pins and stay there while the rest is
+# placed again around them.
+if {[info exists port_register_sides]} {
+  source [file join $repo flow scripts port_registers.tcl]
+  detailed_placement
+  foreach inst [dict keys $moved] { $inst setPlacementStatus FIRM }
+  global_placement -timing_driven -routability_driven -skip_io -density $place_density
+}
 
 # ------------------------------------------------------------------------------
 # Scan chains
@@ -34,7 +45,9 @@ source [file join $repo flow scripts scan_stitch.tcl]
 # ------------------------------------------------------------------------------
 estimate_parasitics -placement
 repair_design
-global_placement -timing_driven -routability_driven -skip_io -density $place_density -incremental
+if {[info exists moved]} {
+  foreach inst [dict keys $moved] { $inst setPlacementStatus PLACED }
+}
 
 global_connect
 write_stage global

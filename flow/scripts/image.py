@@ -1,7 +1,7 @@
 # ==============================================================================
 # image.py : layout picture of a placed level from its DEF
 # ==============================================================================
-# klayout -zz -r image.py -rd def_file=... -rd lef_files="a b" -rd png=...
+# klayout -zz -r image.py -rd def_file=... -rd lef_files="a b" -rd png=... [-rd layers="M1.PIN ..."]
 
 import klayout.db as db
 import klayout.lay as lay
@@ -30,14 +30,15 @@ layout = view.cellview(index).layout()
 
 # Cell pins stand for the placed cells, macro obstructions for the memories,
 # with supply and pins on top
-colours = {"OUTLINE": 0x303030, "M1.PIN": 0x5070c0, "M4.OBS": 0xb0b0b0, "M4.PIN": 0xc08040,
+colours = {"OUTLINE": 0x303030, "M1.PIN": 0x5070c0, "M4.OBS": 0xb0b0b0, "M5.OBS": 0xd8d8d8, "M4.PIN": 0xc08040,
            "M5": 0xc04040, "M5.PIN": 0x20a020, "M6": 0x8040c0, "M6.PIN": 0x20a020,
            "M7": 0x40a0a0, "M8": 0xa0a040, "M9": 0x606060}
+shown = globals().get("layers", "").split() or list(colours)
 view.clear_layers()
 for layer_index in layout.layer_indexes():
     info = layout.get_info(layer_index)
     name = info.name or ""
-    if name not in colours:
+    if name not in colours or name not in shown:
         continue
     node = lay.LayerPropertiesNode()
     node.source_layer_index = layer_index

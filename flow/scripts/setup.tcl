@@ -40,6 +40,7 @@ if {$level eq "rsc_top"} {
 }
 
 set sdc_file [file join $repo flow constraints $level.sdc]
+if {[info exists ::env(SDC)]} { set sdc_file [file normalize $::env(SDC)] }
 set settings_file [file join $repo flow $level settings.tcl]
 if {[info exists ::env(SETTINGS)]} { set settings_file [file normalize $::env(SETTINGS)] }
 
