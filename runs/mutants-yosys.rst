@@ -36,3 +36,19 @@ under a one-beat load, and IDLE written above its honoured value)::
 test was also seen to fail on a copy of the RTL with its mutant applied by
 hand. One weakness stays: no port-level test tells whether read slots left
 empty for lack of descriptor room count toward the scanner's 2,047.
+
+3 The slice's draw
+==================
+
+The slice's own configuration draws its mutants from the slice's modules and
+runs the top's bench, where the slice stands (``signoff run
+signoff/rsc_slice.toml --only mutants``, commit 91c9b4b). It passed its bars
+with six survivors. Commit c39e490 added rx gaps inside packets (an empty
+output queue read in mid-packet) and hold expiry on way 2, which catch two of
+them; the run then gave 30 of 30 and 16 of 20. Of the other four, two change
+only an SRAM's chip enable in cycles whose read data is never used, and one is
+a header-beat counter bit that no legal frame reaches: at most three header
+beats are dropped ahead of payload, since hdr_len is at most 255. The last,
+a descriptor-queue entry taken as a second write when it is the oldest of a
+full queue, was not reached by any stall pattern tried (the queue peaked at
+seven of eight); whether eight is reachable is open.

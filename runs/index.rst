@@ -1,0 +1,71 @@
+==========
+Runs
+==========
+
+Each row is a run that decided something. Figures come from the named
+commit; placement timing is at SS with ideal clocks. Routing, DRC and the
+later columns stay empty until the first routed run.
+
+.. list-table:: Runs
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - Slice synthesis, WAYS 4 and 3
+     - d3495db
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 16,224 and 14,805
+     - slice-synthesis-ways.rst
+   * - Slice placement
+     - c2e494b, flow d347ecb
+     - detailed placement
+     - -1.5
+     - -0.002
+     - not run
+     - not run
+     - not run
+     - die 32,090; cells 11,955; macros 5,969
+     - placement.rst
+   * - Top placement
+     - c2e494b, flow d347ecb
+     - detailed placement
+     - -279.7
+     - -17.5
+     - not run
+     - not run
+     - not run
+     - die 300,948; cells 11,189; macros and slices 131,171
+     - placement.rst
+   * - Workload throughput
+     - 66f4505
+     - RTL bench
+     - 542.8 Gb/s
+     -
+     -
+     -
+     -
+     -
+     - bench-throughput.rst
+   * - Mutants, top and slice
+     - 91c9b4b, then c39e490
+     - RTL bench
+     -
+     -
+     -
+     -
+     -
+     -
+     - mutants-yosys.rst
