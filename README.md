@@ -7,20 +7,47 @@ descriptors to the host DMA write engine. It is built in ASAP7 for 943 ps at
 SS and signed off at two levels: a slice (`rsc_slice`), hardened once and
 placed four times, and the top (`rsc_top`).
 
+<img src="runs/rsc_top_placed.png" alt="rsc_top after detailed placement" width="560">
+
+The top after detailed placement: the four slices (macros in grey at their
+outer ends), the moderation SRAMs in the spine, rx\_ on the west edge and
+tx\_ and desc\_ on the east.
+
 ## Status
 
-The design is not signed off. The whole RTL, the reference and Murphi
-models, the testbench and both levels' constraints and flow through placement
-exist; routing, GDS and the full sign-off run have not been done. Open items
-stand in `signoff/pending` and in the table below.
+The design is not signed off. The whole RTL at full size (WAYS = 4, 24 SRAMs),
+the specification, the reference and Murphi models, the self-checking
+testbench, constraints by mode, and the flow of both levels through detailed
+placement are in place. The slice meets its placement timing goal; the top
+misses it at the input ready ports of its east, west and north edges. Clock
+trees, routing, GDS and the full sign-off run have not been done; every check
+that needs them stands open in `signoff/pending`.
 
 ## Targets and results
 
-The table is filled from named runs in `runs/`.
+Figures are from the runs listed in `runs/index.rst`, on the commits named
+there (placement on RTL commit c2e494b with flow commit d347ecb; the bench on
+commit c39e490).
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Throughput (workload) | at least 542.5 Gb/s | 519.8 Gb/s, open | bench workload, commit 7b3f2c1 |
+| Target | Specification | Measured | Run | State |
+|---|---|---|---|---|
+| Throughput, workload | at least 542.5 Gb/s | 542.8 Gb/s (542.9 on seeds 2 to 10) | bench workload | met |
+| Throughput, one flow of two-beat segments; long packets from one slice | one beat a cycle | 542.9 and 542.9 Gb/s | bench single_flow, long | met |
+| Placed timing, slice, SS, 943 ps | WNS no worse than -47 ps | -1.5 ps (TNS -2.2 ps) | placement.rst | met |
+| Placed timing, top, SS, 943 ps | WNS no worse than -47 ps | -279.7 ps (TNS -17.5 ns) | placement.rst | open |
+| Slice utilisation | at least 56% | 57.0% placed; routed figure not taken | placement.rst | placed only |
+| Outline | 3:2, channels at most 12 um | 671.880 x 447.920 um, channels 10 um | placement.rst | met; spine sparse |
+| SLVT share | at most 25% per level | slice 12.9%, top 9.2% (placed) | placement.rst | placed only |
+| Cells | about 24,000 per slice, 111,000 placed | slice 58,430 placed (58,377 synthesised, ceiling 72,000); top 53,506 placed with 18,688 taps (35,271 synthesised, ceiling 45,000); 287,226 placed in all | slice-synthesis-ways.rst, placement.rst | above the estimate |
+| Mutants | 85% of 30, 70% of 20 in control | top 30/30 and 20/20; slice 30/30 and 16/20 | mutants-yosys.rst | met |
+| Coverage | 90% of lines and branches | passes at both levels | `make test` | met |
+| Clock skew, insertion delay | 100 ps, 600 ps | no clock tree yet | | open |
+| Hold at FF, IR drop, DRC, LVS, conformance | per the limits | not run | | open |
+
+The cell counts are far above the plan's estimate because the estimate left
+out the slice's queue storage (about 19,000 flip-flops in the input and output
+queues); WAYS moves a slice by under 1%, so it stays at the planned 4
+(specification, 3.4).
 
 ## Layout of the repository
 
@@ -47,7 +74,7 @@ Rumur for `make model`.
 
 | Command | What it does |
 |---|---|
-| `make test` | The CI set (the test command): lint, reference-model tests, `signoff run --only lock,design,bench` and mutants at both levels, the slice flow through global placement with its checks, `signoff run --early` on both levels, and the floorplan check |
+| `make test` | The test command, run by CI: lint, reference-model tests, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the slice flow through global placement with its checks (unconstrained endpoints, unmatched constraints, macro legality, supply connections), `signoff run --early` on both levels, and the floorplan check with its planted bad case |
 | `make bench` | The testbench's runs, outside sign-off |
 | `make model` | Both Murphi models and their failing variants (outside CI) |
 | `make place` | Both levels through detailed placement, with reports and pictures |
