@@ -35,13 +35,13 @@ lef  = "build/rsc_slice/rsc_slice.lef"
 gds  = "build/rsc_slice/final.gds"
 lib  = { slow = "build/rsc_slice/rsc_slice_slow.lib", fast = "build/rsc_slice/rsc_slice_fast.lib", typical = "build/rsc_slice/rsc_slice_typical.lib" }
 
-# Test ports carry nothing at speed in function, so they have no external
-# delay there; shift mode times them against the specification's 30%.
+# Test ports carry nothing at speed in function; they keep the shift share of
+# the cycle there, so that every port has a budget against the clock.
 [[timing.port]]
-name      = ["scan_*"]
-modes     = ["func"]
-input_ns  = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+name       = ["scan_*"]
+modes      = ["func"]
+input_pct  = [0, 30]
+output_pct = [0, 30]
 
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }

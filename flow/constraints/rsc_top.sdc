@@ -116,9 +116,10 @@ set_input_delay  {*}$outside -min 0           $irq_inputs
 set_output_delay {*}$outside -max $irq_budget $irq_outputs
 set_output_delay {*}$outside -min 0           $irq_outputs
 
-# Scan, 30% of each chain's clock in shift; chain 32 is in tb_clk. In func the
-# scan ports carry nothing, so they are held only to the cycle.
-set scan_share     [expr {$mode eq "shift" ? 0.3 : 0.0}]
+# Scan, 30% of each chain's clock in both modes; chain 32 is in tb_clk. The
+# ports carry nothing at speed in func, but a budget of zero against the mean
+# clock arrival would leave them unjudged, so func keeps the shift share.
+set scan_share     0.3
 set scan_budget    [expr {$scan_share * $period}]
 set tb_scan_budget [expr {$scan_share * $tb_period}]
 set clk_scan_in    {}
