@@ -140,3 +140,10 @@ set_input_delay  {*}$tb_outside -max $tb_scan_budget $tb_scan_in
 set_input_delay  {*}$tb_outside -min 0               $tb_scan_in
 set_output_delay {*}$tb_outside -max $tb_scan_budget $tb_scan_out
 set_output_delay {*}$tb_outside -min 0               $tb_scan_out
+
+if {$mode eq "func"} {
+  # The tester samples scan_out only while shifting, which the shift mode
+  # times at 10 ns; in function the chains' last flops drive the pins, but no
+  # receiver samples them at speed (interface specification, 1.1).
+  set_false_path -setup -to [get_ports {scan_out[*]}]
+}
