@@ -107,6 +107,7 @@ tapcell -distance 25 -halo_width_x $macro_halo -halo_width_y $macro_halo \
 # ------------------------------------------------------------------------------
 # Each side takes its ports in declaration order, bits ascending, on the
 # side's layers at the given track spacing, centred on the side's anchor.
+# The handshake pins of a side sit together at the anchor.
 set port_order {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
@@ -138,6 +139,13 @@ set anchors [dict create \
 
 dict for {side entries} $by_side {
   set ports  [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $entries]] {lindex $entry 2}]
+
+  # Handshake pins side by side in the middle, buses either side
+  set handshake [lmap port $handshake_pins {if {$port ni $ports} continue; set port}]
+  set buses     [lmap port $ports {if {$port in $handshake_pins} continue; set port}]
+  set middle    [expr {[llength $buses] / 2}]
+  set ports     [concat [lrange $buses 0 [expr {$middle - 1}]] $handshake [lrange $buses $middle end]]
+
   set layers [dict get $side_layers $side]
   set step   [dict get $side_tracks $side]
   set upright [expr {$side in {west east}}]

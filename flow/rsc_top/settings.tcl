@@ -33,6 +33,8 @@ set side_layers      {west {M4 M6} east {M4 M6} north {M5} south {M5}}
 set side_tracks      {west 1 east 1 north 2 south 2}
 set pin_length       0.192
 set port_register_sides {west east north}
+set handshake_pins   {rx_tvalid rx_tready rx_tlast rx_tuser[0] tx_tvalid tx_tready
+                      desc_tvalid desc_tready irq_tvalid irq_tready}
 
 # ------------------------------------------------------------------------------
 # Power

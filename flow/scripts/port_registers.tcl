@@ -93,3 +93,145 @@ foreach move [lsort -integer -index 1 $moves] {
   }
 }
 puts "port_registers: [dict size $moved] cells beside their pins"
+
+# ------------------------------------------------------------------------------
+# Handshake cones
+# ------------------------------------------------------------------------------
+# The logic that a ready or valid input drives before its first register is
+# pulled toward the pin. Control flops of the cone (those with a reset) go in
+# rows beside the pins, and each gate goes halfway between the pin and the
+# mean of the registers it feeds. Wide data registers stay where they are.
+proc is_register {inst} { regexp {^(SDF|DF|ICG)} [[$inst getMaster] getName] }
+proc is_control {inst} { string match {*$_SDFF*} [$inst getName] }
+
+proc cone_targets {inst} {
+  global cone_fanout cone_sum moved
+  if {[dict exists $cone_sum $inst]} { return [dict get $cone_sum $inst] }
+  set sum {0 0 0}
+  dict set cone_sum $inst $sum
+  foreach load [dict get $cone_fanout $inst] {
+    if {[dict exists $moved $load]} {
+      lassign [$load getLocation] x y
+      set part [list $x $y 1]
+    } elseif {[dict exists $cone_fanout $load]} {
+      set part [cone_targets $load]
+    } else {
+      continue
+    }
+    set sum [lmap a $sum b $part {expr {$a + $b}}]
+  }
+  dict set cone_sum $inst $sum
+  return $sum
+}
+
+if {[info exists handshake_pins]} {
+  set cone_fanout {}
+  set cone_sides {}
+  foreach port $handshake_pins {
+    set bterm [$block findBTerm $port]
+    if {$bterm eq "NULL" || [$bterm getIoType] ne "INPUT"} continue
+    set side [side_of_port $port]
+    set box [$bterm getBBox]
+    dict lappend cone_sides $side [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+
+    # Forward to the first registers
+    set front [list [$bterm getNet]]
+    set controls {}
+    while {[llength $front]} {
+      set next {}
+      foreach net $front {
+        foreach iterm [$net getITerms] {
+          if {![$iterm isInputSignal]} continue
+          set inst [$iterm getInst]
+          if {[[$inst getMaster] isBlock] || [dict exists $cone_fanout $inst]} continue
+          if {[is_register $inst]} {
+            if {[is_control $inst] && ![dict exists $moved $inst]} { dict set controls $inst $side }
+            continue
+          }
+          set loads {}
+          foreach output [$inst getITerms] {
+            if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+            lappend next [$output getNet]
+            foreach load [[$output getNet] getITerms] {
+              if {[$load isInputSignal]} { lappend loads [$load getInst] }
+            }
+          }
+          dict set cone_fanout $inst $loads
+          dict set cone_side $inst $side
+        }
+      }
+      set front $next
+    }
+    dict for {inst inst_side} $controls { dict set cone_controls $inst $inst_side }
+  }
+
+  # Control flops in rows next to the port registers, centred on the pins
+  set cone_anchor {}
+  dict for {side pins} $cone_sides {
+    set x [expr {[::tcl::mathop::+ {*}[lmap pin $pins {lindex $pin 0}]] / [llength $pins]}]
+    set y [expr {[::tcl::mathop::+ {*}[lmap pin $pins {lindex $pin 1}]] / [llength $pins]}]
+    dict set cone_anchor $side [list $x $y]
+    set flops [lmap {inst inst_side} [expr {[info exists cone_controls] ? $cone_controls : {}}] {
+      if {$inst_side ne $side} continue
+      set inst
+    }]
+    set depth 0
+    dict for {key used} $next_x {
+      if {[string match $side,* $key] && $used > $depth} { set depth $used }
+    }
+    set span [expr {round(8.0 * $dbu)}]
+    set offset 0
+    set band 0
+    foreach inst $flops {
+      set width [expr {[[$inst getMaster] getWidth] + 2 * $site_width}]
+      if {$offset + $width > $span} { set offset 0; incr band }
+      set lane [expr {($band % 2 ? 1 : -1) * (($band + 1) / 2)}]
+      switch $side {
+        west {
+          set cx [expr {[$core xMin] + $site_width + $depth + $offset}]
+          set cy [expr {$y + $lane * $row_height}]
+        }
+        east {
+          set cx [expr {[$core xMax] - $site_width - $depth - $offset - $width}]
+          set cy [expr {$y + $lane * $row_height}]
+        }
+        north {
+          set cx [expr {$x - $span / 2 + $offset}]
+          set cy [expr {[$core yMax] - ($depth + 1 + $band) * $row_height}]
+        }
+        south {
+          set cx [expr {$x - $span / 2 + $offset}]
+          set cy [expr {[$core yMin] + ($depth + $band) * $row_height}]
+        }
+      }
+      set offset [expr {$offset + $width}]
+      set cy [expr {[$core yMin] + (($cy - [$core yMin]) / $row_height) * $row_height}]
+      set cx [expr {[$core xMin] + (($cx - [$core xMin]) / $site_width) * $site_width}]
+      $inst setLocation $cx $cy
+      $inst setPlacementStatus PLACED
+      dict set moved $inst 1
+    }
+    puts "port_registers: [llength $flops] control flops beside the $side handshake pins"
+  }
+
+  # Gates halfway between the pins and the registers they feed
+  set cone_sum {}
+  foreach inst [dict keys $cone_fanout] { cone_targets $inst }
+  set pulled 0
+  dict for {inst sum} $cone_sum {
+    lassign $sum sum_x sum_y count
+    if {$count == 0} continue
+    lassign [dict get $cone_anchor [dict get $cone_side $inst]] ax ay
+    set cx [expr {round(($ax + $sum_x / double($count)) / 2)}]
+    set cy [expr {round(($ay + $sum_y / double($count)) / 2)}]
+    set cx [expr {max([$core xMin], min([$core xMax] - [[$inst getMaster] getWidth], $cx))}]
+    set cy [expr {max([$core yMin], min([$core yMax] - $row_height, $cy))}]
+    set cy [expr {[$core yMin] + (($cy - [$core yMin]) / $row_height) * $row_height}]
+    set cx [expr {[$core xMin] + (($cx - [$core xMin]) / $site_width) * $site_width}]
+    $inst setLocation $cx $cy
+    $inst setPlacementStatus PLACED
+    dict set moved $inst 1
+    incr pulled
+  }
+  puts "port_registers: $pulled handshake gates pulled toward their pins"
+}
