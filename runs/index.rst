@@ -40,14 +40,14 @@ later columns stay empty until the first routed run.
      - die 32,090; cells 11,955; macros 5,969
      - placement.rst
    * - Top placement
-     - c2e494b, flow d347ecb
+     - c2e494b, flow b6ca7d8
      - detailed placement
-     - -279.7
-     - -17.5
+     - -246.9
+     - -1.09
      - not run
      - not run
      - not run
-     - die 300,948; cells 11,189; macros and slices 131,171
+     - die 300,948; cells 11,522; macros and slices 131,171
      - placement.rst
    * - Workload throughput
      - 66f4505
