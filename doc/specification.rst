@@ -128,10 +128,13 @@ the merge drains it within a few cycles.
 --------------
 
 One beat a cycle is 512 bits / 0.943 ns = 542.9 Gb/s against the goal of
-542.5 Gb/s, which leaves 0.08% of the cycles. A two-beat segment stream into
-one slice fills every read slot of that slice, so the scanner's forced slot,
-one read slot in 2,048 (0.05%), is the only loss allowed there. Every credit
-and stop loop is buffered to at least its round trip (interconnect section).
+542.5 Gb/s, which leaves 0.08% of the cycles, 8 in 10,000. A two-beat segment
+stream into one slice fills every read slot of that slice, so the scanner's
+forced slot, one read slot in 2,048 (0.05%), fits in that margin. On tx\_ the
+same stream is at its bound: a context of 32 segments is 64 input beats and
+63 output beats, and reopening the slot costs the one cycle that ordering
+rule 2 requires (interface specification, 4.2). Every credit and stop loop is
+buffered to at least its round trip (interconnect specification).
 
 3.2 Flow-table entry and stamps
 -------------------------------
