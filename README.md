@@ -78,3 +78,6 @@ Rumur for `make model`.
 | `make bench` | The testbench's runs, outside sign-off |
 | `make model` | Both Murphi models and their failing variants (outside CI) |
 | `make place` | Both levels through detailed placement, with reports and pictures |
+
+`make test` took 26 minutes on this machine from a clean checkout with an
+empty HOME (commit b9dbaac).
