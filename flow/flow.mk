@@ -9,6 +9,8 @@ KLAYOUT       ?= klayout
 SYNTH_THREADS ?= 4
 PLACE_THREADS ?= 8
 FLOW_THREADS  ?= 8
+# Detailed routing is most of a level's run time; it runs on its own.
+ROUTE_THREADS ?= 12
 PLATFORM_DIR  := $(FLOW_HOME)/platforms/asap7
 
 # The platform overwrites DONT_USE_CELLS, so it goes on the command line.
@@ -47,12 +49,15 @@ build/$(1)/synth.stamp: $(RTL) $(wildcard flow/$(1)/config.mk flow/$(1)/synth_*.
 	@$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/$(1)/config.mk \
 	  WORK_HOME=build/$(1)/orfs DONT_USE_CELLS="$(DONT_USE)" NUM_CORES=$(SYNTH_THREADS) \
 	  clean_synth synth > build/$(1)/logs/synth.log 2>&1 || (tail -20 build/$(1)/logs/synth.log; exit 1)
-	@cmp -s build/$(1)/orfs/results/asap7/$(1)/base/1_2_yosys.v build/$(1)/synth.v \
-	  || cp build/$(1)/orfs/results/asap7/$(1)/base/1_2_yosys.v build/$(1)/synth.v
 	@cp build/$(1)/orfs/reports/asap7/$(1)/base/synth_stat.txt build/$(1)/synth_stat.txt
 	@touch $$@
 
-build/$(1)/synth.v: build/$(1)/synth.stamp ;
+# A rule without a recipe counts its target as remade, so the copy is the
+# recipe: make then reads the netlist's own date, which an unchanged result
+# leaves alone.
+build/$(1)/synth.v: build/$(1)/synth.stamp
+	@cmp -s build/$(1)/orfs/results/asap7/$(1)/base/1_2_yosys.v $$@ \
+	  || cp build/$(1)/orfs/results/asap7/$(1)/base/1_2_yosys.v $$@
 
 build/$(1)/floorplan.odb: build/$(1)/synth.v flow/$(1)/floorplan.tcl flow/$(1)/settings.tcl \
                           flow/constraints/$(1).sdc $(COMMON) $(2)
@@ -90,8 +95,11 @@ build/$(1)/cts.odb: build/$(1)/placed.odb flow/scripts/cts.tcl flow/scripts/scan
                      flow/$(1)/settings.tcl $(COMMON) $(6)
 	$$(call run_stage,$(1),cts,flow/scripts/cts.tcl,$(FLOW_THREADS))
 
-build/$(1)/routed.odb: build/$(1)/cts.odb flow/scripts/route.tcl flow/scripts/reserved_tracks.tcl
-	$$(call run_stage,$(1),route,flow/scripts/route.tcl,$(FLOW_THREADS))
+build/$(1)/global_route.odb: build/$(1)/cts.odb flow/scripts/global_route.tcl
+	$$(call run_stage,$(1),global_route,flow/scripts/global_route.tcl,$(FLOW_THREADS))
+
+build/$(1)/routed.odb: build/$(1)/global_route.odb flow/scripts/route.tcl flow/scripts/reserved_tracks.tcl
+	$$(call run_stage,$(1),route,flow/scripts/route.tcl,$(ROUTE_THREADS))
 
 build/$(1)/eco.odb: build/$(1)/routed.odb flow/scripts/eco.tcl flow/scripts/reserved_tracks.tcl
 	$$(call run_stage,$(1),eco,flow/scripts/eco.tcl,$(FLOW_THREADS))
@@ -127,6 +135,7 @@ $(1)-report:    build/$(1)/reports/placed.summary.rpt
 $(1)-image:     build/$(1)/$(1).png
 $(1)-routed-image: build/$(1)/$(1)_routed.png
 $(1)-cts:       build/$(1)/cts.odb
+$(1)-global-route: build/$(1)/global_route.odb
 $(1)-route:     build/$(1)/routed.odb
 $(1)-eco:       build/$(1)/eco.odb
 $(1)-final:     build/$(1)/final.odb
@@ -137,7 +146,7 @@ $(1)-check: build/$(1)/$$(CHECK_STAGE).odb
 	@grep "^check_floorplan" build/$(1)/logs/check_floorplan.log
 
 .PHONY: $(1)-synth $(1)-floorplan $(1)-scan $(1)-pdn $(1)-global $(1)-place $(1)-report $(1)-image $(1)-check
-.PHONY: $(1)-cts $(1)-route $(1)-eco $(1)-final $(1)-gds $(1)-views $(1)-routed-image
+.PHONY: $(1)-cts $(1)-global-route $(1)-route $(1)-eco $(1)-final $(1)-gds $(1)-views $(1)-routed-image
 endef
 
 VIEWS := lef slow fast typical

@@ -1,18 +1,17 @@
 # ==============================================================================
-# route.tcl : trunk rule, global route, repair and detailed route
+# route.tcl : antennas, fill and detailed route from global_route.odb
 # ==============================================================================
 
 source [file join [file dirname [info script]] setup.tcl]
 source $settings_file
 
 # ------------------------------------------------------------------------------
-# Views at two corners
+# Views at two corners, and the global-route database with its guides
 # ------------------------------------------------------------------------------
 read_corner_views
-read_db [file join $build cts.odb]
+read_db [file join $build global_route.odb]
 source [file join $platform setRC.tcl]
 set_wire_rc -clock -layer $clock_wire_layer
-estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $sdc_file
 source [file join $repo flow scripts rules.tcl]
@@ -33,128 +32,6 @@ foreach {layer adjustment} $route_adjustment {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 set_max_transition 320 [current_design]
-
-# ------------------------------------------------------------------------------
-# Trunk rule
-# ------------------------------------------------------------------------------
-# Clock nets that drive only buffers and clock gates are the trunk. On the
-# trunk layers they take trunk_width and trunk_spacing times the minimum, or
-# the default rule where both are 1. A wider wire breaks the kit's rule that
-# a via be as wide as the wire it lands on (V4.M5.AUX.2, V5.M6.AUX.2), and
-# M6 allows no width between 0.032 and 0.160 um.
-set widths   {}
-set spacings {}
-foreach name $rule(trunk_layers) {
-  set layer [$tech findLayer $name]
-  lappend widths   $name [expr {$trunk_width * [$layer getWidth] / double($dbu)}]
-  lappend spacings $name [expr {$trunk_spacing * [$layer getSpacing] / double($dbu)}]
-}
-set trunk_rule NULL
-if {$trunk_width != 1 || $trunk_spacing != 1} {
-  create_ndr -name trunk -width $widths -spacing $spacings
-  set trunk_rule [$block findNonDefaultRule trunk]
-}
-
-proc driven_gates {net} {
-  set gates 0
-  set sinks 0
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set master [[$iterm getInst] getMaster]
-    if {![$master isBlock] && [regexp {^(BUF|INV|ICG)} [$master getName]]} {
-      incr gates
-    } else {
-      incr sinks
-    }
-  }
-  return [list $gates $sinks]
-}
-
-set queue [list [$block findNet clk]]
-set seen  {}
-set trunks 0
-while {[llength $queue]} {
-  set queue [lassign $queue net]
-  if {[dict exists $seen [$net getName]]} continue
-  dict set seen [$net getName] 1
-  $net setSigType CLOCK
-  lassign [driven_gates $net] gates sinks
-  if {$gates && !$sinks && $trunk_rule ne "NULL"} {
-    $net setNonDefaultRule $trunk_rule
-    incr trunks
-  }
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    if {[[$inst getMaster] isBlock] || ![regexp {^(BUF|INV|ICG)} [[$inst getMaster] getName]]} continue
-    foreach output [$inst getITerms] {
-      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend queue [$output getNet] }
-    }
-  }
-}
-puts "route: trunk rule on $trunks clock nets"
-
-# ------------------------------------------------------------------------------
-# Hold
-# ------------------------------------------------------------------------------
-# Where the tree stage leaves hold (cts_hold 0), it is repaired here on
-# placement parasitics, so that its margin can change without a new tree.
-# On global-route parasitics every buffer reroutes its nets, and a pass over
-# 2,597 endpoints had not placed one after 20 minutes.
-if {!$cts_hold} {
-  estimate_parasitics -placement
-  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin \
-    -max_utilization $repair_utilisation -max_buffer_percent $hold_buffer_percent
-  detailed_placement
-  check_placement -verbose
-}
-
-# ------------------------------------------------------------------------------
-# Global route
-# ------------------------------------------------------------------------------
-# Overflow left after the congestion rounds goes on to the detailed router,
-# and the report keeps where it was.
-global_route -congestion_report_file [file join $reports route.congestion.rpt] -verbose \
-  -congestion_iterations $congestion_rounds -allow_congestion
-estimate_parasitics -global_routing
-puts "route: global route, before repair"
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-
-# ------------------------------------------------------------------------------
-# Repair on global-route parasitics
-# ------------------------------------------------------------------------------
-repair_design
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file [file join $reports route.congestion_design.rpt]
-
-estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 \
-  -max_utilization $repair_utilisation
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file [file join $reports route.congestion_timing.rpt]
-check_placement -verbose
-
-estimate_parasitics -global_routing
-set global_report [open [file join $reports route.global.rpt] w]
-foreach corner {slow fast} {
-  set scene [sta::find_scene $corner]
-  puts $global_report [format "%-22s %.1f ps" "setup_wns_$corner" [sta::time_sta_ui [sta::worst_slack_scene $scene max]]]
-  puts $global_report [format "%-22s %.1f ps" "setup_tns_$corner" [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]]]
-  puts $global_report [format "%-22s %.1f ps" "hold_wns_$corner" [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
-}
-close $global_report
-write_db [file join $build global_route.odb]
-puts [read [set channel [open [file join $reports route.global.rpt]]]]
-close $channel
-sta::redirect_file_begin [file join $reports route.global_paths.rpt]
-report_checks -path_delay max -scenes slow -group_path_count 20 -format end
-report_checks -path_delay max -scenes slow -fields {slew capacitance fanout} -digits 1
-report_checks -path_delay min -scenes fast -group_path_count 20 -format end
-sta::redirect_file_end
 
 # ------------------------------------------------------------------------------
 # Antennas
