@@ -96,6 +96,8 @@ set hold_buffer_percent 60
 set eco_hold_margin     10
 set eco_utilisation     90
 set eco_rounds          1
+# Restarts of the ECO's detailed route after a pin without access point
+set eco_access_retries  3
 set cts_hold            0
 
 # ------------------------------------------------------------------------------

@@ -73,12 +73,32 @@ proc misses {} {
   return [list $hold $setup]
 }
 
+# Nets named in the router's markers left by the route stage lose their
+# wires too and are routed again around the repair.
+proc marker_nets {report} {
+  set names {}
+  if {![file exists $report]} { return $names }
+  set channel [open $report]
+  foreach line [split [read $channel] \n] {
+    if {![regexp {^\s*srcs:\s*(.*)$} $line -> sources]} continue
+    foreach source $sources {
+      regsub {^net:} $source {} source
+      set net [$::block findNet $source]
+      if {$net ne "NULL" && ![$net isSpecial]} { dict set names $source 1 }
+    }
+  }
+  close $channel
+  return [dict keys $names]
+}
+set route_marker_nets [marker_nets [file join $reports route.drc.rpt]]
+puts "eco: [llength $route_marker_nets] nets in the route stage's markers"
+
 extract eco_in
 slack_line "routed, extracted"
 lassign [misses] hold_missed setup_missed
 
-if {!$hold_missed && !$setup_missed} {
-  puts "eco: nothing missed, routed database kept"
+if {!$hold_missed && !$setup_missed && ![llength $route_marker_nets]} {
+  puts "eco: nothing missed and no router markers, routed database kept"
   write_stage eco
   exit
 }
@@ -158,6 +178,13 @@ foreach net [$block getNets] {
     incr rerouted
   }
 }
+foreach name $route_marker_nets {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
 puts "eco: $new_cells new cells, [dict size $moved] new or changed, $rerouted nets to route again"
 global_route -end_incremental -allow_congestion \
   -congestion_report_file [file join $reports eco.congestion.rpt]
@@ -173,9 +200,34 @@ filler_placement -prefix FILL_ECO_ $fill_masters
 check_placement -verbose
 global_connect
 
+# The router can stop on a pin with no access point (DRT-1231) on a net
+# that the repair did not touch. The wires of that cell's nets then go too,
+# and the route is started again, up to eco_access_retries times.
+# The error itself carries only its code, so the router's output is kept
+# in a file of its own and the cell is read from it.
 set blockages [hold_reserved_tracks]
-detailed_route -output_drc [file join $reports eco.drc.rpt] \
-  -droute_end_iter $route_iterations -verbose 1
+set attempt 0
+set route_log [file join $build logs eco_detailed_route.log]
+while {[catch {tee -file $route_log [list detailed_route -output_drc [file join $reports eco.drc.rpt] \
+                 -droute_end_iter $route_iterations -verbose 1]} message]} {
+  incr attempt
+  set channel [open $route_log]
+  set found [regexp {No access point for ([^ ]+)/([^/ ]+) \(} [read $channel] -> name pin]
+  close $channel
+  if {$attempt > $eco_access_retries || $message ne "DRT-1231" || !$found} {
+    error "eco: detailed route stopped ($message)"
+  }
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} { error "eco: detailed route stopped on $name/$pin, no such cell: $message" }
+  set cleared 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
+  }
+  puts "eco: no access point on $name/$pin, $cleared of its nets cleared, route again ($attempt)"
+}
 release_reserved_tracks $blockages
 
 set markers 0
