@@ -45,7 +45,8 @@ module rsc_ingress
   logic [BEAT_W-1:0] rx_beat;
   logic              push;
   logic              main_pop;
-  logic              main_load;
+  logic              main_open;
+  logic              skid_open;
   logic              skid_load;
   logic              skid_next;
   logic              ready1;
@@ -60,8 +61,15 @@ module rsc_ingress
   // beats ahead of the first frame start after reset are taken and dropped
   assign push      = rx_tvalid & rx_tready & (synced | rx_tuser[RXU_FIRST]);
   assign main_pop  = main_valid & ready1;
-  assign main_load = (skid_valid & main_pop) | (push & (~main_valid | main_pop));
   assign skid_load = push & main_valid & ~main_pop;
+
+  // The gates open on the registered state alone, wherever a beat could be
+  // taken: main when it is empty or popped, the skid when it is empty and
+  // main holds. A beat taken without a push leaves its valid flag clear and
+  // is never read. No rx_ input then reaches a gate's enable, whose clock
+  // pin comes a whole gated branch ahead of the registers.
+  assign main_open = ~main_valid | main_pop;
+  assign skid_open = ~skid_valid & main_valid & ~main_pop;
   assign skid_next = skid_valid ? ~main_pop : skid_load;
 
   // rx_tready is cleared by the synchroniser's output, an edge ahead of the
@@ -89,13 +97,13 @@ module rsc_ingress
 
   rsc_clock_gate u_main_gate (
     .clk     (clk),
-    .en      (main_load),
+    .en      (main_open),
     .test_en (test_en),
     .gclk    (main_gclk)
   );
   rsc_clock_gate u_skid_gate (
     .clk     (clk),
-    .en      (skid_load),
+    .en      (skid_open),
     .test_en (test_en),
     .gclk    (skid_gclk)
   );
