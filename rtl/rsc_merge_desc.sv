@@ -305,9 +305,13 @@ module rsc_merge_desc
     out_source <= skid_valid ? skid_source : win_source;
   end
 
+  // The skid's gate opens whenever the entry is empty behind a full port
+  // register, so that neither desc_tready nor the arbitration behind
+  // tx_tready reaches its enable. An entry taken without a stall leaves
+  // skid_valid clear and is never read.
   rsc_clock_gate u_skid_gate (
     .clk     (clk),
-    .en      (found & ~load_out),
+    .en      (~skid_valid & out_valid),
     .test_en (test_en),
     .gclk    (skid_clk)
   );
