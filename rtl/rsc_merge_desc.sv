@@ -113,15 +113,18 @@ module rsc_merge_desc
     always_ff @(posedge in_clk)
       in_data <= sl_desc_data[i*DESC_W +: DESC_W];
 
+    // The hold entry's gate opens on the registered in_valid, without which
+    // nothing moves, and move, which carries tx_tready and the arbitration,
+    // only selects the data at the registers' own clock.
     rsc_clock_gate u_hold_gate (
       .clk     (clk),
-      .en      (move),
+      .en      (in_valid),
       .test_en (test_en),
       .gclk    (hold_clk)
     );
 
     always_ff @(posedge hold_clk)
-      hold_data <= in_data;
+      hold_data <= move ? in_data : hold_data;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
