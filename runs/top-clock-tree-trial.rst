@@ -93,3 +93,58 @@ Flat insertion follows from the two levels: the slices' registers are
 clocked at their pin (up to 243 ps) plus the slice's own insertion (497.7 ps
 at its tree stage), about 740 ps, against the target of 600 ps. Meeting it
 needs a shorter tree inside the slice as well as shorter chains to its pin.
+
+4 Second trial: ingress gates on registered state
+==================================================
+
+The ingress clock gates now open on the port register's and skid's own
+state (main empty or popped; skid empty behind a held main), so no rx\_
+input reaches a gate's enable (commit 61a1b38). The top was synthesised
+again on that RTL and taken through floorplan, placement and the tree stage
+with ``SLICE_TIMING=build/rsc_slice/early``, at 3 threads for every stage
+(placement as committed runs at 8). Placement at 3 threads read WNS -31.7 ps
+at SS, on the descriptor merge's arbitration (``u_merge.u_desc``, 20 logic
+levels from ``gen_slice[3].hold_valid`` to ``skid_data`` and
+``desc_tdata``), against -5.6 ps for the 8-thread placement of the same
+flow before. The figures judge the RTL change, not the top's sign-off.
+
+.. list-table:: Top tree stage, second trial (``cts.summary.rpt``)
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - FF
+   * - Setup WNS / TNS after repair (ps)
+     - -103.1 / -12,222
+     - +157.6 / 0
+   * - Hold WNS after repair (ps)
+     - +25.0
+     - -1.6
+   * - Mean register arrival (ps)
+     - 658.7
+     - 400.0
+   * - Largest insertion (ps)
+     - 788.1
+     - 506.6
+   * - Spread of register arrivals (ps)
+     - 189.3
+     - 145.3
+
+No ingress gate is among the misses any more. Before repair the worst
+endpoint was the descriptor merge's skid gate enable
+(``u_merge.u_desc.u_skid_gate``, -306.5 ps), whose enable carried
+desc\_tready and the arbitration behind tx\_tready; after repair the ten
+worst endpoints at SS were:
+
+* the descriptor merge's skid gate and hold-entry gates
+  (``u_skid_gate``, ``gen_slice[*].u_hold_gate``, -66.8 to -103.1 ps),
+  whose enables carry tx\_tready and the round robin;
+* the descriptor port register and skid data (``desc_tdata[*]``,
+  ``skid_data[*]``, -66.9 to -78.5 ps), through the same arbitration;
+* the transmit merge's ``out_wait`` (-65.6 ps), behind desc\_tready.
+
+The skid gate now opens whenever the entry is empty behind a full port
+register (commit 0ccc173), and each hold entry's gate opens on the
+registered ``in_valid`` with ``move`` selecting its data at the registers'
+clock (commit 1f130cf). Neither has been through a tree stage yet.
+The arbitration's data paths and ``out_wait`` are unchanged and stay open.
