@@ -101,7 +101,7 @@ build/$(1)/global_route.odb: build/$(1)/cts.odb flow/scripts/global_route.tcl
 build/$(1)/routed.odb: build/$(1)/global_route.odb flow/scripts/route.tcl flow/scripts/reserved_tracks.tcl
 	$$(call run_stage,$(1),route,flow/scripts/route.tcl,$(ROUTE_THREADS))
 
-build/$(1)/eco.odb: build/$(1)/routed.odb flow/scripts/eco.tcl flow/scripts/reserved_tracks.tcl
+build/$(1)/eco.odb: build/$(1)/routed.odb flow/scripts/eco.tcl flow/scripts/extract.tcl flow/scripts/reserved_tracks.tcl
 	$$(call run_stage,$(1),eco,flow/scripts/eco.tcl,$(FLOW_THREADS))
 
 build/$(1)/final.odb: build/$(1)/eco.odb flow/scripts/finish.tcl

@@ -42,11 +42,17 @@ set_max_transition 320 [current_design]
 # ------------------------------------------------------------------------------
 # Extraction, one annotation per corner
 # ------------------------------------------------------------------------------
-proc extract {name} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file [file join $::platform rcx_patterns.rules]
+# Extraction runs in a session of its own (extract.tcl), since it drops the
+# router's patches from the wires it reads: routed again after it, every
+# net's patches came back as markers (2.5 million in the first pass).
+proc extract {database name} {
   set spef [file join $::build $name.spef]
-  write_spef $spef
+  set log  [file join $::build logs extract_$name.log]
+  if {[catch {exec env LEVEL=$::level EXTRACT_DB=$database EXTRACT_SPEF=$spef FLOW_THREADS=$::threads \
+                openroad -no_init -exit [file join $::repo flow scripts extract.tcl] > $log 2>@1} message]} {
+    error "eco: extraction of $database failed ($message), see $log"
+  }
+  if {![file exists $spef]} { error "eco: extraction wrote no $spef, see $log" }
   read_spef -corner slow $spef
   read_spef -corner fast $spef
 }
@@ -93,7 +99,7 @@ proc marker_nets {report} {
 set route_marker_nets [marker_nets [file join $reports route.drc.rpt]]
 puts "eco: [llength $route_marker_nets] nets in the route stage's markers"
 
-extract eco_in
+extract [file join $build routed.odb] eco_in
 slack_line "routed, extracted"
 lassign [misses] hold_missed setup_missed
 
@@ -240,5 +246,5 @@ puts "eco: $markers router DRC markers"
 
 write_stage eco
 
-extract eco_out
+extract [file join $build eco.odb] eco_out
 slack_line "after repair, extracted"
