@@ -23,7 +23,10 @@ set block   [ord::get_db_block]
 set dbu     [$block getDbUnitsPerMicron]
 set reports [file join $build reports]
 
-# With eco_rounds at 0 the routed database goes on unchanged.
+# With eco_rounds at 0 the routed database goes on unchanged. ECO_ROUNDS in
+# the environment overrides the setting, so that a level can be finished
+# from its routed database while its ECO is worked on.
+if {[info exists ::env(ECO_ROUNDS)]} { set eco_rounds $::env(ECO_ROUNDS) }
 if {$eco_rounds == 0} {
   puts "eco: no round (eco_rounds 0), routed database kept"
   write_stage eco
@@ -218,12 +221,15 @@ while {[catch {tee -file $route_log [list detailed_route -output_drc [file join 
                  -droute_end_iter $route_iterations -verbose 1]} message]} {
   incr attempt
   set channel [open $route_log]
-  set found [regexp {No access point for ([^ ]+)/([^/ ]+) \(} [read $channel] -> name pin]
+  set text [read $channel]
+  set found [regexp {Pin ([^ ]+)/([^/ ]+) does not have access point} $text -> name pin]
+  if {!$found} { set found [regexp {No access point for ([^ ]+)/([^/ ]+) \(} $text -> name pin] }
   close $channel
   if {$attempt > $eco_access_retries || $message ne "DRT-1231" || !$found} {
     error "eco: detailed route stopped ($message)"
   }
   set inst [$block findInst $name]
+  if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $name]] }
   if {$inst eq "NULL"} { error "eco: detailed route stopped on $name/$pin, no such cell: $message" }
   set cleared 0
   foreach iterm [$inst getITerms] {
