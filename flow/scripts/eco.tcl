@@ -136,6 +136,9 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
+# Slew and capacitance first: routed detours left 317 pins over the
+# 320 ps limit at SS on the slice's first routed database.
+repair_design
 if {$hold_missed} {
   repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $setup_margin \
     -max_utilization $eco_utilisation -max_buffer_percent $hold_buffer_percent
@@ -144,6 +147,40 @@ if {$setup_missed} {
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 \
     -max_utilization $eco_utilisation
 }
+
+# Every port that switches meets a buffer or an inverter: repair can take a
+# port's buffer away (26 slice inputs met logic directly on its first
+# routed database). Counting inverters as logic put in 749 buffers, and
+# the incremental global route then ran for half an hour.
+# A buffer goes in at the pin, between the port and the logic.
+proc port_meets_logic {bterm} {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} { return 0 }
+  foreach iterm [$net getITerms] {
+    if {![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} { return 1 }
+  }
+  return 0
+}
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  if {![port_meets_logic $bterm]} continue
+  set net [$bterm getNet]
+  set pin [lindex [$bterm getBPins] 0]
+  set box [$pin getBBox]
+  set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+  if {[$bterm getIoType] eq "INPUT"} {
+    insert_buffer -buffer_cell $port_buffer_cell -net [$net getName] -location $location \
+      -buffer_name port_buffer_$port_buffers
+  } else {
+    insert_buffer -buffer_cell $port_buffer_cell -net [$net getName] -load_pins [get_ports [$bterm getName]] \
+      -location $location -buffer_name port_buffer_$port_buffers
+  }
+  incr port_buffers
+}
+set still 0
+foreach bterm [$block getBTerms] { if {[port_meets_logic $bterm]} { incr still; puts "eco: port [$bterm getName] still meets logic" } }
+puts "eco: $port_buffers port buffers inserted, $still ports still meet logic"
+if {$still} { error "eco: $still ports meet logic with no buffer" }
 
 # Cells that kept their master and place stay where they are; new and
 # resized cells are legalised around them.

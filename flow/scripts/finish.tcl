@@ -24,6 +24,27 @@ check_placement -verbose
 global_connect
 
 # ------------------------------------------------------------------------------
+# Net names
+# ------------------------------------------------------------------------------
+# A net that keeps a port's name after the port has moved to another net
+# (a scan chain's old end, whose buffers kept the name) is written by
+# write_verilog as the port's own wire, which then has two drivers: the
+# slice's first routed netlist had two, scan_out[5] and scan_out[7]. Such a
+# net is renamed; the layout does not change.
+set renamed 0
+foreach bterm [$block getBTerms] {
+  set net [$block findNet [$bterm getName]]
+  if {$net eq "NULL" || $net eq [$bterm getNet]} continue
+  set base "[string map {\[ _ \] {}} [$bterm getName]]_internal"
+  set name $base
+  set suffix 0
+  while {[$block findNet $name] ne "NULL"} { set name "$base[incr suffix]" }
+  $net rename $name
+  incr renamed
+}
+puts "finish: $renamed nets renamed off a port's name"
+
+# ------------------------------------------------------------------------------
 # Final database
 # ------------------------------------------------------------------------------
 # Written ahead of extraction, which drops the router's patches.
