@@ -1,0 +1,119 @@
+===========================================
+Slice: detailed route and first sign-off run
+===========================================
+
+The slice was routed from its global-route database (``route.tcl``, commit
+edf3615, 12 threads) and finished with the ECO stage skipped
+(``ECO_ROUNDS=0 make -f flow/flow.mk -o build/rsc_slice/routed.odb
+rsc_slice-views``), so that the top could start on its views while the
+ECO was worked on. ``signoff run signoff/rsc_slice.toml -j 6 --record`` then
+ran in full on that database and its GDS (commit 1f130cf for RTL and flow,
+``runs/signoff.csv``).
+
+.. image:: rsc_slice_routed.png
+   :width: 100%
+
+The routed slice: M4 to M7 and the macro outlines; the SRAMs of the ways
+along the west half, the logic to the east.
+
+1 Detailed route
+================
+
+From the global-route database with no overflow, the router's markers
+after each pass (``route.log``, DRT-0199):
+
+.. list-table:: Markers by pass
+   :header-rows: 1
+
+   * - Pass
+     - 0
+     - 1
+     - 3
+     - 6
+     - 11
+     - 16
+     - 17
+     - 20
+     - 22
+   * - Markers
+     - 35,667
+     - 8,587
+     - 914
+     - 278
+     - 82
+     - 12
+     - 209
+     - 7
+     - 0
+
+The route ended clean at pass 22 in 93 minutes at 12 threads (16.8 GB at
+peak), with 782 mm of wire (M2 105, M3 219, M4 229, M5 106, M6 123 mm) and
+952,084 vias. The 391 reserved M6 tracks were held by blockages throughout.
+The earlier route from a global route with 288 overflows had held three
+markers from pass 32 to pass 42 (slice-route.rst).
+
+2 Finish without the ECO
+========================
+
+``final.summary.rpt`` (extracted parasitics, both corners):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - FF
+   * - Setup WNS / TNS (ps)
+     - -23.2 / -299
+     - +143.6 / 0
+   * - Hold WNS / TNS (ps)
+     - -31.7 / -2,122
+     - -46.3 / -41,493
+   * - Largest insertion (ps)
+     - 528.0
+     - 343.4
+   * - Spread of register arrivals (ps)
+     - 94.4
+     - 74.0
+   * - SRAM clock lead (ps)
+     - 66.4 to 81.6
+     - 37.1 to 51.5
+
+Cells 67,504 with 3,570 taps and 102,228 fill and decap cells; cell area
+13,263.6 um2 on a core of 31,428.8 um2.
+
+3 Sign-off run
+==============
+
+Verdict SIGNOFF FAIL. Results by check:
+
+* Passed on their own items, failing only because their pending rows no
+  longer had anything under them: size, crossings, placement, macros,
+  grid, routing (reserved tracks free), antenna (the kit has no antenna
+  rules), drc (66 of 330 windows; 43,191 markers in 14 rules that stock
+  blocks break too are not judged), lvs (metal and vias traced to the
+  cells' pins; the kit has no LVS deck), corners, parasitics, sdc,
+  constrained, exceptions, record.
+* Passed: lock, design, coverage, bench (15 of 15), mutants.
+* equiv: 2 of 774 outputs (tx_data[329], tx_data[389]) and 2 registers
+  differ from the synthesised netlist. The cause is in the netlist text:
+  two nets kept the names scan_out[5] and scan_out[7] after the scan
+  reorder moved those ports to other flops, so write_verilog gave each port
+  wire two drivers (structure: drivers). The same fault fails gatesim (12
+  of 24: tx lane 41 and 48 wrong), power and ir (the workload fails on the
+  netlist) and rtl (2 outputs differ; 1,018 registers and 5 SRAM address
+  inputs unmatched). The finish stage now renames such nets.
+* structure: also 26 constant outputs and 11 unread inputs, now listed
+  under [[allow]] with their reasons.
+* slack: setup -23.2 ps at SS (45 endpoints), hold -31.7 ps at SS, -39.7
+  ps at TT and -46.3 ps at FF (4,082 endpoints at FF), on the input queue's
+  gated beat entries.
+* electrical: 317 pins over the 320 ps slew limit at SS (worst 526 ps), and
+  26 ports that meet logic without a buffer.
+* clocks: clock-pin slew at TT up to 99.9 ps against 60 ps on 42 of 22,004
+  pins (``u_outq.u_desc.gen_entry[0].stored[89]``); spread and insertion
+  items passed.
+
+The ECO stage (repair of slew, hold and setup, port buffers, incremental
+route) addresses slack and electrical; clock-pin slew needs the tree's leaf
+drivers resized and is not in it.
