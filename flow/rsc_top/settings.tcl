@@ -109,6 +109,8 @@ set eco_utilisation     90
 set eco_rounds          1
 # Restarts of the ECO's detailed route after a pin without access point
 set eco_access_retries  3
+# The buffer put in where a switching port meets logic
+set port_buffer_cell    BUFx2_ASAP7_75t_R
 set cts_hold            1
 
 # ------------------------------------------------------------------------------
