@@ -125,7 +125,7 @@ build/$(1)/views.stamp: build/$(1)/final.odb flow/scripts/views.tcl $(6)
 	done
 	@touch $$@
 
-$(1)-synth:     build/$(1)/synth.stamp
+$(1)-synth:     build/$(1)/synth.v
 $(1)-floorplan: build/$(1)/floorplan.odb
 $(1)-scan:      build/$(1)/scan.odb
 $(1)-pdn:       build/$(1)/pdn.odb
