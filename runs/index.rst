@@ -99,6 +99,36 @@ later columns stay empty until the first routed run.
      - not run
      - 88,690 cells after the tree
      - top-clock-tree-trial.rst
+   * - Top tree, second trial on early slice views
+     - RTL 61a1b38 (3 threads)
+     - clock tree
+     - -103.1
+     - -12.22
+     - +25.0 ps at SS, -1.6 ps at FF
+     - not run
+     - not run
+     - 88,113 cells after the tree
+     - top-clock-tree-trial.rst
+   * - Slice route, ECO skipped, first full sign-off run
+     - 1f130cf
+     - GDS, signoff run --record
+     - -23.2
+     - -0.30
+     - -31.7 ps at SS, -46.3 ps at FF
+     - 0
+     - 0 router markers (pass 22); sign-off drc and lvs pass
+     - die 32,090; cells 13,264; 61.53% utilisation
+     - slice-signoff.rst
+   * - Top placement and tree on the routed slice views
+     - 1f130cf
+     - clock tree; global route unfinished
+     - -98.2 (tree); -15.2 placed
+     - -18.87
+     - +25.5 ps at SS, +1.2 ps at FF
+     - not run
+     - not run
+     - 88,780 cells after the tree
+     - top-route.rst
    * - Workload throughput
      - 66f4505
      - RTL bench

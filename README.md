@@ -18,43 +18,54 @@ tx\_ and desc\_ on the east with the merge's region beside them.
 The design is not signed off, and the RTL is not frozen. The whole RTL at
 full size (WAYS = 4, 24 SRAMs), the specification, the reference and Murphi
 models, the self-checking testbench, constraints by mode, and the flow of
-both levels through detailed placement are in place, and both levels meet
-their placement timing goal. The slice's tree now orders each scan chain
-along the clock leaves and leaves hold to the route stage, which took hold
-buffers from about 34,000 to 6,165 (runs/slice-route.rst). Its first full
-detailed route reached three router markers at pass 32 and held them for
-ten passes without writing a database; the route is now held to 36 passes,
-with an ECO stage after it, and global routing gets 30 congestion rounds,
-which clear its overflow (288 to 0). The top's tree was tried on early
-slice views (runs/top-clock-tree-trial.rst): it misses setup by 169 ps at
-the ingress clock gates, whose enables come from the rx\_ ports, and fixing
-that needs an RTL or gate-structure change. Routing, GDS and the full
-sign-off runs of both levels have not been done; every check that needs
-them stands open in `signoff/pending`.
+both levels through global routing are in place.
+
+The slice is routed to GDS and has had its first full sign-off run
+(runs/slice-signoff.rst, runs/signoff.csv): detailed routing ended with no
+marker at pass 22, and drc, lvs, routing (reserved tracks free), grid,
+macros, placement, crossings, parasitics, corners, sdc, constrained,
+exceptions, bench, coverage and mutants pass. That run was on the routed
+database with the ECO stage skipped; it misses setup by 23.2 ps at SS and
+hold by 46.3 ps at FF, has 317 pins over the slew limit and 26 ports
+without a buffer, and clock-pin slew at TT reaches 99.9 ps against 60 ps on
+42 pins. Two nets that kept the names of scan ports made the written
+netlist drive those ports twice, which failed equiv, rtl, gatesim, power
+and ir; the finish stage now renames such nets, and that fix has not yet
+been through a sign-off run. The ECO stage (slew, hold, setup and port
+buffers, then incremental routing) was run on the routed slice but stopped
+in its detailed route on pins without access points (scan enables), so no
+ECO database exists yet.
+
+The top was placed and its tree built on the routed slice's views (setup
+-98.2 ps at SS after repair, hold met at both corners; runs/top-route.rst).
+Its global route was started but did not finish in this run: the slice's
+abstract lists every routed shape as an obstruction (3.8 million
+blockages at the top). The top is not routed, so it has no GDS and no
+sign-off run. Every open item stands in `signoff/pending` with its figure.
 
 ## Targets and results
 
 Figures are from the runs listed in `runs/index.rst`, on the commits named
-there (the slice placed on RTL commit c2e494b with flow commit d347ecb, the top
-placed on the RTL and flow of commit 40454eb, the bench on that commit too;
-the slice's tree, global route and first detailed route, and the top's
-trial tree, on RTL 40454eb with flow commit 6bff4ae).
+there (the slice placed on RTL commit c2e494b with flow commit d347ecb; the
+slice routed and signed off on commit 1f130cf, ECO stage skipped; the top
+placed and its tree built on the routed slice views on commit 1f130cf; the
+bench on that commit too).
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
 | Throughput, workload | at least 542.5 Gb/s | 542.8 Gb/s (542.9 on seeds 2 to 10) | bench workload | met |
 | Throughput, one flow of two-beat segments; long packets from one slice | one beat a cycle | 542.9 and 542.9 Gb/s | bench single_flow, long | met |
 | Placed timing, slice, SS, 943 ps | WNS no worse than -47 ps | -1.5 ps (TNS -2.2 ps) | placement.rst | met |
-| Placed timing, top, SS, 943 ps | WNS no worse than -47 ps | -5.6 ps (TNS -6.6 ps, 2 endpoints) | top-merge-region.rst | met |
-| Slice utilisation | at least 56% | 57.36% placed by the plan's definition (`make -f scripts/checks.mk utilisation STAGE=placed`, flow 6bff4ae); routed figure not taken | placement.rst | placed only |
+| Placed timing, top, SS, 943 ps | WNS no worse than -47 ps | -15.2 ps (TNS -280 ps) on RTL 1f130cf over the routed slice views; -5.6 ps on RTL 40454eb | top-route.rst, top-merge-region.rst | met |
+| Slice utilisation | at least 56% | 61.53% routed by the plan's definition, (13,263.6 cells + 104.1 taps + 5,969.0 macros) / 31,428.8 um2 (`make -f scripts/checks.mk utilisation STAGE=final`, ECO stage skipped) | slice-signoff.rst | met |
 | Outline | 3:2, channels at most 12 um | 671.880 x 447.920 um, channels 10 um | placement.rst | met; spine sparse |
-| SLVT share | at most 25% per level | slice 12.9%, top 5.6% (placed) | placement.rst, top-merge-region.rst | placed only |
-| Cells | about 24,000 per slice, 111,000 placed | slice 58,430 placed (58,377 synthesised, ceiling 72,000); top 62,523 placed with 18,688 taps (37,497 synthesised, ceiling 45,000); 296,243 placed in all | slice-synthesis-ways.rst, placement.rst | above the estimate |
-| Mutants | 85% of 30, 70% of 20 in control | top 30/30 and 20/20; slice 30/30 and 17/20 (commit 263a66b) | mutants-yosys.rst | met |
+| SLVT share | at most 25% per level | slice 11.21% of cells routed (`make -f scripts/checks.mk vt_mix STAGE=final`); top 7.0% placed | slice-signoff.rst, top-route.rst | slice met; top placed only |
+| Cells | about 24,000 per slice, 111,000 placed | slice 67,504 routed with 3,570 taps (57,405 synthesised, ceiling 72,000); top 88,780 after its tree (38,193 synthesised) | slice-signoff.rst, top-route.rst | above the estimate |
+| Mutants | 85% of 30, 70% of 20 in control | top 30/30 and 20/20, slice 30/30 and 17/20 (commit 263a66b); both pass again on commit 1f130cf | mutants-yosys.rst, slice-signoff.rst | met |
 | Coverage | 90% of lines and branches | passes at both levels | `make test` | met |
-| Clock skew, insertion delay | 100 ps, 600 ps | slice tree: 88.5 ps spread, 497.7 ps insertion at SS; top trial on early slice views: slice registers about 740 ps after the port, top registers spread 169.4 ps | slice-route.rst, top-clock-tree-trial.rst | open |
-| Routing | no router marker, reserved tracks free | slice: the first full detailed route held 3 router markers from pass 32 to pass 42 and wrote no database; top not routed | slice-route.rst | open |
-| Hold at FF, IR drop, DRC, LVS, conformance | per the limits | slice at global route, after repair: hold -12.5 ps at FF, setup 0.0 ps at SS (estimates); the rest not run | slice-route.rst | open |
+| Clock skew, insertion delay | 100 ps, 600 ps | slice routed: 94.4 ps spread, 528.0 ps insertion at SS; top tree on the routed slice views: slice clock pins at 208.6 to 243.9 ps, top registers spread 153.1 ps, so slice registers come about 770 ps after the port; flat measurement not run | slice-signoff.rst, top-route.rst | open |
+| Routing | no router marker, reserved tracks free | slice: no marker after pass 22; sign-off's routing check passes (reserved tracks free); top: global route not finished | slice-signoff.rst | slice met; top open |
+| Hold at FF, IR drop, DRC, LVS, conformance | per the limits | slice: drc and lvs pass; setup -23.2 ps at SS, hold -46.3 ps at FF (ECO stage skipped); IR not measured (the workload failed on the netlist); conformance fails on 610 of 613 clock trunk nets with short M2 to M4 segments, reserved tracks and padding clean | slice-signoff.rst | open |
 
 The cell counts are far above the plan's estimate because the estimate left
 out the slice's queue storage (about 19,000 flip-flops in the input and output
