@@ -117,3 +117,44 @@ Verdict SIGNOFF FAIL. Results by check:
 The ECO stage (repair of slew, hold and setup, port buffers, incremental
 route) addresses slack and electrical; clock-pin slew needs the tree's leaf
 drivers resized and is not in it.
+
+4 ECO stage on the routed slice
+===============================
+
+The ECO stage (``flow/scripts/eco.tcl``) was run on the routed database
+several times in this run; none reached an ECO database.
+
+* Extracting in the ECO's own session dropped the router's patches from
+  every wire, and its first detailed-routing pass read 1.5 to 2.5 million
+  markers. Extraction now runs in a session of its own
+  (``flow/scripts/extract.tcl``); with the SPEF read back, the same pass read
+  3,680 markers half way.
+* With extraction apart (``eco: routed, extracted``: setup -23.2 ps at SS,
+  hold -31.7 ps at SS and -46.3 ps at FF), repair of slew (460 violations:
+  44 cells resized, 48 buffers on 453 nets), hold (3,009 buffers, estimated
+  WNS +10.0 ps with the 10 ps margin) and setup (38 endpoints, 16 cells
+  resized, estimated +0.4 ps), and 12 port buffers, gave 3,069 new cells
+  and 1,925 nets to route again.
+* Counting inverters as logic at the ports put in 749 port buffers, and the
+  incremental global route then ran for over half an hour; a port now
+  counts as buffered when it meets a buffer or an inverter.
+* The incremental detailed route stopped three times on scan-enable pins
+  of the output queue's beat entries with no access point (DRT-1231:
+  ``u_outq.u_beat.gen_entry[5].stored[196]/SE``, then ``gen_entry[10]
+  .stored[118]/SE``). Each time the stage cleared the wires of that cell's
+  five nets and routed again, as its retry allows; with the scan-enable
+  nets to route afresh the first pass rose to 28,509 markers, and the run
+  was stopped there.
+
+A route that keeps the hold repair out of the output queue's scan-enable
+pins, or a repair before detailed routing, is the next attempt.
+
+5 Netlist names after the finish fix
+====================================
+
+The finish stage was run again on the same routed database (ECO stage
+skipped) with the net renaming in place: it renamed 2 nets off a port's
+name, and ``make -f scripts/scan_sim.mk scan-sim LEVEL=rsc_slice
+NETLIST=build/rsc_slice/final.odb`` then passed (8 of 8 chains shift their
+pattern, 3,263 cycles), where it had failed on the two drivers of
+scan_out[5] and scan_out[7] before.
