@@ -158,3 +158,10 @@ name, and ``make -f scripts/scan_sim.mk scan-sim LEVEL=rsc_slice
 NETLIST=build/rsc_slice/final.odb`` then passed (8 of 8 chains shift their
 pattern, 3,263 cycles), where it had failed on the two drivers of
 scan_out[5] and scan_out[7] before.
+
+``signoff run signoff/rsc_slice.toml --only structure,equiv -j 10 --out
+build/signoff/slice_rename`` on that netlist: structure passes its items (26
+constant outputs and 11 unread inputs listed, no net with two drivers) and
+equiv passes its items (outputs and registers against the synthesised
+netlist, scan_en and test_mode at 0); each failed only on its pending row,
+which is now removed.
