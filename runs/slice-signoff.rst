@@ -165,3 +165,9 @@ constant outputs and 11 unread inputs listed, no net with two drivers) and
 equiv passes its items (outputs and registers against the synthesised
 netlist, scan_en and test_mode at 0); each failed only on its pending row,
 which is now removed.
+
+``--only gatesim`` (same folder) passed its 24 items: every bench test on
+the final netlist from random, all-ones and seeded start states. ``--only
+rtl`` (``build/signoff/slice_rename2``) passed its 6 items: the final
+netlist matches the RTL register by register, with scan_en and test_mode
+at 0. Their pending rows are removed.

@@ -31,8 +31,9 @@ without a buffer, and clock-pin slew at TT reaches 99.9 ps against 60 ps on
 42 pins. Two nets that kept the names of scan ports made the written
 netlist drive those ports twice, which failed structure, equiv, rtl,
 gatesim, power and ir; the finish stage now renames such nets, and on the
-renamed netlist `signoff run --only structure,equiv` passes and the
-project's scan shift simulation passes on all 8 chains. The ECO stage (slew, hold, setup and port
+renamed netlist structure, equiv, rtl and gatesim pass (`signoff run
+--only`, each failing only on its then pending row) and the project's scan
+shift simulation passes on all 8 chains. The ECO stage (slew, hold, setup and port
 buffers, then incremental routing) was run on the routed slice but stopped
 in its detailed route on pins without access points (scan enables), so no
 ECO database exists yet.
