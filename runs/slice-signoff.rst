@@ -171,3 +171,10 @@ the final netlist from random, all-ones and seeded start states. ``--only
 rtl`` (``build/signoff/slice_rename2``) passed its 6 items: the final
 netlist matches the RTL register by register, with scan_en and test_mode
 at 0. Their pending rows are removed.
+
+``--only power,ir`` (``build/signoff/slice_rename2``): power passes at
+46.7 mW (activity from the workload without cell delays; the SRAMs' power
+is what their Liberty states, so an estimate). The static drop misses: VDD
+0.552% (3.86 mV at ``sram_clock_buffer_1_2``, 80.8, 99.1 um, by the
+north edge) and VSS 0.509% (3.57 mV at ``clkbuf_5_10__f_clk_regs``),
+against 0.5%, with each supply fed over its 60 pin shapes on M5.

@@ -31,9 +31,10 @@ without a buffer, and clock-pin slew at TT reaches 99.9 ps against 60 ps on
 42 pins. Two nets that kept the names of scan ports made the written
 netlist drive those ports twice, which failed structure, equiv, rtl,
 gatesim, power and ir; the finish stage now renames such nets, and on the
-renamed netlist structure, equiv, rtl and gatesim pass (`signoff run
---only`, each failing only on its then pending row) and the project's scan
-shift simulation passes on all 8 chains. The ECO stage (slew, hold, setup and port
+renamed netlist structure, equiv, rtl, gatesim and power (46.7 mW) pass
+(`signoff run --only`, each failing only on its then pending row), the
+project's scan shift simulation passes on all 8 chains, and the static IR
+drop reads 0.552% on VDD against 0.5%. The ECO stage (slew, hold, setup and port
 buffers, then incremental routing) was run on the routed slice but stopped
 in its detailed route on pins without access points (scan enables), so no
 ECO database exists yet.
@@ -67,7 +68,7 @@ bench on that commit too).
 | Coverage | 90% of lines and branches | passes at both levels | `make test` | met |
 | Clock skew, insertion delay | 100 ps, 600 ps | slice routed: 94.4 ps spread, 528.0 ps insertion at SS; top tree on the routed slice views: slice clock pins at 208.6 to 243.9 ps, top registers spread 153.1 ps, so slice registers come about 770 ps after the port; flat measurement not run | slice-signoff.rst, top-route.rst | open |
 | Routing | no router marker, reserved tracks free | slice: no marker after pass 22; sign-off's routing check passes (reserved tracks free); top: global route not finished | slice-signoff.rst | slice met; top open |
-| Hold at FF, IR drop, DRC, LVS, conformance | per the limits | slice: drc and lvs pass; setup -23.2 ps at SS, hold -46.3 ps at FF (ECO stage skipped); IR not measured (the workload failed on the netlist); conformance fails on 610 of 613 clock trunk nets with short M2 to M4 segments, reserved tracks and padding clean | slice-signoff.rst | open |
+| Hold at FF, IR drop, DRC, LVS, conformance | per the limits | slice: drc and lvs pass; setup -23.2 ps at SS, hold -46.3 ps at FF (ECO stage skipped); static IR drop 0.552% on VDD and 0.509% on VSS against 0.5% (renamed netlist); conformance fails on 610 of 613 clock trunk nets with short M2 to M4 segments, reserved tracks and padding clean | slice-signoff.rst | open |
 
 The cell counts are far above the plan's estimate because the estimate left
 out the slice's queue storage (about 19,000 flip-flops in the input and output
