@@ -9,9 +9,10 @@ placed four times, and the top (`rsc_top`).
 
 <img src="runs/rsc_top_placed.png" alt="rsc_top after detailed placement" width="560">
 
-The top after detailed placement: the four slices (macros in grey at their
-outer ends), the moderation SRAMs in the spine, rx\_ on the west edge, and
-tx\_ and desc\_ on the east with the merge's region beside them.
+The top after detailed placement on the routed slice's abstract: the four
+slices with their routed obstructions in grey, the moderation SRAMs in the
+spine, rx\_ on the west edge, and tx\_ and desc\_ on the east with the
+merge's region beside them. The routed slice is in runs/rsc_slice_routed.png.
 
 ## Status
 
