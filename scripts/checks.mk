@@ -55,10 +55,10 @@ conformance:
 # Netlists and parasitics default to sign-off's outputs at both levels;
 # PARASITICS=none times the netlists with ideal clocks, which always fails.
 SIGNOFF_OUT      := build/signoff
-SLICE_NETLIST    ?= $(SIGNOFF_OUT)/rsc_slice/OUT/layout/final.v
-TOP_NETLIST      ?= $(SIGNOFF_OUT)/rsc_top/OUT/layout/final.v
-SLICE_PARASITICS ?= $(SIGNOFF_OUT)/rsc_slice/OUT/parasitics
-TOP_PARASITICS   ?= $(SIGNOFF_OUT)/rsc_top/OUT/parasitics
+SLICE_NETLIST    ?= $(SIGNOFF_OUT)/rsc_slice/layout/final.v
+TOP_NETLIST      ?= $(SIGNOFF_OUT)/rsc_top/layout/final.v
+SLICE_PARASITICS ?= $(SIGNOFF_OUT)/rsc_slice/parasitics
+TOP_PARASITICS   ?= $(SIGNOFF_OUT)/rsc_top/parasitics
 ifdef PARASITICS
 SLICE_PARASITICS := $(PARASITICS)
 TOP_PARASITICS   := $(PARASITICS)

@@ -13,10 +13,10 @@ proc setting {name default} {
 set signoff_out   [file join $repo build signoff]
 set mode          [setting SIGNOFF_MODE func]
 set corner        [setting CORNER SS]
-set slice_netlist [setting SLICE_NETLIST [file join $signoff_out rsc_slice OUT layout final.v]]
-set top_netlist   [setting TOP_NETLIST [file join $signoff_out rsc_top OUT layout final.v]]
-set slice_spef    [setting SLICE_PARASITICS [file join $signoff_out rsc_slice OUT parasitics]]
-set top_spef      [setting TOP_PARASITICS [file join $signoff_out rsc_top OUT parasitics]]
+set slice_netlist [setting SLICE_NETLIST [file join $signoff_out rsc_slice layout final.v]]
+set top_netlist   [setting TOP_NETLIST [file join $signoff_out rsc_top layout final.v]]
+set slice_spef    [setting SLICE_PARASITICS [file join $signoff_out rsc_slice parasitics]]
+set top_spef      [setting TOP_PARASITICS [file join $signoff_out rsc_top parasitics]]
 set reports       [file normalize [setting REPORTS [file join $repo build checks flat_timing]]]
 set ::env(SIGNOFF_MODE) $mode
 

@@ -109,6 +109,12 @@ set eco_utilisation     90
 set eco_rounds          1
 # Restarts of the ECO's detailed route after a pin without access point
 set eco_access_retries  3
+# Only the nets that the repair touches are routed again.
+set eco_reroute         incremental
+# Leaf clock nets whose sinks see more slew than this at SS (ps) are split.
+# Sign-off's limit is 60 ps at TT; on the slice's routed leaves, whose slew
+# is the wire's, SS read 102 ps where TT read 100.
+set clock_leaf_slew     50
 # The buffer put in where a switching port meets logic
 set port_buffer_cell    BUFx2_ASAP7_75t_R
 set cts_hold            1

@@ -2,10 +2,13 @@
 # eco.tcl : timing repair on the routed database from its own extraction
 # ==============================================================================
 # Reads routed.odb, extracts it, and where hold or setup is missed at either
-# corner repairs it, legalises only the new and resized cells, takes the
-# wires off every net whose pins changed or moved, and routes again
-# incrementally. Writes eco.odb, which the finish stage reads; with nothing
-# missed it is the routed database unchanged.
+# corner repairs it, legalises only the new and resized cells, and routes
+# again: with eco_reroute "incremental" only the nets whose pins changed or
+# moved lose their wires; with "full" every signal net does, and the global
+# and detailed routes run again from the repaired placement. Leaf clock
+# nets whose sinks see more than clock_leaf_slew at SS are split first.
+# Writes eco.odb, which the finish stage reads; with nothing missed it is
+# the routed database unchanged.
 
 source [file join [file dirname [info script]] setup.tcl]
 source $settings_file
@@ -134,7 +137,88 @@ foreach inst [$block getInsts] {
 }
 
 remove_fillers
-global_route -start_incremental
+if {$eco_reroute eq "incremental"} {
+  global_route -start_incremental
+} elseif {$eco_reroute ne "full"} {
+  error "eco: eco_reroute is $eco_reroute, not incremental or full"
+}
+
+# ------------------------------------------------------------------------------
+# Leaf clock nets split where their sinks' slew is high
+# ------------------------------------------------------------------------------
+# Sign-off holds clock-pin slew to 60 ps at TT; the slice's first routed
+# database had 42 pins over it (99.9 ps) on leaf nets whose sinks lay
+# 35 by 51 um apart. Such a leaf's driver gets a twin on the same input: the
+# loads are halved along the longer side of their box, and each driver
+# moves to the middle of its half.
+proc leaf_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || [regexp {^(BUF|INV|ICG)} [$master getName]]} { return {} }
+    lappend sinks $iterm
+  }
+  return $sinks
+}
+proc pin_xy {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+proc middle {iterms} {
+  set x 0.0
+  set y 0.0
+  foreach iterm $iterms {
+    lassign [pin_xy $iterm] ix iy
+    set x [expr {$x + $ix}]
+    set y [expr {$y + $iy}]
+  }
+  return [list [expr {round($x / [llength $iterms])}] [expr {round($y / [llength $iterms])}]]
+}
+set split_leaves 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} continue
+  set sinks [leaf_sinks $net]
+  if {[llength $sinks] < 2} continue
+  set worst 0.0
+  foreach iterm $sinks {
+    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  if {$worst <= $clock_leaf_slew} continue
+  set driver [[$net getFirstOutput] getInst]
+  if {![regexp {^BUF} [[$driver getMaster] getName]]} {
+    puts "eco: leaf [$net getName] at [format %.1f $worst] ps is driven by [$driver getName], not split"
+    continue
+  }
+  set box [$net getTermBBox]
+  set axis [expr {[$box dx] >= [$box dy] ? 0 : 1}]
+  set keyed [lmap iterm $sinks { list [lindex [pin_xy $iterm] $axis] $iterm }]
+  set ordered [lmap entry [lsort -real -index 0 $keyed] { lindex $entry 1 }]
+  set half [expr {[llength $ordered] / 2}]
+  set first  [lrange $ordered 0 [expr {$half - 1}]]
+  set second [lrange $ordered $half end]
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getSigType] ni {POWER GROUND}} { set input $iterm }
+  }
+  set twin [odb::dbInst_create $block [$driver getMaster] "[$driver getName]_split"]
+  set twin_net [odb::dbNet_create $block "[$net getName]_split"]
+  $twin_net setSigType CLOCK
+  foreach iterm [$twin getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} continue
+    if {[$iterm isInputSignal]} { $iterm connect [$input getNet] } elseif {[$iterm isOutputSignal]} { $iterm connect $twin_net }
+  }
+  foreach iterm $second {
+    $iterm disconnect
+    $iterm connect $twin_net
+  }
+  $twin setLocation {*}[middle $second]
+  $twin setPlacementStatus PLACED
+  $driver setLocation {*}[middle $first]
+  incr split_leaves
+  puts [format "eco: leaf %s at %.1f ps split, %d and %d sinks" [$net getName] $worst [llength $first] [llength $second]]
+}
+puts "eco: $split_leaves leaf clock nets split"
 
 # Slew and capacitance first: routed detours left 317 pins over the
 # 320 ps limit at SS on the slice's first routed database.
@@ -182,13 +266,13 @@ foreach bterm [$block getBTerms] { if {[port_meets_logic $bterm]} { incr still; 
 puts "eco: $port_buffers port buffers inserted, $still ports still meet logic"
 if {$still} { error "eco: $still ports meet logic with no buffer" }
 
-# Cells that kept their master and place stay where they are; new and
-# resized cells are legalised around them.
+# Cells that kept their master and place stay where they are; new, moved
+# and resized cells are legalised around them.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before_cells $name]} continue
-  if {[lindex [dict get $before_cells $name] 2] ne [[$inst getMaster] getName]} continue
+  if {[dict get $before_cells $name] ne [list {*}[$inst getLocation] [[$inst getMaster] getName]]} continue
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
@@ -232,8 +316,24 @@ foreach name $route_marker_nets {
   }
 }
 puts "eco: $new_cells new cells, [dict size $moved] new or changed, $rerouted nets to route again"
-global_route -end_incremental -allow_congestion \
-  -congestion_report_file [file join $reports eco.congestion.rpt]
+if {$eco_reroute eq "incremental"} {
+  global_route -end_incremental -allow_congestion \
+    -congestion_report_file [file join $reports eco.congestion.rpt]
+} else {
+  # Every signal net loses its wires and both routes run again from the
+  # repaired placement. An incremental detailed route on the slice stopped
+  # three times on scan-enable pins without access point (DRT-1231), on
+  # nets that the repair had not touched, as long as the other wires stood.
+  set cleared 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
+  }
+  puts "eco: full reroute, wires taken off $cleared nets"
+  global_route -congestion_report_file [file join $reports eco.congestion.rpt] -verbose \
+    -congestion_iterations $congestion_rounds -allow_congestion
+}
 
 # ------------------------------------------------------------------------------
 # Fill and incremental detailed route

@@ -15,35 +15,151 @@ set view $::env(VIEW)
 if {$view eq "lef"} {
   read_db [file join $build final.odb]
   source [file join $repo flow scripts rules.tcl]
+  set block [ord::get_db_block]
+  set tech  [ord::get_db_tech]
+  set dbu   [$block getDbUnitsPerMicron]
   set lef_file [file join $build $level.lef]
-  # Obstructions are the shapes themselves: the default bloat merges M6
-  # wires on both sides of a reserved track into one block over it.
-  write_abstract_lef -bloat_factor 0 $lef_file
-
-  # The reserved tracks must stay open in the abstract, or the top cannot
-  # route over the block on them.
-  set channel [open $lef_file]
+  # The router's own abstract lists every routed shape as an obstruction
+  # (3.8 million at the top, whose global route then never finished its
+  # congestion rounds). It is written shape for shape, then its obstructions
+  # are replaced by merged ones: each lower layer blocked whole, the pin
+  # layer blocked above its pins, and the reserved layer in strips between
+  # its reserved tracks, which stay open. Every merged rectangle takes the
+  # layer's minimum width for its spacing (DESIGNRULEWIDTH), since it stands
+  # for minimum-width wires and not for one wide shape.
+  set full_file [file join $build $level.full.lef]
+  write_abstract_lef -bloat_factor 0 $full_file
+  set channel [open $full_file]
   set text [read $channel]
   close $channel
   set start [string first "\n  OBS\n" $text]
-  set obstructions [string range $text $start [string first "\n  END\n" $text $start]]
-  set half [expr {[dict get [lef_layer $rule(reserved)] width] / 2.0}]
-  set blocked 0
-  set shapes 0
-  set on_layer 0
+  set stop  [string first "\n  END\n" $text $start]
+  if {$start < 0 || $stop < 0} { error "views: no obstruction section in $full_file" }
+  set obstructions [string range $text $start $stop]
+
+  # Shapes by layer
+  set shapes {}
+  set layer ""
   foreach line [split $obstructions \n] {
-    if {[regexp {LAYER (\S+) ;} $line -> layer]} {
-      set on_layer [expr {$layer eq $rule(reserved)}]
-      continue
+    if {[regexp {LAYER (\S+)} $line -> layer]} continue
+    if {[regexp {RECT\s+(\S+) (\S+) (\S+) (\S+) ;} $line -> x1 y1 x2 y2]} {
+      dict lappend shapes $layer [list $x1 $y1 $x2 $y2]
     }
-    if {!$on_layer || ![regexp {RECT\s+(\S+) (\S+) (\S+) (\S+) ;} $line -> x1 y1 x2 y2]} continue
-    incr shapes
-    lassign [expr {$rule(reserved_axis) eq "y" ? [list $y1 $y2] : [list $x1 $x2]}] low high
-    set first [expr {ceil(($low - $half - $rule(reserved_offset)) / $rule(reserved_pitch) + 1e-9)}]
-    if {$rule(reserved_offset) + $first * $rule(reserved_pitch) - $half < $high - 1e-9} { incr blocked }
   }
-  puts "views: $shapes $rule(reserved) obstructions, $blocked over a reserved track"
-  if {$blocked} { error "views: the abstract blocks $blocked reserved $rule(reserved) tracks" }
+
+  set die [$block getDieArea]
+  set width  [expr {[$die xMax] / double($dbu)}]
+  set height [expr {[$die yMax] / double($dbu)}]
+  set pin_layers {}
+  set pin_top 0.0
+  set pin_rects {}
+  foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        set name [[$box getTechLayer] getName]
+        if {$name ni $pin_layers} { lappend pin_layers $name }
+        lappend pin_rects [list $name [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+                                      [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+        if {[[$box getTechLayer] getType] eq "ROUTING" && [$bterm getSigType] ni {POWER GROUND}} {
+          set pin_top [expr {max($pin_top, [$box yMax] / double($dbu))}]
+        }
+      }
+    }
+  }
+  set signal_pin_layers {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        set name [[$box getTechLayer] getName]
+        if {$name ni $signal_pin_layers} { lappend signal_pin_layers $name }
+      }
+    }
+  }
+  if {[llength $signal_pin_layers] != 1} { error "views: signal pins on $signal_pin_layers, one layer expected" }
+  set pin_layer_name [lindex $signal_pin_layers 0]
+
+  # A shape that overlaps a pin is that pin's own wire
+  proc on_pin {layer x1 y1 x2 y2} {
+    foreach rect $::pin_rects {
+      lassign $rect name px1 py1 px2 py2
+      if {$name eq $layer && $x1 < $px2 - 1e-6 && $x2 > $px1 + 1e-6 && $y1 < $py2 - 1e-6 && $y2 > $py1 + 1e-6} { return 1 }
+    }
+    return 0
+  }
+
+  set merged {}
+  set kept 0
+  set reserved_layer $rule(reserved)
+  set reserved_width [dict get [lef_layer $reserved_layer] width]
+  set reserved_space [dict get [lef_layer $reserved_layer] spacing]
+  foreach name [dict keys $shapes] {
+    set tech_layer [$tech findLayer $name]
+    if {$tech_layer eq "NULL" || [$tech_layer getType] ne "ROUTING"} continue
+    set rule_width [dict get [lef_layer $name] width]
+    if {$name eq $reserved_layer} {
+      if {$rule(reserved_axis) ne "y"} { error "views: merged strips expect a horizontal reserved layer" }
+      set half [expr {$reserved_width / 2.0}]
+      set first [expr {int(floor(($rule(reserved_offset) - $rule(reserved_pitch)) / $rule(reserved_pitch)))}]
+      for {set k $first} {1} {incr k} {
+        set low  [expr {$rule(reserved_offset) + $k * $rule(reserved_pitch) + $half + $reserved_space}]
+        set high [expr {$rule(reserved_offset) + ($k + 1) * $rule(reserved_pitch) - $half - $reserved_space}]
+        if {$low >= $height} break
+        set low  [expr {max(0.0, $low)}]
+        set high [expr {min($height, $high)}]
+        if {$high - $low < $rule_width} continue
+        lappend merged [list $name $rule_width 0.0 $low $width $high]
+      }
+    } elseif {$name eq $pin_layer_name} {
+      # Blocked above the pins; below that line only shapes clear of the
+      # pins stand, each as itself
+      set cut [expr {$pin_top + [dict get [lef_layer $name] spacing]}]
+      lappend merged [list $name $rule_width 0.0 $cut $width $height]
+      foreach rect [dict get $shapes $name] {
+        lassign $rect x1 y1 x2 y2
+        if {$y1 >= $cut || [on_pin $name $x1 $y1 $x2 $y2]} continue
+        lappend merged [list $name $rule_width $x1 $y1 $x2 [expr {min($y2, $cut)}]]
+        incr kept
+      }
+    } else {
+      lappend merged [list $name $rule_width 0.0 0.0 $width $height]
+    }
+  }
+
+  # Every shape of the reserved layer must lie inside a strip, and no strip
+  # may reach a reserved track.
+  set outside 0
+  foreach rect [dict get $shapes $reserved_layer] {
+    lassign $rect x1 y1 x2 y2
+    set covered 0
+    foreach entry $merged {
+      lassign $entry name rule_width mx1 my1 mx2 my2
+      if {$name eq $reserved_layer && $y1 >= $my1 - 1e-6 && $y2 <= $my2 + 1e-6} { set covered 1; break }
+    }
+    if {!$covered} { incr outside }
+  }
+  if {$outside} { error "views: $outside $reserved_layer shapes of the block lie outside the merged strips" }
+  set blocked 0
+  foreach entry $merged {
+    lassign $entry name rule_width x1 y1 x2 y2
+    if {$name ne $reserved_layer} continue
+    set first [expr {ceil(($y1 - $reserved_width / 2.0 - $rule(reserved_offset)) / $rule(reserved_pitch) + 1e-9)}]
+    if {$rule(reserved_offset) + $first * $rule(reserved_pitch) - $reserved_width / 2.0 < $y2 - 1e-9} { incr blocked }
+  }
+  if {$blocked} { error "views: the abstract blocks $blocked reserved $reserved_layer tracks" }
+
+  set section "\n  OBS\n"
+  foreach entry $merged {
+    lassign $entry name rule_width x1 y1 x2 y2
+    append section [format "    LAYER %s DESIGNRULEWIDTH %.3f ;\n      RECT %.4f %.4f %.4f %.4f ;\n" $name $rule_width $x1 $y1 $x2 $y2]
+  }
+  set text "[string range $text 0 [expr {$start - 1}]]$section[string range $text $stop end]"
+  set channel [open $lef_file w]
+  puts -nonewline $channel $text
+  close $channel
+  file delete $full_file
+  puts "views: [dict size $shapes] obstruction layers, [llength $merged] merged rectangles\
+ ($kept $pin_layer_name shapes clear of the pins kept below them), $reserved_layer strips clear of every reserved track"
   exit
 }
 
