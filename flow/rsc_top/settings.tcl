@@ -92,8 +92,12 @@ set scan_branch_penalty 20
 # to the slices, so each starts from its port.
 set scan_chain_start    port
 set block_clock_hop     120.0
+# With double spacing on the trunk, the top's global route overflowed around
+# the merge region and went on dropping the rule from three to five trunk
+# nets a round (seven rounds in 40 minutes) without clearing it, so the
+# top's trunk keeps the default rule too.
 set trunk_width         1
-set trunk_spacing       2
+set trunk_spacing       1
 
 # ------------------------------------------------------------------------------
 # Timing repair
@@ -128,7 +132,11 @@ set route_layers        {M2 M7}
 set route_adjustment    {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.15 M7 0.10}
 set antenna_iterations  5
 set route_iterations    64
-set congestion_rounds   30
+# On the merged slice abstract each congestion round at the top took two
+# to three and a half minutes, and 13 of 30 had run after 38 minutes, so
+# the top stops after 5 and leaves what overflow remains to the detailed
+# router.
+set congestion_rounds   5
 
 # ------------------------------------------------------------------------------
 # Fill
