@@ -30,7 +30,11 @@ set sram_start       0.62
 set pin_sides        {rx_* west tx_* east desc_* east irq_* north clk south tb_clk south
                       rst_n south tb_rst_n south scan_* south test_mode south}
 set side_layers      {west {M4 M6} east {M4 M6} north {M5} south {M5}}
-set side_tracks      {west 1 east 1 north 2 south 2}
+# On every track of M4 and M6, the 766 east pins filled 21 um of the edge,
+# and their port registers with the merge's output logic beside them held
+# 30,648 of the 41,311 global-route overflows in the 22 um next to them.
+# One track in four spreads them over about 84 um, inside the merge region.
+set side_tracks      {west 1 east 4 north 2 south 2}
 set pin_length       0.192
 set port_register_sides {west east north}
 set handshake_pins   {rx_tvalid rx_tready rx_tlast rx_tuser[0] tx_tvalid tx_tready
