@@ -126,6 +126,8 @@ set route_iterations    36
 # them for 0.2% more wire and 5 more minutes, so that detailed routing
 # starts with none.
 set congestion_rounds   30
+# Setup is repaired on global-route parasitics before detailed routing.
+set route_setup_repair  1
 
 # ------------------------------------------------------------------------------
 # Fill

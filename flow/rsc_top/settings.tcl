@@ -141,6 +141,9 @@ set route_iterations    64
 # the top stops after 5 and leaves what overflow remains to the detailed
 # router.
 set congestion_rounds   5
+# The top goes to detailed routing without setup repair on global-route
+# parasitics (global_route.tcl); its ECO stage repairs on the extraction.
+set route_setup_repair  0
 
 # ------------------------------------------------------------------------------
 # Fill

@@ -131,12 +131,18 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file [file join $reports route.congestion_design.rpt]
 
-estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 \
-  -max_utilization $repair_utilisation
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file [file join $reports route.congestion_timing.rpt]
+# Setup repair here is left out where route_setup_repair is 0: at the top,
+# whose global route left overflow around the merge region, it had not
+# finished its first pass over 1,560 endpoints after 15 minutes, since
+# every move reroutes its nets.
+if {$route_setup_repair} {
+  estimate_parasitics -global_routing
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 \
+    -max_utilization $repair_utilisation
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -allow_congestion -congestion_report_file [file join $reports route.congestion_timing.rpt]
+}
 check_placement -verbose
 
 estimate_parasitics -global_routing
