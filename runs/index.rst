@@ -129,6 +129,26 @@ later columns stay empty until the first routed run.
      - not run
      - 88,780 cells after the tree
      - top-route.rst
+   * - Slice ECO (leaf split, repair, full reroute), second full sign-off run
+     - 878afba, RTL 1f130cf
+     - GDS, signoff run --record
+     - -100.6
+     - -3.16
+     - +0.4 ps at SS, -24.8 ps at FF
+     - 0
+     - 0 router markers (pass 32); sign-off drc and lvs pass
+     - die 32,090; cells 13,497; 62.27% utilisation
+     - slice-eco.rst
+   * - Top on the merged slice abstract, east pins one track in four
+     - 7a39d54 and 7e5810d, RTL 1f130cf
+     - global route; detailed route stopped in its first pass
+     - -81.9 (tree); -405.0 (global route, after repair_design)
+     - -214.8
+     - -7.0 ps at SS, -3.8 ps at FF
+     - 11,192
+     - 1,979 markers at 20% of the first pass
+     - 88,918 cells after the tree
+     - top-route.rst
    * - Workload throughput
      - 66f4505
      - RTL bench

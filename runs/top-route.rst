@@ -2,76 +2,84 @@
 Top on the routed slice: placement, tree, route
 ===============================================
 
-The top was synthesised on RTL commit 1f130cf (the ingress and descriptor
-merge clock gates on registered state), then placed, and its tree built,
-over the routed slice's views: its LEF abstract and Liberty written one
-corner per session from the slice's final database (runs/slice-signoff.rst).
-Stages at 8 threads, as committed: ``make -f flow/flow.mk rsc_top-report
-rsc_top-image rsc_top-cts rsc_top-global-route``.
+The top was synthesised on RTL commit 1f130cf, then placed, and its tree
+built, over the routed slice's views: its LEF abstract and Liberty written
+one corner per session from the slice's final database
+(runs/slice-signoff.rst). The stages ran from snapshot copies of the flow
+at the commits named below, at 6 to 7 threads.
 
 .. image:: rsc_top_placed.png
    :width: 100%
 
-The placed top: the four slices with their routed obstructions in grey,
-the moderation SRAMs in the spine and the merge's region by the tx\_ and
-desc\_ pins on the east edge.
+The placed top of the first run (commit 1f130cf): the four slices with
+their routed obstructions in grey, the moderation SRAMs in the spine and
+the merge's region by the tx\_ and desc\_ pins on the east edge.
 
-1 Placement
-===========
+1 First run: abstract with every routed shape
+=============================================
 
 ``placed.summary.rpt``: WNS -15.2 ps and TNS -280.1 ps at SS with ideal
 clocks; 63,088 cells with 18,688 taps, 27,065 buffers, SLVT 7.0% of cells;
 cell area 13,317.5 um2, slices and SRAMs 131,170.6 um2, core 298,379.0 um2.
 
-2 Clock tree
-============
+After the tree (``cts.summary.rpt``, registers of clk only): slice clock
+pins at 208.6 to 243.9 ps (SS) and 115.1 to 152.4 ps (FF), registers at
+702.5 ps on average with a spread of 153.1 ps and 817.6 ps of insertion at
+SS; setup -98.2 ps (TNS -18,870 ps) at SS, hold +25.5 ps at SS and +1.2 ps
+at FF; 88,780 cells. The worst endpoints were the slice input
+``u_slice0/tx_stop`` and the descriptor merge's port register and skid
+data through the round robin behind tx\_tready.
 
-``cts.summary.rpt`` (registers of clk only; SRAMs and slices aside):
+The global route read 3,840,204 blockages, since the slice abstract listed
+every routed shape as an obstruction, and was stopped in its congestion
+rounds.
 
-.. list-table::
-   :header-rows: 1
+2 Second run: merged abstract
+=============================
 
-   * - Figure
-     - SS
-     - FF
-   * - Slice clock pins (ps)
-     - 208.6 to 243.9
-     - 115.1 to 152.4
-   * - Mean register arrival (ps)
-     - 702.5
-     - 429.0
-   * - Largest insertion (ps)
-     - 817.6
-     - 507.2
-   * - Spread of register arrivals (ps)
-     - 153.1
-     - 102.9
-   * - SRAM clock lead (ps)
-     - 67.2 to 81.7
-     - 38.3 to 44.9
-   * - Setup WNS / TNS after repair (ps)
-     - -98.2 / -18,870
-     - +183.9 / 0
-   * - Hold WNS after repair (ps)
-     - +25.5
-     - +1.2
+Commits 878afba to 7e5810d. The slice abstract now merges its
+obstructions (435 rectangles: M1 to M4 whole, M5 above its pins, M6 in
+strips clear of every reserved track), and the top's global route reads
+47,992 blockages. Placement and tree came out as in the first run (setup
+-98.2 ps after the tree), so the abstract's obstructions do not steer the
+placer.
 
-88,780 cells after the stage. No clock gate enable is among the misses any
-more. The worst endpoints at SS (``cts.timing.rpt``) are the slice input
-``u_slice0/tx_stop`` (-98.2 ps) and the descriptor merge's port register
-and skid data (``u_merge.u_desc.desc_tdata[*]``, ``skid_data[*]``, -74 to
--88 ps), through the round robin behind tx\_tready. Flat, the slice's
-registers come at the slice pin plus the slice's own insertion (528.0 ps
-routed), about 770 ps after the port against the target of 600 ps.
+- With the top's trunk at double spacing, the global route went on
+  dropping the rule from three to five trunk nets after each set of
+  congestion rounds (seven sets in 40 minutes, all around the merge
+  region) and was stopped. The top's trunk now keeps the default rule, as
+  the slice's does, and takes five congestion rounds, since each of 30
+  had taken two to three and a half minutes.
+- With the default rule the global route ended with 41,553 overflows and
+  setup at -789 ps before repair. 30,648 of 41,311 listed overflows lay in
+  the 22 um beside the east edge between y = 200 and 250 um: the 766 tx\_
+  and desc\_ pins sat on every M4 and M6 track and filled 21 um of the
+  edge (213.5 to 234.4 um), with their port registers and the merge's
+  output logic beside them.
 
-3 Global route
-==============
+3 Third run: east pins one track in four
+========================================
 
-The global route stage was started at 8 threads and was still in its
-congestion rounds (8 of 30 after 25 minutes) when the run ended with this
-record; it wrote no database. Its log reports 3,840,204 blockages: the
-slice's abstract is written with every routed shape as its own
-obstruction, so that the reserved M6 tracks stay open, and the top's
-router reads four copies of it. An abstract that merges the shapes on
-every layer but the reserved tracks would cut that by orders of
-magnitude; it is the next change to the views stage.
+Commit 7a39d54 and 7e5810d, from the floorplan. The east pins stand on
+one track in four of M4 and M6, over about 84 um.
+
+- After the tree: setup -81.9 ps (TNS -3,610 ps) at SS, hold +12.0 ps at
+  SS and +0.2 ps at FF, registers at 706.4 ps on average with a spread of
+  138.3 ps and 810.2 ps of insertion at SS; 88,918 cells.
+- Global route, five rounds: 11,192 overflows (M2 2,246, M3 3,797, M4
+  1,645, M5 1,152, M6 1,662, M7 690), 2,846,617 um. 8,712 of 10,988
+  listed overflows still lie beside the east edge (x 650 to 672 um, y 150
+  to 250 um), and about 2,000 in the south spine between the south
+  slices (x 400 to 550 um, y 0 to 150 um).
+- Setup after the global route was -511.6 ps before repair. Setup repair
+  on global-route parasitics had not finished its first pass over 1,560
+  endpoints in 15 minutes, since every move reroutes its nets, so the top
+  now goes to detailed routing after ``repair_design`` only
+  (``route_setup_repair 0``): 420 buffers and 2 resized cells for 1,149
+  slew misses, then setup -405.0 ps (TNS -214.8 ns) and hold -7.0 ps at
+  SS, setup +48.1 ps and hold -3.8 ps at FF (``route.global.rpt``). The
+  worst paths run through the merge's skid and descriptor data.
+- The detailed route from that database reached 20% of its first pass in
+  12 minutes at 7 threads with 1,979 markers, and was stopped, since it
+  could not end before this record was written and the congestion beside
+  the east edge is left.

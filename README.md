@@ -7,53 +7,53 @@ descriptors to the host DMA write engine. It is built in ASAP7 for 943 ps at
 SS and signed off at two levels: a slice (`rsc_slice`), hardened once and
 placed four times, and the top (`rsc_top`).
 
-<img src="runs/rsc_top_placed.png" alt="rsc_top after detailed placement" width="560">
+<img src="runs/rsc_slice_routed.png" alt="rsc_slice routed after its ECO" width="640">
 
-The top after detailed placement on the routed slice's abstract: the four
-slices with their routed obstructions in grey, the moderation SRAMs in the
-spine, rx\_ on the west edge, and tx\_ and desc\_ on the east with the
-merge's region beside them. The routed slice is in runs/rsc_slice_routed.png.
+The slice after its ECO and full reroute: M4 to M7 and the macro outlines,
+the way SRAMs along the west half and the logic to the east. The top's
+placement on the slice's abstract is in runs/rsc_top_placed.png.
 
 ## Status
 
 The design is not signed off, and the RTL is not frozen. The whole RTL at
 full size (WAYS = 4, 24 SRAMs), the specification, the reference and Murphi
 models, the self-checking testbench, constraints by mode, and the flow of
-both levels through global routing are in place.
+both levels through routing are in place.
 
-The slice is routed to GDS and has had its first full sign-off run
-(runs/slice-signoff.rst, runs/signoff.csv): detailed routing ended with no
-marker at pass 22, and drc, lvs, routing (reserved tracks free), grid,
-macros, placement, crossings, parasitics, corners, sdc, constrained,
-exceptions, bench, coverage and mutants pass. That run was on the routed
-database with the ECO stage skipped; it misses setup by 23.2 ps at SS and
-hold by 46.3 ps at FF, has 317 pins over the slew limit and 26 ports
-without a buffer, and clock-pin slew at TT reaches 99.9 ps against 60 ps on
-42 pins. Two nets that kept the names of scan ports made the written
-netlist drive those ports twice, which failed structure, equiv, rtl,
-gatesim, power and ir; the finish stage now renames such nets, and on the
-renamed netlist structure, equiv, rtl, gatesim and power (46.7 mW) pass
-(`signoff run --only`, each failing only on its then pending row), the
-project's scan shift simulation passes on all 8 chains, and the static IR
-drop reads 0.552% on VDD against 0.5%. The ECO stage (slew, hold, setup and port
-buffers, then incremental routing) was run on the routed slice but stopped
-in its detailed route on pins without access points (scan enables), so no
-ECO database exists yet.
+The slice is routed to GDS and has had its second full sign-off run, after
+its ECO stage (runs/slice-eco.rst, runs/signoff.csv). The ECO split 17 leaf
+clock nets, added 3,019 hold buffers, 48 slew buffers and 12 port buffers,
+and then routed every net again (no global-route overflow, no router marker
+after pass 32). 23 checks pass, among them drc, lvs, routing (reserved
+tracks free), gatesim, equiv, structure, power (47.46 mW) and mutants;
+every item of the clocks check passes (clock-pin slew 40.7 ps at TT against
+60 ps), and every port has its buffer. Still failing: setup -100.6 ps at
+SS and hold -24.8 ps at FF, because the reroute moved the parasitics that
+the repair had worked on; 320 pins over the slew limit at SS; and static
+IR drop 0.553% on VDD against 0.5%. A second, incremental ECO round was
+started and stopped in its first detailed pass (31,034 markers). The
+project's scan shift simulation passes on all 8 chains of the final
+database; the conformance report fails on clock trunk segments below the
+trunk layers.
 
-The top was placed and its tree built on the routed slice's views (setup
--98.2 ps at SS after repair, hold met at both corners; runs/top-route.rst).
-Its global route was started but did not finish in this run: the slice's
-abstract lists every routed shape as an obstruction (3.8 million
-blockages at the top). The top is not routed, so it has no GDS and no
-sign-off run. Every open item stands in `signoff/pending` with its figure.
+The top is placed and its tree built on the routed slice's views, and its
+global route now runs on a slice abstract with merged obstructions (435
+rectangles in place of 3.3 million shapes). It is not routed: its global
+route leaves overflow beside the east edge and in the spine, which the
+east pins spread one track in eight and a wider merge region halve to
+5,653 (runs/top-route.rst). So the top has no GDS and no sign-off run, and
+flat timing, the gate-level reset simulation and the top's scan
+simulation have not run. Every open item stands in `signoff/pending` with
+its figure.
 
 ## Targets and results
 
 Figures are from the runs listed in `runs/index.rst`, on the commits named
 there (the slice placed on RTL commit c2e494b with flow commit d347ecb; the
-slice routed and signed off on commit 1f130cf, ECO stage skipped; the top
-placed and its tree built on the routed slice views on commit 1f130cf; the
-bench on that commit too).
+slice routed on commit 1f130cf, then through its ECO and second full
+sign-off run on flow commit 878afba with RTL 1f130cf; the top placed, its
+tree built and globally routed on the routed slice views on flow commits
+7a39d54 to 7e5810d with RTL 1f130cf; the bench on RTL 1f130cf too).
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
@@ -61,15 +61,15 @@ bench on that commit too).
 | Throughput, one flow of two-beat segments; long packets from one slice | one beat a cycle | 542.9 and 542.9 Gb/s | bench single_flow, long | met |
 | Placed timing, slice, SS, 943 ps | WNS no worse than -47 ps | -1.5 ps (TNS -2.2 ps) | placement.rst | met |
 | Placed timing, top, SS, 943 ps | WNS no worse than -47 ps | -15.2 ps (TNS -280 ps) on RTL 1f130cf over the routed slice views; -5.6 ps on RTL 40454eb | top-route.rst, top-merge-region.rst | met |
-| Slice utilisation | at least 56% | 61.53% routed by the plan's definition, (13,263.6 cells + 104.1 taps + 5,969.0 macros) / 31,428.8 um2 (`make -f scripts/checks.mk utilisation STAGE=final`, ECO stage skipped) | slice-signoff.rst | met |
+| Slice utilisation | at least 56% | 62.27% after the ECO by the plan's definition, (13,496.6 cells + 104.1 taps + 5,969.0 macros) / 31,428.8 um2 (`make -f scripts/checks.mk utilisation STAGE=final`) | slice-eco.rst | met |
 | Outline | 3:2, channels at most 12 um | 671.880 x 447.920 um, channels 10 um | placement.rst | met; spine sparse |
-| SLVT share | at most 25% per level | slice 11.21% of cells routed (`make -f scripts/checks.mk vt_mix STAGE=final`); top 7.0% placed | slice-signoff.rst, top-route.rst | slice met; top placed only |
-| Cells | about 24,000 per slice, 111,000 placed | slice 67,504 routed with 3,570 taps (57,405 synthesised, ceiling 72,000); top 88,780 after its tree (38,193 synthesised) | slice-signoff.rst, top-route.rst | above the estimate |
-| Mutants | 85% of 30, 70% of 20 in control | top 30/30 and 20/20, slice 30/30 and 17/20 (commit 263a66b); both pass again on commit 1f130cf | mutants-yosys.rst, slice-signoff.rst | met |
+| SLVT share | at most 25% per level | slice 10.72% of cells after the ECO (`make -f scripts/checks.mk vt_mix STAGE=final`); top 7.0% placed | slice-eco.rst, top-route.rst | slice met; top placed only |
+| Cells | about 24,000 per slice, 111,000 placed | slice 70,600 after the ECO with 3,570 taps (57,405 synthesised, ceiling 72,000); top 88,918 after its tree (38,193 synthesised) | slice-eco.rst, top-route.rst | above the estimate |
+| Mutants | 85% of 30, 70% of 20 in control | top 30/30 and 20/20, slice 30/30 and 17/20 (commit 263a66b); both pass again on RTL 1f130cf, the slice in its second full run | mutants-yosys.rst, slice-eco.rst | met |
 | Coverage | 90% of lines and branches | passes at both levels | `make test` | met |
-| Clock skew, insertion delay | 100 ps, 600 ps | slice routed: 94.4 ps spread, 528.0 ps insertion at SS; top tree on the routed slice views: slice clock pins at 208.6 to 243.9 ps, top registers spread 153.1 ps, so slice registers come about 770 ps after the port; flat measurement not run | slice-signoff.rst, top-route.rst | open |
-| Routing | no router marker, reserved tracks free | slice: no marker after pass 22; sign-off's routing check passes (reserved tracks free); top: global route not finished | slice-signoff.rst | slice met; top open |
-| Hold at FF, IR drop, DRC, LVS, conformance | per the limits | slice: drc and lvs pass; setup -23.2 ps at SS, hold -46.3 ps at FF (ECO stage skipped); static IR drop 0.552% on VDD and 0.509% on VSS against 0.5% (renamed netlist); conformance fails on 610 of 613 clock trunk nets with short M2 to M4 segments, reserved tracks and padding clean | slice-signoff.rst | open |
+| Clock skew, insertion delay | 100 ps, 600 ps | slice after the ECO: 89.2 ps spread, 506.1 ps insertion at SS, clock-pin slew 40.7 ps at TT; top tree: slice clock pins at 208.5 to 243.9 ps, top registers spread 138.3 ps at 706.4 ps on average, so slice registers come about 750 ps after the port; flat measurement not run | slice-eco.rst, top-route.rst | open |
+| Routing | no router marker, reserved tracks free | slice after the ECO's full reroute: no marker after pass 32; sign-off's routing check passes (reserved tracks free); top: global route leaves 5,653 overflows, no detailed route ended | slice-eco.rst, top-route.rst | slice met; top open |
+| Hold at FF, IR drop, DRC, LVS, conformance | per the limits | slice after the ECO: drc and lvs pass; setup -100.6 ps at SS, hold -24.8 ps at FF; 320 pins over the slew limit at SS; static IR drop 0.553% on VDD and 0.485% on VSS against 0.5%; conformance fails on 610 of 613 clock trunk nets with M2 to M4 segments, reserved tracks and padding clean | slice-eco.rst | open |
 
 The cell counts are far above the plan's estimate because the estimate left
 out the slice's queue storage (about 19,000 flip-flops in the input and output
