@@ -33,8 +33,10 @@ set side_layers      {west {M4 M6} east {M4 M6} north {M5} south {M5}}
 # On every track of M4 and M6, the 766 east pins filled 21 um of the edge,
 # and their port registers with the merge's output logic beside them held
 # 30,648 of the 41,311 global-route overflows in the 22 um next to them.
-# One track in four spreads them over about 84 um, inside the merge region.
-set side_tracks      {west 1 east 4 north 2 south 2}
+# One track in four spread them over about 84 um and cut the total to
+# 11,192, 8,712 of them still beside the east edge; one track in eight,
+# with the merge region below, spreads them over about 168 um.
+set side_tracks      {west 1 east 8 north 2 south 2}
 set pin_length       0.192
 set port_register_sides {west east north}
 set handshake_pins   {rx_tvalid rx_tready rx_tlast rx_tuser[0] tx_tvalid tx_tready
@@ -69,8 +71,11 @@ set max_layer        M7
 
 # The merge and the configuration unit stay by the tx_ and desc_ pins, so
 # that the long wires from the slices run between registers. The box is in
-# fractions of the core (x0 y0 x1 y1).
-set place_regions    {merge {u_merge.* u_config.* merge_rst_n* config_rst_n*} {0.86 0.38 1.0 0.62}}
+# fractions of the core (x0 y0 x1 y1). It spans the spine's height and a
+# fifth of the core's width: at 0.86 to 1.0 by 0.38 to 0.62 the merge's
+# output logic crowded the east edge (8,712 global-route overflows there);
+# here the total falls to 5,653, 622 of them by that edge.
+set place_regions    {merge {u_merge.* u_config.* merge_rst_n* config_rst_n*} {0.80 0.26 1.0 0.74}}
 
 # ------------------------------------------------------------------------------
 # Clock tree
