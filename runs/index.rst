@@ -149,6 +149,16 @@ later columns stay empty until the first routed run.
      - 1,979 markers at 20% of the first pass
      - 88,918 cells after the tree
      - top-route.rst
+   * - Top, east pins one track in eight, merge region over the spine's height
+     - c0d6a79, RTL 1f130cf
+     - global route
+     - -168.3 (tree); -256.2 (global route, after repair_design)
+     - -147.0
+     - -20.8 ps at SS, -51.9 ps at FF
+     - 5,653
+     - not run
+     - 87,476 cells after the tree
+     - top-route.rst
    * - Workload throughput
      - 66f4505
      - RTL bench

@@ -11,9 +11,10 @@ at the commits named below, at 6 to 7 threads.
 .. image:: rsc_top_placed.png
    :width: 100%
 
-The placed top of the first run (commit 1f130cf): the four slices with
-their routed obstructions in grey, the moderation SRAMs in the spine and
-the merge's region by the tx\_ and desc\_ pins on the east edge.
+The placed top of the fourth run (commit c0d6a79): the four slices as
+their merged obstructions in grey, the moderation SRAMs in the spine, the
+rx\_ pins on the west edge, and the merge's cells along the tx\_ and desc\_
+pins on the east edge.
 
 1 First run: abstract with every routed shape
 =============================================
@@ -83,3 +84,28 @@ one track in four of M4 and M6, over about 84 um.
   12 minutes at 7 threads with 1,979 markers, and was stopped, since it
   could not end before this record was written and the congestion beside
   the east edge is left.
+
+4 Fourth run: east pins one track in eight, wider merge region
+==============================================================
+
+Commit c0d6a79, from the floorplan (7 threads). The east pins stand on
+one track in eight (about 168 um of the edge), and the merge region spans
+0.80 to 1.0 of the core's width and 0.26 to 0.74 of its height, the
+spine's height.
+
+- After the tree: setup -168.3 ps (TNS -26,174 ps) at SS, hold +9.8 ps at
+  SS and 0.0 ps at FF, registers at 679.1 ps on average with a spread of
+  146.7 ps and 790.8 ps of insertion at SS; 87,476 cells.
+- Global route, five rounds: 5,653 overflows (M2 172, M3 2,354, M4 869, M5
+  566, M6 1,423, M7 269). Of 5,230 listed, 622 lie beside the east edge;
+  2,638 lie in the spine's middle (x 450 to 550 um, y 200 to 250 um, by
+  the moderation SRAMs) and 1,877 over and beside the south-east slice
+  (x 400 to 500 um, y 0 to 150 um).
+- Setup -259.7 ps before repair; after ``repair_design``, setup -256.2 ps
+  (TNS -147.0 ns) and hold -20.8 ps at SS, setup +118.0 ps and hold -51.9
+  ps at FF (``route.global.rpt``). Hold at FF is left to the ECO stage.
+
+Against the third run this halves the overflow and takes 149 ps off the
+worst setup after the global route, for 86 ps more at the tree. The
+detailed route was started from this database at 8 threads when this
+record was written.

@@ -11,7 +11,7 @@ placed four times, and the top (`rsc_top`).
 
 The slice after its ECO and full reroute: M4 to M7 and the macro outlines,
 the way SRAMs along the west half and the logic to the east. The top's
-placement on the slice's abstract is in runs/rsc_top_placed.png.
+placement on the slice's merged abstract is in runs/rsc_top_placed.png.
 
 ## Status
 
@@ -64,10 +64,10 @@ tree built and globally routed on the routed slice views on flow commits
 | Slice utilisation | at least 56% | 62.27% after the ECO by the plan's definition, (13,496.6 cells + 104.1 taps + 5,969.0 macros) / 31,428.8 um2 (`make -f scripts/checks.mk utilisation STAGE=final`) | slice-eco.rst | met |
 | Outline | 3:2, channels at most 12 um | 671.880 x 447.920 um, channels 10 um | placement.rst | met; spine sparse |
 | SLVT share | at most 25% per level | slice 10.72% of cells after the ECO (`make -f scripts/checks.mk vt_mix STAGE=final`); top 7.0% placed | slice-eco.rst, top-route.rst | slice met; top placed only |
-| Cells | about 24,000 per slice, 111,000 placed | slice 70,600 after the ECO with 3,570 taps (57,405 synthesised, ceiling 72,000); top 88,918 after its tree (38,193 synthesised) | slice-eco.rst, top-route.rst | above the estimate |
+| Cells | about 24,000 per slice, 111,000 placed | slice 70,600 after the ECO with 3,570 taps (57,405 synthesised, ceiling 72,000); top 87,476 after its tree (38,193 synthesised) | slice-eco.rst, top-route.rst | above the estimate |
 | Mutants | 85% of 30, 70% of 20 in control | top 30/30 and 20/20, slice 30/30 and 17/20 (commit 263a66b); both pass again on RTL 1f130cf, the slice in its second full run | mutants-yosys.rst, slice-eco.rst | met |
 | Coverage | 90% of lines and branches | passes at both levels | `make test` | met |
-| Clock skew, insertion delay | 100 ps, 600 ps | slice after the ECO: 89.2 ps spread, 506.1 ps insertion at SS, clock-pin slew 40.7 ps at TT; top tree: slice clock pins at 208.5 to 243.9 ps, top registers spread 138.3 ps at 706.4 ps on average, so slice registers come about 750 ps after the port; flat measurement not run | slice-eco.rst, top-route.rst | open |
+| Clock skew, insertion delay | 100 ps, 600 ps | slice after the ECO: 89.2 ps spread, 506.1 ps insertion at SS, clock-pin slew 40.7 ps at TT; top tree: slice clock pins at 206.8 to 242.1 ps, top registers spread 146.7 ps at 679.1 ps on average, so slice registers come about 750 ps after the port; flat measurement not run | slice-eco.rst, top-route.rst | open |
 | Routing | no router marker, reserved tracks free | slice after the ECO's full reroute: no marker after pass 32; sign-off's routing check passes (reserved tracks free); top: global route leaves 5,653 overflows, no detailed route ended | slice-eco.rst, top-route.rst | slice met; top open |
 | Hold at FF, IR drop, DRC, LVS, conformance | per the limits | slice after the ECO: drc and lvs pass; setup -100.6 ps at SS, hold -24.8 ps at FF; 320 pins over the slew limit at SS; static IR drop 0.553% on VDD and 0.485% on VSS against 0.5%; conformance fails on 610 of 613 clock trunk nets with M2 to M4 segments, reserved tracks and padding clean | slice-eco.rst | open |
 
