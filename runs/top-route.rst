@@ -106,6 +106,10 @@ spine's height.
   ps at FF (``route.global.rpt``). Hold at FF is left to the ECO stage.
 
 Against the third run this halves the overflow and takes 149 ps off the
-worst setup after the global route, for 86 ps more at the tree. The
-detailed route was started from this database at 8 threads when this
-record was written.
+worst setup after the global route, for 86 ps more at the tree.
+
+The detailed route from this database (``route.tcl``, 8 threads) ended its
+first pass with 35,681 markers in 35 minutes (16.5 GB at peak), about as
+many as the slice's first pass (35,667 and 40,277), which then cleared
+them by pass 22 and 32. It was in its second pass when this record was
+written and did not end in this run, so it wrote no database.
