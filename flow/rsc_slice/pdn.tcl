@@ -32,7 +32,7 @@ add_pdn_connect -grid core -layers [list M2 $strap_layer]
 # ------------------------------------------------------------------------------
 # The SRAMs' supply pins are M4 bars under the M5 straps.
 define_pdn_grid -name srams -voltage_domains CORE -macro \
-  -cells [list $way_master $aging_master] -halo [lrepeat 4 $macro_halo]
+  -cells [list $way_master $aging_master] -halo [lrepeat 4 [expr {[info exists pdn_halo] ? $pdn_halo : $macro_halo}]]
 add_pdn_connect -grid srams -layers [list M4 $strap_layer]
 
 pdngen

@@ -104,8 +104,11 @@ puts "route: trunk rule on $trunks clock nets"
 # 2,597 endpoints had not placed one after 20 minutes.
 if {!$cts_hold} {
   estimate_parasitics -placement
+  # hold_delay_cells, where a level names them, serve this repair only.
+  if {[info exists hold_delay_cells]} { unset_dont_use [get_lib_cells $hold_delay_cells] }
   repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin \
     -max_utilization $repair_utilisation -max_buffer_percent $hold_buffer_percent
+  if {[info exists hold_delay_cells]} { set_dont_use [get_lib_cells $hold_delay_cells] }
   detailed_placement
   check_placement -verbose
 }

@@ -60,6 +60,7 @@ foreach bterm [$block getBTerms] {
 
 # Fill rows from the edge inward, each cell in the row of its pin
 set next_x {}
+set row_x {}
 set moved {}
 foreach move [lsort -integer -index 1 $moves] {
   lassign $move side position cells
@@ -77,13 +78,41 @@ foreach move [lsort -integer -index 1 $moves] {
         set x [expr {$side eq "west" ? [$core xMin] + $site_width + $offset : [$core xMax] - $site_width - $offset - $width}]
       }
       north - south {
-        set column [expr {($position - [$core xMin]) / $site_width}]
-        set key "$side,$column"
-        if {![dict exists $next_x $key]} { dict set next_x $key 0 }
-        set rows_down [dict get $next_x $key]
-        dict set next_x $key [expr {$rows_down + 1}]
-        set x [expr {[$core xMin] + $column * $site_width}]
-        set y [expr {$side eq "south" ? [$core yMin] + $rows_down * $row_height : [$core yMax] - ($rows_down + 1) * $row_height}]
+        if {[info exists ::port_register_rows]} {
+          # Rows filled from the edge inward: a cell takes the first row
+          # whose free x lies within port_register_shift (um) of its pin,
+          # else the row that leaves it nearest. On the slice's south edge
+          # the pins stand 0.096 um apart, a twelfth of a flop's width, so
+          # one column a pin would stack them all on one another. Each cell
+          # keeps port_register_pitch times its width of its row, so that
+          # the hold buffers of its port find room beside it.
+          set want [expr {$position - $width / 2}]
+          set best_row 0
+          set best_x {}
+          for {set row 0} {$row < $::port_register_rows} {incr row} {
+            set key "$side,$row"
+            if {![dict exists $row_x $key]} { dict set row_x $key [$core xMin] }
+            set free [expr {max([dict get $row_x $key], $want)}]
+            # A row whose free x has passed the core's end takes no more.
+            if {$free > [$core xMax] - $width} continue
+            if {$free - $want <= round($::port_register_shift * $dbu)} { set best_x $free; set best_row $row; break }
+            if {$best_x eq "" || $free < $best_x} { set best_x $free; set best_row $row }
+          }
+          if {$best_x eq ""} { error "port_registers: no row of $::port_register_rows left room for [$inst getName]" }
+          set x $best_x
+          dict set row_x "$side,$best_row" [expr {$x + round($width * $::port_register_pitch)}]
+          set key "$side,rows"
+          if {![dict exists $next_x $key] || [dict get $next_x $key] < $best_row + 1} { dict set next_x $key [expr {$best_row + 1}] }
+          set y [expr {$side eq "south" ? [$core yMin] + $best_row * $row_height : [$core yMax] - ($best_row + 1) * $row_height}]
+        } else {
+          set column [expr {($position - [$core xMin]) / $site_width}]
+          set key "$side,$column"
+          if {![dict exists $next_x $key]} { dict set next_x $key 0 }
+          set rows_down [dict get $next_x $key]
+          dict set next_x $key [expr {$rows_down + 1}]
+          set x [expr {[$core xMin] + $column * $site_width}]
+          set y [expr {$side eq "south" ? [$core yMin] + $rows_down * $row_height : [$core yMax] - ($rows_down + 1) * $row_height}]
+        }
       }
     }
     set x [expr {[$core xMin] + (($x - [$core xMin]) / $site_width) * $site_width}]

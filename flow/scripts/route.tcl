@@ -4,6 +4,10 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 source $settings_file
+# ROUTE_ITERATIONS in the environment ends the detailed route after that
+# many passes, markers and all, so that a level can go on to its GDS and
+# sign-off run within a session while its route is worked on.
+if {[info exists ::env(ROUTE_ITERATIONS)]} { set route_iterations $::env(ROUTE_ITERATIONS) }
 
 # ------------------------------------------------------------------------------
 # Views at two corners, and the global-route database with its guides
