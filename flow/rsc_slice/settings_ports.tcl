@@ -23,7 +23,7 @@ set pin_sides           {* south}
 set port_register_sides {south}
 set port_register_rows  64
 set port_register_shift 2.0
-set port_register_pitch 3.0
+set port_register_pitch 2.5
 
 # Hold repair may use the kit's hold buffers, each of which stands for
 # about two and a half BUFx2 on the ports' hold paths.

@@ -86,7 +86,7 @@ foreach move [lsort -integer -index 1 $moves] {
           # one column a pin would stack them all on one another. Each cell
           # keeps port_register_pitch times its width of its row, so that
           # the hold buffers of its port find room beside it.
-          set want [expr {$position - $width / 2}]
+          set want [expr {min($position - $width / 2, [$core xMax] - $width)}]
           set best_row 0
           set best_x {}
           for {set row 0} {$row < $::port_register_rows} {incr row} {
