@@ -54,7 +54,7 @@ checks: early
 	$(SCAN) scan-sim LEVEL=rsc_slice NETLIST=build/rsc_slice/placed.odb
 	$(SCAN) scan-sim-bad
 	$(CHECKS) reset_sim
-	$(CHECKS) STAGE=global bad-utilisation bad-vt_mix bad-conformance bad-reset_sim
+	$(CHECKS) STAGE=global bad-utilisation bad-vt_mix bad-conformance bad-reset_sim scan_reorder bad-scan_reorder
 	$(CHECKS) SLICE_NETLIST=build/rsc_slice/synth.v TOP_NETLIST=build/rsc_top/synth.v bad-flat_timing-open_clock
 
 # ------------------------------------------------------------------------------

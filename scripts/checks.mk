@@ -2,6 +2,7 @@
 # checks.mk : the project's own checks and their planted bad cases
 # ==============================================================================
 # make -f scripts/checks.mk utilisation|vt_mix|conformance [LEVEL=..] [STAGE=..]
+# make -f scripts/checks.mk scan_reorder [LEVEL=..] [STAGE=global]
 # make -f scripts/checks.mk flat_timing|reset_sim|reset_sim-netlist|bad-cases
 
 SHELL     := /bin/bash
@@ -48,6 +49,14 @@ vt_mix:
 
 conformance:
 	$(call judge,$(ODB_RUN) scripts/conformance.tcl,conformance,$(OUT)/$(LEVEL)/conformance.$(STAGE).log)
+
+# The tree stage's chain relink, run again on a database of the level
+# (STAGE=global or later): it stops if any logic input changes its source.
+REORDER_RUN = LEVEL=$(LEVEL) CHECK_DB=build/$(LEVEL)/$(STAGE).odb FLOW_THREADS=$(THREADS) \
+              $(OPENROAD) -no_init -exit scripts/scan_reorder_check.tcl
+
+scan_reorder:
+	$(call judge,BUILD_DIR=$(OUT)/$(LEVEL)/reorder $(REORDER_RUN),scan_reorder,$(OUT)/$(LEVEL)/scan_reorder.$(STAGE).log)
 
 # ------------------------------------------------------------------------------
 # Flat timing
@@ -144,7 +153,11 @@ define expect_failure
 	  grep "$(strip $(4))" $(3) | head -3 | sed 's/^/  /'
 endef
 
-bad-cases: bad-utilisation bad-vt_mix bad-conformance bad-flat_timing bad-reset_sim
+bad-cases: bad-utilisation bad-vt_mix bad-conformance bad-flat_timing bad-reset_sim bad-scan_reorder
+
+bad-scan_reorder:
+	$(call expect_failure,scan_reorder_moved_load,BUILD_DIR=$(BAD)/reorder SCAN_REORDER_EDIT=$(CASES)/scan_reorder_moved_load.tcl \
+	  $(REORDER_RUN),$(BAD)/scan_reorder_moved_load.log,^scan_reorder: FAIL .*logic inputs changed their source)
 
 bad-utilisation:
 	$(call expect_failure,utilisation_wide_core,LEVEL=rsc_slice STAGE=$(STAGE) CASE=$(CASES)/utilisation_wide_core.tcl \
@@ -206,4 +219,4 @@ all:
 
 .PHONY: all utilisation vt_mix conformance flat_timing reset_sim reset_sim-netlist bad-cases bad-utilisation \
         bad-vt_mix bad-conformance bad-flat_timing bad-flat_timing-open_clock bad-flat_timing-wrong_parasitics \
-        bad-reset_sim
+        bad-reset_sim scan_reorder bad-scan_reorder

@@ -175,28 +175,39 @@ proc settle_tail {flops} {
 # Relink
 # ------------------------------------------------------------------------------
 # A chain ends on a scan output port or, at the top, on a hardened block's
-# scan input, reached from the last flop directly or through buffers. The
-# load on the last flop's output that leads there moves to the new last flop.
+# scan input (a block's other inputs and other ports are logic, which a
+# buffer tree from the last flop may reach too: u_slice0/tx_grant was taken
+# for a chain's end so), reached from the last flop directly or through
+# buffers. The
+# load on the last flop's output that leads there moves to the new last flop:
+# the first buffer of the path where every net after it serves the path
+# alone, else the port or block pin itself. Moving a buffer that also drives
+# logic would hand that logic to the new last flop: the top's first routed
+# netlist lost u_intmod.u_events.skid_valid's loads to out_data[0] so.
 proc chain_end {last} {
   set start [[$last findITerm QN] getNet]
-  set queue [list [list $start ""]]
+  set queue [list [list $start "" 1]]
   while {[llength $queue]} {
     set queue [lassign $queue item]
-    lassign $item net head
+    lassign $item net head alone
     foreach bterm [$net getBTerms] {
-      return [expr {$head eq "" ? $bterm : $head}]
+      if {![string match scan_out* [$bterm getName]]} continue
+      return [expr {$head ne "" && $alone ? $head : $bterm}]
     }
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
-      if {[[$inst getMaster] isBlock]} {
-        return [expr {$head eq "" ? $iterm : $head}]
+      if {[[$inst getMaster] isBlock] && [string match scan_in* [[$iterm getMTerm] getName]]} {
+        return [expr {$head ne "" && $alone ? $head : $iterm}]
       }
     }
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal] || ![is_buffer [$iterm getInst]]} continue
       set output [[output_of [$iterm getInst]] getNet]
-      if {$output ne "NULL"} { lappend queue [list $output [expr {$head eq "" ? $iterm : $head}]] }
+      if {$output eq "NULL"} continue
+      set loads [llength [$output getBTerms]]
+      foreach load [$output getITerms] { if {[$load isInputSignal]} { incr loads } }
+      lappend queue [list $output [expr {$head eq "" ? $iterm : $head}] [expr {$alone && $loads == 1}]]
     }
   }
   error "scan_reorder: no port or block input after [$last getName]"
@@ -265,6 +276,48 @@ proc drop_dead_buffers {} {
 }
 
 # ------------------------------------------------------------------------------
+# Logic left as it was
+# ------------------------------------------------------------------------------
+# Every input pin other than a scan input or enable, and every output port
+# other than a scan output, keeps the cell output that drives it, buffers
+# looked through. Taken before the chains are relinked and compared after.
+proc source_of {net} {
+  for {set hops 0} {$hops < 64} {incr hops} {
+    if {$net eq "NULL"} { return "-" }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      set port [$net get1stBTerm]
+      return [expr {$port eq "NULL" ? "-" : "port:[$port getName]"}]
+    }
+    set inst [$driver getInst]
+    if {![is_buffer $inst]} { return "[$inst getName]/[[$driver getMTerm] getName]" }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} { set net [$iterm getNet] }
+    }
+  }
+  return "-"
+}
+proc logic_sources {} {
+  set sources {}
+  foreach inst [$::block getInsts] {
+    if {[is_buffer $inst]} continue
+    set block_inst [[$inst getMaster] isBlock]
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set pin [[$iterm getMTerm] getName]
+      if {$pin in {SI SE} || ($block_inst && [string match scan_in* $pin])} continue
+      dict set sources "[$inst getName]/$pin" [source_of [$iterm getNet]]
+    }
+  }
+  foreach bterm [$::block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT" || [string match scan_out* [$bterm getName]]} continue
+    dict set sources "port:[$bterm getName]" [source_of [$bterm getNet]]
+  }
+  return $sources
+}
+set logic_before [logic_sources]
+
+# ------------------------------------------------------------------------------
 # Chains
 # ------------------------------------------------------------------------------
 set report [open [file join $build reports chains_cts.rpt] w]
@@ -306,6 +359,21 @@ for {set index 0} {[$block findBTerm "scan_in\[$index\]"] ne "NULL"} {incr index
 }
 set dropped [drop_dead_buffers]
 puts $report "buffers dropped from the old links: $dropped"
+
+# A planted fault for the check's own test (SCAN_REORDER_EDIT, a script)
+if {[info exists ::env(SCAN_REORDER_EDIT)]} { source $::env(SCAN_REORDER_EDIT) }
+
+set moved {}
+dict for {pin source} [logic_sources] {
+  if {![dict exists $logic_before $pin] || [dict get $logic_before $pin] ne $source} { lappend moved $pin }
+}
+puts $report "logic inputs whose source changed: [llength $moved]"
+if {[llength $moved]} {
+  close $report
+  set pin [lindex $moved 0]
+  error "scan_reorder: [llength $moved] logic inputs changed their source, first $pin\
+    ([expr {[dict exists $logic_before $pin] ? [dict get $logic_before $pin] : {new}}] before)"
+}
 close $report
 puts [read [set channel [open [file join $build reports chains_cts.rpt]]]]
 close $channel
