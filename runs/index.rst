@@ -159,6 +159,26 @@ later columns stay empty until the first routed run.
      - not run
      - 87,476 cells after the tree
      - top-route.rst
+   * - Slice trial: port registers beside their pins, rails to 0.5 um of the SRAMs
+     - 1d05aac and 412bdc0 (settings_ports.tcl), RTL 1f130cf
+     - global route (stopped)
+     - -6.5 (tree); -630.8 (global route, before repair)
+     -
+     - -109.1 ps at SS after the tree
+     - 960
+     - not run
+     - 2,254 port cells in 59 rows
+     - slice-port-trial.rst
+   * - Top detailed route (four passes), finish, first full sign-off run
+     - 1d05aac, RTL 1f130cf
+     - GDS, signoff run --record
+     - -373.5
+     - -235.1
+     - -42.0 ps at SS, -65.7 ps at FF
+     - 5,653
+     - 16,046 router markers after pass 3
+     - 69,288 cells, 48.8% of the core
+     - top-route.rst
    * - Workload throughput
      - 66f4505
      - RTL bench

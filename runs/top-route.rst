@@ -113,3 +113,74 @@ first pass with 35,681 markers in 35 minutes (16.5 GB at peak), about as
 many as the slice's first pass (35,667 and 40,277), which then cleared
 them by pass 22 and 32. It was in its second pass when this record was
 written and did not end in this run, so it wrote no database.
+
+5 Fifth run: detailed route, finish and a first sign-off run
+============================================================
+
+From the fourth run's ``global_route.odb`` (flow commits c0d6a79 to
+1d05aac; the route, ECO and finish scripts as of 1d05aac).
+
+Detailed route
+--------------
+
+A route with the top's 64 passes ran at 10 threads and was stopped in its
+fourth pass, since its passes were not closing fast enough to end within
+the session:
+
+.. list-table:: Router markers by pass (10 threads)
+   :header-rows: 1
+
+   * - Pass
+     - 0
+     - 1
+     - 2
+     - 3 (60% done)
+   * - Markers
+     - 35,681
+     - 20,236
+     - 19,658
+     - 18,128
+   * - Minutes
+     - 31
+     - 32
+     - 22
+     - 19 (part)
+
+The route then ran again with ``ROUTE_ITERATIONS=3`` at 14 threads, which
+ends it after pass 3, markers and all. Its passes 0 to 2 read the same
+counts as at 10 threads, and pass 3 ended at 16,011 (1 h 31 min in all,
+17.9 GB at peak). The routed database has 16,046 markers in the router's
+final report, 2,580.7 mm of wire (M2 767.0, M3
+554.6, M4 608.0, M5 274.3, M6 300.6, M7 76.1 mm), 870,076 vias. The
+markers are Lef58EolKeepOut 6,946, Short 4,645, Lef58SpacingEndOfLine
+1,510, Metal Spacing 1,488, Lef58CutSpacingTable 1,202, Cut Short 220 and
+Recheck 35, and they stand in two places (``route.drc.rpt``):
+
+- 12,524 beside the east edge, all within 16 um of it (x 656 to 669 um),
+  and mostly between y = 170 and 220 um: the tx\_ and desc\_ pins with
+  their port registers and the merge's output logic.
+- 3,467 in the spine's middle (x 480 to 500 um, y 200 to 250 um), by the
+  moderation SRAMs.
+
+Elsewhere the route is clean but for about 60 markers. The next floorplan
+work is therefore at those two places, which are also where the global
+route's overflow was (section 4).
+
+Finish
+------
+
+``ECO_ROUNDS=0`` carried the routed database through the ECO stage, and
+the finish stage extracted it (``final.summary.rpt``): setup -373.5 ps (TNS
+-235.1 ns) and hold -42.0 ps at SS, setup +90.7 ps and hold -65.7 ps at FF;
+registers at 695.6 ps on average with a spread of 155.4 ps and 799.9 ps of
+insertion at SS; slice clock pins at 191.7 to 222.2 ps (SS); 69,288 cells
+with 18,688 taps, cell area 13,833.3 um2, utilisation 48.8% of the core.
+The worst path runs from ``u_merge.u_desc.last_source[2]`` through 15
+gates of the descriptor merge's arbitration and data select to
+``desc_tdata[110]``, with its capture clock 110 ps ahead of its launch.
+
+.. image:: rsc_top_routed.png
+   :width: 100%
+
+The routed top: the four slices in grey, the spine between them with its
+M6 and M7 wiring, and the east edge's pins and port logic on the right.
