@@ -43,6 +43,13 @@ modes      = ["func"]
 input_pct  = [0, 30]
 output_pct = [0, 30]
 
+# irq_tdata carries the queue in bits 0 to 9 and the two causes in bits 10
+# and 11; the bits above are zero (interface specification, port list).
+[[allow]]
+what   = "constant_output"
+names  = ["irq_tdata[12]", "irq_tdata[13]", "irq_tdata[14]", "irq_tdata[15]"]
+reason = "irq_tdata bits 12 to 15 are zero by the interface specification"
+
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
