@@ -124,8 +124,8 @@ Detailed route
 --------------
 
 A route with the top's 64 passes ran at 10 threads and was stopped in its
-fourth pass, since its passes were not closing fast enough to end within
-the session:
+fourth pass, since at about 20,000 markers a pass it could not end in
+the time this run had:
 
 .. list-table:: Router markers by pass (10 threads)
    :header-rows: 1
@@ -184,3 +184,90 @@ gates of the descriptor merge's arbitration and data select to
 
 The routed top: the four slices in grey, the spine between them with its
 M6 and M7 wiring, and the east edge's pins and port logic on the right.
+
+6 First full sign-off run of the top
+====================================
+
+``signoff run signoff/rsc_top.toml -j 13 --record`` on the finished top
+over the ECO'd slice's GDS and views (runs/slice-eco.rst). Its drc runs
+the deck over 612 windows of the die; after 68 minutes it had read 191 of
+them, and at that rate it needed about 100 minutes more, so the run was stopped there,
+and it wrote no figures to runs/signoff.csv. The checks that had ended by
+then:
+
+- Pass: lock, bench (16 items), design, coverage, mutants, and the
+  checks that failed only on a pending row written before the top was
+  routed, which this run shows to pass: rebuilt, size, antenna (the kit
+  has no antenna rules), placement, grid, parasitics, corners and macros.
+- structure: only the four constant outputs irq_tdata[12] to [15], which
+  the interface specification sets to zero; they are now listed under
+  ``[[allow]]``.
+- gatesim: all 12 tests fail on the final netlist from reset ("output
+  valid during or right after reset": irq_tvalid high).
+- equiv: 35 registers differ from the synthesised netlist, all of
+  ``u_intmod.u_events`` (count, read_ptr, skid_valid, skid_data,
+  out_data, irq_tvalid) and ``u_merge.u_desc`` desc_tdata[23] and
+  skid_data[23], and the slice input ``u_slice0/tx_grant``; the 32 slice
+  scan inputs differ too, since the top's chains drive them.
+- rtl: 869 of 11,508 registers differ from the RTL, and 80 RTL registers
+  have no partner in the netlist (event and slot registers of
+  ``u_intmod`` that synthesis merged or renamed).
+- power and ir: not judged, since the workload fails on the final
+  netlist.
+- crossings: 100 slice outputs into the merge read as asynchronous
+  (``u_slice*.desc_data``, ``u_slice*.tx_user``), and the other/rst_n entry
+  matches nothing.
+- slack: setup -373.5 ps at SS (1,177 of 26,479 endpoints, TNS -234.7 ns)
+  and -45.8 ps at TT (tx_tready to the descriptor merge); hold -42.0 ps at
+  SS, -58.3 ps at TT and -65.7 ps at FF (613 endpoints), worst on the scan
+  path u_intmod...u_table.valid[7] to write_phase/SI.
+- electrical: 1,054 pins over the 320 ps slew limit at SS, and 25 ports
+  that meet logic with no buffer (desc_tready, scan_out[*]): no ECO round
+  ran.
+- lvs: 374 shorts, VDD to VSS among them, from the route's short markers.
+
+The fault behind gatesim, equiv and power is the flow's. In the tree
+stage, ``scan_reorder.tcl`` found each chain's end by tracing the last
+flop's output through buffers to a slice scan input, and moved the first
+buffer of that path to the new last flop. Repair had buffered
+``u_intmod.u_events.skid_valid``'s output for its logic and its chain
+together, so the buffer that moved took skid_valid's six logic loads to
+``out_data[0]``. The intermediate databases show it: skid_valid drives
+those loads through ``wire18950`` after global placement, and only a scan
+input after the tree. The relink now moves a buffer only where every net
+after it serves the chain alone, else the scan input itself, and takes
+only scan inputs and scan outputs for a chain's end. It stops the run if
+any logic input has another source after relinking than before
+(commit 23a39d6). Run again from the placed top with the mended relink,
+the tree stage reports no logic input moved and the same slack as before
+(setup -168.3 ps at SS). Its global route then read 5,644 overflows (M2
+186, M3 2,378, M4 827, M5 574, M6 1,403, M7 276), and setup -251.5 ps (TNS
+-123.0 ns) and hold -24.3 ps at SS, hold -52.7 ps at FF after
+``repair_design``, as before the mend; its detailed route has not run.
+
+The project's own checks on the first routed databases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Flat timing (``make -f scripts/checks.mk flat_timing``), sign-off's
+       netlists and parasitics of both levels
+     - FAIL. func SS: setup -373.5 ps (TNS -251.7 ns), hold -72.3 ps; func
+       FF: setup +97.4 ps, hold -65.7 ps; shift SS hold -42.0 ps, shift FF
+       hold -65.7 ps. clk insertion 865.8 ps and skew 409.6 ps at SS,
+       548.3 and 257.5 ps at FF; tb_clk 217.2 and 36.6 ps at SS
+   * - Reset simulation of both netlists (``reset_sim-netlist``)
+     - FAIL: tx_tvalid, desc_tvalid and irq_tvalid unknown after reset
+       with the readies low and high; irq_tvalid is the relink fault's
+       register, the others were not traced
+   * - Scan shift simulation of the top's global-route netlist over the
+       final slice (``scan_sim.mk``)
+     - PASS: 33 of 33 chains, 3,624 cycles
+   * - Vt mix (``vt_mix LEVEL=rsc_top STAGE=final``)
+     - PASS: 6.51% SLVT of 69,288 cells (3.25% of area)
+   * - Conformance (``conformance LEVEL=rsc_top STAGE=final``)
+     - FAIL: 466 of 472 trunk nets have segments below M6 and M7 (M2 455,
+       M3 1,054, M4 585, M5 440 segments); reserved M7 tracks (2,616) and
+       padding (15,788 instances) clean

@@ -36,15 +36,25 @@ project's scan shift simulation passes on all 8 chains of the final
 database; the conformance report fails on clock trunk segments below the
 trunk layers.
 
-The top is placed and its tree built on the routed slice's views, and its
-global route now runs on a slice abstract with merged obstructions (435
-rectangles in place of 3.3 million shapes). It is not routed: its global
-route leaves overflow beside the east edge and in the spine, which the
-east pins spread one track in eight and a wider merge region halve to
-5,653 (runs/top-route.rst). So the top has no GDS and no sign-off run, and
-flat timing, the gate-level reset simulation and the top's scan
-simulation have not run. Every open item stands in `signoff/pending` with
-its figure.
+The top is routed to GDS for the first time and has had its first full
+sign-off run (runs/top-route.rst). Its detailed route was ended after four
+passes (`ROUTE_ITERATIONS=3`) with 16,046 router markers, 12,524 of them
+within 16 um of the east edge and 3,467 by the moderation SRAMs, where the
+global route's overflow was too. That run found a fault in the flow: the
+tree stage's scan relink had moved a buffer that served both a chain's end
+and logic, so that the top's final netlist differs from synthesis in the
+35 registers of the interrupt event queue and in one slice input, and
+gatesim, equiv, power and the gate-level reset simulation fail on it. The
+relink is mended and now stops the run if any logic input changes its
+source (commit 23a39d6, with a planted case in `make test`); the top has
+not yet been rebuilt on it. Setup is -373.5 ps at SS on the descriptor
+merge's arbitration and data select, and flat timing across both levels
+reads 865.8 ps of clock insertion with 409.6 ps of skew at SS. The
+sign-off run was stopped in its drc, which had read 191 of the die's 612
+windows in 68 minutes, so it recorded no figures. A trial that placed the slice's port
+registers beside their pins made the slice worse and stays out of its
+settings (runs/slice-port-trial.rst). Every open item stands in
+`signoff/pending` with its figure.
 
 ## Targets and results
 
@@ -53,7 +63,8 @@ there (the slice placed on RTL commit c2e494b with flow commit d347ecb; the
 slice routed on commit 1f130cf, then through its ECO and second full
 sign-off run on flow commit 878afba with RTL 1f130cf; the top placed, its
 tree built and globally routed on the routed slice views on flow commits
-7a39d54 to 7e5810d with RTL 1f130cf; the bench on RTL 1f130cf too).
+7a39d54 to c0d6a79 with RTL 1f130cf, then detail-routed, finished and run
+through sign-off on flow commit 1d05aac; the bench on RTL 1f130cf too).
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
@@ -63,13 +74,13 @@ tree built and globally routed on the routed slice views on flow commits
 | Placed timing, top, SS, 943 ps | WNS no worse than -47 ps | -15.2 ps (TNS -280 ps) on RTL 1f130cf over the routed slice views; -5.6 ps on RTL 40454eb | top-route.rst, top-merge-region.rst | met |
 | Slice utilisation | at least 56% | 62.27% after the ECO by the plan's definition, (13,496.6 cells + 104.1 taps + 5,969.0 macros) / 31,428.8 um2 (`make -f scripts/checks.mk utilisation STAGE=final`) | slice-eco.rst | met |
 | Outline | 3:2, channels at most 12 um | 671.880 x 447.920 um, channels 10 um | placement.rst | met; spine sparse |
-| SLVT share | at most 25% per level | slice 10.72% of cells after the ECO (`make -f scripts/checks.mk vt_mix STAGE=final`); top 7.0% placed | slice-eco.rst, top-route.rst | slice met; top placed only |
-| Cells | about 24,000 per slice, 111,000 placed | slice 70,600 after the ECO with 3,570 taps (57,405 synthesised, ceiling 72,000); top 87,476 after its tree (38,193 synthesised) | slice-eco.rst, top-route.rst | above the estimate |
+| SLVT share | at most 25% per level | slice 10.72% of cells after the ECO, top 6.51% of 69,288 cells routed (`make -f scripts/checks.mk vt_mix LEVEL=... STAGE=final`) | slice-eco.rst, top-route.rst | met |
+| Cells | about 24,000 per slice, 111,000 placed | slice 70,600 after the ECO with 3,570 taps (57,405 synthesised, ceiling 72,000); top 69,288 routed with 18,688 taps (38,193 synthesised) | slice-eco.rst, top-route.rst | above the estimate |
 | Mutants | 85% of 30, 70% of 20 in control | top 30/30 and 20/20, slice 30/30 and 17/20 (commit 263a66b); both pass again on RTL 1f130cf, the slice in its second full run | mutants-yosys.rst, slice-eco.rst | met |
 | Coverage | 90% of lines and branches | passes at both levels | `make test` | met |
-| Clock skew, insertion delay | 100 ps, 600 ps | slice after the ECO: 89.2 ps spread, 506.1 ps insertion at SS, clock-pin slew 40.7 ps at TT; top tree: slice clock pins at 206.8 to 242.1 ps, top registers spread 146.7 ps at 679.1 ps on average, so slice registers come about 750 ps after the port; flat measurement not run | slice-eco.rst, top-route.rst | open |
-| Routing | no router marker, reserved tracks free | slice after the ECO's full reroute: no marker after pass 32; sign-off's routing check passes (reserved tracks free); top: global route leaves 5,653 overflows, no detailed route ended | slice-eco.rst, top-route.rst | slice met; top open |
-| Hold at FF, IR drop, DRC, LVS, conformance | per the limits | slice after the ECO: drc and lvs pass; setup -100.6 ps at SS, hold -24.8 ps at FF; 320 pins over the slew limit at SS; static IR drop 0.553% on VDD and 0.485% on VSS against 0.5%; conformance fails on 610 of 613 clock trunk nets with M2 to M4 segments, reserved tracks and padding clean | slice-eco.rst | open |
+| Clock skew, insertion delay | 100 ps, 600 ps | slice after the ECO: 89.2 ps spread, 506.1 ps insertion at SS, clock-pin slew 40.7 ps at TT; flat across both routed levels (`make -f scripts/checks.mk flat_timing`): clk insertion 865.8 ps and skew 409.6 ps at SS, 548.3 and 257.5 ps at FF | slice-eco.rst, top-route.rst | open |
+| Routing | no router marker, reserved tracks free | slice after the ECO's full reroute: no marker after pass 32; sign-off's routing check passes (reserved tracks free); top: 16,046 markers after four passes (12,524 by the east edge), lvs 374 shorts | slice-eco.rst, top-route.rst | slice met; top open |
+| Hold at FF, IR drop, DRC, LVS, conformance | per the limits | slice after the ECO: drc and lvs pass; setup -100.6 ps at SS, hold -24.8 ps at FF; 320 pins over the slew limit at SS; static IR drop 0.553% on VDD and 0.485% on VSS against 0.5%; conformance fails on 610 of 613 clock trunk nets with M2 to M4 segments, reserved tracks and padding clean; top routed: setup -373.5 ps at SS, hold -42.0 ps at SS and -65.7 ps at FF, 1,054 pins over the slew limit at SS, conformance 466 of 472 trunk nets, reserved tracks and padding clean | slice-eco.rst, top-route.rst | open |
 
 The cell counts are far above the plan's estimate because the estimate left
 out the slice's queue storage (about 19,000 flip-flops in the input and output
@@ -101,7 +112,7 @@ Rumur for `make model`.
 
 | Command | What it does |
 |---|---|
-| `make test` | The test command, run by CI: lint, reference-model tests, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the slice flow through detailed placement with its checks (unconstrained endpoints, unmatched constraints, macro legality, supply connections), `signoff run --early` on both levels, the floorplan check, the four-state reset simulation, the scan shift simulation of the placed slice, and the planted bad case of every project check that needs no routing |
+| `make test` | The test command, run by CI: lint, reference-model tests, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the slice flow through detailed placement with its checks (unconstrained endpoints, unmatched constraints, macro legality, supply connections), `signoff run --early` on both levels, the floorplan check, the four-state reset simulation, the scan shift simulation of the placed slice, the tree stage's scan relink run again on the slice's global placement (every logic input must keep its source), and the planted bad case of every project check that needs no routing |
 | `make bench` | The testbench's runs, outside sign-off |
 | `make model` | Both Murphi models and their failing variants (outside CI) |
 | `make place` | Both levels through detailed placement, with reports and pictures |
