@@ -171,7 +171,7 @@ later columns stay empty until the first routed run.
      - slice-port-trial.rst
    * - Top detailed route (four passes), finish, first full sign-off run
      - 1d05aac, RTL 1f130cf
-     - GDS, signoff run --record
+     - GDS; sign-off run stopped in its drc (191 of 612 windows)
      - -373.5
      - -235.1
      - -42.0 ps at SS, -65.7 ps at FF
