@@ -226,6 +226,23 @@ then:
   ran.
 - lvs: 374 shorts, VDD to VSS among them, from the route's short markers.
 
+The checks that the stopped run had not reached ran on their own
+(``signoff run signoff/rsc_top.toml --only
+routing,clocks,sdc,constrained,exceptions,levels,goals,faults -j 4 --out
+build/signoff/rsc_top_rest``):
+
+- sdc and exceptions pass (they failed only on pending rows written
+  before the route).
+- clocks: port-register skew 67.5 ps at SS against 47.2 ps
+  (``u_ingress.rx_tready`` at 717.8 ps against a mean of 650.3 ps; 10 of
+  3,550 port registers over) and 51.3 ps at TT; clock-pin slew 112.5 ps
+  at TT against 60 ps on 22 pins (``u_merge.u_tx.out_word[88]``).
+- constrained: 73 register inputs are timed in no mode, the
+  ``u_merge.u_desc.gen_slice[*].in_data`` bits that take the slice's
+  constant desc_data outputs, whose pins in the slice's Liberty view have
+  no timing arc. The same outputs are crossings' 100 "asynchronous" slice
+  outputs.
+
 The fault behind gatesim, equiv and power is the flow's. In the tree
 stage, ``scan_reorder.tcl`` found each chain's end by tracing the last
 flop's output through buffers to a slice scan input, and moved the first
