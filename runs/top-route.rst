@@ -204,10 +204,10 @@ then:
   ``[[allow]]``.
 - gatesim: all 12 tests fail on the final netlist from reset ("output
   valid during or right after reset": irq_tvalid high).
-- equiv: 35 registers differ from the synthesised netlist, all of
+- equiv: 35 registers differ from the synthesised netlist, 33 of
   ``u_intmod.u_events`` (count, read_ptr, skid_valid, skid_data,
-  out_data, irq_tvalid) and ``u_merge.u_desc`` desc_tdata[23] and
-  skid_data[23], and the slice input ``u_slice0/tx_grant``; the 32 slice
+  out_data, irq_tvalid) and ``u_merge.u_desc``'s desc_tdata[23] and
+  skid_data[23], and so does the slice input ``u_slice0/tx_grant``; the 32 slice
   scan inputs differ too, since the top's chains drive them.
 - rtl: 869 of 11,508 registers differ from the RTL, and 80 RTL registers
   have no partner in the netlist (event and slot registers of

@@ -42,8 +42,9 @@ passes (`ROUTE_ITERATIONS=3`) with 16,046 router markers, 12,524 of them
 within 16 um of the east edge and 3,467 by the moderation SRAMs, where the
 global route's overflow was too. That run found a fault in the flow: the
 tree stage's scan relink had moved a buffer that served both a chain's end
-and logic, so that the top's final netlist differs from synthesis in the
-35 registers of the interrupt event queue and in one slice input, and
+and logic, so that the top's final netlist differs from synthesis in 33
+registers of the interrupt event queue, two of the descriptor merge and
+one slice input, and
 gatesim, equiv, power and the gate-level reset simulation fail on it. The
 relink is mended and now stops the run if any logic input changes its
 source (commit 23a39d6, with a planted case in `make test`); the top has
@@ -51,9 +52,9 @@ not yet been rebuilt on it. Setup is -373.5 ps at SS on the descriptor
 merge's arbitration and data select, and flat timing across both levels
 reads 865.8 ps of clock insertion with 409.6 ps of skew at SS. The
 sign-off run was stopped in its drc, which had read 191 of the die's 612
-windows in 68 minutes, so it recorded no figures. A trial that placed the slice's port
-registers beside their pins made the slice worse and stays out of its
-settings (runs/slice-port-trial.rst). Every open item stands in
+windows in 68 minutes, so it recorded no figures. A trial that placed the
+slice's port registers beside their pins made the slice worse and stays
+out of its settings (runs/slice-port-trial.rst). Every open item stands in
 `signoff/pending` with its figure.
 
 ## Targets and results
