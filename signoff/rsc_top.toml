@@ -50,11 +50,15 @@ what   = "constant_output"
 names  = ["irq_tdata[12]", "irq_tdata[13]", "irq_tdata[14]", "irq_tdata[15]"]
 reason = "irq_tdata bits 12 to 15 are zero by the interface specification"
 
+# The slices' scan inputs are driven by the top's chains, which synthesis
+# does not have. In function the slice reads them only through its scan muxes
+# with scan_en low, so they are held for the comparison; the scan shift
+# simulation covers the chains through them.
 [[inserted]]
-hold   = { scan_en = 0, test_mode = 0 }
+hold   = { scan_en = 0, test_mode = 0, "u_slice*/scan_in*" = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops and chains are added after synthesis"
+reason = "scan flops and chains are added after synthesis, and at the top they drive the slices' scan inputs"
 
 [[crossing]]
 scheme = "reset"
@@ -62,11 +66,6 @@ from   = ["rst_n", "tb_rst_n"]
 modes  = ["func"]
 reason = "asynchronous reset pins, each taken by a two-flop synchroniser in its own domain"
 
-[[crossing]]
-scheme = "other"
-from   = ["rst_n", "tb_rst_n"]
-modes  = ["shift"]
-reason = "in shift the synchronisers are scan flops like any other, and the tester holds both resets"
 
 [[crossing]]
 scheme = "synchroniser"
