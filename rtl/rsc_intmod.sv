@@ -57,6 +57,7 @@ module rsc_intmod
   logic       read_slot;
   logic       write_slot;
   logic       reserved;
+  logic       op_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -77,6 +78,15 @@ module rsc_intmod
 
   assign read_slot  = ~sweeping & ~write_phase;
   assign write_slot = ~sweeping & write_phase;
+
+  // slot registers of every bank hold an operation from the first read slot
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      op_valid <= 1'b0;
+    end else if (read_slot) begin
+      op_valid <= 1'b1;
+    end
+  end
 
   // one slot pair in eight belongs to the deadline scanners
   assign reserved = pair_count == 3'd7;
@@ -177,6 +187,7 @@ module rsc_intmod
       .read_slot       (read_slot),
       .write_slot      (write_slot),
       .reserved        (reserved),
+      .op_valid        (op_valid),
       .time_us         (time_us),
       .arrive          (completion_valid & (completion_queue[1:0] == 2'(b))),
       .arrive_index    (completion_queue[QUEUE_W-1:2]),

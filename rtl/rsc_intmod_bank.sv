@@ -21,6 +21,7 @@ module rsc_intmod_bank
   input  logic              read_slot,
   input  logic              write_slot,
   input  logic              reserved,
+  input  logic              op_valid,
   input  logic [TIME_W-1:0] time_us,
 
   input  logic              arrive,
@@ -45,13 +46,6 @@ module rsc_intmod_bank
   output logic [MOD_W-1:0]  bank_wdata,
   input  logic [MOD_W-1:0]  bank_rdata
 );
-
-  typedef enum logic [1:0] {
-    SCAN,
-    COMPLETE,
-    ENTRY_READ,
-    ENTRY_WRITE
-  } kind_t;
 
   logic test_en;
 
@@ -91,7 +85,6 @@ module rsc_intmod_bank
   logic       select_table;
   logic       select_scan;
   logic [7:0] scan_index;
-  kind_t      next_kind;
   logic [7:0] next_index;
 
   // the reserved slot goes to the scanner, a free slot too
@@ -103,17 +96,11 @@ module rsc_intmod_bank
   assign request_issue = read_slot & select_request;
 
   always_comb begin
-    if (select_request && request_write) begin
-      next_kind  = ENTRY_WRITE;
-      next_index = request_index;
-    end else if (select_request) begin
-      next_kind  = ENTRY_READ;
+    if (select_request) begin
       next_index = request_index;
     end else if (select_table) begin
-      next_kind  = COMPLETE;
       next_index = table_index;
     end else begin
-      next_kind  = SCAN;
       next_index = scan_index;
     end
   end
@@ -129,10 +116,15 @@ module rsc_intmod_bank
   // ---------------------------------------------------------------------------
   // Slot registers
   // ---------------------------------------------------------------------------
+  // The kind is one flag per kind and an event's queue is the write index,
+  // so that synthesis recodes, merges or ties off none of these registers
+  // and the netlist keeps the RTL's names.
   logic               read_gclk;
   logic               write_gclk;
-  logic               op_valid;
-  kind_t              op_kind;
+  logic               op_scan;
+  logic               op_complete;
+  logic               op_entry_read;
+  logic               op_entry_write;
   logic [7:0]         op_index;
   logic [COUNT_W-1:0] op_count;
   logic [MOD_W-1:0]   entry;
@@ -144,7 +136,8 @@ module rsc_intmod_bank
   logic               fire;
   logic               threshold_hit;
   logic               timer_hit;
-  logic [11:0]        event_next;
+  logic               event_threshold;
+  logic               event_timer;
 
   rsc_clock_gate u_read_gate (
     .clk     (clk),
@@ -162,25 +155,27 @@ module rsc_intmod_bank
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      op_valid    <= 1'b0;
       write_valid <= 1'b0;
       event_valid <= 1'b0;
     end else begin
       event_valid <= read_slot & fire;
       if (read_slot) begin
-        op_valid    <= 1'b1;
         write_valid <= write_next;
       end
     end
   end
 
   always_ff @(posedge read_gclk) begin
-    op_kind     <= next_kind;
-    op_index    <= next_index;
-    op_count    <= table_count;
-    write_index <= op_index;
-    write_data  <= entry_next;
-    event_data  <= event_next;
+    op_scan         <= select_scan;
+    op_complete     <= select_table;
+    op_entry_read   <= select_request & ~request_write;
+    op_entry_write  <= select_request & request_write;
+    op_index        <= next_index;
+    op_count        <= table_count;
+    write_index     <= op_index;
+    write_data      <= entry_next;
+    event_threshold <= threshold_hit;
+    event_timer     <= timer_hit;
   end
 
   // An entry is written one cycle after the next read slot has read it, so
@@ -212,7 +207,7 @@ module rsc_intmod_bank
   assign interval  = entry[MOD_INTERVAL +: 16];
   assign deadline  = entry[MOD_DEADLINE +: 16];
 
-  assign complete    = op_kind == COMPLETE;
+  assign complete    = op_complete;
   assign increment   = complete ? op_count : '0;
   assign sum         = {1'b0, pending} + 17'(increment);
   assign pending_new = sum[16] ? 16'hFFFF : sum[15:0];
@@ -226,11 +221,11 @@ module rsc_intmod_bank
 
   assign threshold_hit = (threshold != 16'd0) & (pending_new >= threshold);
   assign timer_hit     = (complete | (pending != 16'd0)) & (interval != 16'd0) & late;
-  assign fire          = op_valid & (complete | (op_kind == SCAN)) & (threshold_hit | timer_hit) & fire_ok;
+  assign fire          = op_valid & (complete | op_scan) & (threshold_hit | timer_hit) & fire_ok;
 
   always_comb begin
     entry_next = '0;
-    if (op_kind == ENTRY_WRITE) begin
+    if (op_entry_write) begin
       entry_next[MOD_THRESHOLD +: 16] = request_data[15:0];
       entry_next[MOD_INTERVAL +: 16]  = request_data[31:16];
     end else begin
@@ -242,15 +237,15 @@ module rsc_intmod_bank
   end
 
   always_comb begin
-    event_next                          = '0;
-    event_next[IRQ_QUEUE +: QUEUE_W]    = {op_index, BANK};
-    event_next[IRQ_THRESHOLD]           = threshold_hit;
-    event_next[IRQ_TIMER]               = timer_hit;
+    event_data                       = '0;
+    event_data[IRQ_QUEUE +: QUEUE_W] = {write_index, BANK};
+    event_data[IRQ_THRESHOLD]        = event_threshold;
+    event_data[IRQ_TIMER]            = event_timer;
   end
 
   // a scanner visit writes only when it fires, and a read never writes
-  assign write_next = op_valid & (complete | (op_kind == ENTRY_WRITE) | ((op_kind == SCAN) & fire));
-  assign answer     = read_slot & op_valid & ((op_kind == ENTRY_READ) | (op_kind == ENTRY_WRITE));
+  assign write_next = op_valid & (complete | op_entry_write | (op_scan & fire));
+  assign answer     = read_slot & op_valid & (op_entry_read | op_entry_write);
 
   // ---------------------------------------------------------------------------
   // Bank access
