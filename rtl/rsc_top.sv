@@ -266,6 +266,8 @@ module rsc_top
   logic [3:0]                 desc_valid;
   logic [3:0][DESC_W-1:0]     desc_data;
   logic [3:0]                 desc_credit;
+  logic [3:0][TX_USER_W-1:0]  tx_user_live;
+  logic [3:0][DESC_W-1:0]     desc_data_live;
 
   rsc_slice u_slice0 (
     .clk          (clk),
@@ -399,6 +401,66 @@ module rsc_top
   assign scan_out[32] = 1'b0;
 
   // ---------------------------------------------------------------------------
+  // Slice outputs that carry data
+  // ---------------------------------------------------------------------------
+  // The slice ties the tx_user and desc_data bits that none of its fields
+  // use to zero, and its timing view has no arc for those pins, so no top
+  // register may read them. SLICE_WAYS must equal the slice's WAYS, which
+  // sets how many bits of a slot's way field are used.
+  localparam int SLICE_WAYS  = 4;
+  localparam int WAY_FIELD_W = SLOT_W - SET_W - 2;
+  localparam int WAY_USED_W  = $clog2(SLICE_WAYS);
+  localparam int LANE_W      = $clog2(KEEP_W);
+
+  function automatic logic [TX_USER_W-1:0] tx_user_mask();
+    logic [TX_USER_W-1:0] mask;
+    mask = '0;
+    mask[TXU_KIND +: 2]                                       = '1;
+    mask[TXU_SLOT +: WAY_USED_W]                              = '1;
+    mask[TXU_SLOT + WAY_FIELD_W +: SET_W]                     = '1;
+    mask[TXU_QUEUE +: QUEUE_W]                                = '1;
+    mask[TXU_ADDR + LANE_W +: TXU_WINDOW - TXU_ADDR - LANE_W] = '1;
+    mask[TXU_WINDOW +: TX_USER_W - TXU_WINDOW]                = '1;
+    return mask;
+  endfunction
+
+  function automatic logic [DESC_W-1:0] desc_data_mask();
+    logic [DESC_W-1:0] mask;
+    mask = '0;
+    mask[DSC_KIND +: $clog2(DESC_SINGLE + 1)] = '1;
+    mask[DSC_CAUSE +: $bits(CAUSE_PSH)]       = '1;
+    mask[DSC_SLOT +: WAY_USED_W]              = '1;
+    mask[DSC_SLOT + WAY_FIELD_W +: SET_W]     = '1;
+    mask[DSC_QUEUE +: QUEUE_W]                = '1;
+    mask[DSC_LENGTH +: ENT_SEGS - ENT_OFFSET] = '1;
+    mask[DSC_SEGS +: ENT_OPEN - ENT_SEGS]     = '1;
+    mask[DSC_SEQ +: ENT_ACK - ENT_SEQ]        = '1;
+    mask[DSC_ACK +: ENT_ACK - ENT_SEQ]        = '1;
+    return mask;
+  endfunction
+
+  localparam logic [TX_USER_W-1:0] TX_USER_MASK   = tx_user_mask();
+  localparam logic [DESC_W-1:0]    DESC_DATA_MASK = desc_data_mask();
+
+  for (genvar s = 0; s < SLICES; s++) begin : gen_live
+    assign tx_user_live[s]   = tx_user[s] & TX_USER_MASK;
+    assign desc_data_live[s] = desc_data[s] & DESC_DATA_MASK;
+  end
+
+  // Simulation only: a slice with more ways than SLICE_WAYS, or one that
+  // fills a bit that the masks drop, stops the bench here.
+  always_ff @(posedge clk) begin
+    if (unit_rst_n) begin
+      for (int s = 0; s < SLICES; s++) begin
+        if (tx_valid[s])
+          assert ((tx_user[s] & ~TX_USER_MASK) == '0);
+        if (desc_valid[s])
+          assert ((desc_data[s] & ~DESC_DATA_MASK) == '0);
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Merge and interrupt moderation
   // ---------------------------------------------------------------------------
   logic               cmp_valid;
@@ -417,9 +479,9 @@ module rsc_top
     .sl_tx_data      (tx_data),
     .sl_tx_keep      (tx_keep),
     .sl_tx_last      (tx_last),
-    .sl_tx_user      (tx_user),
+    .sl_tx_user      (tx_user_live),
     .sl_desc_valid   (desc_valid),
-    .sl_desc_data    (desc_data),
+    .sl_desc_data    (desc_data_live),
     .sl_desc_credit  (desc_credit),
     .cans_valid      (cans_valid),
     .cans_data       (cans_data),
