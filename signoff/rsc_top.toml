@@ -50,6 +50,20 @@ what   = "constant_output"
 names  = ["irq_tdata[12]", "irq_tdata[13]", "irq_tdata[14]", "irq_tdata[15]"]
 reason = "irq_tdata bits 12 to 15 are zero by the interface specification"
 
+# The top masks off the slice output bits that no field uses, so these port
+# bits have no driver but a tie cell: a slot's way is below four, a line
+# address is a multiple of 64, and descriptor kinds and answer status are
+# below four.
+[[allow]]
+what   = "constant_output"
+names  = ["tx_tuser[4]", "tx_tuser[25]", "tx_tuser[26]", "tx_tuser[27]", "tx_tuser[28]", "tx_tuser[29]", "tx_tuser[30]"]
+reason = "tx_tuser bit 4 (way bit 2 of the slot at four ways) and bits 25 to 30 (line address below 64) are zero by the interface specification, section 1.3"
+
+[[allow]]
+what   = "constant_output"
+names  = ["desc_tdata[2]", "desc_tdata[3]", "desc_tdata[7]"]
+reason = "desc_tdata bits 2 and 3 (kinds 1 to 3) and bit 7 (unused in flush and single descriptors, answer status 0 to 2) are zero by the interface specification, sections 4.1 and 5.3"
+
 # The slices' scan inputs are driven by the top's chains, which synthesis
 # does not have. In function the slice reads them only through its scan muxes
 # with scan_en low, so they are held for the comparison; the scan shift
