@@ -96,7 +96,7 @@ unknown ready can make ``tvalid`` on tx\_ unknown.
      - 33, 33
      - Scan chains 0 to 31 in clk (each a top segment and one slice chain), chain 32 in tb_clk
 
-Output bits that no field uses are always zero, and the netlist ties them low:
+The following output bits are always zero, and the netlist ties them low:
 irq_tdata[15:12], and at WAYS = 4 tx_tuser[4] and tx_tuser[30:25] (1.3) and
 desc_tdata[2], [3] and [7] (4.1 and 5.3).
 
@@ -685,11 +685,11 @@ A reset of tb_clk alone stops time (6.1) and disturbs nothing else.
 The slice (rsc_slice) is hardened once and placed four times. Every port is
 registered inside the slice, and the top registers its side, so each crossing
 of the spine takes one cycle each way. The slice leaves the slice field of
-slots zero; the merge fills it in. The slice also leaves zero every tx_user
-and desc_data bit that no field uses, and the way bits of a slot from
-log2(WAYS) up, and its timing view has no arc for those pins. The top masks
-them off before its first register with its own copy of WAYS, which must equal
-the slice's. A slice sends each descriptor after the last beat of every packet
+slots zero; the merge fills it in. The slice also leaves zero the tx_user and
+desc_data bits that no field uses, the byte address below the line and the
+way bits of a slot from log2(WAYS) up, and its timing view has no arc for
+those pins. The top masks them off before its first register with its own
+copy of WAYS, which must equal the slice's. A slice sends each descriptor after the last beat of every packet
 that it covers, and the first beat of an open packet no earlier than every
 descriptor made before it. The merge applies the rules
 of 4.2 at the ports. The protocols and the depth of every credit and stop loop
