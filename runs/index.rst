@@ -199,3 +199,13 @@ later columns stay empty until the first routed run.
      -
      -
      - mutants-yosys.rst
+   * - Top synthesis, u_intmod register names and slice output masks
+     - 3939467, bc17ec3
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 38,193 cells before, 37,317 after
+     - top-rtl-names.rst
