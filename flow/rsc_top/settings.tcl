@@ -19,9 +19,12 @@ set macro_halo       1.0
 # ------------------------------------------------------------------------------
 # Moderation memories
 # ------------------------------------------------------------------------------
-# Pairs [B0 MY | channel | B1 R0] in the east half of the spine, centred on it
+# Pairs [B0 MY | channel | B1 R0] in the east half of the spine, centred on it.
+# Each channel takes the pins of two memories. At 16 um the channel between
+# banks 2 and 3 held 1,631 of the 2,275 overflows of a trial global route on
+# the placed top; at 28 um it held none.
 set sram_master      fakeram_256x64
-set sram_channel     16.0
+set sram_channel     28.0
 set sram_start       0.62
 
 # ------------------------------------------------------------------------------
@@ -66,8 +69,17 @@ set scan_chains      33
 # ------------------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------------------
-set place_density    0.60
+# The top's cells fill under a tenth of the free core, so a low target
+# spreads the merge and the moderation logic over the spine. At 0.60 the
+# placer packed them to 60% beside the east pins and the memories, and a
+# trial global route of the placed top read 2,275 overflows; at 0.35, 489.
+set place_density    0.35
 set max_layer        M7
+
+# The band beside the east pins takes at most 30% of cells (x0 y0 x1 y1 in
+# um from the core's origin, then the density), so that the merge's output
+# logic stands back from the port registers. The trial route then read 358.
+set place_density_caps {645 110 671 335 30}
 
 # The merge and the configuration unit stay by the tx_ and desc_ pins, so
 # that the long wires from the slices run between registers. The box is in

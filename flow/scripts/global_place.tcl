@@ -115,12 +115,40 @@ proc drop_regions {} {
 set regions [info exists place_regions]
 
 # ------------------------------------------------------------------------------
+# Density caps
+# ------------------------------------------------------------------------------
+# Partial blockages, in um from the core's origin, limit the share of each box
+# that the global placer fills. Like the regions, they are taken out before
+# each legalisation.
+proc make_caps {} {
+  if {![info exists ::place_density_caps]} return
+  set block [ord::get_db_block]
+  set core  [$block getCoreArea]
+  set dbu   [$block getDbUnitsPerMicron]
+  foreach {x0 y0 x1 y1 density} $::place_density_caps {
+    set box [lmap value [list $x0 $y0 $x1 $y1] origin {xMin yMin xMin yMin} {
+      expr {[$core $origin] + round($value * $dbu)}
+    }]
+    set blockage [odb::dbBlockage_create $block {*}$box]
+    $blockage setMaxDensity $density
+  }
+}
+
+proc drop_caps {} {
+  foreach blockage [[ord::get_db_block] getBlockages] {
+    if {[$blockage getMaxDensity] < 100} { odb::dbBlockage_destroy $blockage }
+  }
+}
+
+# ------------------------------------------------------------------------------
 # Global placement
 # ------------------------------------------------------------------------------
 # The global placer counts no padding by master; the target density leaves
 # room for it, and detailed placement applies it.
 if {$regions} { make_regions {} }
+make_caps
 global_placement -timing_driven -routability_driven -skip_io -density $place_density
+drop_caps
 
 # Port registers go beside their pins and stay there while the rest is
 # placed again around them.
@@ -130,7 +158,9 @@ if {[info exists port_register_sides]} {
   detailed_placement
   foreach inst [dict keys $moved] { $inst setPlacementStatus FIRM }
   if {$regions} { make_regions $moved }
+  make_caps
   global_placement -timing_driven -routability_driven -skip_io -density $place_density
+  drop_caps
 }
 if {$regions} { drop_regions }
 
