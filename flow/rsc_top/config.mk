@@ -42,5 +42,8 @@ export CORNER                 = WC
 export ASAP7_USE_VT           = LVT RVT SLVT
 export ADDER_MAP_FILE         =
 export SYNTH_ARGS             = -noabc
-export ABC_AREA               = 0
+# ABC_AREA = 1 selects the ABC script that maps for delay. With the other
+# script the descriptor merge's arbitration came out 18 to 21 gates deep, and
+# the placed top missed setup by 76.9 ps at SS; with this one, by 2.1 ps.
+export ABC_AREA               = 1
 export ABC_CLOCK_PERIOD_IN_PS = 943

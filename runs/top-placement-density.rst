@@ -1,0 +1,94 @@
+===========================================
+Top placement: density, east band, SRAMs
+===========================================
+
+The first routed top left 16,046 router markers, most of them beside the
+east pins and in the moderation SRAMs' channel (runs/top-route.rst). This
+run looked for the cause on the placed top, before any clock tree, and
+judged each change by a trial global route of the placed database.
+
+Every variant was placed from the same synthesis (RTL 1f130cf) over the
+placed slice's abstract, with flow/scripts/global_place.tcl and the
+settings of flow commit 9d56c34 but for the change named. The trial route
+ran ``global_route`` with five congestion rounds on M2 to M7 and the flow's
+layer adjustments, without the tree or the reserved tracks, so its
+overflow counts compare the variants with one another and not with the
+flow's own global route after the tree.
+
+Cause
+=====
+
+The top's cells fill under a tenth of the free core. At a target density
+of 0.60 the global placer packed the merge into a band of about 56 x 170 um
+beside the east pins at 50 to 80% cell area in 8 um windows, and the
+moderation logic around the SRAMs in the same way, while most of the merge
+region stayed empty. The channel between banks 2 and 3, 16 um wide with
+the pins of both memories, then held most of the overflow:
+
+.. code-block:: text
+
+   base   gcells 1264  overflow 2275  spine middle (SRAMs) 1631  east edge x > 640 um 644
+
+Variants
+========
+
+Each row adds one change to the row named in its first column.
+
+.. list-table:: Trial global route of the placed top
+   :header-rows: 1
+
+   * - Variant
+     - Change
+     - Placed WNS (ps)
+     - Overflow
+     - East edge
+     - SRAM channel
+   * - base
+     - density 0.60, channel 16 um, east pins one track in eight
+     - +1.5
+     - 2,275
+     - 644
+     - 1,631
+   * - v1 (base)
+     - density 0.35
+     - +10.2
+     - 489
+     - 300
+     - 189
+   * - v2 (v1)
+     - cap of 30% at x 645 to 671 um, y 110 to 335 um
+     - -10.2
+     - 358
+     - 217
+     - 141
+   * - v3 (v2)
+     - SRAM channels 28 um
+     - +3.1
+     - 282
+     - 267
+     - 1
+   * - v4 (v3)
+     - east pins one track in ten
+     - -37.5
+     - 200
+     - 198
+     - 0
+   * - v5 (v3)
+     - density 0.30
+     - +2.8
+     - 273
+     - 269
+     - 2
+
+The flow takes v3 (commit 29c114e). The east pins stay on one track in
+eight, since one in ten cost 40 ps of placed slack for 69 overflows. What
+overflow is left lies at x 664 to 672 um and y 160 to 200 um, where the tx\_
+port registers (``u_merge.u_tx.out_word``) and the descriptor skid stand
+with their select logic (about 600 gates in 16 x 28 um); the cap does not
+reach cells that the port-register placement fixes there first.
+
+Not run
+=======
+
+The clock tree, the flow's global route and detailed routing on these
+variants; the flow's run on v3 and the new RTL follows in its own record.
