@@ -209,3 +209,23 @@ later columns stay empty until the first routed run.
      -
      - 38,193 cells before, 37,317 after
      - top-rtl-names.rst
+   * - Top placement trials: density 0.35, east band cap, SRAM channels 28 um
+     - flow 9d56c34 with each change, RTL 1f130cf
+     - detailed placement, trial global route
+     - +3.1 (v3)
+     - 0.0
+     - not run
+     - 2,275 to 282 (trial route, no tree)
+     - not run
+     -
+     - top-placement-density.rst
+   * - Top synthesis with ABC's delay script
+     - cf7ebf5
+     - detailed placement
+     - -2.1 (-76.9 with the other script)
+     - -0.003 (-24.3)
+     - not run
+     - not run
+     - not run
+     - cells 61,430 with 18,770 taps; cell area 12,696.4
+     - top-placement-density.rst

@@ -92,3 +92,20 @@ Not run
 
 The clock tree, the flow's global route and detailed routing on these
 variants; the flow's run on v3 and the new RTL follows in its own record.
+
+Synthesis script
+================
+
+On the RTL that masks the slices' constant outputs (commits 3939467 and
+bc17ec3) the flow's synthesis, placed with v3's settings, missed setup by
+76.9 ps at SS (TNS -24.3 ns). The worst paths ran from the descriptor
+entries' ``in_valid`` and ``hold_valid`` through 18 to 21 gates of the
+arbitration to ``desc_tdata`` and ``hold_data``, where the same placement
+on RTL 1f130cf had 15. With ``ABC_AREA = 1``, whose ABC script maps for
+delay, the placed top reads -2.1 ps (TNS -3.0 ps) for 38,949 synthesized
+cells against 37,317, and SLVT 7.4% of cells (commit cf7ebf5).
+
+.. code-block:: text
+
+   ABC_AREA 0   wns -76.9 ps   tns -24345.8 ps   cells 59,867
+   ABC_AREA 1   wns  -2.1 ps   tns     -3.0 ps   cells 61,430
