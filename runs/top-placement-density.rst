@@ -109,3 +109,44 @@ cells against 37,317, and SLVT 7.4% of cells (commit cf7ebf5).
 
    ABC_AREA 0   wns -76.9 ps   tns -24345.8 ps   cells 59,867
    ABC_AREA 1   wns  -2.1 ps   tns     -3.0 ps   cells 61,430
+
+Trial tree and route
+====================
+
+The same placement (cf7ebf5) was carried through the flow's tree, global
+route and detailed route while the slice's ECO ran, with the slice's early
+timing views (tree stage) in place of the final ones. Its slice master was
+the placed abstract, which has no M6 obstructions, so the top's wiring is
+free over the slices on M6 and the run is a congestion trial only. It was
+stopped while it wrote its database, and the top was then placed again on
+the final slice LEF.
+
+.. list-table:: Trial on the placed abstract
+   :header-rows: 1
+
+   * - Stage
+     - Setup at SS (ps)
+     - TNS (ns)
+     - Hold at FF (ps)
+     - Overflow or markers
+   * - Tree
+     - -100.1
+     - -42.2
+     - +2.4
+     - spread 175.9 ps, insertion 782.5 ps at SS
+   * - Global route
+     - -165.9
+     - -49.0
+     - -23.6
+     - 313 overflows (M6 306), against 5,653 on the first routed top
+   * - Detailed route
+     - not timed
+     -
+     -
+     - 19,618 markers after pass 0, none after pass 14 (32 min at 12 threads)
+
+The worst path at global route runs from ``u_timebase.time_us[12]`` to
+``u_intmod.gen_bank[0].u_slots.write_data[10]`` through 14 gates, with its
+launch clock at 692.0 ps and its capture clock at 563.2 ps: 129 ps of the
+166 ps miss is the tree's skew between the timebase and the moderation
+banks.
