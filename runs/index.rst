@@ -229,3 +229,13 @@ later columns stay empty until the first routed run.
      - not run
      - cells 61,430 with 18,770 taps; cell area 12,696.4
      - top-placement-density.rst
+   * - Slice rebuilt from clean, full sign-off run
+     - 9d56c34 (RTL 1f130cf)
+     - GDS, views, sign-off (FAIL: routing, lvs; open: slack, electrical, ir)
+     - -76.2
+     - -0.855
+     - -38.4 at FF
+     - none
+     - 113 router markers, 16 shorts
+     - cells 13,473.5; macros 5,969.0; 70,283 cells
+     - slice-rebuild.rst
