@@ -103,6 +103,36 @@ tapcell -distance 25 -halo_width_x $macro_halo -halo_width_y $macro_halo \
   -endcap_master  TAPCELL_ASAP7_75t_L
 
 # ------------------------------------------------------------------------------
+# Outer channels
+# ------------------------------------------------------------------------------
+# The channels between the slices and the north and south edges reach the
+# spine only across a slice, on the few tracks that its abstract leaves
+# open. Repair buffers on the south pins' nets stood in them, and their wires
+# across the slices held most of the global route's overflow, so these
+# channels take no cells, and lose the taps that would stand alone there.
+# The middle channel stays open.
+set core [$block getCoreArea]
+set slice_east [expr {$edge + $slice_width}]
+set core_low   [um [$core yMin]]
+set south_top  [expr {$core_low + [snap_down [expr {$edge - $core_low}] 0.27]}]
+set north_top  [expr {$core_low + [snap_up [expr {$north_y + $slice_height - $core_low}] 0.27]}]
+foreach {x0 y0 x1 y1} [list \
+  [um [$core xMin]] $core_low $slice_east $south_top \
+  $east_x $core_low [um [$core xMax]] $south_top \
+  [um [$core xMin]] $north_top $slice_east [um [$core yMax]] \
+  $east_x $north_top [um [$core xMax]] [um [$core yMax]]] {
+  lassign [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $dbu)}}] left bottom right top
+  odb::dbBlockage_create $block $left $bottom $right $top
+  foreach inst [$block getInsts] {
+    if {![string match TAPCELL* [[$inst getMaster] getName]]} continue
+    set box [$inst getBBox]
+    if {[$box xMin] >= $left && [$box xMax] <= $right && [$box yMin] >= $bottom && [$box yMax] <= $top} {
+      odb::dbInst_destroy $inst
+    }
+  }
+}
+
+# ------------------------------------------------------------------------------
 # Pins
 # ------------------------------------------------------------------------------
 # Each side takes its ports in declaration order, bits ascending, on the

@@ -131,13 +131,14 @@ proc make_caps {} {
     }]
     set blockage [odb::dbBlockage_create $block {*}$box]
     $blockage setMaxDensity $density
+    lappend ::cap_blockages $blockage
   }
 }
 
 proc drop_caps {} {
-  foreach blockage [[ord::get_db_block] getBlockages] {
-    if {[$blockage getMaxDensity] < 100} { odb::dbBlockage_destroy $blockage }
-  }
+  if {![info exists ::cap_blockages]} return
+  foreach blockage $::cap_blockages { odb::dbBlockage_destroy $blockage }
+  unset ::cap_blockages
 }
 
 # ------------------------------------------------------------------------------
