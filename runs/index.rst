@@ -239,3 +239,13 @@ later columns stay empty until the first routed run.
      - 113 router markers, 16 shorts
      - cells 13,473.5; macros 5,969.0; 70,283 cells
      - slice-rebuild.rst
+   * - Top rebuilt on the final slice views, routed, sign-off by groups
+     - flow cf7ebf5, RTL a96a712
+     - GDS (no ECO round); sign-off groups without drc
+     - -251.5
+     - -61.1
+     - -46.3 at FF
+     - 3,204
+     - none after pass 13
+     - cells 13,709.9; 69,692 cells
+     - top-rebuild.rst

@@ -88,3 +88,23 @@ database in four groups side by side (3 to 4 cores each):
    OPEN  slack       setup/func/SS -0.25146 ns, hold/func/FF -0.046336 ns
    OPEN  electrical  slew/func/SS 1025 pins over; port_buffers 24 scan ports
    FAIL  power       only on its pending row, which no longer fails
+   PASS  gatesim (24 of 24), exceptions, sdc
+   FAIL  constrained  only on its pending row, which no longer fails
+   OPEN  clocks      port_skew/func/SS 110.4 ps at u_intmod.u_events.skid_valid (4 of 3,470 port registers over)
+   OPEN  lvs         4 shorts: net4584 to net4686, net4586 to net4688, and two more
+
+The project's scripts on the same database: the scan shift simulation
+passes on all 33 chains over the final slice (3,618 cycles), the Vt mix
+passes (SLVT 7.15% of cells), and the conformance report fails on 451 clock
+trunk nets with segments below M6 (clk on M3 by the south pins); reserved
+tracks and padding are clean. Flat timing and the gate-level reset
+simulation were not run on the rebuilt pair, and neither was drc.
+
+Not run or not finished
+=======================
+
+- drc: left out, about three hours on this die.
+- routing and ir: still running when this record was written; their
+  pending rows keep the first routed top's figures.
+- An ECO round on the routed database, and a route of the floorplan with
+  the outer channels kept empty (commit b9fa889).
