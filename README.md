@@ -41,8 +41,12 @@ between the moderation SRAMs (runs/top-placement-density.rst). Its global
 route had 3,204 overflows against 5,653 on the first routed top, and its
 detailed route ended clean after pass 13 (no router marker, against 16,046
 before). Setup is -251.5 ps at SS after the finish stage, with no ECO
-round; hold is -55.7 ps at SS and -46.3 ps at FF. On this top the rtl,
-crossings, equiv, structure and size checks pass. The remaining
+round; hold is -55.7 ps at SS and -46.3 ps at FF. Sign-off checks run on
+it by groups pass rtl, crossings, equiv, structure, size, gatesim, power,
+constrained, sdc, exceptions, placement, grid, macros, parasitics and
+corners; lvs finds 4 shorts (374 before), and slack, clocks and electrical
+stay open. The project's scan shift simulation passes on every chain of
+both final databases (8 in the slice, 33 at the top). The remaining
 overflow lay over the east slices, from repair buffers of the south pins'
 nets in the outer channels; the floorplan now keeps those channels empty,
 and a trial global route of the placed top then reads no overflow (commit
