@@ -92,6 +92,7 @@ database in four groups side by side (3 to 4 cores each):
    FAIL  constrained  only on its pending row, which no longer fails
    OPEN  clocks      port_skew/func/SS 110.4 ps at u_intmod.u_events.skid_valid (4 of 3,470 port registers over)
    OPEN  lvs         4 shorts: net4584 to net4686, net4586 to net4688, and two more
+   OPEN  ir          drop/VDD 3.1149 % at u_slice0, drop/VSS 2.7094 % at u_slice1 (at most 2.5), power 269.58 mW
 
 The project's scripts on the same database: the scan shift simulation
 passes on all 33 chains over the final slice (3,618 cycles), the Vt mix
@@ -104,7 +105,7 @@ Not run or not finished
 =======================
 
 - drc: left out, about three hours on this die.
-- routing and ir: still running when this record was written; their
-  pending rows keep the first routed top's figures.
+- routing: still running when this record was written; its pending row
+  keeps the first routed top's figures.
 - An ECO round on the routed database, and a route of the floorplan with
   the outer channels kept empty (commit b9fa889).
