@@ -44,8 +44,8 @@ before). Setup is -251.5 ps at SS after the finish stage, with no ECO
 round; hold is -55.7 ps at SS and -46.3 ps at FF. Sign-off checks run on
 it by groups pass rtl, crossings, equiv, structure, size, gatesim, power,
 constrained, sdc, exceptions, placement, grid, macros, parasitics and
-corners; lvs finds 4 shorts (374 before), and slack, clocks and electrical
-stay open. The project's scan shift simulation passes on every chain of
+corners; lvs finds 4 shorts (374 before), static IR drop is 3.11% on VDD
+against 2.5% at 269.6 mW, and slack, clocks and electrical stay open. The project's scan shift simulation passes on every chain of
 both final databases (8 in the slice, 33 at the top). The remaining
 overflow lay over the east slices, from repair buffers of the south pins'
 nets in the outer channels; the floorplan now keeps those channels empty,
@@ -78,7 +78,7 @@ change. The bench figures are on RTL a96a712.
 | Coverage | 90% of lines and branches | passes at both levels | `make test` | met |
 | Clock skew, insertion delay | 100 ps, 600 ps | rebuilt slice: 119.2 ps spread, 551.4 ps insertion at SS; rebuilt top: 181.5 ps spread, 830.1 ps insertion at SS (its registers, slices included through their views); flat across both levels not run on the rebuilds (first routed pair: 409.6 ps skew, 865.8 ps insertion at SS) | slice-rebuild.rst, top-rebuild.rst, top-route.rst | open |
 | Routing | no router marker, reserved tracks free | rebuilt slice: 113 markers after the ECO's reroute, in one patch by the in_data pins; rebuilt top: none after pass 13 (global route 3,204 overflows, none in a trial with the outer channels kept empty) | slice-rebuild.rst, top-rebuild.rst | open |
-| Hold at FF, IR drop, DRC, LVS, conformance | per the limits | rebuilt slice: drc passes, lvs 16 shorts; setup -76.2 ps at SS, hold -38.4 ps at FF; 247 pins over the slew limit at SS; IR drop 0.552% on VDD against 0.5%; conformance fails on 612 clock trunk nets with M2 to M4 segments, reserved tracks and padding clean; rebuilt top, no ECO round: setup -251.5 ps at SS, hold -56.7 ps at SS and -46.3 ps at FF, 1,025 pins over the slew limit at SS, conformance 451 trunk nets, reserved tracks and padding clean, drc not run | slice-rebuild.rst, top-rebuild.rst | open |
+| Hold at FF, IR drop, DRC, LVS, conformance | per the limits | rebuilt slice: drc passes, lvs 16 shorts; setup -76.2 ps at SS, hold -38.4 ps at FF; 247 pins over the slew limit at SS; IR drop 0.552% on VDD against 0.5%; conformance fails on 612 clock trunk nets with M2 to M4 segments, reserved tracks and padding clean; rebuilt top, no ECO round: setup -251.5 ps at SS, hold -56.7 ps at SS and -46.3 ps at FF, 1,025 pins over the slew limit at SS, conformance 451 trunk nets, reserved tracks and padding clean, IR drop 3.11% on VDD and 2.71% on VSS against 2.5%, lvs 4 shorts, drc not run | slice-rebuild.rst, top-rebuild.rst | open |
 
 The cell counts are far above the plan's estimate because the estimate left
 out the slice's queue storage (about 19,000 flip-flops in the input and output
