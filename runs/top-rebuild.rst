@@ -84,6 +84,7 @@ database in four groups side by side (3 to 4 cores each):
    PASS  size, structure, equiv                 logic group
    FAIL  rtl, crossings    only on their pending rows, which no longer fail
    PASS  placement, grid, macros                layout group
+   PASS  routing     all rules but its pending row (reserved tracks free, no open or short in the database), 2,141 s
    PASS  parasitics, corners                    timing group
    OPEN  slack       setup/func/SS -0.25146 ns, hold/func/FF -0.046336 ns
    OPEN  electrical  slew/func/SS 1025 pins over; port_buffers 24 scan ports
@@ -105,7 +106,5 @@ Not run or not finished
 =======================
 
 - drc: left out, about three hours on this die.
-- routing: still running when this record was written; its pending row
-  keeps the first routed top's figures.
 - An ECO round on the routed database, and a route of the floorplan with
   the outer channels kept empty (commit b9fa889).

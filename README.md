@@ -42,7 +42,7 @@ route had 3,204 overflows against 5,653 on the first routed top, and its
 detailed route ended clean after pass 13 (no router marker, against 16,046
 before). Setup is -251.5 ps at SS after the finish stage, with no ECO
 round; hold is -55.7 ps at SS and -46.3 ps at FF. Sign-off checks run on
-it by groups pass rtl, crossings, equiv, structure, size, gatesim, power,
+it by groups pass routing, rtl, crossings, equiv, structure, size, gatesim, power,
 constrained, sdc, exceptions, placement, grid, macros, parasitics and
 corners; lvs finds 4 shorts (374 before), static IR drop is 3.11% on VDD
 against 2.5% at 269.6 mW, and slack, clocks and electrical stay open. The project's scan shift simulation passes on every chain of
@@ -77,7 +77,7 @@ change. The bench figures are on RTL a96a712.
 | Mutants | 85% of 30, 70% of 20 in control | top 30/30 and 20/20, slice 30/30 and 17/20 (commit 263a66b); both pass again on RTL 1f130cf, the slice in its second full run | mutants-yosys.rst, slice-eco.rst | met |
 | Coverage | 90% of lines and branches | passes at both levels | `make test` | met |
 | Clock skew, insertion delay | 100 ps, 600 ps | rebuilt slice: 119.2 ps spread, 551.4 ps insertion at SS; rebuilt top: 181.5 ps spread, 830.1 ps insertion at SS (its registers, slices included through their views); flat across both levels not run on the rebuilds (first routed pair: 409.6 ps skew, 865.8 ps insertion at SS) | slice-rebuild.rst, top-rebuild.rst, top-route.rst | open |
-| Routing | no router marker, reserved tracks free | rebuilt slice: 113 markers after the ECO's reroute, in one patch by the in_data pins; rebuilt top: none after pass 13 (global route 3,204 overflows, none in a trial with the outer channels kept empty) | slice-rebuild.rst, top-rebuild.rst | open |
+| Routing | no router marker, reserved tracks free | rebuilt slice: 113 markers after the ECO's reroute, in one patch by the in_data pins; rebuilt top: none after pass 13, and sign-off's routing check passes (global route 3,204 overflows, none in a trial with the outer channels kept empty) | slice-rebuild.rst, top-rebuild.rst | slice open; top met |
 | Hold at FF, IR drop, DRC, LVS, conformance | per the limits | rebuilt slice: drc passes, lvs 16 shorts; setup -76.2 ps at SS, hold -38.4 ps at FF; 247 pins over the slew limit at SS; IR drop 0.552% on VDD against 0.5%; conformance fails on 612 clock trunk nets with M2 to M4 segments, reserved tracks and padding clean; rebuilt top, no ECO round: setup -251.5 ps at SS, hold -56.7 ps at SS and -46.3 ps at FF, 1,025 pins over the slew limit at SS, conformance 451 trunk nets, reserved tracks and padding clean, IR drop 3.11% on VDD and 2.71% on VSS against 2.5%, lvs 4 shorts, drc not run | slice-rebuild.rst, top-rebuild.rst | open |
 
 The cell counts are far above the plan's estimate because the estimate left
