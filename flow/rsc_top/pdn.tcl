@@ -17,7 +17,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ------------------------------------------------------------------------------
 # Core grid
 # ------------------------------------------------------------------------------
-# M8 and M9 carry the mesh. M5 straps collect the rails, and each crossing
+# M8 and M9 carry the mesh, M8 at half the M9 pitch. M5 straps collect the rails, and each crossing
 # with M8 gets one stack whose M6 and M7 landings sit on routing tracks, which
 # leaves out the reserved M7 tracks. An M8 strap is centred on a reserved M6
 # track of the slices, so the landings over a slice take only free tracks.
@@ -28,7 +28,7 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer $strap_layer -width $strap_width -spacing $strap_spacing \
   -pitch $strap_pitch -offset $strap_offset -starts_with POWER
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing \
-  -pitch $mesh_pitch -offset $mesh_offset -starts_with POWER
+  -pitch $m8_pitch -offset $m8_offset -starts_with POWER
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing \
   -pitch $mesh_pitch -offset [expr {$mesh_pitch / 2}] -starts_with POWER
 add_pdn_connect -grid core -layers {M1 M2}

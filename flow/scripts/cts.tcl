@@ -172,6 +172,99 @@ proc update_timing {} {
 }
 
 # ------------------------------------------------------------------------------
+# Gated branches evened out
+# ------------------------------------------------------------------------------
+# The tree builder builds each clock gate's subtree on its own and balances
+# the gates against the free registers only coarsely. On the first rebuilt
+# top the gates' register groups arrived at means from 659 to 767 ps at SS
+# against 736 ps for the free registers, which was most of the tree's
+# 174 ps spread. Where gate_balance is set, each gate whose registers arrive
+# early by more than half a buffer delay against the median register gets
+# buffers ahead of its clock input, as many as the measured buffer delay
+# calls for, and the count is corrected once after timing again. A gate
+# whose registers are late is left alone: that would take a new tap higher
+# up the tree.
+proc register_clock_pins {} {
+  set pins {}
+  foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+    set master [[ord::get_db] findMaster [get_property [get_cells -of_objects $pin] ref_name]]
+    if {![$master isBlock] && [$master getName] ni $::macro_names} { lappend pins $pin }
+  }
+  return $pins
+}
+
+# Register clock pins behind a clock gate, through buffers and inverters
+proc gated_registers {gate} {
+  set pins {}
+  set queue [list [[pin_of $gate 1] getNet]]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {![$master isBlock] && [regexp {^(BUF|INV)} [$master getName]]} {
+        lappend queue [[pin_of $inst 1] getNet]
+      } elseif {![regexp {^ICG} [$master getName]]} {
+        lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+  }
+  return $pins
+}
+
+proc clock_input {gate} {
+  foreach iterm [$gate getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "CLOCK"} { return $iterm }
+  }
+  foreach iterm [$gate getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} { return $iterm }
+  }
+  error "cts: [$gate getName] has no clock input"
+}
+
+if {[info exists gate_balance] && $gate_balance} {
+  update_timing
+  set gates {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^ICG} [[$inst getMaster] getName]]} { lappend gates $inst }
+  }
+  set master [[ord::get_db] findMaster $gate_balance_buffer]
+  set added 0
+  for {set round 0} {$round < 2} {incr round} {
+    set arrivals [lsort -real [lmap pin [register_clock_pins] { clock_arrival $pin slow }]]
+    set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+    set moved 0
+    foreach gate $gates {
+      set sinks [gated_registers $gate]
+      if {![llength $sinks]} continue
+      set early [expr {$median - [mean_arrival $sinks slow]}]
+      set extra [expr {int(floor($early / $gate_balance_delay + 0.5))}]
+      if {$extra <= 0} continue
+      set clock_pin [clock_input $gate]
+      set net [$clock_pin getNet]
+      $clock_pin disconnect
+      set location [$gate getLocation]
+      for {set hop 0} {$hop < $extra} {incr hop} {
+        set buffer [add_buffer $master gate_delay_${added} $location]
+        [pin_of $buffer 0] connect $net
+        set net [odb::dbNet_create $block gate_delay_net_${added}]
+        $net setSigType CLOCK
+        [pin_of $buffer 1] connect $net
+        incr added
+      }
+      $clock_pin connect $net
+      incr moved
+    }
+    update_timing
+    puts [format "cts: gate balance round %d: median %.1f ps, %d gates delayed, %d buffers in all" \
+      $round $median $moved $added]
+    if {!$moved} break
+  }
+}
+
+# ------------------------------------------------------------------------------
 # Block clock pins on a branch of their own
 # ------------------------------------------------------------------------------
 # A hardened block clocks its registers later than its clock pin by the
