@@ -60,6 +60,13 @@ set mesh_width       1.600
 set mesh_spacing     0.448
 set mesh_pitch       10.240
 set mesh_offset      5.168
+# M8 runs at half the M9 pitch. Sign-off's drop analysis feeds each slice at
+# its pins' middle, and each M8 crossing with a slice strap is one single-cut
+# stack (about 28 ohm from M5 to M8): at 10.24 um the slices read 21.8 mV
+# with only the macros drawing current, at 5.12 um 15.0 mV, the stacks
+# beside the middle sharing the current (runs/top-power-grid.rst).
+set m8_pitch         5.120
+set m8_offset        0.048
 
 # ------------------------------------------------------------------------------
 # Scan
@@ -88,6 +95,11 @@ set place_density_caps {645 110 671 335 30}
 # output logic crowded the east edge (8,712 global-route overflows there);
 # here the total falls to 5,653, 622 of them by that edge.
 set place_regions    {merge {u_merge.* u_config.* merge_rst_n* config_rst_n*} {0.80 0.26 1.0 0.74}}
+# The merge unit's registers that drive the slices' tx_grant, tx_stop and
+# desc_credit pins stay out of the region: in it, the wire from the east
+# region to slice 2's desc_credit pin took 505 ps after the tree, and the
+# path missed by 182.6 ps at SS (runs/top-rebuild-2.rst).
+set place_region_free {u_merge.u_desc.sl_desc_credit* u_merge.u_tx.sl_tx_stop* u_merge.u_tx.sl_tx_grant*}
 
 # ------------------------------------------------------------------------------
 # Clock tree
@@ -113,6 +125,12 @@ set scan_branch_penalty 20
 # to the slices, so each starts from its port.
 set scan_chain_start    port
 set block_clock_hop     120.0
+# Clock gates whose registers arrive early against the median register get
+# gate_balance_buffer cells ahead of their clock input, one for each
+# gate_balance_delay (ps at SS) of the gap (cts.tcl).
+set gate_balance        1
+set gate_balance_buffer BUFx12_ASAP7_75t_L
+set gate_balance_delay  28.0
 # With double spacing on the trunk, the top's global route overflowed around
 # the merge region and went on dropping the rule from three to five trunk
 # nets a round (seven rounds in 40 minutes) without clearing it, so the
