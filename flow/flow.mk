@@ -104,7 +104,10 @@ build/$(1)/routed.odb: build/$(1)/global_route.odb flow/scripts/route.tcl flow/s
 build/$(1)/eco.odb: build/$(1)/routed.odb flow/scripts/eco.tcl flow/scripts/extract.tcl flow/scripts/reserved_tracks.tcl
 	$$(call run_stage,$(1),eco,flow/scripts/eco.tcl,$(FLOW_THREADS))
 
-build/$(1)/final.odb: build/$(1)/eco.odb flow/scripts/finish.tcl
+build/$(1)/patch.odb: build/$(1)/eco.odb flow/scripts/patch.tcl
+	$$(call run_stage,$(1),patch,flow/scripts/patch.tcl,$(FLOW_THREADS))
+
+build/$(1)/final.odb: build/$(1)/patch.odb flow/scripts/finish.tcl
 	$$(call run_stage,$(1),finish,flow/scripts/finish.tcl,$(FLOW_THREADS))
 
 build/$(1)/final.gds: build/$(1)/final.odb flow/scripts/stream.py
@@ -138,6 +141,7 @@ $(1)-cts:       build/$(1)/cts.odb
 $(1)-global-route: build/$(1)/global_route.odb
 $(1)-route:     build/$(1)/routed.odb
 $(1)-eco:       build/$(1)/eco.odb
+$(1)-patch:     build/$(1)/patch.odb
 $(1)-final:     build/$(1)/final.odb
 $(1)-gds:       build/$(1)/final.gds
 $(1)-views:     build/$(1)/views.stamp build/$(1)/final.gds
@@ -146,7 +150,7 @@ $(1)-check: build/$(1)/$$(CHECK_STAGE).odb
 	@grep "^check_floorplan" build/$(1)/logs/check_floorplan.log
 
 .PHONY: $(1)-synth $(1)-floorplan $(1)-scan $(1)-pdn $(1)-global $(1)-place $(1)-report $(1)-image $(1)-check
-.PHONY: $(1)-cts $(1)-global-route $(1)-route $(1)-eco $(1)-final $(1)-gds $(1)-views $(1)-routed-image
+.PHONY: $(1)-cts $(1)-global-route $(1)-route $(1)-eco $(1)-patch $(1)-final $(1)-gds $(1)-views $(1)-routed-image
 endef
 
 VIEWS := lef slow fast typical

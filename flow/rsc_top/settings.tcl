@@ -95,11 +95,6 @@ set place_density_caps {645 110 671 335 30}
 # output logic crowded the east edge (8,712 global-route overflows there);
 # here the total falls to 5,653, 622 of them by that edge.
 set place_regions    {merge {u_merge.* u_config.* merge_rst_n* config_rst_n*} {0.80 0.26 1.0 0.74}}
-# The merge unit's registers that drive the slices' tx_grant, tx_stop and
-# desc_credit pins stay out of the region: in it, the wire from the east
-# region to slice 2's desc_credit pin took 505 ps after the tree, and the
-# path missed by 182.6 ps at SS (runs/top-rebuild-2.rst).
-set place_region_free {u_merge.u_desc.sl_desc_credit* u_merge.u_tx.sl_tx_stop* u_merge.u_tx.sl_tx_grant*}
 
 # ------------------------------------------------------------------------------
 # Clock tree

@@ -49,17 +49,6 @@ proc region_cone {inst} {
   return [expr {$loads > 0}]
 }
 
-# Registers named in place_region_free stay out of every region though
-# their unit's pattern matches: they drive the slices' pins from across the
-# die, and placed free they can sit between their logic and the pin.
-proc region_free {inst} {
-  if {![info exists ::place_region_free]} { return 0 }
-  foreach pattern $::place_region_free {
-    if {[string match $pattern [$inst getName]]} { return 1 }
-  }
-  return 0
-}
-
 proc make_regions {skip} {
   set block [ord::get_db_block]
   set core  [$block getCoreArea]
@@ -92,7 +81,7 @@ proc make_regions {skip} {
     set registers 0
     set ::cone_member {}
     foreach inst [$block getInsts] {
-      if {[dict exists $skip $inst] || [region_free $inst]} continue
+      if {[dict exists $skip $inst]} continue
       foreach pattern $patterns {
         if {[string match $pattern [$inst getName]]} {
           $group addInst $inst
