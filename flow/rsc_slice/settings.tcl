@@ -138,14 +138,3 @@ set route_setup_repair  1
 set decap_cells         {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1}
 set filler_cells        {FILLER FILLERxp5}
 
-# ------------------------------------------------------------------------------
-# Patch of crowded windows after the ECO (patch.tcl)
-# ------------------------------------------------------------------------------
-# The rebuilt slice's ECO route left 113 markers, all in a 5 x 10 um patch
-# by the in_data pins, where the port registers and their hold buffers
-# filled 89% of the rows. The cells touching a window around it get
-# patch_padding sites on each side and move at most patch_displacement
-# (um, x and y) to legal places.
-set patch_windows       {{190 0 216 20}}
-set patch_padding       1
-set patch_displacement  {40 20}
