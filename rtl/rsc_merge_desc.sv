@@ -40,9 +40,6 @@ module rsc_merge_desc
   localparam int         CTX_W     = SLOT_W - 2;
   localparam int         SLICE_BIT = DSC_SLOT + CTX_W;
 
-  logic [SOURCES-1:0] cand_ready;
-  logic [SOURCES-1:0] cand_taken;
-  logic [DESC_W-1:0]  cand_data [SOURCES];
   logic [SOURCES-1:0] win;
   logic               found;
   logic               out_valid;
@@ -54,130 +51,140 @@ module rsc_merge_desc
   logic               out_match;
   logic               skid_match;
   logic [2:0]         slice_need [SLICES];
-  logic [SOURCES-1:0] win_ready;
-  logic [SOURCES-1:0] win_taken;
+  logic [SLICES-1:0]  head_ready;
+  logic [SLICES-1:0]  head_near;
+  logic [DESC_W-1:0]  head_data [SLICES];
 
   function automatic logic is_flush_of(logic [DESC_W-1:0] data, logic [CTX_W-1:0] slot);
     return (data[DSC_KIND +: 4] == DESC_FLUSH) & (data[DSC_SLOT +: CTX_W] == slot);
   endfunction
 
   // ---------------------------------------------------------------------------
-  // Slice entries, pin register and hold entry
+  // Slice entries
   // ---------------------------------------------------------------------------
-  // A slice sends a descriptor after the last beats of the packets it covers,
-  // so those beats are among the ones of that slice that the tx_ side holds
-  // when the descriptor arrives. Each entry counts them down as they leave,
-  // and the descriptor can win once none is left, counting one that is
-  // accepted in the same cycle. tx_tready only selects between values worked
-  // out for both of its levels, because it arrives late in the cycle.
+  // Each slice has two entries, written in turn straight from its pins and
+  // read in turn, so a descriptor never moves between registers and the
+  // arbitration never reaches a data enable. A slice sends a descriptor after
+  // the last beats of the packets it covers, so those beats are among the
+  // ones of that slice that the tx_ side holds when the descriptor arrives.
+  // Each entry counts them down as they leave, and the descriptor can win
+  // once none is left, counting one that is accepted in the same cycle.
   for (genvar i = 0; i < SLICES; i++) begin : gen_slice
-    logic              in_valid;
-    logic              in_clk;
-    logic [DESC_W-1:0] in_data;
-    logic [HELD_W-1:0] in_wait;
-    logic              hold_valid;
-    logic              hold_clk;
-    logic [DESC_W-1:0] hold_data;
-    logic [HELD_W-1:0] hold_wait;
-    logic              move;
-    logic [DESC_W-1:0] slice_data;
-    logic              taken;
-    logic [HELD_W-1:0] arrive_wait;
-    logic [HELD_W-1:0] in_left;
-    logic [HELD_W-1:0] hold_left;
-    logic [HELD_W-1:0] head_wait;
-    logic              present;
-    logic              out_mine;
-    logic              skid_mine;
-    logic              in_match;
-    logic              hold_match;
-    logic [HELD_W-1:0] held_less;
-    logic [HELD_W-1:0] in_less;
-    logic [HELD_W-1:0] hold_less;
-    logic              move_ready;
-    logic              move_taken;
+    logic [1:0]             entry_valid;
+    logic [1:0][DESC_W-1:0] entry_data;
+    logic [1:0][HELD_W-1:0] entry_wait;
+    logic [1:0][HELD_W-1:0] entry_left;
+    logic [1:0]             entry_write;
+    logic [1:0]             entry_match;
+    logic [1:0]             left_ready;
+    logic [1:0]             left_near;
+    logic                   write_ptr;
+    logic                   read_ptr;
+    logic                   ready;
+    logic                   near;
+    logic                   taken;
+    logic [HELD_W-1:0]      arrive_wait;
+    logic                   arrive_ready;
+    logic                   arrive_near;
+    logic                   stay_ready;
+    logic                   stay_near;
+    logic                   next_ready;
+    logic                   next_near;
+    logic                   out_mine;
+    logic                   skid_mine;
+    logic                   second_match;
+    logic [DESC_W-1:0]      slice_data;
 
-    // The pin entry moves to the hold entry unless it leaves at once, so it
-    // is free for the next arrival whenever the slice still has a credit.
-    assign move_ready = in_valid & (hold_valid ? win_ready[i] : ~win_ready[i]);
-    assign move_taken = in_valid & (hold_valid ? win_taken[i] : ~win_taken[i]);
-    assign move       = tx_tready ? move_taken : move_ready;
+    for (genvar k = 0; k < 2; k++) begin : gen_entry
+      logic              entry_clk;
+      logic [DESC_W-1:0] stored;
 
-    rsc_clock_gate u_in_gate (
-      .clk     (clk),
-      .en      (sl_desc_valid[i]),
-      .test_en (test_en),
-      .gclk    (in_clk)
-    );
+      assign entry_write[k] = sl_desc_valid[i] & (write_ptr == 1'(k));
 
-    always_ff @(posedge in_clk)
-      in_data <= sl_desc_data[i*DESC_W +: DESC_W];
+      rsc_clock_gate u_gate (
+        .clk     (clk),
+        .en      (entry_write[k]),
+        .test_en (test_en),
+        .gclk    (entry_clk)
+      );
 
-    // The hold entry's gate opens on the registered in_valid, without which
-    // nothing moves, and move, which carries tx_tready and the arbitration,
-    // only selects the data at the registers' own clock.
-    rsc_clock_gate u_hold_gate (
-      .clk     (clk),
-      .en      (in_valid),
-      .test_en (test_en),
-      .gclk    (hold_clk)
-    );
+      always_ff @(posedge entry_clk)
+        stored <= sl_desc_data[i*DESC_W +: DESC_W];
 
-    always_ff @(posedge hold_clk)
-      hold_data <= move ? in_data : hold_data;
-
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        in_valid   <= 1'b0;
-        hold_valid <= 1'b0;
-      end else begin
-        in_valid   <= sl_desc_valid[i] | (in_valid & hold_valid & ~win[i]);
-        hold_valid <= (hold_valid & ~win[i]) | move;
-      end
+      assign entry_data[k] = stored;
     end
 
     // beat counts with and without this slice's beat on tx_ taken
     always_comb begin
       taken       = tx_tready & beat_slice[i];
-      held_less   = held_stay[i*HELD_W +: HELD_W] - HELD_W'(1);
-      in_less     = in_wait - HELD_W'(in_wait != '0);
-      hold_less   = hold_wait - HELD_W'(hold_wait != '0);
-      arrive_wait = taken ? held_less : held_stay[i*HELD_W +: HELD_W];
-      in_left     = taken ? in_less : in_wait;
-      hold_left   = taken ? hold_less : hold_wait;
+      arrive_wait = taken ? held_stay[i*HELD_W +: HELD_W] - HELD_W'(1) : held_stay[i*HELD_W +: HELD_W];
+      for (int k = 0; k < 2; k++)
+        entry_left[k] = taken ? entry_wait[k] - HELD_W'(entry_wait[k] != '0) : entry_wait[k];
+    end
+
+    // The head's ready and near flags are registered. Next cycle's head is
+    // the same entry or, when it wins, the other one or a new arrival; both
+    // cases are worked out here and the win picks one at the end.
+    always_comb begin
+      arrive_ready = taken ? (held_stay[i*HELD_W +: HELD_W] == HELD_W'(1)) : (held_stay[i*HELD_W +: HELD_W] == '0);
+      arrive_near  = taken ? (held_stay[i*HELD_W +: HELD_W] == HELD_W'(2)) : (held_stay[i*HELD_W +: HELD_W] == HELD_W'(1));
+      for (int k = 0; k < 2; k++) begin
+        left_ready[k] = taken ? (entry_wait[k] <= HELD_W'(1)) : (entry_wait[k] == '0);
+        left_near[k]  = taken ? (entry_wait[k] == HELD_W'(2)) : (entry_wait[k] == HELD_W'(1));
+      end
+      stay_ready = entry_valid[read_ptr] ? left_ready[read_ptr] : sl_desc_valid[i] & arrive_ready;
+      stay_near  = entry_valid[read_ptr] ? left_near[read_ptr] : sl_desc_valid[i] & arrive_near;
+      next_ready = entry_valid[~read_ptr] ? left_ready[~read_ptr] : sl_desc_valid[i] & arrive_ready;
+      next_near  = entry_valid[~read_ptr] ? left_near[~read_ptr] : sl_desc_valid[i] & arrive_near;
     end
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        in_wait   <= '0;
-        hold_wait <= '0;
+        entry_valid <= '0;
+        entry_wait  <= '0;
+        write_ptr   <= 1'b0;
+        read_ptr    <= 1'b0;
+        ready       <= 1'b0;
+        near        <= 1'b0;
       end else begin
-        in_wait   <= sl_desc_valid[i] ? arrive_wait : in_left;
-        hold_wait <= move ? in_left : hold_left;
+        for (int k = 0; k < 2; k++) begin
+          entry_valid[k] <= entry_write[k] | (entry_valid[k] & ~(win[i] & (read_ptr == 1'(k))));
+          entry_wait[k]  <= entry_write[k] ? arrive_wait : entry_left[k];
+        end
+        write_ptr <= write_ptr ^ sl_desc_valid[i];
+        read_ptr  <= read_ptr ^ win[i];
+        ready     <= win[i] ? next_ready : stay_ready;
+        near      <= win[i] ? next_near : stay_near;
+      end
+    end
+
+    // Simulation only: the flags must match the head entry's count.
+    always_ff @(posedge clk) begin
+      if (rst_n) begin
+        assert (ready == (entry_valid[read_ptr] & (entry_wait[read_ptr] == '0)));
+        assert (near == (entry_valid[read_ptr] & (entry_wait[read_ptr] == HELD_W'(1))));
       end
     end
 
     always_comb begin
-      slice_data = hold_valid ? hold_data : in_data;
+      slice_data = entry_data[read_ptr];
       slice_data[SLICE_BIT +: 2] = slice_data[SLICE_BIT +: 2] | 2'(i);
     end
 
-    // ready now, or once the one beat left is taken in this cycle
-    assign head_wait     = hold_valid ? hold_wait : in_wait;
-    assign present       = (hold_valid | in_valid) & ~cmp_hold;
-    assign cand_ready[i] = present & (head_wait == '0);
-    assign cand_taken[i] = present & (head_wait == HELD_W'(1)) & beat_slice[i];
-    assign cand_data[i]  = slice_data;
+    assign head_ready[i] = ready;
+    assign head_near[i]  = near;
+    assign head_data[i]  = slice_data;
 
     // descriptors of this slice up to the last flush of the landing slot
     always_comb begin
-      out_mine   = out_valid & (out_source == 3'(i));
-      skid_mine  = skid_valid & (skid_source == 3'(i));
-      in_match   = in_valid & is_flush_of(in_data, land_slot);
-      hold_match = hold_valid & is_flush_of(hold_data, land_slot);
-      if (in_match)
-        slice_need[i] = 3'(out_mine) + 3'(skid_mine) + 3'(hold_valid) + 3'd1;
-      else if (hold_match)
+      out_mine  = out_valid & (out_source == 3'(i));
+      skid_mine = skid_valid & (skid_source == 3'(i));
+      for (int k = 0; k < 2; k++)
+        entry_match[k] = entry_valid[k] & is_flush_of(entry_data[k], land_slot);
+      second_match = entry_match[~read_ptr];
+      if (second_match)
+        slice_need[i] = 3'(out_mine) + 3'(skid_mine) + 3'd2;
+      else if (entry_match[read_ptr])
         slice_need[i] = 3'(out_mine) + 3'(skid_mine) + 3'd1;
       else if (skid_mine & skid_match)
         slice_need[i] = 3'(out_mine) + 3'd1;
@@ -188,15 +195,11 @@ module rsc_merge_desc
     end
   end
 
-  assign cand_ready[SLICES] = cans_valid;
-  assign cand_taken[SLICES] = 1'b0;
-  assign cand_data[SLICES]  = cans_data;
-
   // ---------------------------------------------------------------------------
   // Flushes ahead of a landing open packet
   // ---------------------------------------------------------------------------
   // A slice's descriptors in the merge leave in the order port register, skid
-  // entry, hold entry, pin entry. The landing first beat of an open packet
+  // entry, head entry, second entry. The landing first beat of an open packet
   // waits for the last flush of its own slot among them.
   always_comb begin
     out_match  = out_valid & is_flush_of(out_data, land_slot);
@@ -210,33 +213,49 @@ module rsc_merge_desc
   // ---------------------------------------------------------------------------
   // Round robin over the slices and the answers
   // ---------------------------------------------------------------------------
-  // The arbitration is decided for both levels of tx_tready. With the beat
-  // taken, only the slice whose beat is on tx_ can join, so the winner is
-  // either the same or that slice, whose descriptor is selected apart.
-  logic [2:0]        last_source;
-  logic [2:0]        source_ready;
-  logic [2:0]        source_taken;
-  logic              taken_wins;
-  logic              use_taken;
-  logic [DESC_W-1:0] data_ready;
-  logic [DESC_W-1:0] data_taken;
-  logic [DESC_W-1:0] win_data;
-  logic [2:0]        win_source;
+  // The order is kept as a registered matrix of which source comes before
+  // which, so a winner is one gate row behind its candidates. cmp_hold comes
+  // from the far side of the spine, so it only masks the winners: it removes
+  // every slice, which leaves the answers alone. The arbitration is decided
+  // for both levels of tx_tready. With the beat taken, only the slice whose
+  // beat is on tx_ can join, so the winner is either the same or that slice,
+  // whose descriptor is selected apart.
+  logic [SOURCES-1:0][SOURCES-1:0] ahead;
+  logic [SOURCES-1:0] cand_ready;
+  logic [SOURCES-1:0] cand_taken;
+  logic [SOURCES-1:0] pick_ready;
+  logic [SOURCES-1:0] pick_taken;
+  logic [SOURCES-1:0] win_ready;
+  logic [SOURCES-1:0] win_taken;
+  logic [SLICES-1:0]  near_taken;
+  logic               found_ready;
+  logic               found_taken;
+  logic [2:0]         source_ready;
+  logic [2:0]         source_taken;
+  logic               taken_wins;
+  logic               use_taken;
+  logic [DESC_W-1:0]  data_ready;
+  logic [DESC_W-1:0]  data_taken;
+  logic [DESC_W-1:0]  win_data;
+  logic [2:0]         win_source;
 
-  function automatic logic [SOURCES-1:0] round_robin(logic [SOURCES-1:0] cand, logic [2:0] last);
-    logic [2:0]         index;
-    logic               done;
+  // ahead[i][j]: source j comes before source i when the rotation starts
+  // after the one-hot last winner
+  function automatic logic [SOURCES-1:0][SOURCES-1:0] order_after(logic [SOURCES-1:0] last);
+    logic [SOURCES-1:0][SOURCES-1:0] order;
+    order = '0;
+    for (int i = 0; i < SOURCES; i++)
+      for (int j = 0; j < SOURCES; j++)
+        for (int d = 0; d < SOURCES; d++)
+          if (d < (j - i + SOURCES) % SOURCES)
+            order[i][j] = order[i][j] | last[(i + d) % SOURCES];
+    return order;
+  endfunction
+
+  function automatic logic [SOURCES-1:0] first_of(logic [SOURCES-1:0] cand, logic [SOURCES-1:0][SOURCES-1:0] order);
     logic [SOURCES-1:0] pick;
-    pick  = '0;
-    done  = 1'b0;
-    index = last;
-    for (int k = 0; k < SOURCES; k++) begin
-      index = (index == 3'(SOURCES - 1)) ? 3'd0 : index + 3'd1;
-      if (!done && cand[index]) begin
-        pick[index] = 1'b1;
-        done        = 1'b1;
-      end
-    end
+    for (int i = 0; i < SOURCES; i++)
+      pick[i] = cand[i] & ~|(cand & order[i]);
     return pick;
   endfunction
 
@@ -249,33 +268,45 @@ module rsc_merge_desc
   endfunction
 
   always_comb begin
-    win_ready    = skid_valid ? '0 : round_robin(cand_ready, last_source);
-    win_taken    = skid_valid ? '0 : round_robin(cand_ready | cand_taken, last_source);
+    near_taken = head_near & beat_slice;
+    cand_ready = {cans_valid, head_ready};
+    cand_taken = {cans_valid, head_ready | near_taken};
+    pick_ready = first_of(cand_ready, ahead);
+    pick_taken = first_of(cand_taken, ahead);
+
+    win_ready[SLICES-1:0] = pick_ready[SLICES-1:0] & ~{SLICES{cmp_hold | skid_valid}};
+    win_taken[SLICES-1:0] = pick_taken[SLICES-1:0] & ~{SLICES{cmp_hold | skid_valid}};
+    win_ready[SLICES]     = ~skid_valid & (cmp_hold ? cans_valid : pick_ready[SLICES]);
+    win_taken[SLICES]     = ~skid_valid & (cmp_hold ? cans_valid : pick_taken[SLICES]);
+    found_ready           = ~skid_valid & (cans_valid | (~cmp_hold & |head_ready));
+    found_taken           = ~skid_valid & (cans_valid | (~cmp_hold & |(head_ready | near_taken)));
+
     source_ready = encode(win_ready);
     source_taken = encode(win_taken);
-    taken_wins   = |(win_taken & cand_taken);
+    taken_wins   = |(win_taken[SLICES-1:0] & near_taken);
 
     data_ready = '0;
-    for (int s = 0; s < SOURCES; s++)
-      data_ready = data_ready | (cand_data[s] & {DESC_W{win_ready[s]}});
+    for (int s = 0; s < SLICES; s++)
+      data_ready = data_ready | (head_data[s] & {DESC_W{win_ready[s]}});
+    data_ready = data_ready | (cans_data & {DESC_W{win_ready[SLICES]}});
     data_taken = '0;
     for (int i = 0; i < SLICES; i++)
-      data_taken = data_taken | (cand_data[i] & {DESC_W{beat_slice[i]}});
+      data_taken = data_taken | (head_data[i] & {DESC_W{beat_slice[i]}});
 
     use_taken  = tx_tready & taken_wins;
     win        = tx_tready ? win_taken : win_ready;
-    found      = tx_tready ? |win_taken : |win_ready;
+    found      = tx_tready ? found_taken : found_ready;
     win_source = tx_tready ? source_taken : source_ready;
     win_data   = use_taken ? data_taken : data_ready;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      last_source    <= '0;
+      ahead          <= order_after(SOURCES'(1));
       sl_desc_credit <= '0;
     end else begin
       if (found)
-        last_source <= win_source;
+        ahead <= order_after(win);
       sl_desc_credit <= win[SLICES-1:0];
     end
   end
