@@ -11,7 +11,7 @@ module rsc_intmod
   input  logic               scan_en,
   input  logic               test_mode,
 
-  input  logic [TIME_W-1:0]  time_us,
+  input  logic [3:0][TIME_W-1:0] bank_time,
 
   input  logic               cmp_valid,
   input  logic [QUEUE_W-1:0] cmp_queue,
@@ -188,7 +188,7 @@ module rsc_intmod
       .write_slot      (write_slot),
       .reserved        (reserved),
       .op_valid        (op_valid),
-      .time_us         (time_us),
+      .time_us         (bank_time[b]),
       .arrive          (completion_valid & (completion_queue[1:0] == 2'(b))),
       .arrive_index    (completion_queue[QUEUE_W-1:2]),
       .hold_next       (hold_next[b]),

@@ -131,6 +131,8 @@ module rsc_intmod_bank
   logic               write_valid;
   logic [7:0]         write_index;
   logic [MOD_W-1:0]   write_data;
+  logic               write_clear;
+  logic [MOD_W-1:0]   write_word;
   logic               write_next;
   logic [MOD_W-1:0]   entry_next;
   logic               fire;
@@ -174,14 +176,25 @@ module rsc_intmod_bank
     op_count        <= table_count;
     write_index     <= op_index;
     write_data      <= entry_next;
+    write_clear     <= fire;
     event_threshold <= threshold_hit;
     event_timer     <= timer_hit;
+  end
+
+  // A fired entry's pending count is cleared behind the write register, so
+  // that fire, the deepest term of the update, drives one register instead
+  // of sixteen data bits.
+  always_comb begin
+    write_word = write_data;
+    if (write_clear) begin
+      write_word[MOD_PENDING +: 16] = '0;
+    end
   end
 
   // An entry is written one cycle after the next read slot has read it, so
   // the write register stands in for the stale word.
   always_ff @(posedge write_gclk) begin
-    entry <= (write_valid && write_index == op_index) ? write_data : bank_rdata;
+    entry <= (write_valid && write_index == op_index) ? write_word : bank_rdata;
   end
 
   assign entry_out = entry;
@@ -229,7 +242,7 @@ module rsc_intmod_bank
       entry_next[MOD_THRESHOLD +: 16] = request_data[15:0];
       entry_next[MOD_INTERVAL +: 16]  = request_data[31:16];
     end else begin
-      entry_next[MOD_PENDING +: 16]   = fire ? 16'd0 : pending_new;
+      entry_next[MOD_PENDING +: 16]   = pending_new;
       entry_next[MOD_THRESHOLD +: 16] = threshold;
       entry_next[MOD_INTERVAL +: 16]  = interval;
       entry_next[MOD_DEADLINE +: 16]  = deadline_new;
@@ -253,6 +266,6 @@ module rsc_intmod_bank
   assign bank_ce    = sweeping | read_slot | (write_slot & write_valid);
   assign bank_we    = sweeping | write_slot;
   assign bank_addr  = sweeping ? sweep_index : (write_slot ? write_index : next_index);
-  assign bank_wdata = sweeping ? '0 : write_data;
+  assign bank_wdata = sweeping ? '0 : write_word;
 
 endmodule

@@ -4,12 +4,15 @@
 
 module rsc_timebase
   import rsc_pkg::*;
-(
-  input  logic              tb_clk,
-  input  logic              tb_rst_n,    // synchronised in tb_clk
-  input  logic              clk,
-  input  logic              rst_n,       // synchronised in clk
-  output logic [TIME_W-1:0] time_us
+#(
+  parameter int COPIES = 4
+) (
+  input  logic                          tb_clk,
+  input  logic                          tb_rst_n,    // synchronised in tb_clk
+  input  logic                          clk,
+  input  logic                          rst_n,       // synchronised in clk
+  output logic [TIME_W-1:0]             time_us,
+  output logic [COPIES-1:0][TIME_W-1:0] time_copy
 );
 
   localparam int TB_DIVIDE = 250;
@@ -39,6 +42,7 @@ module rsc_timebase
   // ---------------------------------------------------------------------------
   logic toggle_sync;
   logic toggle_seen;
+  logic tick;
 
   rsc_sync u_toggle_sync (
     .clk (clk),
@@ -50,12 +54,34 @@ module rsc_timebase
     toggle_seen <= toggle_sync;
   end
 
+  assign tick = toggle_sync != toggle_seen;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       time_us <= '0;
-    end else if (toggle_sync != toggle_seen) begin
+    end else if (tick) begin
       time_us <= time_us + 1'b1;
     end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Copies of the count
+  // ---------------------------------------------------------------------------
+  // Each copy counts on its own from the same tick and reset, so it equals
+  // time_us in every cycle. It sits beside its own loads, which keeps the
+  // fanout buffers and the wire across the spine off their arithmetic.
+  for (genvar c = 0; c < COPIES; c++) begin : gen_copy
+    logic [TIME_W-1:0] count;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        count <= '0;
+      end else if (tick) begin
+        count <= count + 1'b1;
+      end
+    end
+
+    assign time_copy[c] = count;
   end
 
 endmodule

@@ -106,14 +106,16 @@ module rsc_top
   // ---------------------------------------------------------------------------
   // Time base
   // ---------------------------------------------------------------------------
-  logic [TIME_W-1:0] time_us;
+  logic [TIME_W-1:0]      time_us;
+  logic [3:0][TIME_W-1:0] bank_time;
 
   rsc_timebase u_timebase (
-    .tb_clk   (tb_clk),
-    .tb_rst_n (tb_clk_rst_n),
-    .clk      (clk),
-    .rst_n    (timebase_rst_n),
-    .time_us  (time_us)
+    .tb_clk    (tb_clk),
+    .tb_rst_n  (tb_clk_rst_n),
+    .clk       (clk),
+    .rst_n     (timebase_rst_n),
+    .time_us   (time_us),
+    .time_copy (bank_time)
   );
 
   // ---------------------------------------------------------------------------
@@ -508,7 +510,7 @@ module rsc_top
     .port_rst_n (clk_rst_n),
     .scan_en    (scan_en),
     .test_mode  (test_mode),
-    .time_us    (time_us),
+    .bank_time  (bank_time),
     .cmp_valid  (cmp_valid),
     .cmp_queue  (cmp_queue),
     .cmp_hold   (cmp_hold),
