@@ -407,8 +407,10 @@ credits cover this loop even at one grant per cycle.
 ----------------------
 
 Each slice holds two descriptor credits, and the merge holds two entries for
-each slice, the pin register and one more. The loop is listed below for a
-descriptor sent in cycle t.
+each slice. Both entries are registers at the slice pins, written in turn by
+arriving descriptors and read in turn by the arbitration, so a descriptor
+stays in the entry that captured it until it wins. The loop is listed below
+for a descriptor sent in cycle t.
 
 .. list-table:: Descriptor credit loop
    :header-rows: 1
@@ -440,7 +442,15 @@ entry is empty. A slice descriptor can win only once rule 1 of section 6
 allows it. Slice descriptors get the slice number in the slice field of the
 slot (bits 20:19). Configuration answers pass unchanged.
 
-While cmp_hold is high no slice descriptor wins. Descriptors already in the
+The order of the round robin is kept as a registered matrix of which source
+comes before which, and each slice's head entry keeps registered flags for a
+count of zero and of one, so the winners follow their candidates through one
+row of gates. Neither a winner nor tx_tready selects any descriptor data
+inside a slice's entries.
+
+While cmp_hold is high no slice descriptor wins. It is applied to the
+winners after the round robin, where it removes every slice and leaves the
+answers, because it comes from rsc_intmod across the spine. Descriptors already in the
 output stage still leave, so after the cycle in which the merge first sees
 cmp_hold high at most three completions reach rsc_intmod: the registered
 cmp_valid of a descriptor accepted in the cycle before, and the port register
@@ -493,9 +503,9 @@ position of the last matching entry.
    * - 2
      - Skid entry, when it holds a descriptor of the slice
    * - 3
-     - Hold entry of the slice
+     - Head entry of the slice (the older of its two entries)
    * - 4
-     - Pin entry of the slice
+     - Second entry of the slice
 
 The accepted counts and marks are 4 bits wide, and a beat waits while the
 mark less the count is positive. A descriptor that arrives after the marked

@@ -216,6 +216,13 @@ full. One slot pair in eight is kept for the deadline scanner, so a sweep of a
 bank's 256 entries takes 4,096 cycles (3.86 us), and a deadline fires at most
 that late.
 
+Each bank reads its own copy of the microsecond count from rsc_timebase. The
+copies advance on the same tick and clear on the same reset as time_us, so
+they equal it in every cycle, and each is placed beside its bank instead of
+one register driving all four across the spine. A bank writes a fired
+entry's pending count as zero through a one-bit register beside its write
+data register, so the firing decision drives no data bit.
+
 4 Clocks, resets and test
 =========================
 
