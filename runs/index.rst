@@ -249,3 +249,13 @@ later columns stay empty until the first routed run.
      - none after pass 13
      - cells 13,709.9; 69,692 cells
      - top-rebuild.rst
+   * - Top RTL: descriptor entries, order matrix, time copies
+     - a339ac2 against e7f06ce
+     - detailed placement
+     - -1.1 (-12.0)
+     - -0.001 (-0.012)
+     - not run
+     - not run
+     - not run
+     - cells 59,769 (61,177); cell area 12,423.1 (12,620.0)
+     - top-rtl-depth.rst
