@@ -132,6 +132,24 @@ foreach {x0 y0 x1 y1} [list \
   }
 }
 
+# The middle channel's rows in those bands keep cells, and their taps stood
+# in the boxes above, so each gets one at the channel's middle.
+set tap_master [[ord::get_db] findMaster TAPCELL_ASAP7_75t_L]
+set middle_x [expr {round(($slice_east + $east_x) / 2.0 / 0.054) * round(0.054 * $dbu)}]
+set added_taps 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set y [um [$box yMin]]
+  if {$y >= $south_top && $y < $north_top} continue
+  if {[$box xMin] > $middle_x || [$box xMax] < $middle_x} continue
+  set tap [odb::dbInst_create $block $tap_master middle_tap_$added_taps]
+  $tap setOrient [$row getOrient]
+  $tap setLocation [expr {[$box xMin] + (($middle_x - [$box xMin]) / round(0.054 * $dbu)) * round(0.054 * $dbu)}] [$box yMin]
+  $tap setPlacementStatus FIRM
+  incr added_taps
+}
+puts "floorplan: $added_taps taps in the middle channel's outer rows"
+
 # ------------------------------------------------------------------------------
 # Pins
 # ------------------------------------------------------------------------------

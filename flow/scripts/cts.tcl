@@ -398,10 +398,24 @@ if {[llength $blocks]} {
 # lies among the logic, up to 250 um from the SRAMs, so the branch is a chain
 # of buffers at most sram_clock_hop apart, the last beside the clock pin.
 # Every net of the chain but the last drives a buffer, so it is trunk.
+# Nets behind a clock gate stop with its enable, so none of them feeds an
+# SRAM.
+proc behind_gate {net} {
+  while {[$net getFirstOutput] ne "NULL"} {
+    set driver [[$net getFirstOutput] getInst]
+    set master [[$driver getMaster] getName]
+    if {[regexp {^ICG} $master]} { return 1 }
+    if {![regexp {^(BUF|INV)} $master]} { return 0 }
+    set net [[pin_of $driver 0] getNet]
+    if {$net eq "NULL"} { return 0 }
+  }
+  return 0
+}
+
 update_timing
 set trunk_buffers {}
 foreach net [clock_nets $clock_net] {
-  if {[$net getFirstOutput] eq "NULL"} continue
+  if {[$net getFirstOutput] eq "NULL" || [behind_gate $net]} continue
   lassign [clock_loads $net] gates sinks
   if {![llength $gates] || [llength $sinks]} continue
   set driver [[$net getFirstOutput] getInst]

@@ -109,7 +109,110 @@ extract [file join $build routed.odb] eco_in
 slack_line "routed, extracted"
 lassign [misses] hold_missed setup_missed
 
-if {!$hold_missed && !$setup_missed && ![llength $route_marker_nets]} {
+# ------------------------------------------------------------------------------
+# SRAM clocks behind a clock gate, rows without a tap
+# ------------------------------------------------------------------------------
+# The tree stage hangs each SRAM's clock chain on the trunk net whose
+# arrival fits best, and on the first top rebuilt with gate balancing two
+# chains hung on nets behind other units' clock gates, so the memories'
+# clocks stopped with those enables (sign-off's equiv and rtl checks).
+# Such a chain moves to the ungated trunk net of the closest arrival within
+# sram_clock_reach.
+proc driver_of {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} { return "" }
+  return [$driver getInst]
+}
+
+proc behind_gate {net} {
+  global gated_memo
+  set name [$net getName]
+  if {[info exists gated_memo($name)]} { return $gated_memo($name) }
+  set result 0
+  set inst [driver_of $net]
+  if {$inst ne ""} {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^ICG} $master]} {
+      set result 1
+    } elseif {[regexp {^(BUF|INV)} $master]} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { set result [behind_gate [$iterm getNet]] }
+      }
+    }
+  }
+  set gated_memo($name) $result
+  return $result
+}
+
+proc clock_arrival {pin_name} {
+  set latest ""
+  foreach vertex [[get_pins $pin_name] vertices] {
+    set paths [$vertex path_iterator rise max]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[lindex [$path tag] 1] ne "slow"} continue
+      set arrival [sta::time_sta_ui [$path arrival]]
+      if {$latest eq "" || $arrival > $latest} { set latest $arrival }
+    }
+    $paths finish
+  }
+  return $latest
+}
+
+proc input_iterm {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getSigType] ni {POWER GROUND}} { return $iterm }
+  }
+  return ""
+}
+
+# First buffer of each SRAM's clock chain whose source net is gated
+proc gated_sram_chains {} {
+  set heads {}
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] getName] ni $::macro_names} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "clk"} continue
+      set net [$iterm getNet]
+      set head ""
+      while {$net ne "NULL" && [set driver [driver_of $net]] ne "" &&
+             [regexp {^sram_clock_buffer_} [$driver getName]]} {
+        set head $driver
+        set net [[input_iterm $driver] getNet]
+      }
+      if {$head ne "" && [behind_gate $net]} { lappend heads $head }
+    }
+  }
+  return $heads
+}
+
+# Rows that hold cells but no tap, with their cells' mean x
+proc untapped_rows {} {
+  set found {}
+  set rows {}
+  foreach row [$::block getRows] { dict set rows [[$row getBBox] yMin] [list 0 0 0.0] }
+  foreach inst [$::block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [regexp {^(FILLER|DECAP)} [$master getName]]} continue
+    set y [[$inst getBBox] yMin]
+    if {![dict exists $rows $y]} continue
+    lassign [dict get $rows $y] taps cells sum
+    if {[regexp {^TAPCELL} [$master getName]]} { incr taps } else { incr cells; set sum [expr {$sum + [[$inst getBBox] xMin]}] }
+    dict set rows $y [list $taps $cells $sum]
+  }
+  dict for {y entry} $rows {
+    lassign $entry taps cells sum
+    if {$cells && !$taps} { lappend found [list $y [expr {round($sum / $cells)}]] }
+  }
+  return $found
+}
+
+set gated_chains [gated_sram_chains]
+set bare_rows    [untapped_rows]
+puts "eco: [llength $gated_chains] SRAM clock chains behind a clock gate, [llength $bare_rows] rows without a tap"
+
+if {!$hold_missed && !$setup_missed && ![llength $route_marker_nets] &&
+    ![llength $gated_chains] && ![llength $bare_rows]} {
   puts "eco: nothing missed and no router markers, routed database kept"
   write_stage eco
   exit
@@ -141,6 +244,51 @@ if {$eco_reroute eq "incremental"} {
   global_route -start_incremental
 } elseif {$eco_reroute ne "full"} {
   error "eco: eco_reroute is $eco_reroute, not incremental or full"
+}
+
+foreach head $gated_chains {
+  set head_input [input_iterm $head]
+  set old_net [$head_input getNet]
+  set old_output [$old_net getFirstOutput]
+  set target [clock_arrival [[$old_output getInst] getName]/[[$old_output getMTerm] getName]]
+  lassign [$head getLocation] head_x head_y
+  set best ""
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [behind_gate $net]} continue
+    set driver [driver_of $net]
+    if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} continue
+    lassign [$driver getLocation] x y
+    set distance [expr {double(abs($x - $head_x) + abs($y - $head_y)) / $dbu}]
+    if {$distance > $sram_clock_reach} continue
+    set output [$net getFirstOutput]
+    set arrival [clock_arrival [$driver getName]/[[$output getMTerm] getName]]
+    if {$arrival eq ""} continue
+    set miss [expr {abs($arrival - $target)}]
+    if {$best eq "" || $miss < [lindex $best 0]} { set best [list $miss $net $arrival $distance] }
+  }
+  if {$best eq ""} { error "eco: no ungated trunk net within $sram_clock_reach um of [$head getName]" }
+  lassign $best miss net arrival distance
+  $head_input disconnect
+  $head_input connect $net
+  puts [format "eco: %s moved from %s (%.1f ps) to %s (%.1f ps, %.1f um)" [$head getName] \
+    [$old_net getName] $target [$net getName] $arrival $distance]
+}
+
+# A tap goes at the middle of each bare row's cells; the legalisation below
+# moves the cells under it.
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set tap_master [[ord::get_db] findMaster TAPCELL_ASAP7_75t_L]
+set row_origin [[[lindex [$block getRows] 0] getBBox] xMin]
+set tap_spans {}
+foreach entry $bare_rows {
+  lassign $entry y x
+  set x [expr {$row_origin + (($x - $row_origin) / $site_width) * $site_width}]
+  foreach row [$block getRows] { if {[[$row getBBox] yMin] == $y} { set orient [$row getOrient] } }
+  set tap [odb::dbInst_create $block $tap_master eco_tap_${y}]
+  $tap setOrient $orient
+  $tap setLocation $x $y
+  $tap setPlacementStatus FIRM
+  lappend tap_spans [list $y [expr {$x - $dbu}] [expr {$x + [$tap_master getWidth] + $dbu}]]
 }
 
 # ------------------------------------------------------------------------------
@@ -273,6 +421,13 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before_cells $name]} continue
   if {[dict get $before_cells $name] ne [list {*}[$inst getLocation] [[$inst getMaster] getName]]} continue
+  set under_tap 0
+  set box [$inst getBBox]
+  foreach span $tap_spans {
+    lassign $span y x0 x1
+    if {[$box yMin] == $y && [$box xMax] > $x0 && [$box xMin] < $x1} { set under_tap 1 }
+  }
+  if {$under_tap} continue
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
