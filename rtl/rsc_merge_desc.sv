@@ -242,13 +242,13 @@ module rsc_merge_desc
   // ahead[i][j]: source j comes before source i when the rotation starts
   // after the one-hot last winner
   function automatic logic [SOURCES-1:0][SOURCES-1:0] order_after(logic [SOURCES-1:0] last);
-    logic [SOURCES-1:0][SOURCES-1:0] order;
+    logic [SOURCES*SOURCES-1:0] order;
     order = '0;
     for (int i = 0; i < SOURCES; i++)
       for (int j = 0; j < SOURCES; j++)
         for (int d = 0; d < SOURCES; d++)
           if (d < (j - i + SOURCES) % SOURCES)
-            order[i][j] = order[i][j] | last[(i + d) % SOURCES];
+            order[i*SOURCES + j] = order[i*SOURCES + j] | last[(i + d) % SOURCES];
     return order;
   endfunction
 
