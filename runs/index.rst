@@ -259,3 +259,33 @@ later columns stay empty until the first routed run.
      - not run
      - cells 59,769 (61,177); cell area 12,423.1 (12,620.0)
      - top-rtl-depth.rst
+   * - Top power grid: M8 at 5.12 um, macros alone drawing
+     - 76720e4
+     - power grid stage
+     -
+     -
+     -
+     -
+     -
+     - drop at the slices' nodes 21.8 -> 15.0 mV
+     - top-power-grid.rst
+   * - Slice: scripted patch of the in_data window
+     - e7f06ce
+     - ECO database, stopped after 12 router passes
+     -
+     -
+     -
+     -
+     - 25,511 router violations, not converging
+     -
+     - slice-patch.rst
+   * - Top rebuilt from its floorplan, two ECO rounds, sign-off by groups
+     - flow 76720e4 and 08a2763, RTL bc17ec3
+     - GDS; sign-off groups without drc
+     - -157.6
+     - -6.7
+     - -33.2 at FF
+     - none
+     - none after both ECO routes; lvs 4 shorts from the slice
+     - cells 13,775.8; 71,008 cells
+     - top-rebuild-2.rst

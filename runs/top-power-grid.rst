@@ -59,10 +59,12 @@ The first row equals the full sign-off figure of the rebuilt top
 (21.8 mV, 3.11%), so the standard cells add little at the slices' nodes.
 With M8 at half the pitch, each slice strap has a stack on either side of
 its middle within 2.8 um, and the current splits between them. Global
-route of the top on the new grid read no overflow (flow stage, the run of
-runs/top-rebuild-2.rst).
+route of the top on the new grid read no overflow (runs/top-rebuild-2.rst).
 
 The flow takes the second row: ``m8_pitch`` 5.12 um in
-flow/rsc_top/settings.tcl. The drop with the cells drawing current as well
-is the sign-off figure of the next routed top. The moderation SRAMs' power
+flow/rsc_top/settings.tcl. On the top routed with it, sign-off read
+2.1454% on VDD (15.0 mV at u_slice2) and 2.0283% on VSS at 270.7 mW, so
+the drop passes (runs/top-rebuild-2.rst). Two of the new stacks, at the
+south ends of slices 2 and 3, land on the slices' M6 obstruction; sign-off's
+routing check shows them as shorts. The moderation SRAMs' power
 rests on their typical-only views, so their share is an estimate.
