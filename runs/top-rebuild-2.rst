@@ -149,8 +149,11 @@ M6 track at y 11.41 um. That track is not one of the slices' reserved
 tracks (the reserved phase there is 0.080 um modulo 0.256 um, the landing
 0.144 um), so its M6 landing lies on the slice's obstruction. The trial of
 runs/top-power-grid.rst did not run the routing check. The grid stage
-must drop or move stacks whose M6 landing misses a reserved track over a
-slice; that is not yet done.
+now drops every stack whose M6 landing touches a slice's M6 obstruction:
+127 stacks, all at y 11.41 um along the south ends of slices 2 and 3 (a
+short is counted once for each net and slice). With the macros alone
+drawing current, the drop at the slices' nodes stayed at 15.0 mV, as those
+stacks lie at the pins' far ends. The top has not been routed on it.
 
 The IR drop passes for the first time at the top, at 15.0 mV against
 21.8 mV on the previous top, as the grid trial predicted. The 4 lvs shorts
