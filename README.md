@@ -47,7 +47,8 @@ clocks (one port register 55.7 ps against 47.2) and electrical (916 pins
 over the slew limit at SS) stay open; placement fails on 334 cells in rows
 without a tap at the middle channel's ends, which the floorplan now fixes
 for the next build; routing finds two VDD via stacks of the new M8 straps
-touching the M6 obstructions of slices 2 and 3 at their corners; lvs finds
+touching the M6 obstructions of slices 2 and 3 at their corners (the grid
+stage now drops such stacks, not yet routed); lvs finds
 the slice's own 4 in_data shorts, once in
 each slice, and one n-well without a tap. Sign-off found two faults of the
 flow on this build, both mended: SRAM clock chains hung on gated nets, and
