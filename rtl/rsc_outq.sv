@@ -295,7 +295,9 @@ module rsc_outq
   // are allowed, so a longer open packet holds back its first beat until at
   // most one descriptor made before it is unsent and that one fires. send_ok
   // is worked out a cycle early, which leaves only the grant and stop pins on
-  // the path to the read selects.
+  // the path to the read selects. It is worked out both without and with a
+  // credit on the desc_credit pin, and the pin picks one at the register, so
+  // that the pin's path inside the slice is one select.
   logic [2:0]         granted;
   logic               active;
   logic [7:0]         remain;
@@ -311,6 +313,9 @@ module rsc_outq
   logic               active_next;
   logic               send_ok;
   logic               send_ok_next;
+  logic               send_ok_held;
+  logic               send_ok_credit;
+  logic               credit_clear;
   logic               desc_fire;
   logic               desc_credit_next;
 
@@ -333,10 +338,17 @@ module rsc_outq
     first_clear   = active_next | ~first_entry[PKT_W-1] | first_wait[ORDER_W-1] | (first_wait == '0)
                   | ((first_wait == ORDER_W'(1)) & (desc_fire | desc_credit_next))
                   | ((first_wait == ORDER_W'(2)) & desc_fire & desc_credit_next);
-    if (remain_next > 8'(LEAD))
-      send_ok_next = (beat_count_next != '0) & first_clear;
-    else
-      send_ok_next = {4'd0, beat_count_next} >= remain_next;
+    credit_clear  = active_next | ~first_entry[PKT_W-1] | first_wait[ORDER_W-1] | (first_wait == '0)
+                  | (first_wait == ORDER_W'(1))
+                  | ((first_wait == ORDER_W'(2)) & desc_fire);
+    if (remain_next > 8'(LEAD)) begin
+      send_ok_held   = (beat_count_next != '0) & first_clear;
+      send_ok_credit = (beat_count_next != '0) & credit_clear;
+    end else begin
+      send_ok_held   = {4'd0, beat_count_next} >= remain_next;
+      send_ok_credit = send_ok_held;
+    end
+    send_ok_next  = desc_credit ? send_ok_credit : send_ok_held;
   end
 
   always_ff @(posedge clk) begin
@@ -400,7 +412,6 @@ module rsc_outq
     .d1_data      (d1_data),
     .d1_tag       (packets_made + ORDER_W'(act_valid)),
     .packets_sent (packets_sent),
-    .desc_credit  (desc_credit),
     .credit_q     (credit_q),
     .count_push   (desc_count_push),
     .sent         (descs_sent),

@@ -18,7 +18,6 @@ module rsc_outq_desc
   input  logic [DESC_W-1:0]          d1_data,
   input  logic [ORDER_W-1:0]         d1_tag,
   input  logic [ORDER_W-1:0]         packets_sent,
-  input  logic                       desc_credit,
   input  logic                       credit_q,
   output logic [$clog2(DEPTH+1)-1:0] count_push,
   output logic [ORDER_W-1:0]         sent,
@@ -92,11 +91,12 @@ module rsc_outq_desc
     fire         = (count != '0) & covered & credit_ready;
   end
 
-  // state of the next cycle, for the open packet check in rsc_outq
+  // State of the next cycle, for the open packet check in rsc_outq. A credit
+  // arriving at the pin in this cycle is added there, at its last select.
   always_comb begin
     sent_next    = sent + ORDER_W'(fire);
     credits_next = credits + 2'(credit_q) - 2'(fire);
-    credit_next  = (credits_next != '0) | desc_credit;
+    credit_next  = credits_next != '0;
   end
 
   assign count_push = count + COUNT_W'(d0_valid) + COUNT_W'(d1_valid);

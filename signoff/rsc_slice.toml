@@ -66,17 +66,19 @@ stage  = "layout"
 reason = "scan flops and chains are added after synthesis"
 
 # Port budgets of the slice: each port is registered in the slice and again
-# at the top, so the cycle is split evenly at the pin.
+# at the top, so the cycle is split evenly at the pin. Inputs keep 80 ps of
+# their launching top register's delay for hold, which the top's hold repair
+# and the flat timing hold it to.
 [[timing.port]]
 name      = ["*"]
 modes     = ["func"]
-input_ns  = [0.0, 0.4715]
+input_ns  = [0.080, 0.4715]
 output_ns = [0.0, 0.4715]
 
 [[timing.port]]
 name       = ["*"]
 modes      = ["shift"]
-input_pct  = [0, 30]
+input_pct  = [1, 30]
 output_pct = [0, 30]
 
 [[timing.port]]

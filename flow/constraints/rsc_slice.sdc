@@ -59,13 +59,21 @@ set_timing_derate -late  -cell_delay 1.10 $srams
 # ------------------------------------------------------------------------------
 # Every slice port is registered inside the slice and again at the top, so the
 # cycle is split about evenly at the pin. Shift gives every port 30%.
+#
+# An input is launched by a top register, clocked near the slice's mean
+# arrival, so it changes at least that register's clock-to-output and wire
+# after the mean. The inputs therefore keep 80 ps in hand for hold, and the
+# top's own hold repair supplies what the flat timing needs beyond that:
+# with a minimum of zero, the slice's OCV on its whole insertion put 2,700
+# hold buffers beside the input pins, where the rows had no room for them.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set budget  [expr {$mode eq "func" ? 0.5 * $period : 0.3 * $period}]
+set input_hold 80.0
 
 set inputs  [all_inputs -no_clocks]
 set outputs [all_outputs]
-set_input_delay  {*}$outside -max $budget $inputs
-set_input_delay  {*}$outside -min 0       $inputs
+set_input_delay  {*}$outside -max $budget     $inputs
+set_input_delay  {*}$outside -min $input_hold $inputs
 set_output_delay {*}$outside -max $budget $outputs
 set_output_delay {*}$outside -min 0       $outputs

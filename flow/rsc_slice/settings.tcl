@@ -42,6 +42,11 @@ set pin_length       0.192
 # Power
 # ------------------------------------------------------------------------------
 set rail_layers      {M1 M2}
+# The rails stop this far from an SRAM (um). At the placement halo (2.0) the
+# rails in the channels ended short of the strap nearest each SRAM, and the
+# SRAM clock buffers there drew from the next strap, 4 um away (0.552% of
+# drop at one of them).
+set pdn_halo         0.5
 set strap_layer      M5
 set strap_width      0.120
 set strap_spacing    0.072
