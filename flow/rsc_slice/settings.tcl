@@ -92,6 +92,11 @@ set trunk_spacing       1
 # ------------------------------------------------------------------------------
 # Hold keeps 10 ps in hand, since the slice's hold reads 4 to 6 ps worse
 # when the chip is timed flat.
+# Repair at the global route keeps this much of the slew and capacitance
+# limits in hand (percent). The rebuilt slice read 247 pins over 320 ps at
+# SS once routed, up to 646 ps.
+set slew_margin         20
+set cap_margin          20
 set setup_margin        0
 set hold_margin         10
 set repair_utilisation  80
@@ -110,8 +115,11 @@ set eco_reroute         full
 # Sign-off's limit is 60 ps at TT; on the slice's routed leaves, whose slew
 # is the wire's, SS read 102 ps where TT read 100.
 set clock_leaf_slew     50
-# The buffer put in where a switching port meets logic
-set port_buffer_cell    BUFx2_ASAP7_75t_R
+# The buffer put in at a pin where a switching port meets logic or misses
+# the slew limit. The slice's outputs drive the top's wire to its first
+# repeater (up to 55 um on the second rebuilt top, 496 ps of slew at SS
+# behind a BUFx2), so they get the drive that the slice's inputs assume.
+set port_buffer_cell    BUFx4_ASAP7_75t_R
 set cts_hold            0
 
 # ------------------------------------------------------------------------------

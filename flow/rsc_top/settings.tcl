@@ -136,6 +136,13 @@ set trunk_spacing       1
 # ------------------------------------------------------------------------------
 # Timing repair
 # ------------------------------------------------------------------------------
+# Repair at the global route keeps this much of the slew and capacitance
+# limits in hand (percent). The second rebuilt top read 916 pins over
+# 320 ps at SS once routed, up to 496 ps at the first repeater after a
+# slice's output pin, where the global route's estimate was within the
+# limit.
+set slew_margin         30
+set cap_margin          30
 set setup_margin        0
 set hold_margin         10
 set repair_utilisation  80

@@ -368,9 +368,71 @@ foreach net [$block getNets] {
 }
 puts "eco: $split_leaves leaf clock nets split"
 
-# Slew and capacitance first: routed detours left 317 pins over the
-# 320 ps limit at SS on the slice's first routed database.
-repair_design
+# ------------------------------------------------------------------------------
+# Slew and capacitance
+# ------------------------------------------------------------------------------
+# The resizer does not buffer a net that ends at a port, and the slice's
+# routed slew misses were nearly all there (311 of 316 at SS: output
+# inverters and input ports far from their registers). Each such port gets
+# a buffer at its pin first, so that the long wire becomes a net of its own.
+proc slew_ports {} {
+  set file [file join $::reports eco.slew.rpt]
+  sta::redirect_file_begin $file
+  report_check_types -max_slew -violators -scene slow
+  sta::redirect_file_end
+  set found [dict create]
+  set channel [open $file]
+  foreach line [split [read $channel] \n] {
+    if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} continue
+    set bterm [$::block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      # The report drops the escapes that the database keeps in instance names.
+      set slash [string last / $name]
+      set instance [string map {[ \\[ ] \\]} [string range $name 0 [expr {$slash - 1}]]]
+      set iterm [$::block findITerm $instance/[string range $name [expr {$slash + 1}] end]]
+      if {$iterm eq "NULL"} { error "eco: the slew report names $name, which the database does not hold" }
+      if {[$iterm getNet] eq "NULL"} continue
+      set bterms [[$iterm getNet] getBTerms]
+      if {![llength $bterms]} continue
+      set bterm [lindex $bterms 0]
+    }
+    if {[[$bterm getNet] getSigType] in {POWER GROUND CLOCK}} continue
+    dict set found [$bterm getName] $bterm
+  }
+  close $channel
+  return [dict values $found]
+}
+
+proc buffer_port {bterm name} {
+  set net [$bterm getNet]
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
+  if {[$bterm getIoType] eq "INPUT"} {
+    insert_buffer -buffer_cell $::port_buffer_cell -net [$net getName] -location $location -buffer_name $name
+  } else {
+    insert_buffer -buffer_cell $::port_buffer_cell -net [$net getName] -load_pins [get_ports [$bterm getName]] \
+      -location $location -buffer_name $name
+  }
+}
+
+# With only the routed parasitics read, the resizer has no estimate for the
+# nets it builds (EST-0027) and counted 300 nets mended by one buffer. It
+# repairs here on placement estimates with the global route's margins, and
+# the timing repair below reads the extraction again. Ports over the limit
+# on either the extraction or the estimate are buffered.
+set slew_buffers 0
+foreach source {extraction estimate} {
+  if {$source eq "estimate"} { estimate_parasitics -placement }
+  set ports [slew_ports]
+  foreach bterm $ports {
+    buffer_port $bterm slew_port_buffer_$slew_buffers
+    incr slew_buffers
+  }
+  puts "eco: [llength $ports] ports over the slew limit on the $source buffered at their pins"
+}
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+read_spef -corner slow [file join $build eco_in.spef]
+read_spef -corner fast [file join $build eco_in.spef]
 if {$hold_missed} {
   repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $setup_margin \
     -max_utilization $eco_utilisation -max_buffer_percent $hold_buffer_percent
@@ -396,17 +458,7 @@ proc port_meets_logic {bterm} {
 set port_buffers 0
 foreach bterm [$block getBTerms] {
   if {![port_meets_logic $bterm]} continue
-  set net [$bterm getNet]
-  set pin [lindex [$bterm getBPins] 0]
-  set box [$pin getBBox]
-  set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
-  if {[$bterm getIoType] eq "INPUT"} {
-    insert_buffer -buffer_cell $port_buffer_cell -net [$net getName] -location $location \
-      -buffer_name port_buffer_$port_buffers
-  } else {
-    insert_buffer -buffer_cell $port_buffer_cell -net [$net getName] -load_pins [get_ports [$bterm getName]] \
-      -location $location -buffer_name port_buffer_$port_buffers
-  }
+  buffer_port $bterm port_buffer_$port_buffers
   incr port_buffers
 }
 set still 0

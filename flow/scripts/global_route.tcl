@@ -129,7 +129,9 @@ report_tns
 # ------------------------------------------------------------------------------
 # Repair on global-route parasitics
 # ------------------------------------------------------------------------------
-repair_design
+# Slew and capacitance keep slew_margin and cap_margin percent in hand, since
+# the detailed route's detours raise them past these estimates.
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file [file join $reports route.congestion_design.rpt]
