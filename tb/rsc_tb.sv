@@ -150,6 +150,14 @@ module rsc_tb;
     end
   end
 
+  // Gate-level runs start from random register values, so the design's own
+  // assertions count only from the first release of the reset.
+  initial begin : assertions
+    $assertoff;
+    @(posedge rst_n);
+    $asserton;
+  end
+
   // ---------------------------------------------------------------------------
   // Run
   // ---------------------------------------------------------------------------

@@ -42,11 +42,6 @@ set pin_length       0.192
 # Power
 # ------------------------------------------------------------------------------
 set rail_layers      {M1 M2}
-# The rails stop this far from an SRAM (um). At the placement halo (2.0) the
-# rails in the channels ended short of the strap nearest each SRAM, and the
-# SRAM clock buffers there drew from the next strap, 4 um away (0.552% of
-# drop at one of them).
-set pdn_halo         0.5
 set strap_layer      M5
 set strap_width      0.120
 set strap_spacing    0.072
@@ -105,7 +100,11 @@ set hold_buffer_percent 60
 # block 4 to 6 ps worse flat than alone, so the margin stays.
 set eco_hold_margin     10
 set eco_utilisation     90
-set eco_rounds          1
+# The first round routes every net again, and its hold repair, made on
+# estimates for the nets it builds, read -30.0 ps at FF once extracted (scan
+# paths between gated entries of u_outq.u_desc). The second repairs on that
+# extraction and routes only the nets it touches.
+set eco_rounds          2
 # Restarts of the ECO's detailed route after a pin without access point
 set eco_access_retries  3
 # The slice's incremental ECO route stopped on pins without access point

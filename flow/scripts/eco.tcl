@@ -8,13 +8,21 @@
 # and detailed routes run again from the repaired placement. Leaf clock
 # nets whose sinks see more than clock_leaf_slew at SS are split first.
 # Writes eco.odb, which the finish stage reads; with nothing missed it is
-# the routed database unchanged.
+# the routed database unchanged. With eco_rounds above one, each later round
+# runs in a session of its own on the last round's eco.odb and its
+# extraction, and routes again only the nets that it touches.
 
+set eco_script [file normalize [info script]]
 source [file join [file dirname [info script]] setup.tcl]
 source $settings_file
 
+set round 1
+if {[info exists ::env(ECO_ROUND)]} { set round $::env(ECO_ROUND) }
+set source_stage [expr {$round == 1 ? "routed" : "eco"}]
+set suffix [expr {$round == 1 ? "" : $round}]
+
 read_corner_views
-read_db [file join $build routed.odb]
+read_db [file join $build $source_stage.odb]
 source [file join $platform setRC.tcl]
 set_wire_rc -clock -layer $clock_wire_layer
 set ::clock_tree_built 1
@@ -102,10 +110,16 @@ proc marker_nets {report} {
   close $channel
   return [dict keys $names]
 }
-set route_marker_nets [marker_nets [file join $reports route.drc.rpt]]
-puts "eco: [llength $route_marker_nets] nets in the route stage's markers"
+if {$round == 1} {
+  set route_marker_nets [marker_nets [file join $reports route.drc.rpt]]
+} else {
+  set route_marker_nets [marker_nets [file join $reports eco[expr {$round == 2 ? "" : $round - 1}].drc.rpt]]
+  set eco_reroute incremental
+}
+puts "eco: round $round, [llength $route_marker_nets] nets in the last route's markers"
 
-extract [file join $build routed.odb] eco_in
+set input_spef eco${suffix}_in
+extract [file join $build $source_stage.odb] $input_spef
 slack_line "routed, extracted"
 lassign [misses] hold_missed setup_missed
 
@@ -292,8 +306,86 @@ foreach entry $bare_rows {
 }
 
 # ------------------------------------------------------------------------------
+# Slew and capacitance
+# ------------------------------------------------------------------------------
+# The resizer does not buffer a net that ends at a port, and the slice's
+# routed slew misses were nearly all there (311 of 316 at SS: output
+# inverters and input ports far from their registers). Each such port gets
+# a buffer at its pin first, so that the long wire becomes a net of its own.
+proc slew_ports {} {
+  set file [file join $::reports eco.slew.rpt]
+  sta::redirect_file_begin $file
+  report_check_types -max_slew -violators -scene slow
+  sta::redirect_file_end
+  set found [dict create]
+  set channel [open $file]
+  foreach line [split [read $channel] \n] {
+    if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} continue
+    set bterm [$::block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      # The report drops the escapes that the database keeps in instance names.
+      set slash [string last / $name]
+      set instance [string map {[ \\[ ] \\]} [string range $name 0 [expr {$slash - 1}]]]
+      set iterm [$::block findITerm $instance/[string range $name [expr {$slash + 1}] end]]
+      if {$iterm eq "NULL"} { error "eco: the slew report names $name, which the database does not hold" }
+      if {[$iterm getNet] eq "NULL"} continue
+      set bterms [[$iterm getNet] getBTerms]
+      if {![llength $bterms]} continue
+      set bterm [lindex $bterms 0]
+    }
+    if {[[$bterm getNet] getSigType] in {POWER GROUND CLOCK}} continue
+    dict set found [$bterm getName] $bterm
+  }
+  close $channel
+  return [dict values $found]
+}
+
+proc buffer_port {bterm name} {
+  set net [$bterm getNet]
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
+  if {[$bterm getIoType] eq "INPUT"} {
+    insert_buffer -buffer_cell $::port_buffer_cell -net [$net getName] -location $location -buffer_name $name
+  } else {
+    insert_buffer -buffer_cell $::port_buffer_cell -net [$net getName] -load_pins [get_ports [$bterm getName]] \
+      -location $location -buffer_name $name
+  }
+}
+
+# With only the routed parasitics read, the resizer has no estimate for the
+# nets it builds (EST-0027) and counted 300 nets mended by one buffer. It
+# repairs here on placement estimates with the global route's margins, and
+# the timing repair below reads the extraction again. Ports over the limit
+# on either the extraction or the estimate are buffered.
+set slew_buffers 0
+foreach source {extraction estimate} {
+  if {$source eq "estimate"} { estimate_parasitics -placement }
+  set ports [slew_ports]
+  foreach bterm $ports {
+    buffer_port $bterm slew_port_buffer_$slew_buffers
+    incr slew_buffers
+  }
+  puts "eco: [llength $ports] ports over the slew limit on the $source buffered at their pins"
+}
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+read_spef -corner slow [file join $build $input_spef.spef]
+read_spef -corner fast [file join $build $input_spef.spef]
+if {$hold_missed} {
+  repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $setup_margin \
+    -max_utilization $eco_utilisation -max_buffer_percent $hold_buffer_percent
+}
+if {$setup_missed} {
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 \
+    -max_utilization $eco_utilisation
+}
+
+# ------------------------------------------------------------------------------
 # Leaf clock nets split where their sinks' slew is high
 # ------------------------------------------------------------------------------
+# The split comes after the timing repair. Ahead of it, with the global route
+# started incrementally, the slice's second round stopped in its setup repair
+# (GRT-0703, no segment reaching a pin position), while the same repair on
+# the same database without the split ran through.
 # Sign-off holds clock-pin slew to 60 ps at TT; the slice's first routed
 # database had 42 pins over it (99.9 ps) on leaf nets whose sinks lay
 # 35 by 51 um apart. Such a leaf's driver gets a twin on the same input: the
@@ -368,79 +460,6 @@ foreach net [$block getNets] {
 }
 puts "eco: $split_leaves leaf clock nets split"
 
-# ------------------------------------------------------------------------------
-# Slew and capacitance
-# ------------------------------------------------------------------------------
-# The resizer does not buffer a net that ends at a port, and the slice's
-# routed slew misses were nearly all there (311 of 316 at SS: output
-# inverters and input ports far from their registers). Each such port gets
-# a buffer at its pin first, so that the long wire becomes a net of its own.
-proc slew_ports {} {
-  set file [file join $::reports eco.slew.rpt]
-  sta::redirect_file_begin $file
-  report_check_types -max_slew -violators -scene slow
-  sta::redirect_file_end
-  set found [dict create]
-  set channel [open $file]
-  foreach line [split [read $channel] \n] {
-    if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} continue
-    set bterm [$::block findBTerm $name]
-    if {$bterm eq "NULL"} {
-      # The report drops the escapes that the database keeps in instance names.
-      set slash [string last / $name]
-      set instance [string map {[ \\[ ] \\]} [string range $name 0 [expr {$slash - 1}]]]
-      set iterm [$::block findITerm $instance/[string range $name [expr {$slash + 1}] end]]
-      if {$iterm eq "NULL"} { error "eco: the slew report names $name, which the database does not hold" }
-      if {[$iterm getNet] eq "NULL"} continue
-      set bterms [[$iterm getNet] getBTerms]
-      if {![llength $bterms]} continue
-      set bterm [lindex $bterms 0]
-    }
-    if {[[$bterm getNet] getSigType] in {POWER GROUND CLOCK}} continue
-    dict set found [$bterm getName] $bterm
-  }
-  close $channel
-  return [dict values $found]
-}
-
-proc buffer_port {bterm name} {
-  set net [$bterm getNet]
-  set box [[lindex [$bterm getBPins] 0] getBBox]
-  set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
-  if {[$bterm getIoType] eq "INPUT"} {
-    insert_buffer -buffer_cell $::port_buffer_cell -net [$net getName] -location $location -buffer_name $name
-  } else {
-    insert_buffer -buffer_cell $::port_buffer_cell -net [$net getName] -load_pins [get_ports [$bterm getName]] \
-      -location $location -buffer_name $name
-  }
-}
-
-# With only the routed parasitics read, the resizer has no estimate for the
-# nets it builds (EST-0027) and counted 300 nets mended by one buffer. It
-# repairs here on placement estimates with the global route's margins, and
-# the timing repair below reads the extraction again. Ports over the limit
-# on either the extraction or the estimate are buffered.
-set slew_buffers 0
-foreach source {extraction estimate} {
-  if {$source eq "estimate"} { estimate_parasitics -placement }
-  set ports [slew_ports]
-  foreach bterm $ports {
-    buffer_port $bterm slew_port_buffer_$slew_buffers
-    incr slew_buffers
-  }
-  puts "eco: [llength $ports] ports over the slew limit on the $source buffered at their pins"
-}
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-read_spef -corner slow [file join $build eco_in.spef]
-read_spef -corner fast [file join $build eco_in.spef]
-if {$hold_missed} {
-  repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $setup_margin \
-    -max_utilization $eco_utilisation -max_buffer_percent $hold_buffer_percent
-}
-if {$setup_missed} {
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 \
-    -max_utilization $eco_utilisation
-}
 
 # Every port that switches meets a buffer or an inverter: repair can take a
 # port's buffer away (26 slice inputs met logic directly on its first
@@ -560,8 +579,8 @@ global_connect
 # in a file of its own and the cell is read from it.
 set blockages [hold_reserved_tracks]
 set attempt 0
-set route_log [file join $build logs eco_detailed_route.log]
-while {[catch {tee -file $route_log [list detailed_route -output_drc [file join $reports eco.drc.rpt] \
+set route_log [file join $build logs eco${suffix}_detailed_route.log]
+while {[catch {tee -file $route_log [list detailed_route -output_drc [file join $reports eco$suffix.drc.rpt] \
                  -droute_end_iter $route_iterations -verbose 1]} message]} {
   incr attempt
   set channel [open $route_log]
@@ -587,8 +606,8 @@ while {[catch {tee -file $route_log [list detailed_route -output_drc [file join 
 release_reserved_tracks $blockages
 
 set markers 0
-if {[file exists [file join $reports eco.drc.rpt]]} {
-  set drc_file [open [file join $reports eco.drc.rpt]]
+if {[file exists [file join $reports eco$suffix.drc.rpt]]} {
+  set drc_file [open [file join $reports eco$suffix.drc.rpt]]
   set markers [regexp -all -line {^\s*violation type} [read $drc_file]]
   close $drc_file
 }
@@ -596,5 +615,18 @@ puts "eco: $markers router DRC markers"
 
 write_stage eco
 
-extract [file join $build eco.odb] eco_out
+extract [file join $build eco.odb] eco${suffix}_out
 slack_line "after repair, extracted"
+
+# ------------------------------------------------------------------------------
+# Next round
+# ------------------------------------------------------------------------------
+if {$round < $eco_rounds} {
+  set next [expr {$round + 1}]
+  set log [file join $build logs eco$next.log]
+  puts "eco: round $next, see $log"
+  if {[catch {exec env ECO_ROUND=$next openroad -no_init -exit $eco_script > $log 2>@1} message]} {
+    error "eco: round $next failed ($message), see $log"
+  }
+  puts [exec grep {^eco: } $log]
+}
