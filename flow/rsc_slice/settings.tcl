@@ -103,7 +103,7 @@ set eco_utilisation     90
 # The first round routes every net again, and its hold repair, made on
 # estimates for the nets it builds, read -30.0 ps at FF once extracted (scan
 # paths between gated entries of u_outq.u_desc). The second repairs on that
-# extraction and routes only the nets it touches.
+# extraction.
 set eco_rounds          2
 # Restarts of the ECO's detailed route after a pin without access point
 set eco_access_retries  3

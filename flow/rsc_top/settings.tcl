@@ -151,9 +151,7 @@ set hold_buffer_percent 60
 # block 4 to 6 ps worse flat than alone, so the margin stays.
 set eco_hold_margin     10
 set eco_utilisation     90
-# A second round repairs on the first one's extraction (setup -251.5 to
-# -157.6 ps at SS on the second rebuilt top, where it was run by hand).
-set eco_rounds          2
+set eco_rounds          1
 # Restarts of the ECO's detailed route after a pin without access point
 set eco_access_retries  3
 # Only the nets that the repair touches are routed again.

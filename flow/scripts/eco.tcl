@@ -10,7 +10,7 @@
 # Writes eco.odb, which the finish stage reads; with nothing missed it is
 # the routed database unchanged. With eco_rounds above one, each later round
 # runs in a session of its own on the last round's eco.odb and its
-# extraction, and routes again only the nets that it touches.
+# extraction.
 
 set eco_script [file normalize [info script]]
 source [file join [file dirname [info script]] setup.tcl]
@@ -114,7 +114,6 @@ if {$round == 1} {
   set route_marker_nets [marker_nets [file join $reports route.drc.rpt]]
 } else {
   set route_marker_nets [marker_nets [file join $reports eco[expr {$round == 2 ? "" : $round - 1}].drc.rpt]]
-  set eco_reroute incremental
 }
 puts "eco: round $round, [llength $route_marker_nets] nets in the last route's markers"
 
@@ -306,6 +305,26 @@ foreach entry $bare_rows {
 }
 
 # ------------------------------------------------------------------------------
+# Hold and setup
+# ------------------------------------------------------------------------------
+# The timing repair comes before any buffer at a port: after one, with the
+# global route started incrementally, the setup repair stopped (GRT-0703, no
+# segment reaching a pin position) on the slice's second round. The
+# resizer estimates the nets that it builds from placement, and reads the
+# extraction for the rest.
+estimate_parasitics -placement
+read_spef -corner slow [file join $build $input_spef.spef]
+read_spef -corner fast [file join $build $input_spef.spef]
+if {$hold_missed} {
+  repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $setup_margin \
+    -max_utilization $eco_utilisation -max_buffer_percent $hold_buffer_percent
+}
+if {$setup_missed} {
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 \
+    -max_utilization $eco_utilisation
+}
+
+# ------------------------------------------------------------------------------
 # Slew and capacitance
 # ------------------------------------------------------------------------------
 # The resizer does not buffer a net that ends at a port, and the slice's
@@ -340,10 +359,17 @@ proc slew_ports {} {
   return [dict values $found]
 }
 
+# The buffer goes at the pin, inside the core: with the global route started
+# incrementally, a buffer left on the die's edge until legalisation stopped
+# the next setup repair (GRT-0703, no segment reaching a pin position).
 proc buffer_port {bterm name} {
   set net [$bterm getNet]
   set box [[lindex [$bterm getBPins] 0] getBBox]
-  set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
+  set core [$::block getCoreArea]
+  set inset [expr {round(0.27 * $::dbu)}]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + $inset), [$core xMax] - $inset)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + $inset), [$core yMax] - $inset)}]
+  set location [list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]]
   if {[$bterm getIoType] eq "INPUT"} {
     insert_buffer -buffer_cell $::port_buffer_cell -net [$net getName] -location $location -buffer_name $name
   } else {
@@ -370,22 +396,10 @@ foreach source {extraction estimate} {
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 read_spef -corner slow [file join $build $input_spef.spef]
 read_spef -corner fast [file join $build $input_spef.spef]
-if {$hold_missed} {
-  repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $setup_margin \
-    -max_utilization $eco_utilisation -max_buffer_percent $hold_buffer_percent
-}
-if {$setup_missed} {
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 \
-    -max_utilization $eco_utilisation
-}
 
 # ------------------------------------------------------------------------------
 # Leaf clock nets split where their sinks' slew is high
 # ------------------------------------------------------------------------------
-# The split comes after the timing repair. Ahead of it, with the global route
-# started incrementally, the slice's second round stopped in its setup repair
-# (GRT-0703, no segment reaching a pin position), while the same repair on
-# the same database without the split ran through.
 # Sign-off holds clock-pin slew to 60 ps at TT; the slice's first routed
 # database had 42 pins over it (99.9 ps) on leaf nets whose sinks lay
 # 35 by 51 um apart. Such a leaf's driver gets a twin on the same input: the
@@ -504,7 +518,7 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-detailed_placement
+detailed_placement -max_displacement {100 60}
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
 

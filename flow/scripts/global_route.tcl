@@ -131,9 +131,11 @@ report_tns
 # ------------------------------------------------------------------------------
 # Slew and capacitance keep slew_margin and cap_margin percent in hand, since
 # the detailed route's detours raise them past these estimates.
+# Repeaters over a slice lie up to half its height from a row, past the
+# legaliser's default reach (DPL-0036 on four of them at the top).
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 global_route -start_incremental
-detailed_placement
+detailed_placement -max_displacement {100 60}
 global_route -end_incremental -allow_congestion -congestion_report_file [file join $reports route.congestion_design.rpt]
 
 # Setup repair here is left out where route_setup_repair is 0: at the top,
