@@ -305,6 +305,83 @@ foreach entry $bare_rows {
 }
 
 # ------------------------------------------------------------------------------
+# Leaf clock nets split where their sinks' slew is high
+# ------------------------------------------------------------------------------
+# Sign-off holds clock-pin slew to 60 ps at TT; the slice's first routed
+# database had 42 pins over it (99.9 ps) on leaf nets whose sinks lay
+# 35 by 51 um apart. Such a leaf's driver gets a twin on the same input: the
+# loads are halved along the longer side of their box, and each driver
+# moves to the middle of its half.
+proc leaf_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || [regexp {^(BUF|INV|ICG)} [$master getName]]} { return {} }
+    lappend sinks $iterm
+  }
+  return $sinks
+}
+proc pin_xy {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+proc middle {iterms} {
+  set x 0.0
+  set y 0.0
+  foreach iterm $iterms {
+    lassign [pin_xy $iterm] ix iy
+    set x [expr {$x + $ix}]
+    set y [expr {$y + $iy}]
+  }
+  return [list [expr {round($x / [llength $iterms])}] [expr {round($y / [llength $iterms])}]]
+}
+set split_leaves 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} continue
+  set sinks [leaf_sinks $net]
+  if {[llength $sinks] < 2} continue
+  set worst 0.0
+  foreach iterm $sinks {
+    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  if {$worst <= $clock_leaf_slew} continue
+  set driver [[$net getFirstOutput] getInst]
+  if {![regexp {^BUF} [[$driver getMaster] getName]]} {
+    puts "eco: leaf [$net getName] at [format %.1f $worst] ps is driven by [$driver getName], not split"
+    continue
+  }
+  set box [$net getTermBBox]
+  set axis [expr {[$box dx] >= [$box dy] ? 0 : 1}]
+  set keyed [lmap iterm $sinks { list [lindex [pin_xy $iterm] $axis] $iterm }]
+  set ordered [lmap entry [lsort -real -index 0 $keyed] { lindex $entry 1 }]
+  set half [expr {[llength $ordered] / 2}]
+  set first  [lrange $ordered 0 [expr {$half - 1}]]
+  set second [lrange $ordered $half end]
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getSigType] ni {POWER GROUND}} { set input $iterm }
+  }
+  set twin [odb::dbInst_create $block [$driver getMaster] "[$driver getName]_split"]
+  set twin_net [odb::dbNet_create $block "[$net getName]_split"]
+  $twin_net setSigType CLOCK
+  foreach iterm [$twin getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} continue
+    if {[$iterm isInputSignal]} { $iterm connect [$input getNet] } elseif {[$iterm isOutputSignal]} { $iterm connect $twin_net }
+  }
+  foreach iterm $second {
+    $iterm disconnect
+    $iterm connect $twin_net
+  }
+  $twin setLocation {*}[middle $second]
+  $twin setPlacementStatus PLACED
+  $driver setLocation {*}[middle $first]
+  incr split_leaves
+  puts [format "eco: leaf %s at %.1f ps split, %d and %d sinks" [$net getName] $worst [llength $first] [llength $second]]
+}
+puts "eco: $split_leaves leaf clock nets split"
+
+# ------------------------------------------------------------------------------
 # Hold and setup
 # ------------------------------------------------------------------------------
 # The timing repair comes before any buffer at a port: after one, with the
@@ -397,83 +474,6 @@ repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 read_spef -corner slow [file join $build $input_spef.spef]
 read_spef -corner fast [file join $build $input_spef.spef]
 
-# ------------------------------------------------------------------------------
-# Leaf clock nets split where their sinks' slew is high
-# ------------------------------------------------------------------------------
-# Sign-off holds clock-pin slew to 60 ps at TT; the slice's first routed
-# database had 42 pins over it (99.9 ps) on leaf nets whose sinks lay
-# 35 by 51 um apart. Such a leaf's driver gets a twin on the same input: the
-# loads are halved along the longer side of their box, and each driver
-# moves to the middle of its half.
-proc leaf_sinks {net} {
-  set sinks {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set master [[$iterm getInst] getMaster]
-    if {[$master isBlock] || [regexp {^(BUF|INV|ICG)} [$master getName]]} { return {} }
-    lappend sinks $iterm
-  }
-  return $sinks
-}
-proc pin_xy {iterm} {
-  set box [$iterm getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
-}
-proc middle {iterms} {
-  set x 0.0
-  set y 0.0
-  foreach iterm $iterms {
-    lassign [pin_xy $iterm] ix iy
-    set x [expr {$x + $ix}]
-    set y [expr {$y + $iy}]
-  }
-  return [list [expr {round($x / [llength $iterms])}] [expr {round($y / [llength $iterms])}]]
-}
-set split_leaves 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} continue
-  set sinks [leaf_sinks $net]
-  if {[llength $sinks] < 2} continue
-  set worst 0.0
-  foreach iterm $sinks {
-    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-    set worst [expr {max($worst, [get_property $pin slew_max])}]
-  }
-  if {$worst <= $clock_leaf_slew} continue
-  set driver [[$net getFirstOutput] getInst]
-  if {![regexp {^BUF} [[$driver getMaster] getName]]} {
-    puts "eco: leaf [$net getName] at [format %.1f $worst] ps is driven by [$driver getName], not split"
-    continue
-  }
-  set box [$net getTermBBox]
-  set axis [expr {[$box dx] >= [$box dy] ? 0 : 1}]
-  set keyed [lmap iterm $sinks { list [lindex [pin_xy $iterm] $axis] $iterm }]
-  set ordered [lmap entry [lsort -real -index 0 $keyed] { lindex $entry 1 }]
-  set half [expr {[llength $ordered] / 2}]
-  set first  [lrange $ordered 0 [expr {$half - 1}]]
-  set second [lrange $ordered $half end]
-  foreach iterm [$driver getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getSigType] ni {POWER GROUND}} { set input $iterm }
-  }
-  set twin [odb::dbInst_create $block [$driver getMaster] "[$driver getName]_split"]
-  set twin_net [odb::dbNet_create $block "[$net getName]_split"]
-  $twin_net setSigType CLOCK
-  foreach iterm [$twin getITerms] {
-    if {[$iterm getSigType] in {POWER GROUND}} continue
-    if {[$iterm isInputSignal]} { $iterm connect [$input getNet] } elseif {[$iterm isOutputSignal]} { $iterm connect $twin_net }
-  }
-  foreach iterm $second {
-    $iterm disconnect
-    $iterm connect $twin_net
-  }
-  $twin setLocation {*}[middle $second]
-  $twin setPlacementStatus PLACED
-  $driver setLocation {*}[middle $first]
-  incr split_leaves
-  puts [format "eco: leaf %s at %.1f ps split, %d and %d sinks" [$net getName] $worst [llength $first] [llength $second]]
-}
-puts "eco: $split_leaves leaf clock nets split"
-
 
 # Every port that switches meets a buffer or an inverter: repair can take a
 # port's buffer away (26 slice inputs met logic directly on its first
@@ -564,13 +564,18 @@ if {$eco_reroute eq "incremental"} {
   # repaired placement. An incremental detailed route on the slice stopped
   # three times on scan-enable pins without access point (DRT-1231), on
   # nets that the repair had not touched, as long as the other wires stood.
+  # Clock nets that the repair left alone keep their wires: routed again,
+  # the slice's gated branch of one input-queue entry came out 30 ps later
+  # at FF after a round whose repair had met hold.
   set cleared 0
+  set kept 0
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    if {[$net getSigType] eq "CLOCK"} { incr kept; continue }
     odb::dbWire_destroy [$net getWire]
     incr cleared
   }
-  puts "eco: full reroute, wires taken off $cleared nets"
+  puts "eco: full reroute, wires taken off $cleared nets, $kept clock nets kept"
   global_route -congestion_report_file [file join $reports eco.congestion.rpt] -verbose \
     -congestion_iterations $congestion_rounds -allow_congestion
 }
