@@ -223,6 +223,19 @@ one register driving all four across the spine. A bank writes a fired
 entry's pending count as zero through a one-bit register beside its write
 data register, so the firing decision drives no data bit.
 
+3.7 Slice port budgets
+----------------------
+
+Every slice port is registered inside the slice and again at the top, so the
+cycle is split at the pin: 471.5 ps on each side in function and 30% of
+10 ns in shift, counted from the mean clock arrival at the slice's
+registers. An input also keeps 80 ps for hold. It is launched by a top
+register clocked near that mean arrival, so it changes no earlier than the
+register's clock-to-output and wire after it, and the top's hold repair adds
+what flat timing needs beyond that. With a minimum of zero the slice would
+answer for its own OCV over its whole insertion at each input, about 60 ps
+at FF, and the hold buffers would crowd the rows by the input pins.
+
 4 Clocks, resets and test
 =========================
 

@@ -289,3 +289,23 @@ later columns stay empty until the first routed run.
      - none after both ECO routes; lvs 4 shorts from the slice
      - cells 13,775.8; 71,008 cells
      - top-rebuild-2.rst
+   * - Slice rebuilt with an input hold budget, two ECO rounds, full sign-off run
+     - 8293c30, ECO rounds 54cf7a7 and f177fbc
+     - GDS, views, sign-off (OPEN: slack, electrical, ir; nothing fails)
+     - -3.5
+     - -0.009
+     - +1.3 at FF
+     - none
+     - none; drc, lvs and routing pass
+     - cells 13,607.5; macros 5,969.0; 69,099 cells
+     - slice-rebuild-3.rst
+   * - Top rebuilt on RTL 8293c30, stopped in detailed routing
+     - 8293c30 to 52ae989
+     - detailed route, stopped after 11 passes
+     - -98.9 (global route)
+     - -8.8
+     - -23.6 at FF (global route)
+     - none
+     - 1,303 router violations when stopped
+     - 59,955 cells placed
+     - top-rebuild-3.rst

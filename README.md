@@ -9,9 +9,9 @@ placed four times, and the top (`rsc_top`).
 
 <img src="runs/rsc_slice_routed.png" alt="rsc_slice routed after its ECO" width="640">
 
-The slice rebuilt from clean, after its ECO and full reroute: M4 to M7 and
-the macro outlines, the way SRAMs along the west half and the logic to the
-east. The top's placement is in runs/rsc_top_placed.png and its routed
+The slice rebuilt with the input hold budget, after its two ECO rounds: M4
+to M7 and the macro outlines, the way SRAMs along the west half and the
+logic to the east. The top's placement is in runs/rsc_top_placed.png and its routed
 layout in runs/rsc_top_routed.png.
 
 ## Status
@@ -21,57 +21,48 @@ full size (WAYS = 4, 24 SRAMs), the specification, the reference and Murphi
 models, the self-checking testbench, constraints by mode, and the flow of
 both levels to GDS are in place.
 
-The slice was rebuilt from a clean checkout through GDS and its views and
-run through sign-off in full (runs/slice-rebuild.rst, commit 9d56c34 with
-RTL 1f130cf). 22 checks pass, among them drc, rtl, equiv, gatesim,
-crossings, structure, clocks, power (47.39 mW), coverage and mutants. The
-run fails on routing and lvs, because the ECO's full reroute left 113
-router markers and 16 shorts in one 5 x 10 um patch by the in_data pins.
-Setup is -76.2 ps at SS and hold -38.4 ps at FF, 247 pins are over the
-slew limit at SS, and static IR drop is 0.552% against 0.5%. The rebuild
-repeats the same build made on another machine to the last figure, but not
-the older record in runs/slice-eco.rst, whose database was built in stages
-from several flow commits.
+The slice was rebuilt from synthesis on RTL 8293c30 and run through
+sign-off in full (runs/slice-rebuild-3.rst). Its inputs now keep 80 ps for
+hold from their launching top register (specification, 3.7), which took
+the 2,700 hold buffers away from the in_data pins, and the ECO repairs slew
+where it is missed and runs two rounds, keeping the untouched clock nets'
+wires. The run ends SIGNOFF OPEN with nothing failing: 24 checks pass,
+among them routing, lvs, drc, rtl, equiv, gatesim (24 of 24), clocks and
+mutants, hold passes at every corner (+1.3 ps at FF), and three stay open.
+Setup misses by 3.5 ps at SS on 5 endpoints, 73 pins are over the slew
+limit at SS, and static IR drop is 0.588% on VDD and 0.600% on VSS against
+0.5%, at the port buffers by the in_data pins and at clock buffers at row
+ends beside the SRAMs, which a floorplan and grid change must cure.
 
-The top was rebuilt from its floorplan on the slice's final views
-(runs/top-rebuild-2.rst, flow 76720e4 to 08a2763, RTL bc17ec3): no cells
-in the outer channels, M8 at half the M9 pitch (runs/top-power-grid.rst),
-clock gates balanced in the tree stage, and two ECO rounds on the routed
-database. Its global route had no overflow (3,204 on the previous top),
-its detailed route and second ECO route ended with no router marker, and
-setup is -157.6 ps at SS after the finish stage (-251.5 ps before), with
-hold -33.2 ps at FF at one moderation SRAM's write data. Sign-off run by
-groups on it passes size, structure, equiv, rtl, crossings, gatesim, power,
-constrained, sdc, exceptions, parasitics, corners, grid and macros; slack,
-clocks (one port register 55.7 ps against 47.2) and electrical (916 pins
-over the slew limit at SS) stay open; placement fails on 334 cells in rows
-without a tap at the middle channel's ends, which the floorplan now fixes
-for the next build; routing finds two VDD via stacks of the new M8 straps
-touching the M6 obstructions of slices 2 and 3 at their corners (the grid
-stage now drops such stacks, not yet routed); lvs finds
-the slice's own 4 in_data shorts, once in
-each slice, and one n-well without a tap. Sign-off found two faults of the
-flow on this build, both mended: SRAM clock chains hung on gated nets, and
-bare rows. The top's drc has not been run (about three hours on this die),
-so the top has no whole sign-off run, and its figures stand in
-`signoff/pending`. The project's scan shift simulation passes on all 33
-chains, the reset simulation of both final netlists passes, and flat timing
-across both levels reads -199.5 ps of setup at SS and -38.5 ps of hold at
-FF.
+The latest routed top is still the second rebuild on RTL bc17ec3
+(runs/top-rebuild-2.rst): setup -157.6 ps at SS, hold -33.2 ps at FF, and
+sign-off by groups passing size, structure, equiv, rtl, crossings, gatesim,
+power, ir, constrained, sdc, exceptions, parasitics, corners, grid and
+macros, with slack, clocks and electrical open, placement failing on 334
+cells in rows without a tap, routing on two grid stacks at slice corners
+and lvs on the old slice's in_data shorts. The floorplan, grid and tree
+fixes for those three faults and the new RTL were built into a third top
+(runs/top-rebuild-3.rst), which reached -98.9 ps at SS after its
+global-route stage (-220.0 ps on the second rebuild) and was stopped in
+detailed routing at 1,303 violations, so none of its fixes has been judged
+by sign-off yet. The top's drc has never been run (about three hours on
+this die), so the top has no whole sign-off run, and its figures stand in
+`signoff/pending`.
 
-The RTL changed after that build (runs/top-rtl-depth.rst, commits 024b699
-to 2e43dc8): the descriptor merge keeps two entries per slice written from
-the pins, with registered head flags and order, and each moderation bank
-reads a local copy of the time count. Cycle behaviour at every port and
-slice pin is unchanged, the bench, coverage and mutants pass on it, and the
-placed top improved from -12.0 to -1.1 ps with ideal clocks; the layout
-has not yet been built on it.
+The RTL changed twice since the second top: the descriptor merge keeps two
+entries per slice written from the pins (runs/top-rtl-depth.rst), and the
+slice's desc_credit pin only selects between two send_ok values worked out
+a cycle early (8293c30; the same registers and outputs by Yosys
+`equiv_induct`). The bench, coverage and mutants pass on it.
 
 ## Targets and results
 
 Figures are from the runs listed in `runs/index.rst`, on the commits named
-there. The slice's figures come from its clean rebuild and full sign-off
-run on commit 9d56c34 (RTL 1f130cf). The top's come from its second
+there. The slice's figures come from its rebuild on RTL 8293c30 with ECO
+rounds of commits 54cf7a7 and f177fbc and its full sign-off run
+(runs/slice-rebuild-3.rst); flat timing, the reset simulation of the
+netlists and the clock figures across both levels still come from the
+previous slice with the second rebuilt top. The top's come from its second
 rebuild (flow 76720e4 with the ECO of 08a2763, RTL bc17ec3, the slice's
 final views), from sign-off runs of single groups on that database, and
 from the project's scripts on it (runs/top-rebuild-2.rst). The bench
@@ -83,15 +74,15 @@ figures are on RTL 2e43dc8.
 | Throughput, one flow of two-beat segments; long packets from one slice | one beat a cycle | 542.9 and 542.9 Gb/s | bench single_flow, long | met |
 | Placed timing, slice, SS, 943 ps | WNS no worse than -47 ps | -1.5 ps (TNS -2.2 ps) | placement.rst | met |
 | Placed timing, top, SS, 943 ps | WNS no worse than -47 ps | -1.1 ps on RTL a339ac2; -12.0 ps on RTL bc17ec3 with the outer channels empty (-2.1 ps before them) | top-rtl-depth.rst, top-rebuild-2.rst | met |
-| Slice utilisation | at least 56% | 62.19% of the rebuilt slice by the plan's definition, (13,473.5 cells + 104.1 taps + 5,969.0 macros) / 31,428.8 um2 (`make -f scripts/checks.mk utilisation STAGE=final`) | slice-rebuild.rst | met |
+| Slice utilisation | at least 56% | 62.58% of the slice by the plan's definition, (13,607.5 cells + 104.1 taps + 5,969.0 macros) / 31,450.0 um2 (`make -f scripts/checks.mk utilisation STAGE=final`) | slice-rebuild-3.rst | met |
 | Outline | 3:2, channels at most 12 um | 671.880 x 447.920 um, channels 10 um | placement.rst | met; spine sparse |
-| SLVT share | at most 25% per level | slice 10.77% of 70,283 cells, top 9.49% of 71,008 cells (`make -f scripts/checks.mk vt_mix LEVEL=... STAGE=final`) | slice-rebuild.rst, top-rebuild-2.rst | met |
-| Cells | about 24,000 per slice, 111,000 placed | slice 70,283 with 3,570 taps (57,405 synthesised, ceiling 72,000); top 71,008 routed with 17,854 taps (38,949 synthesised on RTL bc17ec3, 38,039 on a339ac2) | slice-rebuild.rst, top-rebuild-2.rst | above the estimate |
-| Mutants | 85% of 30, 70% of 20 in control | top 30/30 and 20/20, slice 30/30 and 17/20 (commit 263a66b); both pass again on RTL 1f130cf, the slice in its second full run | mutants-yosys.rst, slice-eco.rst | met |
+| SLVT share | at most 25% per level | slice 10.60% of 69,099 cells, top 9.49% of 71,008 cells (`make -f scripts/checks.mk vt_mix LEVEL=... STAGE=final`) | slice-rebuild-3.rst, top-rebuild-2.rst | met |
+| Cells | about 24,000 per slice, 111,000 placed | slice 69,099 with 3,570 taps (57,512 synthesised, ceiling 72,000); top 71,008 routed with 17,854 taps (38,949 synthesised on RTL bc17ec3) | slice-rebuild-3.rst, top-rebuild-2.rst | above the estimate |
+| Mutants | 85% of 30, 70% of 20 in control | top 30/30 and 20/20 (commit 263a66b); the slice's mutants check passes in its full run on RTL 8293c30 | mutants-yosys.rst, slice-rebuild-3.rst | met |
 | Coverage | 90% of lines and branches | passes at both levels | `make test` | met |
-| Clock skew, insertion delay | 100 ps, 600 ps | rebuilt slice: 119.2 ps spread, 551.4 ps insertion at SS; top: 154.0 ps spread, 794.4 ps insertion at SS (its registers); flat across both levels (`make -f scripts/checks.mk flat_timing`): 387.3 ps skew and 853.0 ps insertion at SS, 231.5 and 524.9 ps at FF | slice-rebuild.rst, top-rebuild-2.rst | open |
-| Routing | no router marker, reserved tracks free | rebuilt slice: 113 markers after the ECO's reroute, in one patch by the in_data pins (a scripted patch did not converge, slice-patch.rst); top: no global-route overflow, no marker after either ECO route, but sign-off's routing check finds 2 shorts of VDD stacks with the M6 obstructions of slices 2 and 3 at their corners (the new M8 straps at y 10.29 um) | slice-rebuild.rst, top-rebuild-2.rst | open |
-| Hold at FF, IR drop, DRC, LVS, conformance | per the limits | rebuilt slice: drc passes, lvs 16 shorts; setup -76.2 ps at SS, hold -38.4 ps at FF; 247 pins over the slew limit at SS; IR drop 0.552% on VDD against 0.5%; conformance fails on 612 clock trunk nets with M2 to M4 segments, reserved tracks and padding clean; top: setup -157.6 ps at SS, hold -33.2 ps at FF, 916 pins over the slew limit at SS, IR drop 2.15% on VDD and 2.03% on VSS at 270.7 mW (passes, an estimate since the SRAMs' power is), lvs the slice's 4 in_data shorts (one in each slice) and one n-well without a tap, 334 cells in rows without a tap, conformance 463 trunk nets, reserved tracks and padding clean, drc not run | slice-rebuild.rst, top-rebuild-2.rst | open |
+| Clock skew, insertion delay | 100 ps, 600 ps | slice: 86.5 ps spread, 500.2 ps insertion at SS; top: 154.0 ps spread, 794.4 ps insertion at SS (its registers); flat across the previous slice and the second top (`make -f scripts/checks.mk flat_timing`): 387.3 ps skew and 853.0 ps insertion at SS, 231.5 and 524.9 ps at FF | slice-rebuild-3.rst, top-rebuild-2.rst | open |
+| Routing | no router marker, reserved tracks free | slice: no marker, sign-off's routing check passes; top: no global-route overflow, no marker after either ECO route, but sign-off's routing check finds 2 shorts of VDD stacks with the M6 obstructions of slices 2 and 3 at their corners (fixed in the grid stage, not yet routed) | slice-rebuild-3.rst, top-rebuild-2.rst | open |
+| Hold at FF, IR drop, DRC, LVS, conformance | per the limits | slice: drc and lvs pass; setup -3.5 ps at SS, hold +1.3 ps at FF; 73 pins over the slew limit at SS; IR drop 0.588% on VDD and 0.600% on VSS against 0.5%; conformance fails on 647 clock trunk nets with M3 and M4 segments, reserved tracks and padding clean; top: setup -157.6 ps at SS, hold -33.2 ps at FF, 916 pins over the slew limit at SS, IR drop 2.15% on VDD and 2.03% on VSS at 270.7 mW (passes, an estimate since the SRAMs' power is), lvs the old slice's 4 in_data shorts (one in each slice) and one n-well without a tap, 334 cells in rows without a tap, conformance 463 trunk nets, reserved tracks and padding clean, drc not run | slice-rebuild-3.rst, top-rebuild-2.rst | open |
 
 The cell counts are far above the plan's estimate because the estimate left
 out the slice's queue storage (about 19,000 flip-flops in the input and output
