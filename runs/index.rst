@@ -309,3 +309,13 @@ later columns stay empty until the first routed run.
      - 1,303 router violations when stopped
      - 59,955 cells placed
      - top-rebuild-3.rst
+   * - Top trial, descriptor entries out of the merge box, west entry gates lagged
+     - RTL 8293c30, flow of the commit that adds this row
+     - global route (repair stopped)
+     - -90.3 and -71.0 (tree); -159.7 and -131.2 (global route, before repair)
+     - -0.71 and -0.88 (tree)
+     - not read
+     - not read
+     - not run
+     - 948 named instances out of the box
+     - top-merge-entries-trial.rst

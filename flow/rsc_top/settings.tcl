@@ -152,6 +152,15 @@ set hold_buffer_percent 60
 set eco_hold_margin     10
 set eco_utilisation     90
 set eco_rounds          1
+# Clock gates whose enable misses setup lag their branch by up to this
+# much (ps at SS), keeping eco_gate_margin on both sides (eco.tcl). After
+# the third top's tree the worst enables were the descriptor entries' of the
+# west slices (-142.6 ps). On its global-route database, on placement
+# estimates, the step lagged nine gates by one to three buffers, and the
+# worst of them went from -89.5 to -24.0 ps; their registers' paths out
+# had 131 ps and more to spare.
+set eco_gate_lag        120
+set eco_gate_margin     10
 # Restarts of the ECO's detailed route after a pin without access point
 set eco_access_retries  3
 # Only the nets that the repair touches are routed again.

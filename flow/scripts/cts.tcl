@@ -224,6 +224,25 @@ proc clock_input {gate} {
   error "cts: [$gate getName] has no clock input"
 }
 
+# Buffers ahead of a clock gate's clock input, named gate_delay_N
+proc delay_gate {gate extra master} {
+  global added
+  set clock_pin [clock_input $gate]
+  set net [$clock_pin getNet]
+  $clock_pin disconnect
+  set location [$gate getLocation]
+  for {set hop 0} {$hop < $extra} {incr hop} {
+    set buffer [add_buffer $master gate_delay_${added} $location]
+    [pin_of $buffer 0] connect $net
+    set net [odb::dbNet_create $::block gate_delay_net_${added}]
+    $net setSigType CLOCK
+    [pin_of $buffer 1] connect $net
+    incr added
+  }
+  $clock_pin connect $net
+}
+
+set added 0
 if {[info exists gate_balance] && $gate_balance} {
   update_timing
   set gates {}
@@ -231,7 +250,6 @@ if {[info exists gate_balance] && $gate_balance} {
     if {[regexp {^ICG} [[$inst getMaster] getName]]} { lappend gates $inst }
   }
   set master [[ord::get_db] findMaster $gate_balance_buffer]
-  set added 0
   for {set round 0} {$round < 2} {incr round} {
     set arrivals [lsort -real [lmap pin [register_clock_pins] { clock_arrival $pin slow }]]
     set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
@@ -242,19 +260,7 @@ if {[info exists gate_balance] && $gate_balance} {
       set early [expr {$median - [mean_arrival $sinks slow]}]
       set extra [expr {int(floor($early / $gate_balance_delay + 0.5))}]
       if {$extra <= 0} continue
-      set clock_pin [clock_input $gate]
-      set net [$clock_pin getNet]
-      $clock_pin disconnect
-      set location [$gate getLocation]
-      for {set hop 0} {$hop < $extra} {incr hop} {
-        set buffer [add_buffer $master gate_delay_${added} $location]
-        [pin_of $buffer 0] connect $net
-        set net [odb::dbNet_create $block gate_delay_net_${added}]
-        $net setSigType CLOCK
-        [pin_of $buffer 1] connect $net
-        incr added
-      }
-      $clock_pin connect $net
+      delay_gate $gate $extra $master
       incr moved
     }
     update_timing
@@ -262,6 +268,24 @@ if {[info exists gate_balance] && $gate_balance} {
       $round $median $moved $added]
     if {!$moved} break
   }
+}
+
+# Gates whose enable comes from far away lag the tree by whole buffers:
+# gate_lag lists instance patterns and a delay in ps at SS, each taken as
+# buffers of gate_balance_delay.
+if {[info exists gate_lag]} {
+  set master [[ord::get_db] findMaster $gate_balance_buffer]
+  set lagged 0
+  foreach {pattern lag} $gate_lag {
+    set extra [expr {int(floor($lag / $gate_balance_delay + 0.5))}]
+    foreach inst [$block getInsts] {
+      if {![regexp {^ICG} [[$inst getMaster] getName]] || ![string match $pattern [$inst getName]]} continue
+      delay_gate $inst $extra $master
+      incr lagged
+    }
+  }
+  update_timing
+  puts "cts: gate lag: $lagged gates, $added buffers in all"
 }
 
 # ------------------------------------------------------------------------------

@@ -382,6 +382,100 @@ foreach net [$block getNets] {
 puts "eco: $split_leaves leaf clock nets split"
 
 # ------------------------------------------------------------------------------
+# Clock gates lagged
+# ------------------------------------------------------------------------------
+# A clock gate stands at the head of its branch, so its enable is timed
+# against a clock edge earlier than its registers' by the branch's own
+# delay, and an enable that comes from far away misses first. Where
+# eco_gate_lag is set (ps at SS, the most that one gate may lag), each gate
+# whose enable misses setup at SS gets buffers ahead of its clock input,
+# counted at gate_balance_delay each: as many as meet the enable with
+# eco_gate_margin ps, and no more than the paths out of its registers leave
+# room for with the same margin. A gate with another gate, a block or a
+# macro behind it is left alone.
+proc gated_sinks {gate} {
+  set sinks {}
+  set queue {}
+  foreach iterm [$gate getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend queue [$iterm getNet] }
+  }
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock] || [regexp {^ICG} [$master getName]] || [$master getName] in $::macro_names} { return {} }
+      if {[regexp {^(BUF|INV)} [$master getName]]} {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend queue [$out getNet] }
+        }
+      } else {
+        lappend sinks [$inst getName]
+      }
+    }
+  }
+  return $sinks
+}
+
+proc worst_slack {args} {
+  set paths [find_timing_paths -path_delay max -corner slow -group_path_count 1 {*}$args]
+  if {![llength $paths]} { return "" }
+  return [get_property [lindex $paths 0] slack]
+}
+
+set lagged_gates 0
+if {[info exists eco_gate_lag] && $setup_missed} {
+  set lag_master [[ord::get_db] findMaster $gate_balance_buffer]
+  set lag_index 0
+  foreach gate [$block getInsts] {
+    if {![regexp {^ICG} [[$gate getMaster] getName]]} continue
+    set enable [worst_slack -to [get_pins [$gate getName]/ENA]]
+    if {$enable eq "" || $enable >= 0} continue
+    set sinks [gated_sinks $gate]
+    if {![llength $sinks]} continue
+    # One name at a time: as a list, the names' escaped brackets are escaped
+    # again and match nothing.
+    set out [worst_slack -from [concat {*}[lmap name $sinks { get_cells $name }]]]
+    if {$out eq ""} { set out $eco_gate_lag }
+    # Buffers side by side come out under gate_balance_delay each (three
+    # gave 66 ps where 84 were asked for), so the enable's need is rounded
+    # up and the room out of the registers down.
+    set need [expr {int(ceil((-$enable + $eco_gate_margin) / $gate_balance_delay))}]
+    set room [expr {int(floor(min($out - $eco_gate_margin, $eco_gate_lag) / $gate_balance_delay))}]
+    set count [expr {min($need, $room)}]
+    if {$count <= 0} {
+      puts [format "eco: gate %s enable %.1f ps, paths out %.1f ps: not lagged" [$gate getName] $enable $out]
+      continue
+    }
+    set clock_pin ""
+    foreach iterm [$gate getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} { set clock_pin $iterm }
+    }
+    set net [$clock_pin getNet]
+    $clock_pin disconnect
+    lassign [$gate getLocation] x y
+    for {set hop 0} {$hop < $count} {incr hop} {
+      set buffer [odb::dbInst_create $block $lag_master eco_gate_lag_${lag_index}]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set lag_net [odb::dbNet_create $block eco_gate_lag_net_${lag_index}]
+      $lag_net setSigType CLOCK
+      foreach iterm [$buffer getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND}} continue
+        if {[$iterm isInputSignal]} { $iterm connect $net } elseif {[$iterm isOutputSignal]} { $iterm connect $lag_net }
+      }
+      set net $lag_net
+      incr lag_index
+    }
+    $clock_pin connect $net
+    incr lagged_gates
+    puts [format "eco: gate %s enable %.1f ps, paths out %.1f ps: %d buffers" [$gate getName] $enable $out $count]
+  }
+}
+puts "eco: $lagged_gates clock gates lagged"
+
+# ------------------------------------------------------------------------------
 # Hold and setup
 # ------------------------------------------------------------------------------
 # The timing repair comes before any buffer at a port: after one, with the

@@ -26,6 +26,8 @@ set_max_transition 320 [current_design]
 # cells in. The detailed placer treats a region as a fence that keeps others
 # out, so the regions serve global placement only and are removed before
 # each legalisation.
+# Instances that match a pattern under the region's name in
+# place_region_except stay out of it.
 # Synthesis keeps unit names on registers only, so a gate joins a region when
 # every register, clock gate and gate that it drives is a member already.
 proc region_cone {inst} {
@@ -82,6 +84,13 @@ proc make_regions {skip} {
     set ::cone_member {}
     foreach inst [$block getInsts] {
       if {[dict exists $skip $inst]} continue
+      set excluded 0
+      if {[info exists ::place_region_except] && [dict exists $::place_region_except $name]} {
+        foreach pattern [dict get $::place_region_except $name] {
+          if {[string match $pattern [$inst getName]]} { set excluded 1; break }
+        }
+      }
+      if {$excluded} continue
       foreach pattern $patterns {
         if {[string match $pattern [$inst getName]]} {
           $group addInst $inst
