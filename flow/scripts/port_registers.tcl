@@ -208,12 +208,16 @@ if {[info exists handshake_pins]} {
     dict for {key used} $next_x {
       if {[string match $side,* $key] && $used > $depth} { set depth $used }
     }
-    set span [expr {round(8.0 * $dbu)}]
+    # handshake_span (um) is each band's length along the edge, and each
+    # flop keeps handshake_pitch times its width of its band.
+    set span [expr {round(([info exists ::handshake_span] ? $::handshake_span : 8.0) * $dbu)}]
+    set pitch [expr {[info exists ::handshake_pitch] ? $::handshake_pitch : 1.0}]
     set offset 0
     set band 0
     foreach inst $flops {
       set width [expr {[[$inst getMaster] getWidth] + 2 * $site_width}]
-      if {$offset + $width > $span} { set offset 0; incr band }
+      set step [expr {round($width * $pitch)}]
+      if {$offset + $step > $span} { set offset 0; incr band }
       set lane [expr {($band % 2 ? 1 : -1) * (($band + 1) / 2)}]
       switch $side {
         west {
@@ -233,7 +237,7 @@ if {[info exists handshake_pins]} {
           set cy [expr {[$core yMin] + ($depth + $band) * $row_height}]
         }
       }
-      set offset [expr {$offset + $width}]
+      set offset [expr {$offset + $step}]
       set cy [expr {[$core yMin] + (($cy - [$core yMin]) / $row_height) * $row_height}]
       set cx [expr {[$core xMin] + (($cx - [$core xMin]) / $site_width) * $site_width}]
       $inst setLocation $cx $cy

@@ -43,11 +43,24 @@ cells in rows without a tap, routing on two grid stacks at slice corners
 and lvs on the old slice's in_data shorts. The floorplan, grid and tree
 fixes for those three faults and the new RTL were built into a third top
 (runs/top-rebuild-3.rst), which reached -98.9 ps at SS after its
-global-route stage (-220.0 ps on the second rebuild) and was stopped in
-detailed routing at 1,303 violations, so none of its fixes has been judged
-by sign-off yet. The top's drc has never been run (about three hours on
-this die), so the top has no whole sign-off run, and its figures stand in
-`signoff/pending`.
+global-route stage (-220.0 ps on the second rebuild). Its detailed route
+did not converge: run on the slice's final views it was stopped after 19
+passes at 852 violations, the later passes on one core and up to 33
+minutes each. The router's markers after three passes lie two thirds in
+one place, the block of 126 handshake control flops that the placement
+stage packs beside the east port registers at the four east handshake
+pins (y = 224 um); placements that spread that block are under trial. The
+top's drc has never been run (about three hours on this die), so the top
+has no whole sign-off run, and its figures stand in `signoff/pending`.
+
+The ECO now lags a clock gate whose enable misses setup by up to 120 ps,
+as far as its registers' paths out allow (on the third top's global-route
+database the worst descriptor-entry gate enable went from -89.5 to
+-24.0 ps on placement estimates); it has not yet run on a routed top. A
+trial that took the descriptor merge's per-slice entries out of the
+merge's placement box was better after the tree and worse after the
+global route, so the entries stay in the box
+(runs/top-merge-entries-trial.rst).
 
 The RTL changed twice since the second top: the descriptor merge keeps two
 entries per slice written from the pins (runs/top-rtl-depth.rst), and the
