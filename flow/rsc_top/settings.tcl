@@ -44,6 +44,15 @@ set pin_length       0.192
 set port_register_sides {west east north}
 set handshake_pins   {rx_tvalid rx_tready rx_tlast rx_tuser[0] tx_tvalid tx_tready
                       desc_tvalid desc_tready irq_tvalid irq_tready}
+# The control flops of those cones stand at a third of their band, bands
+# 12 um deep (port_registers.tcl). Packed side by side in bands of 8 um,
+# the 126 flops of the east cones (most of them the descriptor merge's wait
+# counts behind tx_tready) held two thirds of the third top's detailed-route
+# markers, and its route had 852 violations left after 19 passes and
+# 2 hours 42 minutes. Spread so, the same synthesis routed clean in 15
+# passes and 58 minutes (runs/top-rebuild-4.rst).
+set handshake_pitch  3.0
+set handshake_span   12.0
 
 # ------------------------------------------------------------------------------
 # Power

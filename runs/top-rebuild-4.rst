@@ -1,0 +1,66 @@
+=============================================
+Top rebuilt with the handshake block spread
+=============================================
+
+The third top's detailed route did not converge (runs/top-rebuild-3.rst):
+two thirds of its markers lay at the block of 126 handshake control flops
+that the placement stage packs beside the east port registers. The same
+synthesis (RTL 8293c30, build/rsc_top/synth.v of that top, unchanged) was
+placed again twice from the floorplan, each in a folder of its own at
+seven threads, and taken through the tree, the global-route stage and a
+full detailed route on the slice's final views (flow of commit 7a0ca3f):
+
+* spread: the control flops at a third of their band, bands 12 um deep
+  (``handshake_pitch 3.0``, ``handshake_span 12.0``); the same 126 flops
+  and 791 gates move;
+* tx_tready out: tx_tready taken off ``handshake_pins``, so that its cone
+  is left to the global placer (20 control flops and 90 gates move).
+
+.. list-table:: Stage figures at SS (reports/cts.summary.rpt, logs/global_route.log, logs/route.log)
+   :header-rows: 1
+
+   * - Build
+     - Tree WNS / TNS
+     - Tree spread
+     - Global route WNS / TNS
+     - Hold after global route (SS, FF)
+     - Detailed route
+   * - Third top (bands of 8 um, packed)
+     - -142.6 ps / -1.3 ns
+     - 147.3 ps
+     - -98.9 ps / -8.8 ns
+     - +10.0, -23.6 ps
+     - 852 violations after 19 passes (2 h 42 min at 11 threads), stopped
+   * - Spread
+     - -158.7 ps / -1.6 ns
+     - 154.3 ps
+     - -142.5 ps / -11.8 ns
+     - -19.2, -15.2 ps
+     - clean after 15 passes, 58 min at 7 threads; 2,483,432 um of wire
+   * - tx_tready out
+     - -149.0 ps / -10.6 ns
+     - 191.0 ps
+     - -181.6 ps / -23.4 ns
+     - -20.1, -36.1 ps
+     - clean after 16 passes, 50 min at 7 threads; 2,438,997 um of wire
+
+Violations pass by pass (logs/route.log):
+
+* third top: 19,765, 5,200, 4,474, 2,269, 1,958, ... 1,303 (pass 10),
+  ... 541 (pass 16), 1,767, 852;
+* spread: 18,815, 3,542, 2,387, 285, 188, 112, 78, 38, 30, 30, 6, 3, 1, 1,
+  0;
+* tx_tready out: 17,576, 2,629, 1,674, 56, 9, 4, 3, 3, 1, 1, 1, 1, 1, 1,
+  5, 0.
+
+Both spreads route: the block's wiring, not the cells' area, held the
+third top's router. Leaving tx_tready's cone to the global placer costs
+the merge's tx_ clock-gate enables (-147 ps after the tree, TNS eight
+times the third top's), so the spread placement is the build, and its
+settings are the flow's (flow/rsc_top/settings.tcl). Its setup after the
+global-route stage is 43.6 ps worse than the third top's, on the
+descriptor entries' gate enables from the west slices (-158.7 and
+-153.7 ps after the tree), which the ECO's gate lag is for.
+
+The spread build's databases are the top's stages up to routed.odb; its
+ECO, finish and sign-off follow below as they are run.
