@@ -319,3 +319,23 @@ later columns stay empty until the first routed run.
      - not run
      - 948 named instances out of the box
      - top-merge-entries-trial.rst
+   * - Top, third top's detailed route run again on the slice's final views
+     - 8293c30, flow 19e1041
+     - detailed route, stopped after 19 passes
+     - -98.9 (global route)
+     - -8.8
+     - -23.6 at FF (global route)
+     - none
+     - 852 router violations when stopped; 3,000 of 4,474 markers at the east handshake block after 3 passes
+     - 59,955 cells placed
+     - top-rebuild-3.rst
+   * - Top rebuilt with the handshake block spread (and a trial with tx_tready's cone left to the placer)
+     - 8293c30, flow 7a0ca3f and 6a8771b
+     - detailed route (clean); ECO
+     - -142.5 (global route), -105.8 (routed, extracted); -181.6 for the trial
+     - -11.8 (global route); -23.4 for the trial
+     - -42.5 at SS, -35.6 at FF (routed, extracted)
+     - none
+     - no router marker after 15 passes (16 for the trial)
+     - 2,483,432 um of wire
+     - top-rebuild-4.rst

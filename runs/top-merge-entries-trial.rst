@@ -60,7 +60,8 @@ both were worse than the third top by 33 to 61 ps and twice the TNS: the
 entries spread over the spine and lengthened the merge's own paths (the
 worst after the tree moved to u_ingress.u_skid_gate's enable, -71.0 ps,
 and u_merge.u_desc.u_out_gate's, -54.5 ps). Both were stopped in the
-global route's repair. The entries stay in the box. The lag is kept as a
-step of the routed database's ECO instead (eco_gate_lag), where each
-missed gate enable is measured on the extraction and lagged only as far
-as its registers' paths out allow.
+global route's repair. The entries stay in the box. The lag became a step
+of the routed database's ECO instead (eco_gate_lag), where each missed
+gate enable is measured on the extraction and lagged only as far as its
+registers' paths out allow; on its first routed top it stopped the setup
+repair after it (runs/top-rebuild-4.rst) and is off.

@@ -62,5 +62,20 @@ global-route stage is 43.6 ps worse than the third top's, on the
 descriptor entries' gate enables from the west slices (-158.7 and
 -153.7 ps after the tree), which the ECO's gate lag is for.
 
-The spread build's databases are the top's stages up to routed.odb; its
-ECO, finish and sign-off follow below as they are run.
+ECO
+---
+
+The spread build's routed database, extracted in the ECO stage (14
+threads, flow of commit 6a8771b), read setup -105.8 ps and hold -42.5 ps
+at SS, setup +164.2 ps and hold -35.6 ps at FF; no router marker was
+left, no SRAM clock chain hung behind a gate, no row lacked a tap and no
+leaf clock net was over its slew. The ECO's gate lag then put 1 to 3
+buffers ahead of 16 clock gates (the descriptor entry gate of slice 0 at
+-31.5 ps, the four tx_ buffer entry gates at -33.3 to -46.3 ps, eleven
+interrupt-table entry gates at -0.6 to -19.6 ps, all with 170 ps or more
+of slack on their registers' paths out), and the setup repair after it
+stopped with GRT-0703 (no segment reaching a pin position), as it had
+after a port buffer on the slice. The step is off in the top's settings,
+and the ECO was started again without it; it had not ended when this
+record was written, so the top has no ECO'd database, GDS or sign-off
+run from this build.

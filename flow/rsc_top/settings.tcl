@@ -168,7 +168,11 @@ set eco_rounds          1
 # estimates, the step lagged nine gates by one to three buffers, and the
 # worst of them went from -89.5 to -24.0 ps; their registers' paths out
 # had 131 ps and more to spare.
-set eco_gate_lag        120
+# On the routed top of runs/top-rebuild-4.rst the step lagged 16 gates,
+# and the setup repair after it then stopped with GRT-0703 (no segment
+# reaching a pin position), as it had after a port buffer: the step is
+# off until its buffers are placed and routed ahead of the repair.
+# set eco_gate_lag      120
 set eco_gate_margin     10
 # Restarts of the ECO's detailed route after a pin without access point
 set eco_access_retries  3

@@ -49,14 +49,20 @@ passes at 852 violations, the later passes on one core and up to 33
 minutes each. The router's markers after three passes lie two thirds in
 one place, the block of 126 handshake control flops that the placement
 stage packs beside the east port registers at the four east handshake
-pins (y = 224 um); placements that spread that block are under trial. The
+pins (y = 224 um). The same synthesis placed with that block at a third
+of its density routed clean in 15 passes and 58 minutes
+(runs/top-rebuild-4.rst): -142.5 ps after its global-route stage and
+-105.8 ps (hold -42.5 ps at SS) on its own extraction before the ECO. The
 top's drc has never been run (about three hours on this die), so the top
 has no whole sign-off run, and its figures stand in `signoff/pending`.
 
-The ECO now lags a clock gate whose enable misses setup by up to 120 ps,
-as far as its registers' paths out allow (on the third top's global-route
-database the worst descriptor-entry gate enable went from -89.5 to
--24.0 ps on placement estimates); it has not yet run on a routed top. A
+The ECO can lag a clock gate whose enable misses setup, as far as its
+registers' paths out allow (on the third top's global-route database the
+worst descriptor-entry gate enable went from -89.5 to -24.0 ps on
+placement estimates). On the routed fourth top it lagged 16 gates and the
+setup repair after it stopped with GRT-0703, as it had after a port
+buffer, so the step is off until its buffers are placed and routed ahead
+of the repair. A
 trial that took the descriptor merge's per-slice entries out of the
 merge's placement box was better after the tree and worse after the
 global route, so the entries stay in the box
