@@ -76,6 +76,11 @@ interrupt-table entry gates at -0.6 to -19.6 ps, all with 170 ps or more
 of slack on their registers' paths out), and the setup repair after it
 stopped with GRT-0703 (no segment reaching a pin position), as it had
 after a port buffer on the slice. The step is off in the top's settings,
-and the ECO was started again without it; it had not ended when this
-record was written, so the top has no ECO'd database, GDS or sign-off
-run from this build.
+and the ECO was started again without it (logs/eco.log). Its hold repair
+put in 252 buffers and met hold at both corners with the 10 ps margin; its
+setup repair resized 98 cells and left -37.0 ps at SS on 3 endpoints
+(TNS -60 ps, worst u_slice2/desc_credit), both on placement estimates for
+the new nets and the extraction for the rest; 29 ports over the slew limit
+got a buffer at their pin and the slew repair 95 buffers on 294 nets
+(1,402 new cells in all). These are the resizer's own figures before the
+ECO's detailed route and extraction.

@@ -100,7 +100,7 @@ figures are on RTL 2e43dc8.
 | Mutants | 85% of 30, 70% of 20 in control | top 30/30 and 20/20 (commit 263a66b); the slice's mutants check passes in its full run on RTL 8293c30 | mutants-yosys.rst, slice-rebuild-3.rst | met |
 | Coverage | 90% of lines and branches | passes at both levels | `make test` | met |
 | Clock skew, insertion delay | 100 ps, 600 ps | slice: 86.5 ps spread, 500.2 ps insertion at SS; top: 154.0 ps spread, 794.4 ps insertion at SS (its registers); flat across the previous slice and the second top (`make -f scripts/checks.mk flat_timing`): 387.3 ps skew and 853.0 ps insertion at SS, 231.5 and 524.9 ps at FF | slice-rebuild-3.rst, top-rebuild-2.rst | open |
-| Routing | no router marker, reserved tracks free | slice: no marker, sign-off's routing check passes; top: no global-route overflow, no marker after either ECO route, but sign-off's routing check finds 2 shorts of VDD stacks with the M6 obstructions of slices 2 and 3 at their corners (fixed in the grid stage, not yet routed) | slice-rebuild-3.rst, top-rebuild-2.rst | open |
+| Routing | no router marker, reserved tracks free | slice: no marker, sign-off's routing check passes; top: no global-route overflow, no marker after either ECO route, but sign-off's routing check finds 2 shorts of VDD stacks with the M6 obstructions of slices 2 and 3 at their corners (fixed in the grid stage); the fourth top, on RTL 8293c30 with that grid, routed with no router marker in 15 passes and has not been through sign-off | slice-rebuild-3.rst, top-rebuild-2.rst, top-rebuild-4.rst | open |
 | Hold at FF, IR drop, DRC, LVS, conformance | per the limits | slice: drc and lvs pass; setup -3.5 ps at SS, hold +1.3 ps at FF; 73 pins over the slew limit at SS; IR drop 0.588% on VDD and 0.600% on VSS against 0.5%; conformance fails on 647 clock trunk nets with M3 and M4 segments, reserved tracks and padding clean; top: setup -157.6 ps at SS, hold -33.2 ps at FF, 916 pins over the slew limit at SS, IR drop 2.15% on VDD and 2.03% on VSS at 270.7 mW (passes, an estimate since the SRAMs' power is), lvs the old slice's 4 in_data shorts (one in each slice) and one n-well without a tap, 334 cells in rows without a tap, conformance 463 trunk nets, reserved tracks and padding clean, drc not run | slice-rebuild-3.rst, top-rebuild-2.rst | open |
 
 The cell counts are far above the plan's estimate because the estimate left
