@@ -332,10 +332,10 @@ later columns stay empty until the first routed run.
    * - Top rebuilt with the handshake block spread (and a trial with tx_tready's cone left to the placer)
      - 8293c30, flow 7a0ca3f and 6a8771b
      - detailed route (clean); ECO
-     - -142.5 (global route), -105.8 (routed, extracted); -181.6 for the trial
+     - -142.5 (global route), -105.8 (routed, extracted), -46.0 (after the ECO, extracted); -181.6 for the trial
      - -11.8 (global route); -23.4 for the trial
-     - -42.5 at SS, -35.6 at FF (routed, extracted)
+     - -42.5 at SS, -35.6 at FF (routed); +5.8 at SS, +1.0 at FF (after the ECO)
      - none
-     - no router marker after 15 passes (16 for the trial)
+     - no router marker after 15 passes (16 for the trial) and after the ECO route
      - 2,483,432 um of wire
      - top-rebuild-4.rst

@@ -84,3 +84,10 @@ the new nets and the extraction for the rest; 29 ports over the slew limit
 got a buffer at their pin and the slew repair 95 buffers on 294 nets
 (1,402 new cells in all). These are the resizer's own figures before the
 ECO's detailed route and extraction.
+
+The ECO's detailed route ended with no router marker, and the extraction
+of the ECO'd database read setup -46.0 ps and hold +5.8 ps at SS, setup
++172.3 ps and hold +1.0 ps at FF (logs/eco.log, 35 minutes from start).
+The second rebuilt top had ended its ECO at -157.6 ps setup and -33.2 ps
+hold in sign-off. The finish stage, the GDS, sign-off and the project's
+scripts have not run on this database.

@@ -52,7 +52,10 @@ stage packs beside the east port registers at the four east handshake
 pins (y = 224 um). The same synthesis placed with that block at a third
 of its density routed clean in 15 passes and 58 minutes
 (runs/top-rebuild-4.rst): -142.5 ps after its global-route stage and
--105.8 ps (hold -42.5 ps at SS) on its own extraction before the ECO. The
+-105.8 ps (hold -42.5 ps at SS) on its own extraction before the ECO,
+and -46.0 ps setup with hold met at both corners (+5.8 ps at SS, +1.0 ps
+at FF) on the extraction after its ECO round, with no router marker; its
+finish, GDS and sign-off have not run. The
 top's drc has never been run (about three hours on this die), so the top
 has no whole sign-off run, and its figures stand in `signoff/pending`.
 
