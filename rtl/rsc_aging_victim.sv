@@ -1,5 +1,5 @@
 // ============================================================================
-// rsc_aging_victim.sv : least recently used way of a set
+// rsc_aging_victim.sv : least recently used way among candidates
 // ============================================================================
 
 module rsc_aging_victim
@@ -8,6 +8,7 @@ module rsc_aging_victim
   parameter int WAYS = 4
 ) (
   input  logic [AGING_W-1:0] aging,
+  input  logic [WAYS-1:0]    among,
   output logic [WAYS-1:0]    victim
 );
 
@@ -23,29 +24,34 @@ module rsc_aging_victim
 
   if (WAYS <= 4) begin : gen_pairs
 
-    // way older than every other way
+    // candidate older than every other candidate
     always_comb begin
       for (int i = 0; i < WAYS; i++) begin
-        victim[i] = 1'b1;
+        victim[i] = among[i];
         for (int j = 0; j < WAYS; j++) begin
           if (j > i)
-            victim[i] = victim[i] & ~aging[pair_index(i, j)];
+            victim[i] = victim[i] & (~among[j] | ~aging[pair_index(i, j)]);
           if (j < i)
-            victim[i] = victim[i] & aging[pair_index(j, i)];
+            victim[i] = victim[i] & (~among[j] | aging[pair_index(j, i)]);
         end
       end
     end
 
   end else begin : gen_recent
 
-    // lowest way not used recently
+    // lowest candidate not used recently, else the lowest candidate
     logic seen;
+    logic seen_any;
 
     always_comb begin
-      seen = 1'b0;
+      seen     = 1'b0;
+      seen_any = 1'b0;
       for (int i = 0; i < WAYS; i++) begin
-        victim[i] = ~aging[i] & ~seen;
-        seen      = seen | ~aging[i];
+        seen_any = seen_any | (among[i] & ~aging[i]);
+      end
+      for (int i = 0; i < WAYS; i++) begin
+        victim[i] = among[i] & (~aging[i] | ~seen_any) & ~seen;
+        seen      = seen | (among[i] & (~aging[i] | ~seen_any));
       end
     end
 

@@ -125,6 +125,7 @@ module rsc_lookup
   logic [WAYS-1:0][ENTRY_W-1:0]    way_entry;
   logic [AGING_W-1:0]              aging_word;
   logic [WAYS-1:0]                 way_valid;
+  logic [WAYS-1:0]                 way_invalid;
   logic [WAYS-1:0]                 way_hit;
   logic [WAYS-1:0]                 way_expired;
   logic [WAYS-1:0]                 way_free;
@@ -155,6 +156,8 @@ module rsc_lookup
   logic [SET_W-1:0]                c2_set;
   logic                            c2_hit;
   logic [WAYS-1:0]                 c2_pick;
+  logic [WAYS-1:0]                 c2_free;
+  logic                            c2_any_free;
   logic [ENTRY_W-1:0]              c2_entry;
   logic [AGING_W-1:0]              c2_aging;
   logic                            c2_appendable;
@@ -200,6 +203,10 @@ module rsc_lookup
   logic                            single;
   logic                            timer_flush;
   logic                            use_way;
+  logic                            moved;
+  logic [WAYS-1:0]                 open_pick;
+  logic [WAY_W-1:0]                open_way;
+  logic [SLOT_W-1:0]               open_slot;
   logic                            table_write;
   logic [OFFSET_W-1:0]             new_offset;
   logic [SEGS_W-1:0]               new_segs;
@@ -207,6 +214,8 @@ module rsc_lookup
   logic [OPEN_W-1:0]               new_open;
   logic [ENTRY_W-1:0]              new_entry;
   logic [AGING_W-1:0]              aging_marked;
+  logic [AGING_W-1:0]              marked_pick;
+  logic [AGING_W-1:0]              marked_free;
   logic [CAUSE_W-1:0]              d0_cause;
   logic [CAUSE_W-1:0]              d1_cause;
   logic [DESC_W-1:0]               d0_next;
@@ -218,7 +227,8 @@ module rsc_lookup
 
   // C3 registers
   logic                            wb_valid;
-  logic [WAYS-1:0]                 wb_way;
+  logic [WAYS-1:0]                 wb_clear;
+  logic [WAYS-1:0]                 wb_touch;
   logic [SET_W-1:0]                wb_set;
   logic [ENTRY_W-1:0]              wb_entry;
   logic [AGING_W-1:0]              wb_aging;
@@ -267,16 +277,22 @@ module rsc_lookup
   assign aging_we    = sweep_active | wb_valid;
 
   for (genvar i = 0; i < WAYS; i++) begin : gen_way
-    logic way_we;
+    logic               way_we;
+    logic [ENTRY_W-1:0] way_wdata;
 
-    assign way_we = sweep_active | (wb_valid & wb_way[i]);
+    assign way_we = sweep_active | (wb_valid & wb_touch[i]);
+
+    always_comb begin
+      way_wdata            = write_entry;
+      way_wdata[ENT_VALID] = write_entry[ENT_VALID] & ~wb_clear[i];
+    end
 
     rsc_sram_256x128 u_way (
       .clk   (clk),
       .ce    (header_go | scan_go | way_we),
       .we    (way_we),
       .addr  (sram_addr),
-      .wdata (write_entry),
+      .wdata (way_wdata),
       .rdata (way_rdata[i])
     );
   end
@@ -366,8 +382,14 @@ module rsc_lookup
     logic               hold_live;
     logic               idle_live;
 
-    assign way_entry[i] = (forward & wb_way[i]) ? wb_entry : way_rdata[i];
-    assign way_valid[i] = way_entry[i][ENT_VALID];
+    always_comb begin
+      way_entry[i] = (forward & wb_touch[i]) ? wb_entry : way_rdata[i];
+      way_entry[i][ENT_VALID] = (forward & wb_touch[i]) ? wb_entry[ENT_VALID] & ~wb_clear[i]
+                                                        : way_rdata[i][ENT_VALID];
+    end
+
+    assign way_valid[i]   = way_entry[i][ENT_VALID];
+    assign way_invalid[i] = ~way_valid[i];
     assign way_hit[i]   = way_valid[i] & (way_entry[i][ENT_TAG +: TAG_W] == c1_tag);
 
     // expiry
@@ -386,22 +408,33 @@ module rsc_lookup
     .WAYS (WAYS)
   ) u_victim (
     .aging  (aging_word),
+    .among  ({WAYS{1'b1}}),
     .victim (victim)
   );
 
-  // lowest free way, lowest expired way
+  // An open takes the least recently used free way, so that a flow whose
+  // context has just closed opens its next one in another slot and its open
+  // packet does not wait for the flush of the old one.
+  rsc_aging_victim #(
+    .WAYS (WAYS)
+  ) u_free (
+    .aging  (aging_word),
+    .among  (way_invalid),
+    .victim (way_free)
+  );
+
+  // lowest expired way
   always_comb begin
-    any_free     = 1'b0;
     any_expired  = 1'b0;
     more_expired = 1'b0;
     for (int i = 0; i < WAYS; i++) begin
-      way_free[i]  = ~way_valid[i] & ~any_free;
       way_first[i] = way_expired[i] & ~any_expired;
       more_expired = more_expired | (way_expired[i] & any_expired);
-      any_free     = any_free | ~way_valid[i];
       any_expired  = any_expired | way_expired[i];
     end
   end
+
+  assign any_free = |way_invalid;
 
   // way select
   assign any_hit     = |way_hit;
@@ -446,6 +479,8 @@ module rsc_lookup
     c2_set         <= c1_set;
     c2_hit         <= c1_scan ? any_expired : (any_hit & c1_tcp);
     c2_pick        <= pick;
+    c2_free        <= way_free;
+    c2_any_free    <= any_free;
     c2_entry       <= picked_entry;
     c2_aging       <= aging_word;
     c2_appendable  <= c1_appendable;
@@ -510,6 +545,21 @@ module rsc_lookup
   assign use_way     = append | opens;
   assign table_write = flush_old | use_way | timer_flush;
 
+  // A hit that flushes and opens moves the new context to a free way when
+  // there is one, and writes the old way invalid in the same write slot.
+  assign moved     = flush_old & opens & c2_any_free;
+  assign open_pick = moved ? c2_free : c2_pick;
+
+  always_comb begin
+    open_way = '0;
+    for (int i = 0; i < WAYS; i++)
+      open_way = open_way | (WAY_W'(i) & {WAY_W{c2_free[i]}});
+    if (!moved)
+      open_way = c2_way;
+  end
+
+  assign open_slot = {{SLICE_W{1'b0}}, c2_set, open_way};
+
   // New context. A single packet's descriptor takes its fields from here too.
   assign new_offset = append ? e_offset + c2_pay_len : c2_frame_len;
   assign new_segs   = append ? e_segs + 1'b1 : SEGS_W'(1);
@@ -534,8 +584,19 @@ module rsc_lookup
     .aging  (c2_aging),
     .way    (c2_pick),
     .stamp  (idle_now),
-    .marked (aging_marked)
+    .marked (marked_pick)
   );
+
+  rsc_aging_mark #(
+    .WAYS (WAYS)
+  ) u_mark_free (
+    .aging  (c2_aging),
+    .way    (c2_free),
+    .stamp  (idle_now),
+    .marked (marked_free)
+  );
+
+  assign aging_marked = moved ? marked_free : marked_pick;
 
   // descriptor causes
   always_comb begin
@@ -594,7 +655,7 @@ module rsc_lookup
   always_comb begin
     user_next                                         = '0;
     user_next[TXU_KIND +: KIND_W]                     = kind_next;
-    user_next[TXU_SLOT +: SLOT_W]                     = use_way ? c2_slot : '0;
+    user_next[TXU_SLOT +: SLOT_W]                     = use_way ? open_slot : '0;
     user_next[TXU_QUEUE +: QUEUE_W]                   = c2_queue;
     user_next[TXU_ADDR + LINE_W +: OFFSET_W - LINE_W] = offset_next[OFFSET_W-1:LINE_W];
     user_next[TXU_WINDOW +: WINDOW_W]                 = c2_window;
@@ -623,7 +684,8 @@ module rsc_lookup
   end
 
   always_ff @(posedge clk) begin
-    wb_way      <= c2_pick;
+    wb_clear    <= moved ? c2_pick : '0;
+    wb_touch    <= c2_pick | open_pick;
     wb_set      <= c2_set;
     wb_entry    <= new_entry;
     wb_aging    <= use_way ? aging_marked : c2_aging;
