@@ -58,10 +58,11 @@ module rsc_top
 
   // The synchroniser's output clears only the port valid and ready
   // registers. The units take a registered copy, so that each port falls at
-  // the edge at which the logic behind it enters reset. The slices take the
-  // reset one edge later still through the spine registers, and the units
-  // stay in reset until the slices leave it too, so that they never count a
-  // credit or take a descriptor from a slice that has not been cleared yet.
+  // the edge at which the logic behind it enters reset. The slices take
+  // their copy through the spine registers and register it once more, so
+  // they enter reset one edge after the units and leave it at the same edge.
+  // The units therefore never take a beat, credit or descriptor that a slice
+  // made before its reset, however short the pulse.
   logic lag_rst_n;
   logic unit_rst_n;
   logic timebase_rst_n;
@@ -237,7 +238,7 @@ module rsc_top
   for (genvar side = 0; side < 2; side++) begin : gen_side
     (* keep *)
     always_ff @(posedge clk) begin
-      slice_rst_n[side]    <= lag_rst_n;
+      slice_rst_n[side]    <= clk_rst_n;
       slice_cfg_addr[side] <= cfg_addr;
       slice_cfg_data[side] <= cfg_data;
       slice_time_us[side]  <= time_us;
