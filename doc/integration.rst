@@ -66,10 +66,11 @@ applies to lookups issued after the answer to the write has left.
 ===================
 
 clk runs at 943 ps and tb_clk at 4.0 ns from an independent source. Each
-reset may be asserted at any time and alone. While rst_n is asserted the
-block accepts nothing and presents nothing; after it is released, rx_tready
-stays low for the 256-cycle clearing sweep. A tb_rst_n reset alone only
-stops time.
+reset may be asserted at any time and alone. From the third clk edge after
+rst_n falls until the 256-cycle clearing sweep after its release has ended,
+the block accepts and presents nothing. The reset table of the interface
+specification, section 8, gives the edges. A tb_rst_n reset alone only stops
+time.
 
 4 Hand-off views
 ================

@@ -528,9 +528,9 @@ winner is either the same or that entry. The stop decision, the buffer fill
 and the beat counts are selected by tx_tready in the same way, and the wait
 and tx_tvalid registers by both.
 
-The following table follows a context that is flushed and reopened in one
-slice, from the cycle x in which the slice sends the last beat of the flushed
-context's last packet P. The flush D and the open packet Q follow it.
+The following table follows a context that is flushed and reopened in the
+same slot, from the cycle x in which the slice sends the last beat of the
+flushed context's last packet P. The flush D and the open packet Q follow it.
 
 .. list-table:: Reopen of a slot, both ports ready
    :header-rows: 1
@@ -552,11 +552,19 @@ context's last packet P. The flush D and the open packet Q follow it.
    * - x+5
      - First beat of Q on ``tx_`` (T+2)
 
-A reopen therefore leaves one cycle (T+1) without a beat of its slice on
-``tx_``, the least the two rules allow. Another slice's beat fills it when one
-was granted between P and Q. An open packet of another slot in the place of Q
-would be presented at T+1. While ``desc_`` does not take D, Q waits in the
-port register and ``tx_`` carries no beat of any slice.
+A reopen of the same slot therefore leaves one cycle (T+1) without a beat of
+its slice on ``tx_``, the least the two rules allow. Another slice's beat
+fills it when one was granted between P and Q. While ``desc_`` does not take
+D, Q waits in the port register and ``tx_`` carries no beat of any slice.
+
+An open packet of another slot in the place of Q is presented at T+1. A
+lookup opens its context in the least recently used free way, and a way that
+the lookup flushes itself is not free (interface specification, 3.2). A flow
+whose context closes (PSH, SEGS or BYTES) or is flushed on a hit (a segment
+that does not fit or does not match) therefore reopens in another slot while
+a way of its set is free, and its open packet does not wait for the old
+flush. The gap is paid only when the new context must take the way just
+flushed, that is, when every other way of the set is valid.
 
 7 Loop summary
 ==============
@@ -594,13 +602,14 @@ The loops of the interconnect are summarised in the following table.
 8 Cost of the ordering rules
 ============================
 
-A slice that streams one flow pays the gap of section 6 once for each context.
-A flow of two-beat segments (66-byte header, 62 bytes of payload) into one
-slice, at the reset value of SEGS (32), opens a context with a two-beat
-packet, appends 31 segments, and flushes the context with the last of them.
-The first append starts at buffer offset 128 and takes one line, and the
-other 30 start at offsets 62 down to 4 modulo 64 and take two lines each.
-The following table gives the balance for one context.
+A slice that streams one flow pays no gap of section 6 while a way of the
+flow's set is free, because each new context opens in another slot. A flow of
+two-beat segments (66-byte header, 62 bytes of payload) into one slice, at
+the reset value of SEGS (32), opens a context with a two-beat packet, appends
+31 segments, and flushes the context with the last of them. The first append
+starts at buffer offset 128 and takes one line, and the other 30 start at
+offsets 62 down to 4 modulo 64 and take two lines each. The following table
+gives the balance for one context.
 
 .. list-table:: One context of the single-flow case
    :header-rows: 1
@@ -611,30 +620,32 @@ The following table gives the balance for one context.
      - 64
    * - Output beats (2 + 1 + 30 x 2)
      - 63
-   * - Gap before the next open packet
-     - 1
+   * - Gap before the next open packet (it opens in another, free way)
+     - 0
    * - Output cycles
-     - 64
+     - 63
 
-The ordering rules therefore allow exactly one beat per cycle, 542.9 Gb/s at
-943 ps, with no cycle to spare. Any other cycle lost on the slice's ``tx_``
-stream is lost at ``rx_``. The lookup rate, one every other cycle, also matches
-two-beat segments exactly.
+The ordering rules therefore leave one output cycle in 64 to spare, which the
+gap takes when every other way of the set is valid. The lookup rate, one every
+other cycle, matches two-beat segments exactly, so the stream's rate is set by
+the read slots, of which the scanner's forced slot takes one in 2,048
+(specification, 3.1).
 
 For segments of 24 beats (1,460 bytes of payload) at the reset value of BYTES
 (16,384), a context holds 11 segments: the open packet of 24 beats and 10
 appends, of which the two that start within the first 12 bytes of a line take
 23 lines and the rest 24. The next segment does not fit, flushes the context
-in its own lookup (d0, cause bytes) and opens a new one. A context takes 264
-input cycles and 262 output beats plus the gap, which leaves one cycle to
-spare.
+in its own lookup (d0, cause bytes) and opens a new one in another way. A
+context takes 264 input cycles and 262 output beats, which leaves two cycles
+to spare, or one when the gap is paid.
 
 In mixed traffic the gap is paid only where a slot is reopened, that is, where
 an open packet directly follows the last packet of a context flushed from the
 same slot, in the open packet's own lookup or earlier (by PSH, for example),
-unless another slice had a packet granted in between. A single packet or a
-flush of another slot ahead of an open packet costs no cycle. The output of
-the workload run of the testbench needs 0.99 beats for each input beat. Its
+unless another slice had a packet granted in between. A slot is reopened only
+when every other way of its set is valid, as on an eviction. A single packet
+or a flush of another slot ahead of an open packet costs no cycle. The output
+of the workload run of the testbench needs 0.99 beats for each input beat. Its
 window of 10,000 cycles takes 10,000 input beats for seeds 2 to 10 and 9,997
 for seed 1 (542.8 to 542.9 Gb/s).
 
@@ -647,7 +658,8 @@ is high and tx_tvalid and desc_tvalid are low. tx_tvalid and desc_tvalid come
 straight from registers of their own, which the synchroniser's output clears
 at the edge at which the units' reset falls, as it does rx_tready (interface
 specification, section 8). A ``tx_`` packet that was being sent is abandoned
-without tlast. The slices enter reset one edge after the top's units and
-leave it at the same edge. Anything they send in the cycles between is dropped
-at the top's pin registers, and the top sends nothing to them after reset,
-because the ingress holds rx_tready low through the post-reset sweep.
+without tlast. The slices' logic enters reset one edge after the top's
+units and leaves it at the same edge. Anything the slices send in the cycles
+between is dropped at the top's pin registers, and the top sends nothing to
+them after reset, because the ingress holds rx_tready low through the
+post-reset sweep.

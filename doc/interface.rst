@@ -103,9 +103,10 @@ desc_tdata[2], [3] and [7] (4.1 and 5.3).
 1.2 Parsed header (rx_tuser)
 ----------------------------
 
-The parser sets every field on the first beat of a frame. For every class,
-``hdr_len + payload_len`` is the frame length in bytes. IPv4 addresses are in
-the low 32 bits of the address fields, with zeros above.
+The parser sets every field on the first beat of a frame. A frame is 1 to
+16,320 bytes (1 to 255 beats) long, and for every class
+``hdr_len + payload_len`` is its length in bytes. IPv4 addresses are in the
+low 32 bits of the address fields, with zeros above.
 
 .. list-table:: rx_tuser fields
    :header-rows: 1
@@ -270,12 +271,12 @@ segment's tag.
      - Append at the old offset
      - next_seq, last_ack, offset, segs updated; invalid if flushed
    * - Hit, any other case
-     - Flush of the old context first (cause single if the segment is not appendable, else mismatch if it does not match, else bytes), then as a miss with the way free
+     - Flush of the old context first (cause single if the segment is not appendable, else mismatch if it does not match, else bytes), then as a miss
      -
      -
    * - Miss, segment can open
      - A flush of the least recently used way (cause evict) if no way is free
-     - Open in the way just flushed, else the lowest free way, else the evicted way
+     - Open in the least recently used free way, else in the way just flushed, else in the evicted way
      - New context: next_seq = seq + payload_len, offset = hdr_len + payload_len, segs 1
    * - Miss, segment cannot open
      - Single descriptor
@@ -284,12 +285,24 @@ segment's tag.
 
 A segment can open when it is appendable, carries no PSH, SEGS is 2 or more,
 and hdr_len + payload_len is less than BYTES; otherwise it would be closed at
-once and leaves single instead. A free way is the lowest-numbered invalid
-way. A lookup therefore makes at most two descriptors, a flush of an old
-context followed by a flush or single descriptor of its own.
+once and leaves single instead. A free way is an invalid way other than
+the way that the lookup itself flushes. With order bits the least recently
+used free way follows the order of 6.2, and with recently-used bits it is
+the lowest-numbered free way whose bit is clear, else the lowest-numbered
+free way. A context that closes or is flushed on a hit is therefore
+reopened in another slot while a way of the set is free, and its open
+packet does not wait for the old flush at ``tx_`` (4.2). A lookup makes at
+most two descriptors, a flush of an old context followed by a flush or
+single descriptor of its own.
 
-A tag collision between two flows causes at most an early flush, because an
-append needs the queue, the sequence and a near acknowledge to match as well.
+A context is known by hash bits 25:0 (slice, set and tag) together with its
+queue, next sequence and acknowledge window, because the entry holds no more
+of the flow key. Two flows whose hashes agree in those bits share the
+context. A segment of one of them whose queue and sequence equal the
+context's and whose acknowledge is near is appended to the other's context
+and placed in its buffer. Any other segment of the second flow flushes the
+context (cause mismatch) and opens its own. CRC-32C is affine, so such a
+pair can be made on purpose from any known flow by changing its ports.
 A packet of class other never hits, even where its tag equals a context's.
 
 A lookup takes BYTES, SEGS and CONTROL as they stand at its issue, and its
@@ -313,7 +326,9 @@ more append.
 
 Besides the cases of 3.2, the timer scanner of each slice flushes a context
 whose hold or idle time has run out (cause timer), and the FLUSH_ALL command
-flushes every open context (cause flush-all). Section 6 gives the timers.
+flushes every open context. A visit of a flush-all sweep reports cause
+flush-all, also for a context whose timer has run out. Section 6 gives the
+timers.
 
 4 Descriptors
 =============
@@ -372,12 +387,11 @@ Two rules hold per slice. "After" means in a later cycle.
    packet that it covers has been accepted. A flush covers the packets of its
    context, a single descriptor its own packet.
 2. An open packet is presented on tx\_ only after every flush descriptor of
-   its own flow slot (same slice, set and way) that its slice made before
-   that packet's lookup, and the flush of the old context that its own lookup
-   made (eviction, mismatch or bytes), has been accepted on desc\_. Because a
-   flow slot is reused at once after a flush, this keeps the old buffer's data
-   and descriptor ahead of the new context's data. Single descriptors and
-   flushes of other slots do not hold an open packet.
+   its own flow slot (same slice, set and way) that its slice made up to and
+   including that packet's own lookup has been accepted on desc\_. Because a
+   flow slot can be reused at once after a flush (3.2), this keeps the old
+   buffer's data and descriptor ahead of the new context's data. Single
+   descriptors and flushes of other slots do not hold an open packet.
 
 Rule 2 never waits for the descriptor that closes the packet's own context,
 because a segment that would be closed in its own lookup leaves single. Single
@@ -473,6 +487,8 @@ slice has taken it; lookups issued after that see the new value.
 5.3 Answer
 ----------
 
+Each answer is one descriptor with the fields below. Bits 127:96 are zero.
+
 .. list-table:: Configuration answer on desc\_
    :header-rows: 1
 
@@ -563,7 +579,9 @@ the scanner takes the next read slot after 2,047 read slots in a row without
 one, which costs at most one lookup in 2,048. Read slots left empty for lack
 of descriptor room count toward the 2,047. A visit judges expiry with time_us
 and the limits as they stand at its issue, so a changed HOLD or IDLE applies
-at once to contexts already open. On an idle slice whose ways have all
+at once to contexts already open. A change of IDLE_SHIFT applies at once to
+stamps already taken, so a context open across it can read as idle at once
+or later, within its hold limit. On an idle slice whose ways have all
 expired, a sweep takes about 512 x WAYS cycles (2 us at WAYS = 4); under a
 flood it takes at most 3.96 ms at WAYS = 4, including one microsecond of time
 base resolution. Under a flood that fills every
@@ -614,14 +632,15 @@ of one queue; the merge holds desc\_ back while any table is nearly full.
 Both resets are taken asynchronously at the port, pass a two-flop synchroniser
 in their own domain, and then act synchronously on control registers only.
 In the clk domain the synchroniser's output clears only the registers that
-drive rx_tready and tvalid on tx\_, desc\_ and irq\_. A registered copy of
-it resets the top's units one edge later, and the slices take their copy one
-edge later still through the spine registers. The units stay in reset until
-the slices leave it. rx_tready and each tvalid therefore go low at the edge
-at which the logic behind them enters reset, and no port accepts a transfer
-while that logic is in reset. A tx\_ packet that was being sent is abandoned
-without tlast, and contexts, pending descriptors, moderation state and
-register values are lost.
+drive rx_tready and tvalid on tx\_, desc\_ and irq\_, and a registered copy
+of it resets the top's units one edge later. rx_tready and each tvalid
+therefore go low at the edge at which the units enter reset, and no port
+accepts a transfer while the logic behind it is in reset. The slices take the
+synchroniser's output through the spine registers and register it once more,
+so their logic enters reset one edge after the top's units and leaves it at
+the same edge. A tx\_ packet that was being sent is abandoned without tlast,
+and contexts, pending descriptors, moderation state and register values are
+lost.
 
 The edges are given in the following table, counted from the first clk edge
 after rst_n changes. A signal listed at edge n takes its new value at that
@@ -639,18 +658,27 @@ edge, and a register under a reset takes its reset value at the next edge.
    * - Reset of the top's units
      - 3
      - 4
-   * - Reset of the slices
-     - 4
-     - 4
-   * - rx_tready, and tvalid on tx\_, desc\_ and irq\_
+   * - rst_n at the slice pins
      - 3
-     - 5 at the earliest
+     - 3
+   * - Reset of the slices' logic
+     - 4
+     - 4
+   * - rx_tready
+     - 3
+     - 261
+   * - tvalid on tx\_, desc\_ and irq\_
+     - 3
+     - Not before a frame has been taken on rx\_
+
+A low pulse on rst_n that spans one rising clk edge, with the synchroniser's
+setup and hold met there, is a full reset. A shorter pulse may be missed.
 
 After reset a 256-cycle sweep clears the flow tables, aging words and
-moderation entries, and rx_tready stays low until it ends, at most 300 cycles
-after rst_n rises. The ingress then drops beats until one arrives with first
-set, and takes that beat, so a frame cut by the reset is dropped and a frame
-that starts cleanly is kept. Registers hold their reset values.
+moderation entries, and rx_tready stays low until it ends. The ingress then
+drops beats until one arrives with first set, and takes that beat, so a
+frame cut by the reset is dropped and a frame that starts cleanly is kept.
+Registers hold their reset values.
 
 A reset of tb_clk alone stops time (6.1) and disturbs nothing else.
 
@@ -705,7 +733,7 @@ are given in the interconnect section.
    * - clk, rst_n
      - in
      - 1, 1
-     - Clock, and the top's synchronised reset (synchronous, asserted low)
+     - Clock, and the top's synchronised reset (synchronous, asserted low, for one cycle or more)
    * - scan_en, test_mode, scan_in, scan_out
      - in, in, in, out
      - 1, 1, 8, 8
@@ -721,7 +749,7 @@ are given in the interconnect section.
    * - in_info
      - in
      - 156
-     - Header of the packet (class, hash, queue, seq, ack, flags, window, hdr_len, payload_len), valid with in_first
+     - Header of the packet, valid with in_first: class [1:0], hash [33:2], queue [43:34], seq [75:44], ack [107:76], flags [115:108], window [131:116], hdr_len [139:132], payload_len [155:140]
    * - in_credit
      - out
      - 1
@@ -733,7 +761,7 @@ are given in the interconnect section.
    * - time_us
      - in
      - 16
-     - Microsecond count
+     - Microsecond count, stepping up by one
    * - tx_req, tx_req_beats
      - out
      - 1, 8
@@ -741,7 +769,7 @@ are given in the interconnect section.
    * - tx_grant, tx_stop
      - in
      - 1, 1
-     - Pull of the oldest requested packet not yet granted, and stop of the beat stream
+     - Pull of the oldest requested packet not yet granted, with at most seven granted packets unsent, and stop of the beat stream
    * - tx_valid, tx_data, tx_keep, tx_last, tx_user
      - out
      - 1, 512, 64, 1, 57
@@ -754,3 +782,19 @@ are given in the interconnect section.
      - in
      - 1
      - One pulse for each descriptor entry freed in the merge
+
+The slice needs none of the top's loop delays. A beat may follow the
+in_credit pulse that allows it by one cycle, a grant the request, and a
+desc_credit pulse the descriptor. time_us needs no particular rate, and the
+lateness bounds of 6.3 are given for the top's rate of one step a
+microsecond.
+
+The slice registers rst_n once more before its logic, so its logic takes
+reset values from the second edge after rst_n falls, and its outputs hold
+reset values from that edge. The top's units enter reset at the edge at which
+the slice's rst_n falls and leave it at the same edge as the slice's logic
+(section 8), so the top ignores the slice's outputs from that edge until the
+slice leaves reset. The top sends the slice nothing (in_valid, cfg_valid,
+tx_grant and desc_credit low) from the next edge until at least 262 cycles
+after rst_n rises, by which time the slice's post-reset sweep of 256 cycles
+has ended.

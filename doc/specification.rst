@@ -13,10 +13,14 @@ to the DMA engine. It is built in ASAP7 for 943 ps (1.06 GHz) at SS, 0.63 V,
 100 C, and signed off at two levels: the slice (rsc_slice), hardened once and
 placed four times, and the top (rsc_top).
 
-The block sustains one 512-bit beat per cycle, 542.9 Gb/s. Capacity is 256
-sets x WAYS ways x 4 slices of flow contexts, 4,096 at WAYS = 4. What is seen at
-the ports is specified in the interface specification; this document gives
-the structure, the derived sizes and margins, the clocking and the floorplan.
+The block takes one 512-bit beat per cycle, 542.9 Gb/s, for packets of two
+beats or more. One-beat packets are limited by the lookup slots of their
+slices and the moderation banks of their queues. Spread at random over slices
+and queues they take 9,242 to 9,315 beats in 10,000 cycles, and into one
+slice at most one beat in two cycles. Capacity is 256 sets x WAYS ways x 4
+slices of flow contexts, 4,096 at WAYS = 4. What is seen at the ports is
+specified in the interface specification; this document gives the structure,
+the derived sizes and margins, the clocking and the floorplan.
 
 1.1 Fixed names
 ---------------
@@ -130,11 +134,13 @@ the merge drains it within a few cycles.
 One beat a cycle is 512 bits / 0.943 ns = 542.9 Gb/s against the goal of
 542.5 Gb/s, which leaves 0.08% of the cycles, 8 in 10,000. A two-beat segment
 stream into one slice fills every read slot of that slice, so the scanner's
-forced slot, one read slot in 2,048 (0.05%), fits in that margin. On tx\_ the
-same stream is at its bound: a context of 32 segments is 64 input beats and
-63 output beats, and reopening the slot costs the one cycle that ordering
-rule 2 requires (interface specification, 4.2). Every credit and stop loop is
-buffered to at least its round trip (interconnect specification).
+forced slot, one read slot in 2,048 (0.05%), fits in that margin. On tx\_ a
+context of 32 segments is 64 input beats and 63 output beats. The next
+context opens in another way of the set while one is free, so its open packet
+waits for no flush. Only when every other way of the set is valid does it
+take the way just flushed, and then it costs the one cycle that ordering
+rule 2 requires (interface specification, 4.2). Every credit and stop loop
+is buffered to at least its round trip (interconnect specification).
 
 3.2 Flow-table entry and stamps
 -------------------------------
@@ -142,9 +148,13 @@ buffered to at least its round trip (interconnect specification).
 The entry holds valid (1), tag (16), queue (10), next sequence (32), last
 acknowledge (32), buffer offset (16), segment count (6) and open time (15),
 exactly 128 bits. The window travels on tx_tuser instead of in the entry,
-which gives the tag 16 bits. A tag collision costs at most an early flush,
-because an append also needs the queue, the exact sequence and an
-acknowledge less than 64 KB ahead to match.
+which gives the tag 16 bits. A context is known by hash bits 25:0 together
+with its queue, next sequence and acknowledge window, because the entry has
+no room for the flow key. Two flows that agree in those hash bits share the
+context, so a segment of one that carries the other's queue and next sequence
+and a near acknowledge is appended to the other's context and placed in its
+buffer. Any other collision costs an early flush (interface specification,
+3.2).
 
 Under a flood that takes every read slot, the scanner visits one set each
 2,048 read slots (4,096 cycles, 3.86 us). A sweep flushes at most one way a
@@ -263,10 +273,11 @@ cells are budgeted for each lightly loaded SRAM input.
 
 Both resets pass a two-flop synchroniser in their own domain and then act
 synchronously on control registers only. The synchroniser's output clears the
-port flip-flops (rx_tready and the tvalid outputs), a registered copy resets
-the top's units one edge later, and the slices take a further copy through a
-register at each end of the spine; the top's units leave reset with the
-slices (interface specification, section 8).
+port flip-flops (rx_tready and the tvalid outputs), and a registered copy
+resets the top's units one edge later. The slices take the synchroniser's
+output through a register at each end of the spine and register it once
+more, so they leave reset at the same edge as the top's units (interface
+specification, section 8).
 
 Scan is mux-D with SDFHx1 flops (QN only, so chains invert) and ICGx1 clock
 gates whose test enable is scan_en or test_mode. A chain holds one clock domain

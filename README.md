@@ -3,9 +3,12 @@
 Tyrannulet-RSC is the receive segment coalescing engine for one 400 Gb/s port
 of a SmartNIC. It takes parsed packets on a 512-bit AXI4-Stream, merges
 in-order TCP segments of one flow into one host buffer, and passes payload and
-descriptors to the host DMA write engine. It is built in ASAP7 for 943 ps at
-SS and signed off at two levels: a slice (`rsc_slice`), hardened once and
-placed four times, and the top (`rsc_top`).
+descriptors to the host DMA write engine. It sustains one beat a cycle for
+packets of two beats or more. One-beat packets are limited by the lookup
+slots of their slices and the moderation banks of their queues
+(specification, section 1). It is built in ASAP7 for 943 ps at SS and signed
+off at two levels: a slice (`rsc_slice`), hardened once and placed four
+times, and the top (`rsc_top`).
 
 <img src="runs/rsc_slice_routed.png" alt="rsc_slice routed after its ECO" width="640">
 
@@ -103,7 +106,8 @@ RTL 2e43dc8.
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
 | Throughput, workload | at least 542.5 Gb/s | 542.8 Gb/s (542.9 on seeds 2 to 10) | bench workload | met |
-| Throughput, one flow of two-beat segments; long packets from one slice | one beat a cycle | 542.9 and 542.9 Gb/s | bench single_flow, long | met |
+| Throughput, one flow of two-beat segments into one slice | at least 542.5 Gb/s | 542.7 Gb/s (9,996 beats in a window of 10,000 cycles) | bench single_flow | met |
+| Throughput, long packets from one slice | at least 542.5 Gb/s | measured after the layout run | bench long | open |
 | Placed timing, slice, SS, 943 ps | WNS no worse than -47 ps | -1.5 ps (TNS -2.2 ps) | placement.rst | met |
 | Placed timing, top, SS, 943 ps | WNS no worse than -47 ps | -1.1 ps on RTL a339ac2; -12.0 ps on RTL bc17ec3 with the outer channels empty (-2.1 ps before them) | top-rtl-depth.rst, top-rebuild-2.rst | met |
 | Slice utilisation | at least 56% | 62.52% of the slice by the plan's definition, (13,589.3 cells + 104.1 taps + 5,969.0 macros) / 31,450.0 um2 (`make -f scripts/checks.mk utilisation STAGE=final`) | clean-rebuild.rst | met |
