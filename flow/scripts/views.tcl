@@ -252,9 +252,85 @@ rename flow_set_driving_cell set_driving_cell
 
 if {$stage eq "cts"} { estimate_parasitics -placement }
 
-# The top applies its own derates to the block's arcs, so the view leaves
-# them out rather than count them twice.
-set_timing_derate -early 1.0
-set_timing_derate -late  1.0
+# write_timing_model takes no derate into any arc, and the level above
+# derates a view's delay arcs as cell delays but never its setup and hold
+# arcs. Each check arc is therefore raised by what the block's own derates
+# cost the worst path through its pin: the slack of that path with the
+# SDC's derates against its slack with none, both from an input delay of 0
+# at the clock port's edge.
+set raw_file [file join $view_dir ${level}_$view.raw.lib]
+write_timing_model -library_name ${level}_$view $raw_file
 
-write_timing_model -library_name ${level}_$view [file join $view_dir ${level}_$view.lib]
+set data_inputs [all_inputs -no_clocks]
+set clock [get_clocks clk]
+unset_input_delay $data_inputs
+set_input_delay 0 -clock $clock $data_inputs
+
+proc input_slacks {} {
+  set slacks {}
+  foreach port $::data_inputs {
+    dict set slacks [get_full_name $port] [list [get_property $port slack_max] [get_property $port slack_min]]
+  }
+  return $slacks
+}
+set derated [input_slacks]
+unset_timing_derate
+set plain [input_slacks]
+
+set ocv {}
+set untimed {}
+dict for {name slacks} $derated {
+  lassign $slacks setup_ocv hold_ocv
+  lassign [dict get $plain $name] setup_plain hold_plain
+  set setup_add [expr {abs($setup_ocv) < 1e20 && abs($setup_plain) < 1e20 ? [expr {$setup_plain - $setup_ocv}] : ""}]
+  set hold_add  [expr {abs($hold_ocv) < 1e20 && abs($hold_plain) < 1e20 ? [expr {$hold_plain - $hold_ocv}] : ""}]
+  dict set ocv $name [list $setup_add $hold_add]
+}
+
+# Every number of a check arc's tables takes its pin's addition
+set channel [open $raw_file]
+set lines [split [read $channel] \n]
+close $channel
+set pin ""
+set check ""
+set in_values 0
+set raised 0
+set largest 0.0
+set out {}
+foreach line $lines {
+  if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} { set check "" }
+  if {[regexp {^\s*timing\(\)} $line]} { set check "" }
+  if {[regexp {timing_type\s*:\s*(setup|hold)_(rising|falling)} $line -> check]} {
+    if {![dict exists $ocv $pin]} {
+      error "views: check arc on $pin, which is not a data input"
+    }
+    set add [lindex [dict get $ocv $pin] [expr {$check eq "setup" ? 0 : 1}]]
+    if {$add eq ""} {
+      lappend untimed "$pin $check"
+      set check ""
+    } else {
+      incr raised
+      set largest [expr {max($largest, $add)}]
+    }
+  }
+  if {$check ne "" && [string match {*values(*} $line]} { set in_values 1 }
+  if {$in_values} {
+    set edited ""
+    set rest $line
+    while {[regexp -indices {(-?[0-9]+\.?[0-9]*(?:[eE][-+]?[0-9]+)?)} $rest match]} {
+      lassign $match first last
+      set number [string range $rest $first $last]
+      append edited [string range $rest 0 [expr {$first - 1}]] [format %.5f [expr {$number + $add}]]
+      set rest [string range $rest [expr {$last + 1}] end]
+    }
+    set line "$edited$rest"
+    if {[string match {*)*} $line]} { set in_values 0 }
+  }
+  lappend out $line
+}
+set channel [open [file join $view_dir ${level}_$view.lib] w]
+puts -nonewline $channel [join $out \n]
+close $channel
+file delete $raw_file
+puts "views: $raised check arcs raised by the block's derates, largest [format %.1f $largest] ps;\
+ [llength $untimed] arcs on pins without a timed path left as written[expr {[llength $untimed] ? ": [lrange $untimed 0 9]" : ""}]"
