@@ -55,7 +55,7 @@ checks: early
 	$(SCAN) scan-sim-bad
 	$(CHECKS) reset_sim
 	$(CHECKS) STAGE=global bad-utilisation bad-vt_mix bad-conformance bad-reset_sim scan_reorder bad-scan_reorder
-	$(CHECKS) SLICE_NETLIST=build/rsc_slice/synth.v TOP_NETLIST=build/rsc_top/synth.v bad-flat_timing-open_clock
+	$(CHECKS) SLICE_NETLIST=build/rsc_slice/synth.v TOP_NETLIST=build/rsc_top/synth.v bad-flat_timing-open_clock bad-flat_timing-slow_hold
 
 # ------------------------------------------------------------------------------
 # Flow

@@ -172,9 +172,9 @@ bad-conformance:
 	  BUILD_DIR=$(BAD)/rsc_slice CASE=$(CASES)/conformance_planted_faults.tcl $(BAD_RUN) scripts/conformance.tcl,\
 	  $(BAD)/conformance_planted_faults.log,offenders: trunk [1-9][0-9]*. reserved [1-9][0-9]*. padding [1-9])
 
-# An open clock pin on one slice copy, and the slice's parasitics given as
-# the top's
-bad-flat_timing: bad-flat_timing-open_clock bad-flat_timing-wrong_parasitics
+# An open clock pin on one slice copy, the slice's parasitics given as the
+# top's, and a hold margin that only the slow corner's hold check can miss
+bad-flat_timing: bad-flat_timing-open_clock bad-flat_timing-wrong_parasitics bad-flat_timing-slow_hold
 
 bad-flat_timing-open_clock:
 	@mkdir -p $(BAD)
@@ -184,6 +184,15 @@ bad-flat_timing-open_clock:
 	  SLICE_NETLIST=$(SLICE_NETLIST) TOP_NETLIST=$(BAD)/open_clock.v SLICE_PARASITICS=none TOP_PARASITICS=none \
 	  $(STA) -no_init -no_splash -threads $(THREADS) -exit scripts/flat_timing.tcl,$(BAD)/flat_timing_open_clock.log,\
 	  ^FAIL *sdc: check_setup is not clean.*unclocked)
+
+bad-flat_timing-slow_hold:
+	@mkdir -p $(BAD)
+	@[ -r $(TOP_NETLIST) ] || { echo "flat_timing_slow_hold: FAIL $(TOP_NETLIST) is missing"; exit 1; }
+	@sed -f $(CASES)/flat_timing_slow_hold.sed flow/constraints/rsc_top.sdc > $(BAD)/slow_hold.sdc
+	$(call expect_failure,flat_timing_slow_hold,SIGNOFF_MODE=func CORNER=SS REPORTS=$(BAD)/slow_hold SDC=$(BAD)/slow_hold.sdc \
+	  SLICE_NETLIST=$(SLICE_NETLIST) TOP_NETLIST=$(TOP_NETLIST) SLICE_PARASITICS=none TOP_PARASITICS=none \
+	  $(STA) -no_init -no_splash -threads $(THREADS) -exit scripts/flat_timing.tcl,$(BAD)/flat_timing_slow_hold.log,\
+	  ^FAIL *hold: WNS)
 
 bad-flat_timing-wrong_parasitics:
 	$(call expect_failure,flat_timing_wrong_parasitics,SIGNOFF_MODE=func CORNER=SS REPORTS=$(BAD)/wrong_parasitics \
@@ -218,5 +227,5 @@ all:
 	  done; exit $$failed
 
 .PHONY: all utilisation vt_mix conformance flat_timing reset_sim reset_sim-netlist bad-cases bad-utilisation \
-        bad-vt_mix bad-conformance bad-flat_timing bad-flat_timing-open_clock bad-flat_timing-wrong_parasitics \
+        bad-vt_mix bad-conformance bad-flat_timing bad-flat_timing-open_clock bad-flat_timing-wrong_parasitics bad-flat_timing-slow_hold \
         bad-reset_sim scan_reorder bad-scan_reorder

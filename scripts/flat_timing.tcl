@@ -2,7 +2,7 @@
 # flat_timing.tcl : both levels timed flat in OpenSTA
 # ==============================================================================
 # SIGNOFF_MODE=func|shift CORNER=SS|FF SLICE_NETLIST=file TOP_NETLIST=file
-# SLICE_PARASITICS=dir|none TOP_PARASITICS=dir|none [REPORTS=dir]
+# SLICE_PARASITICS=dir|none TOP_PARASITICS=dir|none [REPORTS=dir] [SDC=file]
 # sta -no_init -no_splash -threads 2 -exit scripts/flat_timing.tcl
 
 set repo [file normalize [file join [file dirname [info script]] ..]]
@@ -18,6 +18,7 @@ set top_netlist   [setting TOP_NETLIST [file join $signoff_out rsc_top layout fi
 set slice_spef    [setting SLICE_PARASITICS [file join $signoff_out rsc_slice parasitics]]
 set top_spef      [setting TOP_PARASITICS [file join $signoff_out rsc_top parasitics]]
 set reports       [file normalize [setting REPORTS [file join $repo build checks flat_timing]]]
+set sdc           [setting SDC [file join $repo flow constraints rsc_top.sdc]]
 set ::env(SIGNOFF_MODE) $mode
 
 set slices       {u_slice0 u_slice1 u_slice2 u_slice3}
@@ -32,8 +33,8 @@ proc ps {seconds} { return [format %.1f [sta::time_sta_ui $seconds]] }
 # ------------------------------------------------------------------------------
 # Libraries of the corner
 # ------------------------------------------------------------------------------
-# Setup is judged at SS, hold at FF, each in a session of its own. The
-# memories have a typical view only.
+# Each corner runs in a session of its own, and setup and hold are judged
+# at both. The memories have a typical view only.
 if {$corner ni {SS FF}} { error "flat_timing: corner '$corner' is neither SS nor FF" }
 set cell_dir [file join $::env(FLOW_HOME) platforms asap7 lib NLDM]
 set libraries {}
@@ -156,7 +157,7 @@ if {$parasitics} {
 # Constraints
 # ------------------------------------------------------------------------------
 if {$parasitics} { set ::clock_tree_built 1 }
-if {[catch { read_sdc [file join $repo flow constraints rsc_top.sdc] } message]} {
+if {[catch { read_sdc $sdc } message]} {
   fail "sdc: $message"
   result
 }
@@ -199,7 +200,6 @@ if {$mode eq "func"} {
 # ------------------------------------------------------------------------------
 # Slack
 # ------------------------------------------------------------------------------
-set judged [dict get {SS max FF min} $corner]
 if {[catch {
   file mkdir $reports
   foreach side {max min} {
@@ -207,7 +207,7 @@ if {[catch {
     set wns [ps [sta::worst_slack_cmd $side]]
     set tns [ps [sta::total_negative_slack_cmd $side]]
     lappend figures "$check WNS $wns TNS $tns ps"
-    if {$side eq $judged && $wns < 0} { fail "$check: WNS $wns ps, TNS $tns ps" }
+    if {$wns < 0} { fail "$check: WNS $wns ps, TNS $tns ps" }
     report_checks -path_delay $side -group_path_count 10 -endpoint_path_count 1 \
       -fields {slew capacitance fanout} -digits 1 > [file join $reports $mode.$corner.$check.rpt]
   }
