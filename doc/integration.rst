@@ -77,6 +77,13 @@ time.
 
 The slice (rsc_slice) is placed four times under the top, in the
 orientations R0, MY, MX and R180. Its LEF abstract leaves the reserved M6
-tracks open and exposes M5 straps as its supply pins. Routed views (GDS,
-netlists, parasitics and timing models for both levels) are not produced
-yet.
+tracks open and exposes M5 straps as its supply pins.
+
+Each level has a Liberty view for each corner (slow, fast and typical),
+written from its routed database and parasitics. Their delay arcs (clock to
+output, clock tree paths) carry no derate, so the level above derates them as
+cell delays, 5% early and late. Their setup and hold arcs already hold the
+block's own 5% derates on the paths inside it, since a derate of the level
+above never reaches a check arc. Each check arc is raised by the slack that
+those derates cost the worst path through its pin, and the same amount is
+added at every slew of the arc's table.
