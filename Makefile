@@ -11,13 +11,13 @@ FLOW    := $(MAKE) --no-print-directory -f flow/flow.mk
 CHECKS  := $(MAKE) --no-print-directory -f scripts/checks.mk
 SCAN    := $(MAKE) --no-print-directory -f scripts/scan_sim.mk
 
-.PHONY: test lint model model-test bench function early flow-ci checks \
+.PHONY: test lint model model-test bench bench-misses function early flow-ci checks \
         synth place signoff handoff clean
 
 # ------------------------------------------------------------------------------
 # CI set
 # ------------------------------------------------------------------------------
-test: lint model-test function flow-ci early checks
+test: lint model-test function bench bench-misses flow-ci early checks
 
 lint:
 	verilator --lint-only -Wno-fatal -Wno-DECLFILENAME -Wno-LATCH \
@@ -38,6 +38,10 @@ function:
 
 bench:
 	$(MAKE) --no-print-directory -f tb/bench.mk bench
+
+# Runs that the design fails as listed; one that passes must leave the list
+bench-misses:
+	$(MAKE) --no-print-directory -f tb/bench.mk bench-misses
 
 flow-ci:
 	$(FLOW) ci

@@ -162,7 +162,7 @@ reading below. Each is a proposal for the specification.
    * - Segment limit
      - The context closes when segs reaches SEGS or more, so lowering SEGS under an open context still closes it
    * - Way of the reopen after a hit flush
-     - The freed way, even when a lower-numbered way is free
+     - The least recently used free way other than the freed one, and the freed way only when no other way is free
    * - Replacement state on a flush
      - Unchanged, because only an open or an append is a use (the append that closes included)
    * - IDLE above the largest honoured value
@@ -190,7 +190,7 @@ pair after about 2^13 draws.
 1.8 Self-tests
 --------------
 
-``model/test_rsc_model.py`` holds 37 tests, which run under pytest or on
+``model/test_rsc_model.py`` holds 38 tests, which run under pytest or on
 their own (``python3 model/test_rsc_model.py``) in about 4 s. They cover the
 CRC examples, the field positions against ``rtl/rsc_pkg.sv``, every row of
 the lookup outcome table, the aging word at every WAYS, the aligner, exact
@@ -223,7 +223,7 @@ lookup, for one slot, are listed below.
      - Append packet
    * - Append and close (PSH, bytes, segments)
      - Append packet, flush
-   * - Flush and reopen (eviction, mismatch, bytes)
+   * - Flush and reopen (eviction, or mismatch or bytes with no other way free)
      - Flush of the old context, open packet of the new one in the same slot
    * - Flush and leave single (not appendable)
      - Flush, single packet, single descriptor
@@ -231,6 +231,9 @@ lookup, for one slot, are listed below.
      - Flush
    * - Single
      - Single packet, single descriptor
+
+A mismatch or bytes flush that reopens in another free way is made as a
+flush alone of the old slot followed by an open in a free way of the other.
 
 Rule 1 lets a flush go when the packets of its own context have been
 accepted, and a single descriptor when its own packet has. Rule 2 lets an
@@ -407,14 +410,17 @@ tx_tready high and checked against the reference model.
 4.1 Reuse of a slot before its flush is accepted
 ------------------------------------------------
 
-Open flow F in one slice and let its open packet be accepted. Hold
-desc_tready low, then send a segment of F with a sequence gap, so that its
-lookup flushes F's context (cause mismatch) and opens a new context in the
-same slot. The open packet must not be shown on tx\_ while the flush waits.
+Open flow F in one slice, open contexts in the other ways of its set, and
+let the open packets be accepted. Hold desc_tready low, then send a segment
+of F with a sequence gap, so that its lookup flushes F's context (cause
+mismatch) and, with no other way free, opens a new context in the same
+slot. The open packet must not be shown on tx\_ while the flush waits.
 Raise desc_tready after at least 100 cycles: the flush must be accepted
 before the open packet is shown, and ``check_ordering`` must pass. Repeat
 with an eviction (a fifth flow in a full set at WAYS = 4) and with a segment
-that does not fit (BYTES set to 300 and an open context of 266 bytes).
+that does not fit (BYTES set to 300 and an open context of 266 bytes). With
+a way of the set free, the new context opens in that way instead, and its
+open packet must be shown while the flush still waits.
 
 4.2 Descriptor reservation
 --------------------------
@@ -455,7 +461,7 @@ Both commands below were run for the figures above.
      - Runs
      - Time
    * - ``make -C model test``
-     - The 37 self-tests under pytest, or on their own when pytest is absent
+     - The 38 self-tests under pytest, or on their own when pytest is absent
      - 4 s
    * - ``make -C model model``
      - Both Murphi models, which must pass, and the three variants, which must fail

@@ -276,6 +276,29 @@ def aging_victim(word, ways):
     raise ValueError("every recently-used bit is set")
 
 
+def aging_free(word, ways, free):
+    """Least recently used way among the free ways, or None."""
+    if not free:
+        return None
+    if ways <= 4:
+        pairs = _pairs(ways)
+        for way in free:
+            oldest = True
+            for bit, (i, j) in enumerate(pairs):
+                set_bit = (word >> bit) & 1
+                if i == way and j in free and set_bit:
+                    oldest = False
+                if j == way and i in free and not set_bit:
+                    oldest = False
+            if oldest:
+                return way
+        raise ValueError("aging word holds no total order")
+    for way in free:
+        if not (word >> way) & 1:
+            return way
+    return min(free)
+
+
 def aging_stamp(word, ways, way):
     return (word >> stamp_lsb(ways, way)) & ((1 << stamp_width(ways)) - 1)
 
@@ -683,16 +706,16 @@ def lookup_set(ways, aging, cfg, nways, packet, packet_id, slice_index,
         emit_single()
         return tuple(ways), aging, result
 
-    if freed is not None:
+    # the way that this lookup flushed is not free
+    free = [index for index in range(nways)
+            if ways[index] is None and index != freed]
+    way = aging_free(aging, nways, free)
+    if way is None and freed is not None:
         way = freed
-    else:
-        free = [index for index in range(nways) if ways[index] is None]
-        if free:
-            way = free[0]
-        else:
-            way = aging_victim(aging, nways)
-            result.d0 = flush_value(ways[way], slot_of(way), CAUSE_EVICT)
-            result.d0_covers = ways[way].packets
+    elif way is None:
+        way = aging_victim(aging, nways)
+        result.d0 = flush_value(ways[way], slot_of(way), CAUSE_EVICT)
+        result.d0_covers = ways[way].packets
     ways[way] = Context(tag=tag, queue=packet.queue,
                         next_seq=(packet.seq + payload_len) & MASK32,
                         last_ack=packet.ack, offset=frame_len, segs=1,

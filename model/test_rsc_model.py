@@ -217,8 +217,11 @@ def test_byte_limit_close_and_refit():
         (m.CAUSE_BYTES, 300, 3), (m.CAUSE_BYTES, 266, 2)]
     kinds = [packet.kind for packet in txs(model, slice_index)]
     assert kinds == [1, 2, 2, 1, 2, 1]
-    # the segment that did not fit opens in the way that was flushed
-    assert txs(model, slice_index)[-1].slot == txs(model, slice_index)[3].slot
+    # each reopen takes the least recently used free way, never the way just
+    # closed or flushed
+    ways = [m.get_field(t.slot, m.SLOT_FIELDS, "way") for t in txs(model, slice_index)]
+    assert ways == [0, 0, 0, 1, 1, 2]
+    assert [d["slot"] & 7 for d in found] == [0, 1]
 
 
 def test_segment_limit():
@@ -309,13 +312,51 @@ def test_free_way_and_eviction():
     found = descs(model, slice_index)
     assert [(d["cause"], d["slot"] & 7) for d in found] == [(m.CAUSE_EVICT, 1)]
     assert model.outputs[slice_index].made[-2:] == [("desc", 0), ("tx", 5)]
-    # a PSH close frees way 2; the next new flow takes it, the lowest free way
+    # a PSH close frees way 2; the next new flow takes it, the only free way
     packets = [seg(i, port, 0, 10) for i, port in enumerate(ports[:4])]
     packets.append(seg(5, ports[2], 10, 10, flags=m.FLAG_ACK | m.FLAG_PSH))
     packets.append(seg(6, ports[4], 0, 10))
     model = run(packets)
     ways = [m.get_field(t.slot, m.SLOT_FIELDS, "way") for t in txs(model, slice_index)]
     assert ways == [0, 1, 2, 3, 2, 2]
+
+
+def test_reopen_takes_another_free_way():
+    port = 3008
+    slice_index, _, _ = locate(port)
+
+    # closed by SEGS, reopened in way 1 while way 0 is the most recent
+    packets = [write_reg(0, m.REG_SEGS, 3)] + [seg(1 + i, port, 100 * i, 100) for i in range(5)]
+    model = run(packets)
+    ways = [m.get_field(t.slot, m.SLOT_FIELDS, "way") for t in txs(model, slice_index)]
+    assert [t.kind for t in txs(model, slice_index)] == [1, 2, 2, 1, 2]
+    assert ways == [0, 0, 0, 1, 1]
+
+    # a mismatch on a hit moves the context to a free way, and the open
+    # packet is made after the flush of the old one
+    model = run([seg(1, port, 1000, 100), seg(2, port, 5000, 100)])
+    ways = [m.get_field(t.slot, m.SLOT_FIELDS, "way") for t in txs(model, slice_index)]
+    assert ways == [0, 1]
+    assert [(d["cause"], d["slot"] & 7) for d in descs(model, slice_index)] == [(m.CAUSE_MISMATCH, 0)]
+    assert model.outputs[slice_index].made == [("tx", 0), ("desc", 0), ("tx", 1)]
+
+    # with no other way free, the flushed way is reused
+    ports = ports_in_one_set(4)
+    slice_index = locate(ports[0])[0]
+    packets = [seg(i, port, 0, 10) for i, port in enumerate(ports)]
+    packets.append(seg(5, ports[2], 900, 10))
+    model = run(packets)
+    ways = [m.get_field(t.slot, m.SLOT_FIELDS, "way") for t in txs(model, slice_index)]
+    assert ways == [0, 1, 2, 3, 2]
+
+    # least recently used among the free ways, at four and at six ways
+    word = 0
+    for way in (2, 0, 3, 1):
+        word = m.aging_use(word, 4, way, 0)
+    assert m.aging_free(word, 4, [0, 1, 3]) == 0 and m.aging_free(word, 4, [1, 3]) == 3
+    assert m.aging_free(0, 4, [1, 2]) == 1 and m.aging_free(word, 4, []) is None
+    assert m.aging_free(0b000101, 6, [0, 1, 2]) == 1
+    assert m.aging_free(0b000101, 6, [0, 2]) == 0
 
 
 def test_tag_collision_costs_an_early_flush():

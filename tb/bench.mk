@@ -4,14 +4,17 @@
 
 SHELL := /bin/bash
 
-BENCH_DIR    := build/bench
-BENCH_OBJ    := $(BENCH_DIR)/obj
-BENCH_BIN    := $(BENCH_OBJ)/Vrsc_tb
-BENCH_TESTS  := tb/tests.txt
-BENCH_PERIOD := 0.943
-BENCH_JOBS   := 2
+BENCH_DIR     := build/bench
+BENCH_OBJ     := $(BENCH_DIR)/obj
+BENCH_BIN     := $(BENCH_OBJ)/Vrsc_tb
+BENCH_TESTS   := tb/tests.txt
+BENCH_MISSES  := tb/misses.txt
+BENCH_PERIOD  := 0.943
+BENCH_JOBS    := 2
+BENCH_RTL_DIR := rtl
 
-BENCH_RTL := rtl/rsc_pkg.sv $(filter-out rtl/rsc_pkg.sv,$(sort $(wildcard rtl/*.sv))) \
+BENCH_RTL := $(BENCH_RTL_DIR)/rsc_pkg.sv \
+             $(filter-out $(BENCH_RTL_DIR)/rsc_pkg.sv,$(sort $(wildcard $(BENCH_RTL_DIR)/*.sv))) \
              $(sort $(wildcard tb/models/*.v))
 BENCH_TB  := tb/rsc_tb_pkg.sv tb/rsc_tb_model.sv tb/rsc_tb_bench.sv tb/rsc_tb.sv
 
@@ -19,7 +22,7 @@ BENCH_TB  := tb/rsc_tb_pkg.sv tb/rsc_tb_model.sv tb/rsc_tb_bench.sv tb/rsc_tb.sv
 BENCH_FLAGS := --binary --timing -j $(BENCH_JOBS) --top-module rsc_tb -Wno-fatal \
                -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-ZERODLY
 
-.PHONY: bench bench-build
+.PHONY: bench bench-build bench-misses
 
 bench-build: $(BENCH_BIN)
 
@@ -47,3 +50,29 @@ bench: $(BENCH_BIN)
 	done < $(BENCH_TESTS); \
 	printf 'all runs %.2f s\n' "$$(echo "$$(date +%s.%N) - $$total_start" | bc)"; \
 	exit $$failed
+
+# One run per line of misses.txt, each a requirement that the design does not
+# meet yet. A listed run that passes, or one that ends without a result line
+# or names no test, fails the target, so that the list stays true.
+bench-misses: $(BENCH_BIN)
+	@status=0; \
+	while read -r args; do \
+	  [[ -z "$$args" || "$$args" == \#* ]] && continue; \
+	  name=$$(echo "$$args" | sed 's/^+//; s/ +/,/g'); \
+	  log="$(BENCH_DIR)/$$name.log"; \
+	  $(BENCH_BIN) $$args +period_ns=$(BENCH_PERIOD) > "$$log" 2>&1; \
+	  result=$$(grep -v '^- ' "$$log" | tail -n 1); \
+	  if grep -q '^ERROR .*: unknown test ' "$$log"; then \
+	    printf '%s ERROR: no such test (%s)\n' "$$name" "$$log"; \
+	    status=1; \
+	  elif [[ "$$result" == "BENCH PASS" ]] && ! grep -q "BENCH FAIL" "$$log"; then \
+	    printf '%s PASSES: remove it from the list of misses\n' "$$name"; \
+	    status=1; \
+	  elif [[ "$$result" == "BENCH FAIL"* ]]; then \
+	    printf '%s miss (fails as listed)\n' "$$name"; \
+	  else \
+	    printf '%s ERROR: the run gave no result line (%s)\n' "$$name" "$$log"; \
+	    status=1; \
+	  fi; \
+	done < $(BENCH_MISSES); \
+	exit $$status

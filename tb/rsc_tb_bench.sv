@@ -111,6 +111,8 @@ package rsc_tb_bench;
     longint               irq_empty_cycle;
     bit                   slot_live[1 << SLOT_W];
     bit                   slot_streaming[1 << SLOT_W];
+    bit                   tx_keep_log;
+    rsc_tx_packet         tx_log[$];
 
     // resets and time base
     bit                   reset_window;
@@ -118,6 +120,7 @@ package rsc_tb_bench;
     bit                   reset_reported;
     longint               reset_fall;
     longint               reset_rise;
+    longint               reset_ready;
     int                   tb_divider;
     int                   us_count;
 
@@ -278,6 +281,8 @@ package rsc_tb_bench;
         if (tx_current[slice].kind() != KIND_SINGLE)
           slot_streaming[slot] = 0;
         model.txq[slice].push_back(tx_current[slice]);
+        if (tx_keep_log)
+          tx_log.push_back(tx_current[slice]);
         tx_current[slice] = null;
         tx_packets++;
       end
@@ -359,8 +364,8 @@ package rsc_tb_bench;
       if (cycle_now <= reset_fall + 3)
         return;
       if ((tx_tvalid || desc_tvalid || irq_tvalid) && !reset_reported) begin
-        fail($sformatf("output valid during or right after reset (tx %0d desc %0d irq %0d)",
-                       tx_tvalid, desc_tvalid, irq_tvalid));
+        fail($sformatf("output valid during or right after reset, %0d cycles after rst_n fell (tx %0d desc %0d irq %0d)",
+                       cycle_now - reset_fall, tx_tvalid, desc_tvalid, irq_tvalid));
         reset_reported = 1;
       end
       if (!reset_risen || cycle_now <= reset_rise + 2) begin
@@ -378,6 +383,7 @@ package rsc_tb_bench;
           fail($sformatf("rx_tready rose %0d cycles after rst_n, later than 300", cycle_now - reset_rise));
         reset_window = 0;
         reset_risen  = 0;
+        reset_ready  = cycle_now;
         model.resync_flows();
       end else if (cycle_now - reset_rise == 301)
         fail("rx_tready still low 300 cycles after rst_n rose");
@@ -1118,13 +1124,32 @@ package rsc_tb_bench;
       wait_quiet(20000, what);
     endtask
 
+    task check_passes(rsc_packet p, string what);
+      int waited;
+      waited = 0;
+      while (p.tx_done < 0 && waited < 400) begin
+        @(tick);
+        waited++;
+      end
+      if (p.tx_done < 0)
+        fail($sformatf("%s: the packet was held back on tx_ while desc_tready was low", what));
+      set_ready(READY_DESC, READY_HIGH, 100, 0, 1);
+      wait_quiet(20000, what);
+    endtask
+
+    // The other ways of the flow's set are taken by open contexts, so that a
+    // reopen can only take the way that the flow's own context leaves.
+    task fill_set(rsc_flow flow);
+      for (int i = 1; i < model.ways; i++)
+        send(segment(make_flow(flow.slice(), flow.set(), 0, 2), 200, ACK));
+    endtask
+
     task test_desc_stall();
       rsc_flow   crowd[$];
       rsc_flow   groups[6][$];
       rsc_flow   flow;
       rsc_packet p;
       int        set;
-      int        waited;
       startup();
 
       // eviction in a full set
@@ -1139,9 +1164,10 @@ package rsc_tb_bench;
       send(p);
       check_held(p, "eviction with desc_tready low");
 
-      // sequence gap
+      // sequence gap in a full set
       flow = make_flow(2, -1, 0, 2);
       send(segment(flow, 200, ACK));
+      fill_set(flow);
       wait_quiet(20000, "opening a context");
       set_ready(READY_DESC, READY_LOW, 0, 0, 1);
       flow.next_seq = flow.next_seq + 32'd777;
@@ -1149,11 +1175,12 @@ package rsc_tb_bench;
       send(p);
       check_held(p, "sequence gap with desc_tready low");
 
-      // byte limit reached exactly, then a new context in the slot
+      // byte limit reached exactly in a full set, then a new context in the slot
       flow         = make_flow(3, -1, 0, 2);
       flow.hdr_len = 8'd66;
       for (int i = 0; i < 11; i++)
         send(segment(flow, 1460, ACK));
+      fill_set(flow);
       wait_quiet(20000, "filling a buffer");
       set_ready(READY_DESC, READY_LOW, 0, 0, 1);
       send(segment(flow, 258, ACK));
@@ -1161,20 +1188,22 @@ package rsc_tb_bench;
       send(p);
       check_held(p, "byte limit with desc_tready low");
 
+      // sequence gap with a free way: the reopen takes another slot and waits for no flush
+      flow = make_flow(0, -1, 0, 2);
+      send(segment(flow, 200, ACK));
+      wait_quiet(20000, "opening a context");
+      set_ready(READY_DESC, READY_LOW, 0, 0, 1);
+      flow.next_seq = flow.next_seq + 32'd777;
+      p = segment(flow, 200, ACK);
+      send(p);
+      check_passes(p, "sequence gap with a free way");
+
       // a PSH segment of a new flow leaves single without waiting
       set_ready(READY_DESC, READY_LOW, 0, 0, 1);
       flow = make_flow(0, -1, 0, 2);
       p    = segment(flow, 200, ACK | PSH);
       send(p);
-      waited = 0;
-      while (p.tx_done < 0 && waited < 400) begin
-        @(tick);
-        waited++;
-      end
-      if (p.tx_done < 0)
-        fail("PSH segment of a new flow held back on tx_ while desc_tready is low");
-      set_ready(READY_DESC, READY_HIGH, 100, 0, 1);
-      wait_quiet(20000, "PSH segment of a new flow");
+      check_passes(p, "PSH segment of a new flow");
 
       // two-descriptor lookups streaming against long desc_tready stalls
       for (int g = 0; g < 6; g++) begin
@@ -1801,6 +1830,148 @@ package rsc_tb_bench;
     endtask
 
     // -------------------------------------------------------------------------
+    // long_flow: one flow of long segments at full rate into one slice; the
+    // byte limit closes a context every few segments (+payload=N bytes)
+    // -------------------------------------------------------------------------
+    task test_long_flow();
+      rsc_flow flow;
+      int      payload;
+      int      beats;
+      int      count;
+      startup();
+      payload = 1467;
+      void'($value$plusargs("payload=%d", payload));
+      flow         = make_flow(rng.range(0, SLICES - 1), -1, 0, 9);
+      flow.hdr_len = 8'd66;
+      beats        = (66 + payload + 63) / 64;
+
+      // rx_tvalid stays high past the end of the window
+      count = 23000 / beats + 3;
+      for (int i = 0; i < count; i++)
+        send(segment(flow, payload, ACK));
+      window_start = cycle_now + 3000;
+      window_end   = window_start + 20000;
+      report_window($sformatf("rx_gbps_long_flow_%0d", payload));
+      note($sformatf("long_flow: %0d segments of %0d payload bytes, %0d beats each, slice %0d",
+                     count, payload, beats, flow.slice()));
+      if (window_gbps() < GOAL_GBPS)
+        fail($sformatf("long_flow: %0d beats in %0d cycles, %0.1f Gb/s, below the goal %0.1f",
+                       window_beats, window_end - window_start, window_gbps(), GOAL_GBPS));
+      finish_test();
+    endtask
+
+    // -------------------------------------------------------------------------
+    // reset_pulse: rst_n low at exactly one rising edge, repeated in traffic
+    // -------------------------------------------------------------------------
+    // Each change lands at least 1 ps clear of a rising edge. The fall is
+    // requested at the sample point just ahead of edge E0 and the rise at the
+    // one ahead of E1, so rst_n is low at E1 alone.
+    task clk_reset_pulse();
+      int period_ps;
+      period_ps = int'(period_ns * 1000.0 + 0.5);
+      request_reset(1'b0, tb_rst_n, real'(rng.range(2, period_ps - 3)) / 1000.0);
+      clk_reset_state();
+      @(tick);
+      request_reset(1'b1, tb_rst_n, real'(rng.range(2, period_ps - 3)) / 1000.0);
+      reset_risen = 1;
+      reset_rise  = cycle_now;
+      irq.us_cycle.delete();
+      irq.us_cycle.push_back(cycle_now);
+    endtask
+
+    task test_reset_pulse();
+      string readies;
+      startup();
+      for (int i = 0; i < 48; i++)
+        pool.push_back(make_flow(i % SLICES, -1, rng.chance(25), rng.range(0, 3)));
+
+      for (int pulse = 0; pulse < 10; pulse++) begin
+        for (int q = 0; q < 4; q++)
+          write_queue(q, 2, 10);
+        if (pulse % 2 == 0) begin
+          all_ready();
+          readies = "high";
+        end else begin
+          set_ready(READY_TX, READY_RANDOM, 80, 0, 1);
+          set_ready(READY_DESC, READY_RANDOM, 80, 0, 1);
+          readies = "random";
+        end
+        queue_traffic(2000, 8);
+        wait_cycles(rng.range(200, 1500));
+        note($sformatf("reset pulse %0d: %0d packets queued, %0d irq events since the last reset, tx_ and desc_ ready %s",
+                       pulse, send_q.size(), irq.event_count, readies));
+        clk_reset_pulse();
+        wait_reset_done();
+        if (reset_window)
+          fail($sformatf("rx_tready never rose after reset pulse %0d", pulse));
+        else begin
+          // The rise comes after the edge that follows reset_rise's sample
+          // point, so the specification's edge 261 is seen 262 samples on.
+          note($sformatf("reset pulse %0d: rx_tready rose %0d cycles after rst_n", pulse, reset_ready - reset_rise));
+          if (reset_ready - reset_rise != 262)
+            fail($sformatf("reset pulse %0d: rx_tready rose at edge %0d after rst_n rose, not at edge 261",
+                           pulse, reset_ready - reset_rise - 1));
+        end
+
+        // a reset that left stale state makes every later check fail too
+        if (error_count > 0) begin
+          fail($sformatf("stopped after reset pulse %0d", pulse));
+          end_run();
+        end
+        wait_quiet(60000, "traffic after a reset pulse");
+      end
+      finish_test();
+    endtask
+
+    // -------------------------------------------------------------------------
+    // tag_append: flows A and B of one slice, set and tag, with B's segment
+    // in sequence with A's context; B must never be appended to it
+    // -------------------------------------------------------------------------
+    function int tx_offset(rsc_tx_packet x);
+      for (int lane = 0; lane < 64; lane++)
+        if (x.keep[0][lane])
+          return int'(x.user[0][TXU_ADDR +: 16]) + lane;
+      return int'(x.user[0][TXU_ADDR +: 16]);
+    endfunction
+
+    task test_tag_append();
+      rsc_flow           first;
+      rsc_flow           second;
+      logic [SLOT_W-1:0] slot;
+      startup();
+      first  = collision_flow(32'h0A00_0001, 16'd40000, 16'd5201, 8'd0, 6);
+      second = collision_flow(32'h0A00_0001, 16'd41682, 16'd5280, 8'd0, 6);
+      if (first.hash != 32'h2657_3C00 || second.hash[25:0] != first.hash[25:0])
+        fail($sformatf("tag_append: hashes %08h and %08h do not agree in bits 25:0", first.hash, second.hash));
+      second.next_seq = first.next_seq + 32'd500;
+      second.ack      = first.ack + 32'd10;
+
+      tx_keep_log = 1;
+      send(segment(first, 500, ACK));
+      wait_quiet(20000, "flow A opens");
+      send(segment(second, 300, ACK));
+      wait_quiet(20000, "flow B in sequence with A's context");
+      send(segment(first, 500, ACK));
+      wait_quiet(20000, "flow A's second segment");
+      tx_keep_log = 0;
+
+      if (tx_log.size() != 3)
+        fail($sformatf("tag_append: %0d tx packets, expected 3", tx_log.size()));
+      else begin
+        slot = tx_log[0].slot();
+        if (tx_log[0].kind() != KIND_OPEN)
+          fail($sformatf("tag_append: flow A's first segment left as %s", tx_log[0].describe()));
+        if (tx_log[1].kind() == KIND_APPEND && tx_log[1].slot() == slot)
+          fail($sformatf("tag_append: flow B's segment was appended to flow A's context at offset %0d (%s)",
+                         tx_offset(tx_log[1]), tx_log[1].describe()));
+        if (tx_log[2].kind() != KIND_APPEND || tx_log[2].slot() != slot || tx_offset(tx_log[2]) != 566)
+          fail($sformatf("tag_append: flow A's second segment left as %s, expected an append at offset 566 of slot %0d/%0d/%0d",
+                         tx_log[2].describe(), slot[12:11], slot[10:3], slot[2:0]));
+      end
+      finish_test();
+    endtask
+
+    // -------------------------------------------------------------------------
     // Time base, called on every rising edge of tb_clk
     // -------------------------------------------------------------------------
     function void time_base(logic time_reset_n, logic clk_reset_n);
@@ -1849,11 +2020,13 @@ package rsc_tb_bench;
       gap_left        = 0;
       rx_fire         = 0;
       irq_empty_cycle = 0;
+      tx_keep_log     = 0;
       tx_present      = 0;
       desc_present    = 0;
       desc_present_us = 0;
       reset_fall      = 0;
       reset_rise      = 0;
+      reset_ready     = 0;
       reset_delay_ns  = 0.0;
       rst_n           = 1'b0;
       tb_rst_n        = 1'b0;
@@ -1893,6 +2066,9 @@ package rsc_tb_bench;
         "idle_max":    test_idle_max();
         "flood":       test_flood();
         "config":      test_config();
+        "long_flow":   test_long_flow();
+        "reset_pulse": test_reset_pulse();
+        "tag_append":  test_tag_append();
         default: begin
           fail($sformatf("unknown test %s", test_name));
           end_run();

@@ -474,6 +474,26 @@ package rsc_tb_model;
       return best;
     endfunction
 
+    // The way flushed by the lookup itself is still in the table here, so
+    // it is never taken as free.
+    function int free_victim(int s, int set);
+      int best;
+      best = -1;
+      if (ways >= 5) begin
+        for (int i = 0; i < ways; i++)
+          if (table_[s][set][i] == null && !recent[s][set][i])
+            return i;
+        for (int i = 0; i < ways; i++)
+          if (table_[s][set][i] == null)
+            return i;
+        return -1;
+      end
+      for (int i = 0; i < way_count(); i++)
+        if (table_[s][set][i] == null && (best < 0 || use_order[s][set][i] < use_order[s][set][best]))
+          best = i;
+      return best;
+    endfunction
+
     // ------------------------------------------------------------------
     // Lookup outcome as the specification's table states it
     // ------------------------------------------------------------------
@@ -529,11 +549,10 @@ package rsc_tb_model;
       can_open = appendable && !p.flags[FLAG_PSH] && p.regs.segs >= 2 && p.length() < int'(p.regs.bytes);
       if (can_open) begin
         int free_way;
-        // the way just flushed, else the lowest free way
-        free_way = d.old_way;
-        for (int w = way_count() - 1; w >= 0 && d.old_way < 0; w--)
-          if (table_[s][set][w] == null)
-            free_way = w;
+        // least recently used free way, else the way just flushed
+        free_way = free_victim(s, set);
+        if (free_way < 0)
+          free_way = d.old_way;
         if (free_way < 0) begin
           free_way    = victim(s, set);
           d.old_way   = free_way;
@@ -730,7 +749,7 @@ package rsc_tb_model;
       set = p.set();
       p.tx_done = x.last_accept;
 
-      // ordering rule 2: an open waits for every earlier descriptor of its slice
+      // ordering rule 2: an open waits for every earlier flush of its slot
       if (d.kind == KIND_OPEN) begin
         foreach (exq[s][i])
           if (exq[s][i].context_ != null && exq[s][i].context_.set == set && exq[s][i].context_.way == d.way
@@ -745,7 +764,7 @@ package rsc_tb_model;
         count_two_descriptors++;
       if (d.old_way >= 0) begin
         c = table_[s][set][d.old_way];
-        push_flush(s, c, 8'(1) << d.old_cause, 1, (d.kind == KIND_OPEN) ? x.present : -1);
+        push_flush(s, c, 8'(1) << d.old_cause, 1, (d.kind == KIND_OPEN && d.way == d.old_way) ? x.present : -1);
         table_[s][set][d.old_way] = null;
         count_flush++;
         if (d.old_cause == CAUSE_EVICT)

@@ -194,8 +194,8 @@ ruleset s : slot_t; size : size_t do
     undefine table[s].units;
   end;
 
-  -- eviction, mismatch or bytes: the old context's flush, then the new
-  -- context opens at once in the same slot
+  -- eviction, or mismatch or bytes with no other way free: the old
+  -- context's flush, then the new context opens at once in the same slot
   rule "flush and reopen"
     table[s].open & count + 2 <= ITEMS
   ==>
