@@ -959,10 +959,10 @@ package rsc_tb_bench;
       startup();
       flow         = make_flow(2, -1, 0, 3);
       flow.hdr_len = 8'd66;
-      for (int i = 0; i < 3400; i++)
+      for (int i = 0; i < 5600; i++)
         send(segment(flow, 62, ACK));
       window_start = cycle_now + 500;
-      window_end   = window_start + 6000;
+      window_end   = window_start + 10000;
       report_window("rx_gbps_single");
       finish_test();
     endtask
