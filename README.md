@@ -101,13 +101,15 @@ b140fc2) and its full sign-off run (runs/clean-rebuild.rst). The top's, and the 
 clock figures across both levels, come from the fourth top (flow 145da8f,
 RTL 8293c30, the slice's final views), its full sign-off run and the
 project's scripts on it (runs/top-rebuild-4.rst). The bench figures are on
-RTL 2e43dc8.
+RTL b3117e6 with the bench of commit eeaaa5d.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
 | Throughput, workload | at least 542.5 Gb/s | 542.8 Gb/s (542.9 on seeds 2 to 10) | bench workload | met |
-| Throughput, one flow of two-beat segments into one slice | at least 542.5 Gb/s | 542.7 Gb/s (9,996 beats in a window of 10,000 cycles) | bench single_flow | met |
-| Throughput, long packets from one slice | at least 542.5 Gb/s | measured after the layout run | bench long | open |
+| Throughput, one flow of two-beat segments into one slice | at least 542.5 Gb/s | 542.8 Gb/s (9,998 beats in a window of 10,000 cycles) | bench single_flow | met |
+| Throughput, long packets from one slice | at least 542.5 Gb/s | 542.9 Gb/s (9,000 beats in 9,000 cycles) | bench long | met |
+| Throughput, one flow of 1,467- and 8,948-byte payloads into one slice | at least 542.5 Gb/s | 542.9 Gb/s for both (20,000 beats in 20,000 cycles) | bench long_flow | met |
+| Segments of two flows whose hashes agree in bits 25:0 | a host buffer holds one flow's segments only; a collision costs at most an early flush | a segment of the second flow that matches the context's queue, sequence and acknowledge window is appended to it | tb/misses.txt, tag_append | missed |
 | Placed timing, slice, SS, 943 ps | WNS no worse than -47 ps | -1.5 ps (TNS -2.2 ps) | placement.rst | met |
 | Placed timing, top, SS, 943 ps | WNS no worse than -47 ps | -1.1 ps on RTL a339ac2; -12.0 ps on RTL bc17ec3 with the outer channels empty (-2.1 ps before them) | top-rtl-depth.rst, top-rebuild-2.rst | met |
 | Slice utilisation | at least 56% | 62.52% of the slice by the plan's definition, (13,589.3 cells + 104.1 taps + 5,969.0 macros) / 31,450.0 um2 (`make -f scripts/checks.mk utilisation STAGE=final`) | clean-rebuild.rst | met |
@@ -150,8 +152,9 @@ Rumur for `make model`.
 
 | Command | What it does |
 |---|---|
-| `make test` | The test command, run by CI: lint, reference-model tests, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the slice flow through detailed placement with its checks (unconstrained endpoints, unmatched constraints, macro legality, supply connections), `signoff run --early` on both levels, the floorplan check, the four-state reset simulation, the scan shift simulation of the placed slice, the tree stage's scan relink run again on the slice's global placement (every logic input must keep its source), and the planted bad case of every project check that needs no routing |
-| `make bench` | The testbench's runs, outside sign-off |
+| `make test` | The test command, run by CI: lint, reference-model tests, `signoff run --only lock,design,bench,coverage,mutants` at both levels, every run of the testbench's list and its listed misses, the slice flow through detailed placement with its checks (unconstrained endpoints, unmatched constraints, macro legality, supply connections), `signoff run --early` on both levels, the floorplan check, the four-state reset simulation, the scan shift simulation of the placed slice, the tree stage's scan relink run again on the slice's global placement (every logic input must keep its source), and the planted bad case of every project check that needs no routing |
+| `make bench` | The testbench's 15 runs in `tb/tests.txt`; sign-off's bench check takes the 12 that `design.json` lists, its most |
+| `make bench-misses` | The runs in `tb/misses.txt`, each a requirement that the design misses; it fails when a listed run passes or gives no result |
 | `make model` | Both Murphi models and their failing variants (outside CI) |
 | `make place` | Both levels through detailed placement, with reports and pictures |
 | `make signoff` | Both levels to GDS, the full sign-off run of each, and the project's checks on the final databases (utilisation, Vt mix, conformance, flat timing, reset and scan shift simulations) |
