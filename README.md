@@ -12,92 +12,67 @@ times, and the top (`rsc_top`).
 
 <img src="runs/rsc_slice_routed.png" alt="rsc_slice routed after its ECO" width="640">
 
-The slice rebuilt with the input hold budget, after its two ECO rounds: M4
-to M7 and the macro outlines, the way SRAMs along the west half and the
-logic to the east. The top's placement is in runs/rsc_top_placed.png and the sixth
+The slice rebuilt on RTL b3117e6, after its two ECO rounds: M4 to M7 and
+the macro outlines, the way SRAMs along the west half and the logic to the
+east. The top's placement is in runs/rsc_top_placed.png and the sixth
 top's routed layout in runs/rsc_top_routed.png.
 
 ## Status
 
-The design is not signed off. The RTL is frozen at commit 8293c30: the
-sign-off runs of the slice and of the fourth top leave no miss that an RTL
-change would cure. The whole RTL at full size (WAYS = 4, 24 SRAMs), the
-specification, the reference and Murphi models, the self-checking
-testbench, constraints by mode, and the flow of both levels to GDS and
-hand-off views are in place.
+The design is not signed off. The whole RTL at full size (WAYS = 4, 24
+SRAMs), the specification, the reference and Murphi models, the
+self-checking testbench, constraints by mode, and the flow of both levels
+to GDS and hand-off views are in place.
 
-The build machine was replaced, and both levels were built again from the
-committed files alone (runs/clean-rebuild.rst). The slice's stages repeat
-its earlier record to the digit up to the routed extraction, and its ECO
-stage now runs both rounds by itself. Its full sign-off run (flow b140fc2)
-ends SIGNOFF FAIL only because the slack row found nothing to hold: setup
-(+2.6 ps at SS) and hold (+9.0 ps at FF) pass at every corner, 24 checks
-pass, among them routing, lvs, drc, rtl, equiv, gatesim (24 of 24), clocks
-and mutants, and two stay open. 80 pins are over the slew limit at SS, on
-nets whose weak drivers the second round's full reroute left with longer
-wire than the estimate on which the ECO repairs slew, and static IR drop is
-0.553% on VDD and 0.593% on VSS against 0.5%, at clock buffers at row ends
-beside the SRAMs and at the port buffers by the in_data pins, which a
-floorplan and grid change must cure. The slack row is gone.
+The RTL is at commit b3117e6. Against the earlier freeze (8293c30) it
+mends two faults: a flow whose context closed or did not fit reopened its
+own slot, so its open packet waited a tx_ cycle for the old flush (one
+flow of 1,467-byte payloads took 264 beats in 265 cycles), and after a
+one-edge rst_n pulse the top took a tx_ beat that a slice had made before
+its reset. The bench runs long_flow and reset_pulse failed on 8293c30 and
+pass now. A third fault is not mended: two flows whose hashes agree in
+bits 25:0 share a context, so a segment of one that matches the other's
+queue, sequence and acknowledge window is delivered in the other's buffer.
+The 128-bit flow-table entry has no room for the flow key, the
+specification says what the block does, and the run tag_append stays in
+`tb/misses.txt` as a miss. The Murphi model of the slice pipeline
+(`model/murphi/slice_pipeline.m`, outside CI) still takes the way just
+flushed on a reopen and writes one way per write slot; the Python and
+bench models follow the RTL.
 
-The top has been through a full sign-off run for the first time
-(runs/top-rebuild-4.rst). The fourth top is the third top's synthesis on
-RTL 8293c30 placed with the handshake control flops spread over bands
-three times as long (the third top's detailed route had stalled at 852
-violations there), routed clean in 15 passes, and taken through one ECO
-round, a patch stage with nothing to do, the finish stage and GDS. Its run
-(flow 145da8f, 67 minutes with drc) ends SIGNOFF FAIL with 20 checks
-passing, among them placement, routing, lvs, grid, ir, power, equiv, rtl,
-gatesim (24 of 24), crossings, exceptions and sdc. Setup misses by 46.0 ps
-at SS (63 endpoints), hold is met at every corner (+4.4 ps), port-register
-skew is 78.1 ps against 47.2 at u_ingress.rx_tready, 28 pins are over the
-slew limit, and drc fails four rules, all at the power grid's single M5
-to M8 stacks. The project's scripts on it: scan shift through all 33
-chains and the reset simulation pass, the Vt mix passes (SLVT 7.59%), and
-flat timing (-81.6 ps setup, -19.8 ps hold at SS, clk skew 386.0 ps) and
-conformance (472 trunk nets below the trunk layers) fail.
+Each level's Liberty views now carry the block's 5% OCV in their setup and
+hold arcs (flow c3709eb), since a derate of the level above never reaches
+a check arc; on the slice's views 1,546 arcs rose by up to 32.1 ps at SS.
+The flat timing script judges setup and hold at both corners (9e296fb).
 
-The sixth top (runs/clean-rebuild.rst) was built from synthesis on the
-rebuilt slice with the changes that the fourth top's run called for: the
-grid stage draws each M5-to-M8 stack's landings as one straight rectangle
-(8e80fe2), the descriptor credit flops stand a quarter of the way from the
-east pins to their slice pins (3b2ac73), the tree stage brings the port
-registers within 30 ps of their mean (b140fc2, u_ingress.rx_tready from
-136 ps late to 4.8 ps), and the ECO ties the constant outputs at their pins
-(4488d7b) and sizes without buffering in its setup repair (0007003), whose
-rebuffering had stopped on RSZ-0074. It routed clean in 19 passes and
-through its ECO. Its finish report reads setup -40.8 ps at SS on the tx_
-buffer entry gates' enables, hold +4.8 ps at SS and -24.1 ps at FF on one
-scan input, insertion 745.8 ps and spread 131.5 ps at SS. It has not been
-through a full sign-off run. Sign-off's slack, clocks and electrical checks on
-it read setup -41.4 ps at SS (39 endpoints, TNS -329 ps, against -46.0 ps
-and 63 endpoints on the fourth top), one scan input 24.1 ps short of hold
-at FF, 7 pins over the slew limit at SS (28 on the fourth top), and
-port-register skew 54.6 ps at SS against 47.2 (78.1 on the fourth top); its
-drc, the other checks and the project's scripts have not run on it.
+Both levels were built again from synthesis on RTL b3117e6
+(runs/lookup-reset-rebuild.rst). The slice's full sign-off run ends
+SIGNOFF FAIL with 24 checks passing, among them drc, lvs, routing, clocks,
+gatesim (24 of 24), equiv, bench, coverage and mutants. Setup misses by
+49.3 ps at SS on 13 endpoints of the lookup's way pick, from the scanner's
+hold_now registers through the expiry compare: the first ECO round read
+-19.3 ps and the second round's full reroute built wires its repair had
+not seen. Hold passes (+7.6 ps at FF). 79 pins are over the slew limit at
+SS and static drop is 0.551% on VDD and 0.542% on VSS against 0.5%. The
+slice on RTL 8293c30 had met setup (+2.6 ps, runs/clean-rebuild.rst).
 
-The ECO can also lag a clock gate whose enable misses setup, or move a
-clock pin to an earlier or later branch of the tree; both steps are off.
-The lag's buffers stopped the setup repair after them (GRT-0703), and the
-moved pins, as a second ECO round, met all but one endpoint on estimates
-and then cost 12.6 ps of setup and 44 ps of hold at FF once their leaf
-nets were routed again. A trial that took the descriptor merge's per-slice
-entries out of the merge's placement box was better after the tree and
-worse after the global route, so the entries stay in the box
-(runs/top-merge-entries-trial.rst).
-
-The RTL changed twice since the second top: the descriptor merge keeps two
-entries per slice written from the pins (runs/top-rtl-depth.rst), and the
-slice's desc_credit pin only selects between two send_ok values worked out
-a cycle early (8293c30; the same registers and outputs by Yosys
-`equiv_induct`). The bench, coverage and mutants pass on it, and it is the
-frozen RTL.
+The top rebuilt on RTL b3117e6 and the new slice views reached the tree
+at -176.6 ps and the global route at -253.0 ps of setup at SS, on the
+ingress skid gate's enable: the gate stands in the middle of the die among
+the 1,006 registers it clocks, 400 um from the skid_valid register by the
+rx_ pins that launches its enable. It is being routed. The top's sign-off
+figures below are still those of the fourth top, the last top through a
+full sign-off run (runs/top-rebuild-4.rst), and of the sixth top
+(runs/clean-rebuild.rst), both on RTL 8293c30.
 
 ## Targets and results
 
 Figures are from the runs listed in `runs/index.rst`, on the commits named
-there. The slice's figures come from its clean rebuild on RTL 8293c30 (flow
-b140fc2) and its full sign-off run (runs/clean-rebuild.rst). The top's, and the flat timing, reset and
+there. The slice's timing, slew, drop, DRC and LVS figures come from its
+rebuild on RTL b3117e6 and its full sign-off run
+(runs/lookup-reset-rebuild.rst); its utilisation, Vt and conformance figures
+from its clean rebuild on RTL 8293c30 (runs/clean-rebuild.rst), since the
+project's scripts have not run on the new slice. The top's, and the flat timing, reset and
 clock figures across both levels, come from the fourth top (flow 145da8f,
 RTL 8293c30, the slice's final views), its full sign-off run and the
 project's scripts on it (runs/top-rebuild-4.rst). The bench figures are on
@@ -120,7 +95,7 @@ RTL b3117e6 with the bench of commit eeaaa5d.
 | Coverage | 90% of lines and branches | passes at both levels | `make test` | met |
 | Clock skew, insertion delay | 100 ps, 600 ps | slice: 59.1 ps spread, 494.3 ps insertion at SS (clean rebuild); sixth top's own registers: 131.5 ps spread, 745.8 ps insertion at SS; flat across the slice and the fourth top (`make -f scripts/checks.mk flat_timing`): 386.0 ps skew and 826.3 ps insertion at SS, 225.5 and 500.3 ps at FF; top port-register skew 78.1 ps at SS against 47.2 on the fourth top | clean-rebuild.rst, top-rebuild-4.rst | open |
 | Routing | no router marker, reserved tracks free | slice: no marker, sign-off's routing check passes; top: the fourth top routed with no router marker in 15 passes and after its ECO route, and sign-off's routing check passes | slice-rebuild-3.rst, top-rebuild-4.rst | met |
-| Hold at FF, IR drop, DRC, LVS, conformance | per the limits | slice (clean rebuild): drc and lvs pass; setup +2.6 ps at SS, hold +9.0 ps at FF; 80 pins over the slew limit at SS; IR drop 0.553% on VDD and 0.593% on VSS against 0.5%; conformance fails on 644 clock trunk nets with M2 to M4 segments, reserved tracks and padding clean; top (fourth): setup -46.0 ps at SS, hold met at every corner (+4.4 ps), 28 pins over the slew limit at SS, ir and power pass (266.6 mW, an estimate since the SRAMs' power is), lvs passes, drc fails V7.M7.EN.1, M6.S.1, M6.AUX.3 and M6.S.2 at the grid's M5-to-M8 stacks, conformance 472 trunk nets, reserved tracks and padding clean | clean-rebuild.rst, slice-trunk-trial.rst, top-rebuild-4.rst | open |
+| Hold at FF, IR drop, DRC, LVS, conformance | per the limits | slice (RTL b3117e6): drc and lvs pass; setup -49.3 ps at SS (13 endpoints) and -9.2 ps on 3 outputs, hold +7.6 ps at FF; 79 pins over the slew limit at SS, 4 at TT; IR drop 0.551% on VDD and 0.542% on VSS against 0.5%; slice on RTL 8293c30 (clean rebuild): conformance fails on 644 clock trunk nets with M2 to M4 segments, reserved tracks and padding clean; top (fourth): setup -46.0 ps at SS, hold met at every corner (+4.4 ps), 28 pins over the slew limit at SS, ir and power pass (266.6 mW, an estimate since the SRAMs' power is), lvs passes, drc fails V7.M7.EN.1, M6.S.1, M6.AUX.3 and M6.S.2 at the grid's M5-to-M8 stacks, conformance 472 trunk nets, reserved tracks and padding clean | lookup-reset-rebuild.rst, clean-rebuild.rst, slice-trunk-trial.rst, top-rebuild-4.rst | open |
 
 The cell counts are far above the plan's estimate because the estimate left
 out the slice's queue storage (about 19,000 flip-flops in the input and output
