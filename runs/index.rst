@@ -389,3 +389,23 @@ later columns stay empty until the first routed run.
      - not run
      - 7 pins over the slew limit at SS; 2,459,695 um of wire
      - clean-rebuild.rst
+   * - Slice rebuilt on RTL b3117e6 (lookup way choice, reset), views with OCV in their check arcs; full sign-off run
+     - b3117e6, flow c3709eb
+     - sign-off (SIGNOFF FAIL: slack; electrical and ir open)
+     - -49.3 (SS)
+     - -0.22
+     - +7.6 at FF
+     - none
+     - none beyond the stock rules
+     - 70,018 cells, 62.8%; 79 pins over the slew limit at SS; drop 0.551/0.542%
+     - lookup-reset-rebuild.rst
+   * - Slice trial: third ECO round, routing only its changes
+     - b3117e6, flow c3709eb
+     - ECO route on the finished slice's ECO database, dropped
+     - -38.5 (SS)
+     - not read
+     - +7.6 at FF
+     - none
+     - 182 router markers
+     - 5 cells resized, 6 pin swaps
+     - lookup-reset-rebuild.rst
