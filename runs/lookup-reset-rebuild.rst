@@ -163,3 +163,12 @@ passing, among them drc, lvs, routing, clocks, sdc, equiv, gatesim (24 of
    * - Insertion, spread at SS
      - 494.3, 59.1 ps
      - 508.4, 95.1 ps
+
+The project's scripts on the finished slice
+(``make -f scripts/checks.mk utilisation vt_mix conformance LEVEL=rsc_slice STAGE=final``):
+
+.. code-block:: text
+
+   utilisation: PASS rsc_slice final 62.80% = (13683.1 cells + 104.1 taps + 5969.0 macros) / 31460.6 core um2
+   vt_mix: PASS rsc_slice final SLVT 10.56% of 70018 cells (4.95% of area)
+   conformance: FAIL rsc_slice final (offenders: trunk 632, reserved 0, padding 0)

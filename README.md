@@ -69,10 +69,9 @@ full sign-off run (runs/top-rebuild-4.rst), and of the sixth top
 
 Figures are from the runs listed in `runs/index.rst`, on the commits named
 there. The slice's timing, slew, drop, DRC and LVS figures come from its
-rebuild on RTL b3117e6 and its full sign-off run
-(runs/lookup-reset-rebuild.rst); its utilisation, Vt and conformance figures
-from its clean rebuild on RTL 8293c30 (runs/clean-rebuild.rst), since the
-project's scripts have not run on the new slice. The top's, and the flat timing, reset and
+rebuild on RTL b3117e6, its full sign-off run and the project's
+utilisation, Vt and conformance scripts on it
+(runs/lookup-reset-rebuild.rst). The top's, and the flat timing, reset and
 clock figures across both levels, come from the fourth top (flow 145da8f,
 RTL 8293c30, the slice's final views), its full sign-off run and the
 project's scripts on it (runs/top-rebuild-4.rst). The bench figures are on
@@ -87,15 +86,15 @@ RTL b3117e6 with the bench of commit eeaaa5d.
 | Segments of two flows whose hashes agree in bits 25:0 | a host buffer holds one flow's segments only; a collision costs at most an early flush | a segment of the second flow that matches the context's queue, sequence and acknowledge window is appended to it | tb/misses.txt, tag_append | missed |
 | Placed timing, slice, SS, 943 ps | WNS no worse than -47 ps | -1.5 ps (TNS -2.2 ps) | placement.rst | met |
 | Placed timing, top, SS, 943 ps | WNS no worse than -47 ps | -1.1 ps on RTL a339ac2; -12.0 ps on RTL bc17ec3 with the outer channels empty (-2.1 ps before them) | top-rtl-depth.rst, top-rebuild-2.rst | met |
-| Slice utilisation | at least 56% | 62.52% of the slice by the plan's definition, (13,589.3 cells + 104.1 taps + 5,969.0 macros) / 31,450.0 um2 (`make -f scripts/checks.mk utilisation STAGE=final`) | clean-rebuild.rst | met |
+| Slice utilisation | at least 56% | 62.80% of the slice by the plan's definition, (13,683.1 cells + 104.1 taps + 5,969.0 macros) / 31,460.6 um2 (`make -f scripts/checks.mk utilisation STAGE=final`) | lookup-reset-rebuild.rst | met |
 | Outline | 3:2, channels at most 12 um | 671.880 x 447.920 um, channels 10 um | placement.rst | met; spine sparse |
-| SLVT share | at most 25% per level | slice 10.64% of 68,857 cells, top 7.59% of 70,631 cells (`make -f scripts/checks.mk vt_mix LEVEL=... STAGE=final`) | clean-rebuild.rst, top-rebuild-4.rst | met |
+| SLVT share | at most 25% per level | slice 10.56% of 70,018 cells (RTL b3117e6), top 7.59% of 70,631 cells (`make -f scripts/checks.mk vt_mix LEVEL=... STAGE=final`) | clean-rebuild.rst, top-rebuild-4.rst | met |
 | Cells | about 24,000 per slice, 111,000 placed | slice 68,857 with 3,570 taps (57,517 synthesised, ceiling 72,000); top 70,631 routed on the fourth top (38,039 synthesised on RTL 8293c30 in the clean rebuild) | clean-rebuild.rst, top-rebuild-4.rst | above the estimate |
 | Mutants | 85% of 30, 70% of 20 in control | top 30/30 and 20/20 (commit 263a66b); the slice's mutants check passes in its full run on RTL 8293c30 | mutants-yosys.rst, slice-rebuild-3.rst | met |
 | Coverage | 90% of lines and branches | passes at both levels | `make test` | met |
 | Clock skew, insertion delay | 100 ps, 600 ps | slice: 59.1 ps spread, 494.3 ps insertion at SS (clean rebuild); sixth top's own registers: 131.5 ps spread, 745.8 ps insertion at SS; flat across the slice and the fourth top (`make -f scripts/checks.mk flat_timing`): 386.0 ps skew and 826.3 ps insertion at SS, 225.5 and 500.3 ps at FF; top port-register skew 78.1 ps at SS against 47.2 on the fourth top | clean-rebuild.rst, top-rebuild-4.rst | open |
 | Routing | no router marker, reserved tracks free | slice: no marker, sign-off's routing check passes; top: the fourth top routed with no router marker in 15 passes and after its ECO route, and sign-off's routing check passes | slice-rebuild-3.rst, top-rebuild-4.rst | met |
-| Hold at FF, IR drop, DRC, LVS, conformance | per the limits | slice (RTL b3117e6): drc and lvs pass; setup -49.3 ps at SS (13 endpoints) and -9.2 ps on 3 outputs, hold +7.6 ps at FF; 79 pins over the slew limit at SS, 4 at TT; IR drop 0.551% on VDD and 0.542% on VSS against 0.5%; slice on RTL 8293c30 (clean rebuild): conformance fails on 644 clock trunk nets with M2 to M4 segments, reserved tracks and padding clean; top (fourth): setup -46.0 ps at SS, hold met at every corner (+4.4 ps), 28 pins over the slew limit at SS, ir and power pass (266.6 mW, an estimate since the SRAMs' power is), lvs passes, drc fails V7.M7.EN.1, M6.S.1, M6.AUX.3 and M6.S.2 at the grid's M5-to-M8 stacks, conformance 472 trunk nets, reserved tracks and padding clean | lookup-reset-rebuild.rst, clean-rebuild.rst, slice-trunk-trial.rst, top-rebuild-4.rst | open |
+| Hold at FF, IR drop, DRC, LVS, conformance | per the limits | slice (RTL b3117e6): drc and lvs pass; conformance fails on 632 clock trunk nets below the trunk layers, reserved tracks and padding clean; setup -49.3 ps at SS (13 endpoints) and -9.2 ps on 3 outputs, hold +7.6 ps at FF; 79 pins over the slew limit at SS, 4 at TT; IR drop 0.551% on VDD and 0.542% on VSS against 0.5%; top (fourth): setup -46.0 ps at SS, hold met at every corner (+4.4 ps), 28 pins over the slew limit at SS, ir and power pass (266.6 mW, an estimate since the SRAMs' power is), lvs passes, drc fails V7.M7.EN.1, M6.S.1, M6.AUX.3 and M6.S.2 at the grid's M5-to-M8 stacks, conformance 472 trunk nets, reserved tracks and padding clean | lookup-reset-rebuild.rst, clean-rebuild.rst, slice-trunk-trial.rst, top-rebuild-4.rst | open |
 
 The cell counts are far above the plan's estimate because the estimate left
 out the slice's queue storage (about 19,000 flip-flops in the input and output
