@@ -172,3 +172,24 @@ The project's scripts on the finished slice
    utilisation: PASS rsc_slice final 62.80% = (13683.1 cells + 104.1 taps + 5969.0 macros) / 31460.6 core um2
    vt_mix: PASS rsc_slice final SLVT 10.56% of 70018 cells (4.95% of area)
    conformance: FAIL rsc_slice final (offenders: trunk 632, reserved 0, padding 0)
+
+The top's detailed route was started on that global route and stopped at
+its twelfth pass with 932 violations left (19,492, 5,086, 4,164, 2,456,
+1,836, 1,509, 1,349, 1,255, 1,151, 1,101, 999, 932), about 6 minutes a
+pass on a shared machine, since its setup was far from met and its ECO
+only sizes. Timed on placement estimates, the global-route database misses
+setup on 43 endpoints (TNS -531 ps), almost all clock gate enables and the
+descriptor merge behind them:
+
+.. code-block:: text
+
+   u_ingress.u_skid_gate.u_icg/ENA                                  -141.2 (VIOLATED)
+   u_merge.u_desc.gen_slice[0].gen_entry[1].u_gate.u_icg/ENA         -54.5 (VIOLATED)
+   u_merge.u_desc.gen_slice[2].gen_entry[1].u_gate.u_icg/ENA         -52.5 (VIOLATED)
+   u_merge.u_desc.desc_tdata[94]$_DFF_P_/D                           -22.9 (VIOLATED)
+   u_merge.u_tx.u_buf.gen_entry[2].u_gate.u_icg/ENA                  -22.9 (VIOLATED)
+
+Each gate's own clock arrives as early as its subtree is deep: the skid
+gate clocks 1,006 registers (322 to 481 um from the west edge, where the
+rx\_ pins are) and takes its clock 289 ps ahead of them, so its enable,
+from registers by the pins, loses that much of the cycle.
