@@ -60,7 +60,10 @@ The top rebuilt on RTL b3117e6 and the new slice views reached the tree
 at -176.6 ps and the global route at -253.0 ps of setup at SS, on the
 ingress skid gate's enable: the gate stands in the middle of the die among
 the 1,006 registers it clocks, 400 um from the skid_valid register by the
-rx_ pins that launches its enable. It is being routed. The top's sign-off
+rx_ pins that launches its enable, and the gate takes its clock 289 ps
+ahead of those registers. Its detailed route was stopped at pass 12 with
+932 violations, since the ECO, which only sizes on the top, cannot close
+such a miss. The top's sign-off
 figures below are still those of the fourth top, the last top through a
 full sign-off run (runs/top-rebuild-4.rst), and of the sixth top
 (runs/clean-rebuild.rst), both on RTL 8293c30.
