@@ -409,3 +409,23 @@ later columns stay empty until the first routed run.
      - 182 router markers
      - 5 cells resized, 6 pin swaps
      - lookup-reset-rebuild.rst
+   * - Top rebuilt on RTL b3117e6 and the slice's new views
+     - b3117e6, flow c3709eb
+     - detailed route stopped at pass 12 (932 violations)
+     - -253.0 (SS, global route)
+     - -4.71
+     - -11.2 at FF (global route)
+     - none
+     - not run
+     - 38,249 cells synthesised
+     - lookup-reset-rebuild.rst
+   * - Top trial: clock gates lagged at the tree
+     - b3117e6, flow c3709eb
+     - global route on a copy
+     - -80.4 (SS, global route)
+     - -6.45
+     - -10.3 at FF, -12.4 at SS
+     - none
+     - not run
+     - 13 gates, 25 lag buffers
+     - lookup-reset-rebuild.rst

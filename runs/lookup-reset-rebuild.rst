@@ -193,3 +193,47 @@ Each gate's own clock arrives as early as its subtree is deep: the skid
 gate clocks 1,006 registers (322 to 481 um from the west edge, where the
 rx\_ pins are) and takes its clock 289 ps ahead of them, so its enable,
 from registers by the pins, loses that much of the cycle.
+
+Trial: clock gates lagged at the tree
+-------------------------------------
+
+The tree stage's gate_lag step was tried on a copy of the placed top, with
+the skid gate lagged by 140 ps, the descriptor merge's entry gates by
+56 ps and the tx\_ buffer's entry gates by 28 ps (13 gates, 25 buffers):
+
+.. list-table:: Top on RTL b3117e6, without and with the gate lag
+   :header-rows: 1
+
+   * - Stage
+     - No lag
+     - Lag
+   * - Tree, setup at SS (TNS)
+     - -176.6 ps (-0.92 ns)
+     - -44.2 ps (-0.26 ns)
+   * - Tree, hold at FF; spread at SS
+     - +0.5 ps; 77.2 ps
+     - +0.4 ps; 182.9 ps
+   * - Global route, setup at SS (TNS)
+     - -253.0 ps (-4.71 ns)
+     - -80.4 ps (-6.45 ns)
+   * - Global route, hold at SS and FF
+     - +14.0, -11.2 ps
+     - -12.4, -10.3 ps
+
+The lag met the gates' enables but not the ingress: the worst path is now
+``u_ingress.skid_valid`` back to itself, out through nine repeaters to
+the pop logic among the skid and main registers in the middle of the die
+and back to the register by the rx\_ pins (-80.4 ps), and the total grew.
+The ingress's control registers stand by the pins while the 512-bit
+stages they steer stand some 400 um east of them, so every loop of the
+skid handshake crosses that distance twice. The lag was not kept; the
+next step is the ingress's placement, with its stages held near the rx\_
+pins.
+
+Not run
+-------
+
+The top was not routed to the end, so its ECO, GDS, views and sign-off,
+the flat timing across both levels, the top's scan and reset simulations
+and its project scripts did not run on RTL b3117e6. The Murphi pipeline
+model was not brought to the new way choice.
