@@ -63,7 +63,11 @@ the 1,006 registers it clocks, 400 um from the skid_valid register by the
 rx_ pins that launches its enable, and the gate takes its clock 289 ps
 ahead of those registers. Its detailed route was stopped at pass 12 with
 932 violations, since the ECO, which only sizes on the top, cannot close
-such a miss. The top's sign-off
+such a miss. A trial that lagged the gates' clocks at the tree moved the
+worst path to the ingress's skid handshake loop (-80.4 ps at the global
+route) and raised the total, so it was not kept: the ingress's control
+registers stand by the rx_ pins and the stages they steer some 400 um
+east, which the top's placement must change next. The top's sign-off
 figures below are still those of the fourth top, the last top through a
 full sign-off run (runs/top-rebuild-4.rst), and of the sixth top
 (runs/clean-rebuild.rst), both on RTL 8293c30.
