@@ -171,8 +171,8 @@ reading below. Each is a proposal for the specification.
      - Status 2 above 1,023, and flush all ignores its address
    * - Event with both causes
      - Accepted with both cause bits set when the threshold and the deadline meet
-   * - Append with hdr_len below 64
-     - Payload placed as for any append, so the packet can need one beat more than it came in with
+   * - Segment with hdr_len below 64
+     - Not appendable (interface specification, 3.2), so it never joins a context
    * - Configuration write
      - Applied between the frames that surround the request at rx\_, so a testbench leaves the slices idle for 1 us around a write
    * - Flush-all

@@ -359,7 +359,7 @@ def test_reopen_takes_another_free_way():
     assert m.aging_free(0b000101, 6, [0, 2]) == 0
 
 
-def test_tag_collision_costs_an_early_flush():
+def test_tag_collision_with_another_sequence_costs_an_early_flush():
     first, second = m.find_tag_collision(SRC, DST)
     assert first != second
     hashes = [m.flow_hash(SRC, DST, sport, dport) for sport, dport in (first, second)]
