@@ -96,7 +96,7 @@ RTL b3117e6 with the bench of commit eeaaa5d.
 | Slice utilisation | at least 56% | 62.80% of the slice by the plan's definition, (13,683.1 cells + 104.1 taps + 5,969.0 macros) / 31,460.6 um2 (`make -f scripts/checks.mk utilisation STAGE=final`) | lookup-reset-rebuild.rst | met |
 | Outline | 3:2, channels at most 12 um | 671.880 x 447.920 um, channels 10 um | placement.rst | met; spine sparse |
 | SLVT share | at most 25% per level | slice 10.56% of 70,018 cells (RTL b3117e6), top 7.59% of 70,631 cells (`make -f scripts/checks.mk vt_mix LEVEL=... STAGE=final`) | lookup-reset-rebuild.rst, top-rebuild-4.rst | met |
-| Cells | about 24,000 per slice, 111,000 placed | slice 68,857 with 3,570 taps (57,517 synthesised, ceiling 72,000); top 70,631 routed on the fourth top (38,039 synthesised on RTL 8293c30 in the clean rebuild) | clean-rebuild.rst, top-rebuild-4.rst | above the estimate |
+| Cells | about 24,000 per slice, 111,000 placed | slice 70,018 with 3,570 taps (57,597 synthesised on RTL b3117e6, ceiling 72,000); top 70,631 routed on the fourth top (38,249 synthesised on RTL b3117e6) | lookup-reset-rebuild.rst, top-rebuild-4.rst | above the estimate |
 | Mutants | 85% of 30, 70% of 20 in control | top 30/30 and 20/20 (commit 263a66b); the slice's mutants check passes in its full run on RTL 8293c30 | mutants-yosys.rst, slice-rebuild-3.rst | met |
 | Coverage | 90% of lines and branches | passes at both levels | `make test` | met |
 | Clock skew, insertion delay | 100 ps, 600 ps | slice: 59.1 ps spread, 494.3 ps insertion at SS (clean rebuild); sixth top's own registers: 131.5 ps spread, 745.8 ps insertion at SS; flat across the slice and the fourth top (`make -f scripts/checks.mk flat_timing`): 386.0 ps skew and 826.3 ps insertion at SS, 225.5 and 500.3 ps at FF; top port-register skew 78.1 ps at SS against 47.2 on the fourth top | clean-rebuild.rst, top-rebuild-4.rst | open |
