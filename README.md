@@ -145,5 +145,5 @@ The project's own checks are in `scripts/` (`make -f scripts/checks.mk` and
 `make -f scripts/scan_sim.mk`); each prints one line with its name and PASS or
 FAIL, and each has a planted bad case in `tests/cases/` that must fail.
 
-`make test` took 37 minutes on this machine from a clean checkout with an
-empty HOME (commit 32905c1), with other runs sharing the cores.
+`make test` took 24 minutes on this machine from a clean checkout with an
+empty HOME (commit 33ee629), with no other run on the cores.
