@@ -557,14 +557,15 @@ its slice on ``tx_``, the least the two rules allow. Another slice's beat
 fills it when one was granted between P and Q. While ``desc_`` does not take
 D, Q waits in the port register and ``tx_`` carries no beat of any slice.
 
-An open packet of another slot in the place of Q is presented at T+1. A
-lookup opens its context in the least recently used free way, and a way that
-the lookup flushes itself is not free (interface specification, 3.2). A flow
-whose context closes (PSH, SEGS or BYTES) or is flushed on a hit (a segment
-that does not fit or does not match) therefore reopens in another slot while
-a way of its set is free, and its open packet does not wait for the old
-flush. The gap is paid only when the new context must take the way just
-flushed, that is, when every other way of the set is valid.
+An open packet of another slot, or a single packet, in the place of Q is
+presented at T+1. The lookup never opens a context in the slot of its
+slice's last packet when that packet was an open or an append (the previous
+slot of the interface specification, 3.2). A flow whose context closes (PSH,
+SEGS or BYTES) or is flushed on a hit (a segment that does not fit or does
+not match) therefore reopens in another way while one is free, and
+otherwise sends that segment single. With ``desc_`` ready the flush of the
+old context has then been accepted before the open packet reaches the port
+register, and the table above does not occur.
 
 7 Loop summary
 ==============
@@ -602,8 +603,9 @@ The loops of the interconnect are summarised in the following table.
 8 Cost of the ordering rules
 ============================
 
-A slice that streams one flow pays no gap of section 6 while a way of the
-flow's set is free, because each new context opens in another slot. A flow of
+A slice that streams one flow pays no gap of section 6, because each new
+context opens in another slot, or after a single packet when the set has no
+other free way. A flow of
 two-beat segments (66-byte header, 62 bytes of payload) into one slice, at
 the reset value of SEGS (32), opens a context with a two-beat packet, appends
 31 segments, and flushes the context with the last of them. The first append
@@ -620,15 +622,16 @@ gives the balance for one context.
      - 64
    * - Output beats (2 + 1 + 30 x 2)
      - 63
-   * - Gap before the next open packet (it opens in another, free way)
+   * - Gap before the next open packet
      - 0
    * - Output cycles
      - 63
 
-The ordering rules therefore leave one output cycle in 64 to spare, which the
-gap takes when every other way of the set is valid. The lookup rate, one every
-other cycle, matches two-beat segments exactly, so the stream's rate is set by
-the read slots, of which the scanner's forced slot takes one in 2,048
+The ordering rules therefore leave one output cycle in 64 to spare. In a set
+whose other ways are valid the context is followed by one single packet of
+two beats, which is two input and two output beats. The lookup rate, one
+every other cycle, matches two-beat segments exactly, so the stream's rate is
+set by the read slots, of which the scanner's forced slot takes one in 2,048
 (specification, 3.1).
 
 For segments of 24 beats (1,460 bytes of payload) at the reset value of BYTES
@@ -637,14 +640,20 @@ appends, of which the two that start within the first 12 bytes of a line take
 23 lines and the rest 24. The next segment does not fit, flushes the context
 in its own lookup (d0, cause bytes) and opens a new one in another way. A
 context takes 264 input cycles and 262 output beats, which leaves two cycles
-to spare, or one when the gap is paid.
+to spare. With 1,467 bytes the appends start 61, 56, ..., 16 bytes into a
+line and take 24 lines each, so a context takes 264 input and 264 output
+beats, and with 8,948 bytes (9,014-byte frames) every segment is a context
+of its own. Neither leaves a cycle to spare, so neither could pay the gap. In
+a set whose other ways are valid, the segment that does not fit is held
+(interface specification, 3.2): it flushes the context and leaves single,
+and the next segment opens a context in the way just freed.
 
-In mixed traffic the gap is paid only where a slot is reopened, that is, where
-an open packet directly follows the last packet of a context flushed from the
-same slot, in the open packet's own lookup or earlier (by PSH, for example),
-unless another slice had a packet granted in between. A slot is reopened only
-when every other way of its set is valid, as on an eviction. A single packet
-or a flush of another slot ahead of an open packet costs no cycle. The output
+In mixed traffic no open packet follows the last packet of a context of its
+own slot directly, so the wait of section 6, where the flush waits for the
+packet just ahead of the open one, does not occur. An open packet can still
+wait for the flush of its slot where that flush is made in its own lookup,
+by a hit or an eviction, and leaves the slice together with the open
+packet's first beat. The output
 of the workload run of the testbench needs 0.99 beats for each input beat. Its
 window of 10,000 cycles takes 10,000 input beats for seeds 2 to 10 and 9,997
 for seed 1 (542.8 to 542.9 Gb/s).

@@ -274,26 +274,35 @@ segment's tag.
      - Flush of the old context first (cause single if the segment is not appendable, else mismatch if it does not match, else bytes), then as a miss
      -
      -
-   * - Miss, segment can open
-     - A flush of the least recently used way (cause evict) if no way is free
+   * - Miss, segment can open and is not held
+     - A flush of the least recently used way (cause evict) if every way is valid
      - Open in the least recently used free way, else in the way just flushed, else in the evicted way
      - New context: next_seq = seq + payload_len, offset = hdr_len + payload_len, segs 1
-   * - Miss, segment cannot open
+   * - Miss, segment cannot open or is held
      - Single descriptor
      - Single
      - Unchanged (a way flushed above stays invalid)
 
 A segment can open when it is appendable, carries no PSH, SEGS is 2 or more,
 and hdr_len + payload_len is less than BYTES; otherwise it would be closed at
-once and leaves single instead. A free way is an invalid way other than
-the way that the lookup itself flushes. With order bits the least recently
-used free way follows the order of 6.2, and with recently-used bits it is
-the lowest-numbered free way whose bit is clear, else the lowest-numbered
-free way. A context that closes or is flushed on a hit is therefore
-reopened in another slot while a way of the set is free, and its open
-packet does not wait for the old flush at ``tx_`` (4.2). A lookup makes at
-most two descriptors, a flush of an old context followed by a flush or
-single descriptor of its own.
+once and leaves single instead. The *previous slot* of a slice is the flow slot
+of its last packet when that packet was an open or an append. After a single
+packet, and after reset, the slice has no previous slot. A free way is an
+invalid way other than the way that the lookup itself flushes and other than
+the previous slot. With order bits the least recently used free way follows the
+order of 6.2, and with recently-used bits it is the lowest-numbered free way
+whose bit is clear, else the lowest-numbered free way.
+
+A segment that can open is *held* when no way of its set is free and the way
+that it would take is the previous slot. That way is the hit way on a hit, and
+on a miss the way that is invalid, else the least recently used way. A held
+segment leaves single, after the flush of its hit way when it has one, and
+no context is opened. An open packet therefore never follows the last
+packet of a context of its own slot directly, so with ``desc_`` ready it does
+not wait for that context's flush at ``tx_`` (4.2). A flow that streams into
+a full set sends one segment single after each context. A lookup makes at most two
+descriptors, a flush of an old context followed by a flush or single
+descriptor of its own.
 
 A context is known by hash bits 25:0 (slice, set and tag) together with its
 queue, next sequence and acknowledge window, because the entry holds no more

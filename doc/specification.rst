@@ -135,12 +135,15 @@ One beat a cycle is 512 bits / 0.943 ns = 542.9 Gb/s against the goal of
 542.5 Gb/s, which leaves 0.08% of the cycles, 8 in 10,000. A two-beat segment
 stream into one slice fills every read slot of that slice, so the scanner's
 forced slot, one read slot in 2,048 (0.05%), fits in that margin. On tx\_ a
-context of 32 segments is 64 input beats and 63 output beats. The next
-context opens in another way of the set while one is free, so its open packet
-waits for no flush. Only when every other way of the set is valid does it
-take the way just flushed, and then it costs the one cycle that ordering
-rule 2 requires (interface specification, 4.2). Every credit and stop loop
-is buffered to at least its round trip (interconnect specification).
+context of 32 segments is 64 input beats and 63 output beats. An open
+packet never directly follows the last packet of a context of its own slot,
+so it never pays the cycle that ordering rule 2 would cost there (interface
+specification, 4.2). The next context opens in another way of the set while
+one is free. When every other way is valid, the segment that would reopen
+the slot leaves single and the one after it opens the context, which costs
+no output cycle because a single packet takes as many beats as an open one.
+Every credit and stop loop is buffered to at least its round trip
+(interconnect specification).
 
 3.2 Flow-table entry and stamps
 -------------------------------

@@ -621,8 +621,12 @@ class LookupResult:
 
 
 def lookup_set(ways, aging, cfg, nways, packet, packet_id, slice_index,
-               set_index, tag, now):
-    """One lookup on one set. Returns (ways, aging, LookupResult)."""
+               set_index, tag, now, previous=None):
+    """One lookup on one set. Returns (ways, aging, LookupResult).
+
+    previous is the way of this set that holds the slice's previous slot,
+    or None.
+    """
     ways = list(ways)
     result = LookupResult()
     payload_len = packet.payload_len
@@ -706,14 +710,24 @@ def lookup_set(ways, aging, cfg, nways, packet, packet_id, slice_index,
         emit_single()
         return tuple(ways), aging, result
 
-    # the way that this lookup flushed is not free
+    # neither the way that this lookup flushed nor the previous slot is free
     free = [index for index in range(nways)
-            if ways[index] is None and index != freed]
+            if ways[index] is None and index not in (freed, previous)]
     way = aging_free(aging, nways, free)
+    evict = False
     if way is None and freed is not None:
         way = freed
     elif way is None:
-        way = aging_victim(aging, nways)
+        invalid = [index for index in range(nways) if ways[index] is None]
+        way = invalid[0] if invalid else aging_victim(aging, nways)
+        evict = not invalid
+
+    # held: the open would follow the last packet of its own slot
+    if not free and way == previous:
+        emit_single()
+        return tuple(ways), aging, result
+
+    if evict:
         result.d0 = flush_value(ways[way], slot_of(way), CAUSE_EVICT)
         result.d0_covers = ways[way].packets
     ways[way] = Context(tag=tag, queue=packet.queue,
@@ -733,6 +747,20 @@ class SliceTable:
         self.index = index
         self.ways = ways
         self.sets = {}
+        self.last = None
+
+    def previous(self, set_index):
+        """Way of the previous slot when it lies in this set."""
+        if self.last is not None and self.last[0] == set_index:
+            return self.last[1]
+        return None
+
+    def record(self, set_index, result):
+        """Previous slot after a lookup; a single packet leaves none."""
+        if result.kind in (KIND_OPEN, KIND_APPEND):
+            self.last = (set_index, result.way)
+        else:
+            self.last = None
 
     def get(self, set_index):
         return self.sets.get(set_index, ((None,) * self.ways, 0))
@@ -961,8 +989,10 @@ class RscModel:
         now = packet.time_us
         ways, aging, result = lookup_set(ways, aging, self.cfg, self.nways,
                                          packet, packet_id, slice_index,
-                                         set_index, tag, now)
+                                         set_index, tag, now,
+                                         table.previous(set_index))
         table.put(set_index, ways, aging)
+        table.record(set_index, result)
         output = self.outputs[slice_index]
         if result.d0 is not None:
             self._emit_desc(slice_index, result.d0, result.d0_covers, now)
@@ -1230,10 +1260,11 @@ class TraceChecker:
     def _lookup(self, slice_index, packet, packet_id):
         value = packet.hash()
         set_index, tag = hash_set(value), hash_tag(value)
-        ways, aging = self.slices[slice_index].get(set_index)
+        table = self.slices[slice_index]
+        ways, aging = table.get(set_index)
         return set_index, lookup_set(ways, aging, self.cfg, self.nways, packet,
                                      packet_id, slice_index, set_index, tag,
-                                     packet.time_us)
+                                     packet.time_us, table.previous(set_index))
 
     def _tx_of(self, slice_index, packet, set_index, result, packet_id):
         slot = (make_slot(slice_index) if result.way is None
@@ -1346,6 +1377,7 @@ class TraceChecker:
 
             set_index, (ways, aging, result) = self._lookup(slice_index, packet, packet_id)
             self.slices[slice_index].put(set_index, ways, aging)
+            self.slices[slice_index].record(set_index, result)
             self._prune_sweep(slice_index)
             if result.d0 is not None:
                 self._expect_desc(slice_index, obs_descs, desc_pos, result.d0,

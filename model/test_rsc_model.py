@@ -312,13 +312,17 @@ def test_free_way_and_eviction():
     found = descs(model, slice_index)
     assert [(d["cause"], d["slot"] & 7) for d in found] == [(m.CAUSE_EVICT, 1)]
     assert model.outputs[slice_index].made[-2:] == [("desc", 0), ("tx", 5)]
-    # a PSH close frees way 2; the next new flow takes it, the only free way
+    # A PSH close frees way 2, the only invalid way. It is the previous slot,
+    # so the next new flow leaves single and the one after takes way 2.
     packets = [seg(i, port, 0, 10) for i, port in enumerate(ports[:4])]
     packets.append(seg(5, ports[2], 10, 10, flags=m.FLAG_ACK | m.FLAG_PSH))
     packets.append(seg(6, ports[4], 0, 10))
+    packets.append(seg(7, ports[4], 10, 10))
     model = run(packets)
+    kinds = [t.kind for t in txs(model, slice_index)]
     ways = [m.get_field(t.slot, m.SLOT_FIELDS, "way") for t in txs(model, slice_index)]
-    assert ways == [0, 1, 2, 3, 2, 2]
+    assert kinds == [1, 1, 1, 1, 2, 0, 1]
+    assert ways == [0, 1, 2, 3, 2, 0, 2]
 
 
 def test_reopen_takes_another_free_way():
@@ -357,6 +361,147 @@ def test_reopen_takes_another_free_way():
     assert m.aging_free(0, 4, [1, 2]) == 1 and m.aging_free(word, 4, []) is None
     assert m.aging_free(0b000101, 6, [0, 1, 2]) == 1
     assert m.aging_free(0b000101, 6, [0, 2]) == 0
+
+
+# -----------------------------------------------------------------------------
+# Previous slot and held segments
+# -----------------------------------------------------------------------------
+def way_of(packet):
+    return m.get_field(packet.slot, m.SLOT_FIELDS, "way")
+
+
+def set_state(model, slice_index, set_index):
+    return model.slices[slice_index].get(set_index)
+
+
+def test_held_on_a_hit():
+    ports = ports_in_one_set(4)
+    slice_index, set_index, _ = locate(ports[0])
+    flow = ports[3]
+    packets = [write_reg(0, m.REG_BYTES, 300)]
+    packets += [seg(1, port, 0, 100) for port in ports[:3]]
+    packets += [seg(2, flow, 0, 100), seg(3, flow, 100, 100)]
+    model = m.RscModel(4).run(packets)
+    _, aging = set_state(model, slice_index, set_index)
+
+    # 266 + 100 does not fit: flush of way 3, and no open in it
+    model.step(seg(4, flow, 200, 100))
+    assert [(t.kind, way_of(t)) for t in txs(model, slice_index)[-2:]] == [
+        (m.KIND_APPEND, 3), (m.KIND_SINGLE, 0)]
+    found = descs(model, slice_index)
+    assert [(d["kind"], d["cause"], d["slot"] & 7) for d in found] == [
+        (m.DESC_FLUSH, m.CAUSE_BYTES, 3), (m.DESC_SINGLE, 0, 0)]
+    assert found[0]["length"] == 266 and found[1]["length"] == 166
+    ways, held_aging = set_state(model, slice_index, set_index)
+    assert [context is not None for context in ways] == [True, True, True, False]
+    assert held_aging == aging
+    assert model.slices[slice_index].last is None
+
+
+def test_held_on_a_miss():
+    ports = ports_in_one_set(5)
+    slice_index, set_index, _ = locate(ports[0])
+    packets = [seg(0, port, 0, 100) for port in ports[:4]]
+    packets.append(seg(1, ports[3], 100, 100, flags=m.FLAG_ACK | m.FLAG_PSH))
+    model = m.RscModel(4).run(packets)
+    _, aging = set_state(model, slice_index, set_index)
+
+    # way 3 is invalid and is the previous slot, ways 0 to 2 are valid
+    model.step(seg(2, ports[4], 0, 100))
+    assert txs(model, slice_index)[-1].kind == m.KIND_SINGLE
+    found = descs(model, slice_index)
+    assert [(d["kind"], d["cause"]) for d in found] == [
+        (m.DESC_FLUSH, m.CAUSE_PSH), (m.DESC_SINGLE, 0)]
+    ways, held_aging = set_state(model, slice_index, set_index)
+    assert [context is not None for context in ways] == [True, True, True, False]
+    assert held_aging == aging
+
+
+def test_not_held_after_a_single():
+    ports = ports_in_one_set(5)
+    slice_index, set_index, _ = locate(ports[0])
+    other = next(m.other_packet(1, 80, src_addr=address)
+                 for address in range(1, 1000)
+                 if m.hash_slice(m.other_packet(1, 80, src_addr=address).hash()) == slice_index)
+    packets = [seg(0, port, 0, 100) for port in ports[:4]]
+    packets.append(seg(1, ports[3], 100, 100, flags=m.FLAG_ACK | m.FLAG_PSH))
+    packets.append(other)
+    packets.append(seg(2, ports[4], 0, 100))
+    model = run(packets)
+    assert [(t.kind, way_of(t)) for t in txs(model, slice_index)[-2:]] == [
+        (m.KIND_SINGLE, 0), (m.KIND_OPEN, 3)]
+    assert [d["cause"] for d in descs(model, slice_index)
+            if d["kind"] == m.DESC_FLUSH] == [m.CAUSE_PSH]
+
+    # a packet of another set also leaves the previous slot behind
+    elsewhere = next(port for port in range(40000, 65536)
+                     if locate(port)[0] == slice_index and locate(port)[1] != set_index)
+    packets[-2] = seg(1, elsewhere, 0, 100)
+    model = run(packets)
+    assert [(t.kind, way_of(t)) for t in txs(model, slice_index)[-1:]] == [(m.KIND_OPEN, 3)]
+
+
+def test_not_held_with_a_free_way():
+    ports = ports_in_one_set(4)
+    slice_index, set_index, _ = locate(ports[0])
+
+    # ways 2 and 3 are invalid, way 2 the previous slot
+    packets = [seg(0, port, 0, 100) for port in ports[:3]]
+    packets.append(seg(1, ports[2], 100, 100, flags=m.FLAG_ACK | m.FLAG_PSH))
+    packets.append(seg(2, ports[3], 0, 100))
+    model = run(packets)
+    assert [(t.kind, way_of(t)) for t in txs(model, slice_index)[-1:]] == [(m.KIND_OPEN, 3)]
+
+    # a hit that flushes the previous slot opens in the other free way
+    packets = [seg(0, port, 0, 100) for port in ports[:3]]
+    packets.append(seg(1, ports[2], 5000, 100))
+    model = run(packets)
+    assert [(t.kind, way_of(t)) for t in txs(model, slice_index)[-1:]] == [(m.KIND_OPEN, 3)]
+    assert [(d["cause"], d["slot"] & 7) for d in descs(model, slice_index)] == [
+        (m.CAUSE_MISMATCH, 2)]
+
+
+def test_open_after_held_single():
+    ports = ports_in_one_set(5)
+    slice_index, set_index, _ = locate(ports[0])
+    packets = [seg(0, port, 0, 100) for port in ports[:4]]
+    packets.append(seg(1, ports[3], 100, 100, flags=m.FLAG_ACK | m.FLAG_PSH))
+    packets.append(seg(2, ports[4], 0, 100))
+    packets.append(seg(3, ports[4], 100, 100))
+    model = run(packets)
+    assert [(t.kind, way_of(t)) for t in txs(model, slice_index)[-2:]] == [
+        (m.KIND_SINGLE, 0), (m.KIND_OPEN, 3)]
+    assert model.slices[slice_index].last == (set_index, 3)
+    ways, _ = set_state(model, slice_index, set_index)
+    assert ways[3].next_seq == 200 and ways[3].segs == 1
+
+
+def test_stream_into_a_full_set():
+    ports = ports_in_one_set(4)
+    slice_index, set_index, _ = locate(ports[0])
+    flow = ports[0]
+    packets = [write_reg(0, m.REG_IDLE, 31)]
+    packets += [seg(1, port, 0, 62) for port in ports[1:]]
+    packets += [seg(2, flow, 1467 * i, 1467) for i in range(36)]
+    model = run(packets)
+    stream = txs(model, slice_index)[3:]
+
+    # open, ten appends and one held single, over and over, in one way
+    pattern = [m.KIND_OPEN] + [m.KIND_APPEND] * 10 + [m.KIND_SINGLE]
+    assert [t.kind for t in stream] == pattern * 3
+    assert {way_of(t) for t in stream if t.kind != m.KIND_SINGLE} == {3}
+    flushes = [d for d in descs(model, slice_index) if d["kind"] == m.DESC_FLUSH]
+    assert [(d["cause"], d["length"], d["segs"]) for d in flushes] == [
+        (m.CAUSE_BYTES, 66 + 1467 * 11, 11)] * 3
+
+    # no open packet directly follows a packet of its own slot
+    for before, after in zip(stream, stream[1:]):
+        assert not (after.kind == m.KIND_OPEN and before.slot == after.slot)
+
+    # the checker replays the same rule
+    end_us = 10
+    trace = m.trace_from_model(model, end_us)
+    assert m.check_trace(packets, trace) == []
 
 
 def test_tag_collision_with_another_sequence_costs_an_early_flush():

@@ -128,6 +128,8 @@ module rsc_lookup
   logic [WAYS-1:0]                 way_invalid;
   logic [WAYS-1:0]                 way_hit;
   logic [WAYS-1:0]                 way_expired;
+  logic [WAYS-1:0]                 way_last;
+  logic [WAYS-1:0]                 way_open;
   logic [WAYS-1:0]                 way_free;
   logic [WAYS-1:0]                 way_first;
   logic [WAYS-1:0]                 victim;
@@ -137,6 +139,8 @@ module rsc_lookup
   logic                            more_expired;
   logic [WAYS-1:0]                 header_pick;
   logic [WAYS-1:0]                 pick;
+  logic [WAYS-1:0]                 held_way;
+  logic                            held;
   logic [ENTRY_W-1:0]              picked_entry;
   logic                            c1_tcp;
   logic [FLAGS_W-1:0]              coalesce_flags;
@@ -158,6 +162,7 @@ module rsc_lookup
   logic [WAYS-1:0]                 c2_pick;
   logic [WAYS-1:0]                 c2_free;
   logic                            c2_any_free;
+  logic                            c2_held;
   logic [ENTRY_W-1:0]              c2_entry;
   logic [AGING_W-1:0]              c2_aging;
   logic                            c2_appendable;
@@ -224,6 +229,11 @@ module rsc_lookup
   logic [OFFSET_W-1:0]             offset_next;
   logic [PAY_W:0]                  append_round;
   logic [TX_USER_W-1:0]            user_next;
+
+  // last packet
+  logic                            last_valid;
+  logic [SET_W-1:0]                last_set;
+  logic [WAY_W-1:0]                last_way;
 
   // C3 registers
   logic                            wb_valid;
@@ -390,7 +400,9 @@ module rsc_lookup
 
     assign way_valid[i]   = way_entry[i][ENT_VALID];
     assign way_invalid[i] = ~way_valid[i];
-    assign way_hit[i]   = way_valid[i] & (way_entry[i][ENT_TAG +: TAG_W] == c1_tag);
+    assign way_hit[i]     = way_valid[i] & (way_entry[i][ENT_TAG +: TAG_W] == c1_tag);
+    assign way_last[i]    = last_valid & (last_set == c1_set) & (last_way == WAY_W'(i));
+    assign way_open[i]    = way_invalid[i] & ~way_last[i];
 
     // expiry
     assign open_time = way_entry[i][ENT_OPEN +: OPEN_W];
@@ -412,14 +424,15 @@ module rsc_lookup
     .victim (victim)
   );
 
-  // An open takes the least recently used free way, so that a flow whose
-  // context has just closed opens its next one in another slot and its open
-  // packet does not wait for the flush of the old one.
+  // An open takes the least recently used free way. The way of the slice's
+  // last packet, when that packet was an open or an append, is not free: an
+  // open packet in that slot would follow the last packet of the flushed
+  // context at once and wait a cycle for its flush on desc_.
   rsc_aging_victim #(
     .WAYS (WAYS)
   ) u_free (
     .aging  (aging_word),
-    .among  (way_invalid),
+    .among  (way_open),
     .victim (way_free)
   );
 
@@ -434,12 +447,18 @@ module rsc_lookup
     end
   end
 
-  assign any_free = |way_invalid;
+  assign any_free = |way_open;
 
   // way select
   assign any_hit     = |way_hit;
   assign header_pick = any_hit ? way_hit : (any_free ? way_free : victim);
   assign pick        = c1_scan ? way_first : header_pick;
+
+  // With no free way, an open that would take the way of the last packet
+  // (the hit way, the way left invalid, or the eviction victim) is held, and
+  // the segment leaves single.
+  assign held_way = any_hit ? way_hit : (way_invalid | victim);
+  assign held     = ~any_free & (|(held_way & way_last));
 
   always_comb begin
     picked_entry = '0;
@@ -481,6 +500,7 @@ module rsc_lookup
     c2_pick        <= pick;
     c2_free        <= way_free;
     c2_any_free    <= any_free;
+    c2_held        <= held;
     c2_entry       <= picked_entry;
     c2_aging       <= aging_word;
     c2_appendable  <= c1_appendable;
@@ -537,7 +557,7 @@ module rsc_lookup
   // outcome
   assign header_op   = c2_valid & ~c2_scan;
   assign append      = header_op & c2_hit & c2_appendable & same_flow & fits;
-  assign opens       = header_op & c2_can_open & ~append;
+  assign opens       = header_op & c2_can_open & ~append & ~c2_held;
   assign flush_old   = header_op & c2_hit & ~append;
   assign evict       = opens & ~c2_hit & e_valid;
   assign single      = header_op & ~append & ~opens;
@@ -659,6 +679,23 @@ module rsc_lookup
     user_next[TXU_QUEUE +: QUEUE_W]                   = c2_queue;
     user_next[TXU_ADDR + LINE_W +: OFFSET_W - LINE_W] = offset_next[OFFSET_W-1:LINE_W];
     user_next[TXU_WINDOW +: WINDOW_W]                 = c2_window;
+  end
+
+  // Slot of the last packet, read by the next lookup in C1. Lookups issue on
+  // read slots only, so the next one reaches C1 after this register is
+  // written. Scanner operations make no packet and leave it.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      last_valid <= 1'b0;
+    else if (header_op)
+      last_valid <= use_way;
+  end
+
+  always_ff @(posedge clk) begin
+    if (header_op) begin
+      last_set <= c2_set;
+      last_way <= open_way;
+    end
   end
 
   // ---------------------------------------------------------------------------

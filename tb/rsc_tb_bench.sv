@@ -781,8 +781,9 @@ package rsc_tb_bench;
     endfunction
 
     function void end_run();
-      $display("NOTE lookups: %0d open, %0d append, %0d single; flushes %0d (evict %0d, timer %0d, flush-all %0d, scanner ahead of lookup %0d)",
-               model.count_open, model.count_append, model.count_single, model.count_flush + model.count_timer + model.count_flush_all,
+      $display("NOTE lookups: %0d open, %0d append, %0d single (%0d held); flushes %0d (evict %0d, timer %0d, flush-all %0d, scanner ahead of lookup %0d)",
+               model.count_open, model.count_append, model.count_single, model.count_held,
+               model.count_flush + model.count_timer + model.count_flush_all,
                model.count_evict, model.count_timer, model.count_flush_all, model.count_substituted);
       $display("NOTE lookups with two descriptors: %0d; appends to a context whose timer had run out by the bench clock: %0d",
                model.count_two_descriptors, model.count_expired_append);
@@ -1175,7 +1176,9 @@ package rsc_tb_bench;
       send(p);
       check_held(p, "sequence gap with desc_tready low");
 
-      // byte limit reached exactly in a full set, then a new context in the slot
+      // Byte limit reached exactly in a full set, then a new context in the
+      // slot. The segment right after the close would open in the previous
+      // slot, so it leaves single, and the one after it reopens the slot.
       flow         = make_flow(3, -1, 0, 2);
       flow.hdr_len = 8'd66;
       for (int i = 0; i < 11; i++)
@@ -1184,6 +1187,7 @@ package rsc_tb_bench;
       wait_quiet(20000, "filling a buffer");
       set_ready(READY_DESC, READY_LOW, 0, 0, 1);
       send(segment(flow, 258, ACK));
+      send(segment(flow, 500, ACK));
       p = segment(flow, 500, ACK);
       send(p);
       check_held(p, "byte limit with desc_tready low");
@@ -1861,6 +1865,75 @@ package rsc_tb_bench;
     endtask
 
     // -------------------------------------------------------------------------
+    // full_set: one flow of long segments at full rate into a set whose other
+    // ways hold open contexts (+payload=N bytes)
+    // -------------------------------------------------------------------------
+    task test_full_set();
+      rsc_flow          flow;
+      rsc_flow          others[$];
+      logic [TAG_W-1:0] tags[$];
+      int               payload;
+      int               beats;
+      int               count;
+      int               valid;
+      int               held;
+      startup();
+      write_reg(REG_IDLE, 31);
+      payload = 1467;
+      void'($value$plusargs("payload=%d", payload));
+      flow         = make_flow(rng.range(0, SLICES - 1), -1, 0, 9);
+      flow.hdr_len = 8'd66;
+      beats        = (66 + payload + 63) / 64;
+
+      // the other ways of the set, each with a tag of its own
+      tags.push_back(flow.hash[HASH_TAG +: TAG_W]);
+      while (others.size() < model.ways - 1) begin
+        rsc_flow other;
+        other = make_flow(flow.slice(), flow.set(), 0, 10 + others.size());
+        if (other.hash[HASH_TAG +: TAG_W] inside {tags})
+          continue;
+        tags.push_back(other.hash[HASH_TAG +: TAG_W]);
+        other.hdr_len = 8'd66;
+        others.push_back(other);
+      end
+      foreach (others[i])
+        send(segment(others[i], 62, ACK));
+      wait_quiet(20000, "opening the other ways");
+      valid = 0;
+      for (int w = 0; w < model.ways; w++)
+        if (model.table_[flow.slice()][flow.set()][w] != null)
+          valid++;
+      if (valid != model.ways - 1)
+        fail($sformatf("full_set: %0d ways of set %0d/%0d valid before the stream, expected %0d",
+                       valid, flow.slice(), flow.set(), model.ways - 1));
+
+      // rx_tvalid stays high past the end of the window
+      held  = model.count_held;
+      count = 23000 / beats + 3;
+      for (int i = 0; i < count; i++)
+        send(segment(flow, payload, ACK));
+      window_start = cycle_now + 3000;
+      window_end   = window_start + 20000;
+      report_window($sformatf("rx_gbps_full_set_%0d", payload));
+      note($sformatf("full_set: %0d segments of %0d payload bytes, %0d beats each, slice %0d set %0d, %0d segments held",
+                     count, payload, beats, flow.slice(), flow.set(), model.count_held - held));
+
+      // the set must have stayed full through the window
+      valid = 0;
+      for (int w = 0; w < model.ways; w++)
+        if (model.table_[flow.slice()][flow.set()][w] != null
+            && model.table_[flow.slice()][flow.set()][w].tag != flow.hash[HASH_TAG +: TAG_W])
+          valid++;
+      if (valid != others.size())
+        fail($sformatf("full_set: %0d of the %0d other contexts still open at the end of the window",
+                       valid, others.size()));
+      if (window_gbps() < GOAL_GBPS)
+        fail($sformatf("full_set: %0d beats in %0d cycles, %0.1f Gb/s, below the goal %0.1f",
+                       window_beats, window_end - window_start, window_gbps(), GOAL_GBPS));
+      finish_test();
+    endtask
+
+    // -------------------------------------------------------------------------
     // reset_pulse: rst_n low at exactly one rising edge, repeated in traffic
     // -------------------------------------------------------------------------
     // Each change lands at least 1 ps clear of a rising edge. The fall is
@@ -2051,6 +2124,7 @@ package rsc_tb_bench;
     endfunction
 
     task run();
+      void'($value$plusargs("error_limit=%d", error_limit));
       self_test();
       $display("NOTE test %s seed %0d clk period %0.3f ns", test_name, seed, period_ns);
       case (test_name)
@@ -2067,6 +2141,7 @@ package rsc_tb_bench;
         "flood":       test_flood();
         "config":      test_config();
         "long_flow":   test_long_flow();
+        "full_set":    test_full_set();
         "reset_pulse": test_reset_pulse();
         "tag_append":  test_tag_append();
         default: begin

@@ -109,6 +109,7 @@ package rsc_tb_model;
     int         old_way;
     logic [2:0] old_cause;
     logic [7:0] own_causes;
+    bit         held;
   } rsc_decision_t;
 
   // ---------------------------------------------------------------------------
@@ -296,6 +297,8 @@ package rsc_tb_model;
     longint       use_order[SLICES][SETS][MAX_WAYS];
     bit           recent[SLICES][SETS][MAX_WAYS];
     longint       use_count;
+    int           last_set[SLICES];
+    int           last_way[SLICES];
     rsc_packet    inq[SLICES][$];
     rsc_tx_packet txq[SLICES][$];
     rsc_desc      dq[SLICES][$];
@@ -312,6 +315,7 @@ package rsc_tb_model;
     int           count_timer;
     int           count_flush_all;
     int           count_evict;
+    int           count_held;
     int           count_substituted;
     int           count_expired_append;
     int           count_two_descriptors;
@@ -343,6 +347,8 @@ package rsc_tb_model;
         exq[s].delete();
         stall_since[s]      = -1;
         progress_cycle[s]   = cycle_now;
+        last_set[s]         = -1;
+        last_way[s]         = -1;
       end
       use_count       = 0;
       flush_all_until = -1;
@@ -474,22 +480,31 @@ package rsc_tb_model;
       return best;
     endfunction
 
+    // slot of the slice's last packet when it was an open or an append
+    function bit previous_slot(int s, int set, int w);
+      return last_way[s] == w && last_set[s] == set;
+    endfunction
+
     // The way flushed by the lookup itself is still in the table here, so
     // it is never taken as free.
+    function bit free_way(int s, int set, int w);
+      return table_[s][set][w] == null && !previous_slot(s, set, w);
+    endfunction
+
     function int free_victim(int s, int set);
       int best;
       best = -1;
       if (ways >= 5) begin
         for (int i = 0; i < ways; i++)
-          if (table_[s][set][i] == null && !recent[s][set][i])
+          if (free_way(s, set, i) && !recent[s][set][i])
             return i;
         for (int i = 0; i < ways; i++)
-          if (table_[s][set][i] == null)
+          if (free_way(s, set, i))
             return i;
         return -1;
       end
       for (int i = 0; i < way_count(); i++)
-        if (table_[s][set][i] == null && (best < 0 || use_order[s][set][i] < use_order[s][set][best]))
+        if (free_way(s, set, i) && (best < 0 || use_order[s][set][i] < use_order[s][set][best]))
           best = i;
       return best;
     endfunction
@@ -510,6 +525,7 @@ package rsc_tb_model;
       d.old_way    = -1;
       d.old_cause  = 0;
       d.own_causes = 0;
+      d.held       = 0;
       if (!p.is_tcp())
         return d;
 
@@ -548,18 +564,39 @@ package rsc_tb_model;
 
       can_open = appendable && !p.flags[FLAG_PSH] && p.regs.segs >= 2 && p.length() < int'(p.regs.bytes);
       if (can_open) begin
-        int free_way;
-        // least recently used free way, else the way just flushed
-        free_way = free_victim(s, set);
-        if (free_way < 0)
-          free_way = d.old_way;
-        if (free_way < 0) begin
-          free_way    = victim(s, set);
-          d.old_way   = free_way;
+        int way;
+        int invalid;
+
+        // least recently used free way, else the way just flushed, else an
+        // invalid way (only the previous slot can be left), else the victim
+        way     = free_victim(s, set);
+        invalid = -1;
+        for (int w = way_count() - 1; w >= 0; w--)
+          if (table_[s][set][w] == null)
+            invalid = w;
+        if (way >= 0) begin
+          d.kind = KIND_OPEN;
+          d.way  = way;
+          return d;
+        end
+        if (d.old_way >= 0)
+          way = d.old_way;
+        else if (invalid >= 0)
+          way = invalid;
+        else
+          way = victim(s, set);
+
+        // held: leaves single after the flush of its hit way
+        if (previous_slot(s, set, way)) begin
+          d.held = 1;
+          return d;
+        end
+        if (d.old_way < 0 && invalid < 0) begin
+          d.old_way   = way;
           d.old_cause = CAUSE_EVICT;
         end
         d.kind = KIND_OPEN;
-        d.way  = free_way;
+        d.way  = way;
       end
       return d;
     endfunction
@@ -762,6 +799,13 @@ package rsc_tb_model;
 
       if (d.old_way >= 0 && (d.kind == KIND_SINGLE || d.own_causes != 0))
         count_two_descriptors++;
+      if (d.held)
+        count_held++;
+      if (d.kind == KIND_OPEN || d.kind == KIND_APPEND) begin
+        last_set[s] = set;
+        last_way[s] = d.way;
+      end else
+        last_way[s] = -1;
       if (d.old_way >= 0) begin
         c = table_[s][set][d.old_way];
         push_flush(s, c, 8'(1) << d.old_cause, 1, (d.kind == KIND_OPEN && d.way == d.old_way) ? x.present : -1);
