@@ -24,7 +24,8 @@ set dbu   [$block getDbUnitsPerMicron]
 # ------------------------------------------------------------------------------
 set_placement_padding -masters $rule(padded_masters) \
   -left $rule(padding_sites) -right $rule(padding_sites)
-set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}]
+# Repair may size scan flops (SDFH x1 to x4), never add clock gates or DFFHQx4.
+set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*}]
 set_routing_layers -signal [join $route_layers -] -clock [join $rule(trunk_layers) -]
 set_max_transition 320 [current_design]
 

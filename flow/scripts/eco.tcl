@@ -46,7 +46,8 @@ if {$eco_rounds == 0} {
 
 set_placement_padding -masters $rule(padded_masters) \
   -left $rule(padding_sites) -right $rule(padding_sites)
-set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}]
+# Repair may size scan flops (SDFH x1 to x4), never add clock gates or DFFHQx4.
+set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*}]
 set_routing_layers -signal [join $route_layers -] -clock [join $rule(trunk_layers) -]
 foreach {layer adjustment} $route_adjustment {
   set_global_routing_layer_adjustment $layer $adjustment

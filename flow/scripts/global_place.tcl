@@ -12,7 +12,8 @@ source [file join $repo flow scripts rules.tcl]
 # ------------------------------------------------------------------------------
 set_placement_padding -masters $rule(padded_masters) \
   -left $rule(padding_sites) -right $rule(padding_sites)
-set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}]
+# Repair may size scan flops (SDFH x1 to x4), never add clock gates or DFFHQx4.
+set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*}]
 set_routing_layers -signal M2-$max_layer -clock M2-$max_layer
 
 # Block pins carry no slew limit of their own, so long nets into the slices
