@@ -317,8 +317,10 @@ read slots, which carry C0 and C2, and odd cycles are write slots, which
 carry C1 and C3. An op issued in C0 reads the way SRAMs and the aging SRAM.
 In C1 the read data is merged with the write-back register, which is the
 only bypass, and the op's whole decision is formed on the merged set. C2
-passes the result on, and C3 writes one way and the whole aging word and
-pushes the op's descriptors. The environment chooses in every cycle whether
+passes the result on, and C3 writes one way (two when a context moves) and
+the whole aging word and pushes the op's descriptors. The previous slot
+(interface specification, 3.2) is a register that a lookup writes in C2 and
+the next lookup's C1 reads. The environment chooses in every cycle whether
 a header arrives, whether desc_tready is high, whether time advances and
 whether an append renews its way's stamp (idle timer) or not (hold timer).
 
@@ -331,7 +333,9 @@ A second copy of the flow table is updated as the ops leave it in issue
 order. Every op's merged set must equal it, every lookup hit must find the
 context there, and every flush must find the context there with the same
 segments, so no append reaches a stale way and no context is lost or flushed
-twice. The descriptor queue must never be pushed past its depth. Two
+twice. No open may take the previous slot, which is checked against a copy
+kept in issue order. The descriptor queue must never be pushed past its
+depth. Two
 liveness properties require that a waiting header can always issue and that
 the descriptor queue can always drain.
 
@@ -359,10 +363,11 @@ The model was run with the sizes below.
      - 2
      - Read slots in a row that headers may take (2,047 in the design)
 
-It found no error in 712,766 states (105 bits each) in 65 s with two
-threads. Its four cover properties were all reached: an op in C1 taking the
-write-back register, a header hitting the way that C3 writes, two expired
-ways in one set, and a full descriptor queue. A queue of three entries was
+It found no error in 1,245,008 states (129 bits each) in 70 s with four
+threads. Its six cover properties were all reached: a held segment, a
+reopen moved to a free way, an op in C1 taking the write-back register, a
+header hitting the way that C3 writes, two expired ways in one set, and a
+full descriptor queue. A queue of three entries was
 tried first and never lets two ops issue two cycles apart, so the bypass was
 not exercised. Four is the smallest depth that exercises it.
 
@@ -374,7 +379,10 @@ queue, configuration writes, flush-all and reset. Time is an age epoch that
 advances only while every context is fresh, so stamps never wrap. The
 decision is formed in C1 rather than split over C1 and C2, which does not
 change the set that an op sees. Pops of the descriptor queue count at once,
-while the design sees them later, which only delays issue.
+while the design sees them later, which only delays issue. With one set, a
+previous slot in another set looks the same as no previous slot, and with
+two ways the least recently used free way follows the one order bit, so the
+recently-used bits of more than four ways are not checked.
 
 3.3 Counterexamples
 -------------------
@@ -383,10 +391,10 @@ The variants below are checked with one thread, so that each run gives the
 same counterexample.
 
 With ``RESERVE`` false, an op issues when two entries are free, without the
-reservation for the op in C2. The check fails after 403,631 states with
+reservation for the op in C2. The check fails after 689,989 states with
 desc_tready low throughout. Flow 0 opens, and two out-of-order segments of
-flow 0 each flush and reopen its context, one descriptor each, so that the
-queue holds two. A third out-of-order segment issues with two entries free,
+flow 0 each flush its context and open it again in the other way, one
+descriptor each, so that the queue holds two. A third out-of-order segment issues with two entries free,
 and a segment of flow 0 that is not appendable issues two cycles later, also
 seeing two free because the third segment's descriptor is not yet counted.
 The first pushes one descriptor and the second two, five in a queue of four
@@ -394,12 +402,19 @@ The first pushes one descriptor and the second two, five in a queue of four
 
 With ``ONE_WAY_SCAN`` false, a visit flushes every expired way of the set
 and writes both ways, though the bypass carries only one. The check fails
-after 15,807 states. Flows 0 and 1 open in ways 0 and 1, time advances so
+after 17,862 states. Flows 0 and 1 open in ways 0 and 1, time advances so
 that both expire, and one visit flushes both. The next visit issues two
 cycles later, and the bypass replaces way 0 only, so the visit reads way 1
 as open from the SRAM and flushes flow 1 a second time ("flush of a context
 that was already flushed"). A segment of flow 1 in that slot would append to
 the flushed context in the same way. Directed case 4.3 covers it.
+
+With ``PREVIOUS_WAY`` false, an open may take the previous slot. Ownership,
+data, order and deadlock still hold, and the check fails after 15,365 states
+on the open's own assertion ("an open takes the previous slot"). Flows 0
+and 1 fill the set, and an out-of-order segment of flow 1 flushes way 1 and
+reopens in way 1, the slot of the packet just before it. The bench run
+full_set covers the case at full rate.
 
 4 Directed cases
 ================
@@ -461,11 +476,11 @@ Both commands below were run for the figures above.
      - Runs
      - Time
    * - ``make -C model test``
-     - The 38 self-tests under pytest, or on their own when pytest is absent
+     - The 44 self-tests under pytest, or on their own when pytest is absent
      - 4 s
    * - ``make -C model model``
-     - Both Murphi models, which must pass, and the three variants, which must fail
-     - About 4 min (two threads for the models, one for the variants)
+     - Both Murphi models, which must pass, and the four variants, which must fail
+     - About 3 min with THREADS=4 (one thread for the variants)
 
 Rumur writes each verifier as C, which is compiled with ``gcc -O2 -mcx16
 -pthread``. The verifiers, their logs and the counterexample traces are kept

@@ -11,7 +11,7 @@ PYTHON  ?= python3
 
 MODELS   := flow_context slice_pipeline
 VARIANTS := flow_context_no_own_wait slice_pipeline_no_reserve \
-            slice_pipeline_two_way_scan
+            slice_pipeline_two_way_scan slice_pipeline_no_previous_slot
 
 .PHONY: model test clean
 .DELETE_ON_ERROR:
@@ -50,8 +50,12 @@ $(BUILD)/slice_pipeline_two_way_scan.m: murphi/slice_pipeline.m | $(BUILD)
 	sed 's/ONE_WAY_SCAN : true;/ONE_WAY_SCAN : false;/' $< > $@
 	grep -q 'ONE_WAY_SCAN : false;' $@
 
+$(BUILD)/slice_pipeline_no_previous_slot.m: murphi/slice_pipeline.m | $(BUILD)
+	sed 's/PREVIOUS_WAY : true;/PREVIOUS_WAY : false;/' $< > $@
+	grep -q 'PREVIOUS_WAY : false;' $@
+
 # One thread keeps each variant's counterexample the same from run to run
-$(VARIANTS:%=$(BUILD)/%.c): THREADS = 1
+$(VARIANTS:%=$(BUILD)/%.c): override THREADS = 1
 
 # -----------------------------------------------------------------------------
 # Verifier

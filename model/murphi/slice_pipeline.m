@@ -9,6 +9,7 @@ const
   SCAN_AFTER   : 2;
   RESERVE      : true;
   ONE_WAY_SCAN : true;
+  PREVIOUS_WAY : true;
 
 type
   way_t   : 0..1;
@@ -44,6 +45,12 @@ type
     kind : kind_t;
   end;
 
+  -- way of the slice's last packet when it opened or appended
+  slot_t : record
+    valid : boolean;
+    way   : way_t;
+  end;
+
   -- C1: an issued lookup or scanner visit
   issue_t : record
     busy : boolean;
@@ -51,15 +58,21 @@ type
     hdr  : header_t;
   end;
 
-  -- C2 and C3: the write-back register and the descriptors of one op
+  -- C2 and C3: the write-back register and the descriptors of one op.
+  -- A moved context also clears its old way, and the bypass carries both.
+  -- The extra way, a second scanner flush in one variant, is not forwarded.
   result_t : record
     busy      : boolean;
     way       : way_t;
     entry     : entry_t;
     aging     : aging_t;
     descs     : descs_t;
+    moved     : boolean;
+    old_way   : way_t;
     extra     : boolean;
     extra_way : way_t;
+    header    : boolean;
+    used      : boolean;
   end;
 
 var
@@ -74,6 +87,10 @@ var
   c2     : result_t;
   c3     : result_t;
   queued : depth_t;
+
+  -- previous slot register, and the same slot in issue order
+  previous       : slot_t;
+  truth_previous : slot_t;
 
 -- -----------------------------------------------------------------------------
 -- Functions
@@ -99,12 +116,26 @@ begin
   undefine stage.entry;
   undefine stage.aging;
   undefine stage.descs;
+  undefine stage.moved;
+  undefine stage.old_way;
   undefine stage.extra;
   undefine stage.extra_way;
+  undefine stage.header;
+  undefine stage.used;
 end;
 
--- Stamps and the victim bit mean nothing unless their ways hold contexts.
--- Fixing them then keeps equal sets equal without changing any outcome.
+procedure set_slot(var slot : slot_t; used : boolean; w : way_t);
+begin
+  slot.valid := used;
+  if used then
+    slot.way := w;
+  else
+    undefine slot.way;
+  endif;
+end;
+
+-- The LRU bit picks among invalid ways too, so it is kept. A stamp means
+-- nothing while its way is invalid, and fixing it keeps equal sets equal.
 procedure canonical(var set : set_t);
 begin
   for w : way_t do
@@ -112,9 +143,6 @@ begin
       set.aging.stamp[w] := 0;
     endif;
   endfor;
-  if !set.way[0].valid | !set.way[1].valid then
-    set.aging.lru := 0;
-  endif;
 end;
 
 procedure use_way(var set : set_t; w : way_t);
@@ -144,10 +172,15 @@ begin
       endif;
     endif;
   endfor;
-  if a.way[0].valid & a.way[1].valid then
-    return a.aging.lru = b.aging.lru;
+  return a.aging.lru = b.aging.lru;
+end;
+
+function is_previous(w : way_t) : boolean;
+begin
+  if PREVIOUS_WAY & previous.valid then
+    return previous.way = w;
   endif;
-  return true;
+  return false;
 end;
 
 -- A context leaves as a descriptor. The flow table as lookups in issue order
@@ -174,24 +207,37 @@ end;
 -- -----------------------------------------------------------------------------
 procedure execute(refresh : boolean);
 var
-  set    : set_t;
-  hit    : boolean;
-  target : way_t;
-  descs  : descs_t;
-  second : boolean;
-  other  : way_t;
-  agree  : boolean;
+  set      : set_t;
+  hit      : boolean;
+  target   : way_t;
+  descs    : descs_t;
+  second   : boolean;
+  other    : way_t;
+  agree    : boolean;
+  free     : array [way_t] of boolean;
+  any_free : boolean;
+  opens    : boolean;
+  held     : boolean;
+  used     : boolean;
+  moved    : boolean;
+  old_way  : way_t;
 begin
   -- read data, with the single bypass from the write-back register
   set := sram;
   if c3.busy then
     set.way[c3.way] := c3.entry;
+    if c3.moved then
+      clear_entry(set.way[c3.old_way]);
+    endif;
     set.aging := c3.aging;
   endif;
   agree := same_set(set, truth);
   descs := 0;
   second := false;
   undefine other;
+  used := false;
+  moved := false;
+  undefine old_way;
 
   if c1.op = HEADER then
     hit := false;
@@ -209,9 +255,17 @@ begin
         "lookup hits a stale way";
     endif;
 
+    -- free ways, taken before this lookup's own flush
+    any_free := false;
+    for w : way_t do
+      free[w] := !set.way[w].valid & !is_previous(w);
+      any_free := any_free | free[w];
+    endfor;
+
     switch c1.hdr.kind
     case SEG:
       if hit then
+        used := true;
         if set.way[target].segs + 1 = SEG_LIMIT then
           flush(set, target, descs);
         else
@@ -224,6 +278,7 @@ begin
       endif;
     case PSH:
       if hit then
+        used := true;
         flush(set, target, descs);
       else
         descs := 1;
@@ -239,20 +294,52 @@ begin
       descs := descs + 1;
     endswitch;
 
-    -- miss that opens: the freed way, else the lowest free way, else the victim
-    if (c1.hdr.kind = SEG & !hit) | c1.hdr.kind = GAP then
-      if !hit then
+    -- open: the LRU free way, else the hit way, the invalid way or the victim
+    opens := (c1.hdr.kind = SEG & !hit) | c1.hdr.kind = GAP;
+    held := false;
+    if opens then
+      if any_free then
+        moved := hit;
+        if hit then
+          old_way := target;
+        endif;
+        if free[0] & free[1] then
+          target := set.aging.lru;
+        elsif free[0] then
+          target := 0;
+        else
+          target := 1;
+        endif;
+      elsif !hit then
         if !set.way[0].valid then
           target := 0;
         elsif !set.way[1].valid then
           target := 1;
         else
           target := set.aging.lru;
-          flush(set, target, descs);
         endif;
       endif;
-      open_way(set, target, c1.hdr.flow);
+      held := !any_free & is_previous(target);
     endif;
+
+    cover "a segment that can open is held" held;
+    cover "a reopen moves to a free way" moved;
+
+    if held then
+      descs := descs + 1;
+    elsif opens then
+      if set.way[target].valid then
+        flush(set, target, descs);
+      endif;
+      -- Checked against the slot in issue order, so that a register written
+      -- too late for the next C1 fails as well.
+      if truth_previous.valid then
+        assert truth_previous.way != target "an open takes the previous slot";
+      endif;
+      open_way(set, target, c1.hdr.flow);
+      used := true;
+    endif;
+    set_slot(truth_previous, used, target);
 
   else
     -- scanner visit: the lowest expired way, or every expired way in the
@@ -280,12 +367,20 @@ begin
   c2.entry := set.way[target];
   c2.aging := set.aging;
   c2.descs := descs;
+  c2.moved := moved;
+  if moved then
+    c2.old_way := old_way;
+  else
+    undefine c2.old_way;
+  endif;
   c2.extra := second;
   if second then
     c2.extra_way := other;
   else
     undefine c2.extra_way;
   endif;
+  c2.header := c1.op = HEADER;
+  c2.used := used;
 end;
 
 function refresh_matters() : boolean;
@@ -318,6 +413,8 @@ begin
   clear_result(c2);
   clear_result(c3);
   queued := 0;
+  set_slot(previous, false, 0);
+  truth_previous := previous;
 end;
 
 -- -----------------------------------------------------------------------------
@@ -352,6 +449,9 @@ begin
     if c3.busy then
       sram.way[c3.way] := c3.entry;
       sram.aging := c3.aging;
+      if c3.moved then
+        clear_entry(sram.way[c3.old_way]);
+      endif;
       if c3.extra then
         clear_entry(sram.way[c3.extra_way]);
       endif;
@@ -359,6 +459,16 @@ begin
     endif;
     clear_result(c3);
   else
+    -- The previous slot is written at the end of C2 and read by the next
+    -- lookup's C1 one cycle later, the same timing as the write-back bypass.
+    if c2.busy then
+      if c2.header then
+        set_slot(previous, c2.used, c2.way);
+      endif;
+      undefine c2.header;
+      undefine c2.used;
+    endif;
+
     -- read slot: issue against the free entries, less the reservation of
     -- the op now in C2, whose descriptors are not counted yet
     reserved := 0;

@@ -35,10 +35,7 @@ bits 25:0 share a context, so a segment of one that matches the other's
 queue, sequence and acknowledge window is delivered in the other's buffer.
 The 128-bit flow-table entry has no room for the flow key, the
 specification says what the block does, and the run tag_append stays in
-`tb/misses.txt` as a miss. The Murphi model of the slice pipeline
-(`model/murphi/slice_pipeline.m`, outside CI) still takes the way just
-flushed on a reopen and writes one way per write slot; the Python and
-bench models follow the RTL.
+`tb/misses.txt` as a miss.
 
 Each level's Liberty views now carry the block's 5% OCV in their setup and
 hold arcs (flow c3709eb), since a derate of the level above never reaches
