@@ -195,14 +195,19 @@ The tags and the counts of packets and descriptors sent are 6-bit counters
 compared modulo 64. At most 16 packets and 8 descriptors of a slice are made
 and not yet sent, so the difference of two counts never reaches 32.
 
-A descriptor waits for every packet made before it, with one exception. The
-packet queue keeps the flow slot of each unsent packet, and a flush of an old
-context (d0) whose slot matches none of them waits for no packet, so an
-eviction does not hold its slice behind packets of other flows. A scanner
-flush, which comes with no packet, is let go early only while no open packet
-is unsent, so it never reaches ``desc_`` while an open packet made before it
-is still on ``tx_``. Single packets carry a zero slot, which can only make the
-flush of way 0 in set 0 wait longer.
+A descriptor waits for every packet made before it, except a lookup's flush
+of an old context (d0). The packet queue keeps the flow slot of each unsent
+packet, and such a flush waits only for the youngest unsent packet of its
+slot, or for none when no unsent packet has that slot. It therefore leaves
+ahead of the packets of other slots made after its context's last packet,
+so an eviction does not hold its slice behind packets of other flows, and an
+open packet that takes the slot after such packets does not wait for it at
+the merge (section 6). A scanner flush, which comes with no packet, is let
+go early only while no unsent packet has its slot and no open packet is
+unsent, and otherwise waits for every packet made before it, so it never
+reaches ``desc_`` while an open packet made before it is still on ``tx_``.
+Single packets carry a zero slot, which can only make the flush of way 0 in
+set 0 wait longer.
 
 The sending rules are applied to the heads of the queues, as listed in the
 following table.
@@ -649,11 +654,12 @@ a set whose other ways are valid, the segment that does not fit is held
 and the next segment opens a context in the way just freed.
 
 In mixed traffic no open packet follows the last packet of a context of its
-own slot directly, so the wait of section 6, where the flush waits for the
-packet just ahead of the open one, does not occur. An open packet can still
-wait for the flush of its slot where that flush is made in its own lookup,
-by a hit or an eviction, and leaves the slice together with the open
-packet's first beat. The output
+own slot directly, and a lookup's flush waits only for the packets of its
+own slot (section 3.1), so with both ports ready the flush of a reopened
+slot leaves the slice at least one packet ahead of the open packet and the
+wait of section 6 does not occur. Only a scanner flush still waits for every
+packet made before it, so an open packet that takes a slot just flushed by
+the scanner can wait for it. The output
 of the workload run of the testbench needs 0.99 beats for each input beat. Its
 window of 10,000 cycles takes 10,000 input beats for seeds 2 to 10 and 9,997
 for seed 1 (542.8 to 542.9 Gb/s).

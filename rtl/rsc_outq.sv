@@ -158,6 +158,32 @@ module rsc_outq
 
   assign d0_free = (pkt_match == '0) & (act_valid | (pkt_open == '0));
 
+  // A lookup's flush waits only for the youngest unsent packet of its slot,
+  // so that it leaves ahead of the packets of other slots made after that
+  // one. Behind them an open packet of the same slot would wait a tx_ cycle
+  // for it. Scanner flushes keep the wait for every packet made before.
+  logic [PACKETS-1:0]   match_order;
+  logic [PKT_PTR_W-2:0] match_last;
+  logic [ORDER_W-1:0]   d0_tag;
+
+  always_comb begin
+    for (int k = 0; k < PACKETS; k++)
+      match_order[k] = pkt_match[pkt_send[PKT_PTR_W-2:0] + (PKT_PTR_W-1)'(k)];
+    match_last = '0;
+    for (int k = 0; k < PACKETS; k++)
+      if (match_order[k])
+        match_last = (PKT_PTR_W-1)'(k);
+  end
+
+  always_comb begin
+    if (d0_free)
+      d0_tag = packets_sent;
+    else if (act_valid)
+      d0_tag = packets_sent + ORDER_W'(match_last) + 1'b1;
+    else
+      d0_tag = packets_made;
+  end
+
   // ---------------------------------------------------------------------------
   // Beat queue
   // ---------------------------------------------------------------------------
@@ -407,7 +433,7 @@ module rsc_outq
     .test_en      (test_en),
     .d0_valid     (d0_valid),
     .d0_data      (d0_data),
-    .d0_tag       (d0_free ? packets_sent : packets_made),
+    .d0_tag       (d0_tag),
     .d1_valid     (d1_valid),
     .d1_data      (d1_data),
     .d1_tag       (packets_made + ORDER_W'(act_valid)),

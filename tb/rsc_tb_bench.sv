@@ -1934,6 +1934,119 @@ package rsc_tb_bench;
     endtask
 
     // -------------------------------------------------------------------------
+    // two_flows: flows A and D alternate segments at full rate into a set
+    // whose other ways hold open contexts, so each context is flushed by a
+    // segment of its own flow after a packet of the other (+payload=N bytes,
+    // +other_payload=N for D). With +evict=1 a new flow takes D's place in
+    // every other segment and evicts the least recently used context.
+    // -------------------------------------------------------------------------
+    function rsc_flow set_flow(int slice, int set, int queue, ref logic [TAG_W-1:0] tags[$]);
+      rsc_flow flow;
+      do
+        flow = make_flow(slice, set, 0, queue);
+      while (flow.hash[HASH_TAG +: TAG_W] inside {tags});
+      tags.push_back(flow.hash[HASH_TAG +: TAG_W]);
+      flow.hdr_len = 8'd66;
+      return flow;
+    endfunction
+
+    task test_two_flows();
+      rsc_flow          flow_a;
+      rsc_flow          flow_d;
+      rsc_flow          others[$];
+      logic [TAG_W-1:0] tags[$];
+      int               payload;
+      int               other_payload;
+      int               evict;
+      int               beats;
+      int               other_beats;
+      int               count;
+      int               valid;
+      int               held;
+      int               evicted;
+      int               newcomers;
+      string            figure;
+      startup();
+      write_reg(REG_IDLE, 31);
+      payload = 1467;
+      evict   = 0;
+      void'($value$plusargs("payload=%d", payload));
+      void'($value$plusargs("evict=%d", evict));
+      other_payload = payload;
+      void'($value$plusargs("other_payload=%d", other_payload));
+      flow_a      = set_flow(rng.range(0, SLICES - 1), -1, 9, tags);
+      beats       = (66 + payload + 63) / 64;
+      other_beats = (66 + other_payload + 63) / 64;
+
+      // B and C, then A and D or the new flows fill the set
+      while (others.size() < model.ways - 2)
+        others.push_back(set_flow(flow_a.slice(), flow_a.set(), 10 + others.size(), tags));
+      if (!evict)
+        flow_d = set_flow(flow_a.slice(), flow_a.set(), 12, tags);
+      foreach (others[i])
+        send(segment(others[i], 62, ACK));
+      wait_quiet(20000, "opening the other ways");
+      valid = 0;
+      for (int w = 0; w < model.ways; w++)
+        if (model.table_[flow_a.slice()][flow_a.set()][w] != null)
+          valid++;
+      if (valid != others.size())
+        fail($sformatf("two_flows: %0d ways of set %0d/%0d valid before the stream, expected %0d",
+                       valid, flow_a.slice(), flow_a.set(), others.size()));
+
+      // rx_tvalid stays high past the end of the window
+      held      = model.count_held;
+      evicted   = model.count_evict;
+      newcomers = 0;
+      count     = 2 * (23000 / (beats + other_beats)) + 4;
+      for (int i = 0; i < count; i++)
+        if (i % 2 == 0)
+          send(segment(flow_a, payload, ACK));
+        else if (evict) begin
+          send(segment(set_flow(flow_a.slice(), flow_a.set(), 16 + newcomers % 8, tags), other_payload, ACK));
+          newcomers++;
+        end else
+          send(segment(flow_d, other_payload, ACK));
+      window_start = cycle_now + 3000;
+      window_end   = window_start + 20000;
+      figure = $sformatf("rx_gbps_two_flows_%0d", payload);
+      if (other_payload != payload)
+        figure = $sformatf("%s_%0d", figure, other_payload);
+      if (evict)
+        figure = {figure, "_evict"};
+      report_window(figure);
+      note($sformatf("two_flows: %0d segments of %0d and %0d payload bytes in turn (%0d and %0d beats), slice %0d set %0d, %0d new flows",
+                     count, payload, other_payload, beats, other_beats, flow_a.slice(), flow_a.set(), newcomers));
+
+      if (!evict) begin
+        valid = 0;
+        foreach (others[i])
+          for (int w = 0; w < model.ways; w++)
+            if (model.table_[flow_a.slice()][flow_a.set()][w] != null
+                && model.table_[flow_a.slice()][flow_a.set()][w].tag == others[i].hash[HASH_TAG +: TAG_W])
+              valid++;
+        if (valid != others.size())
+          fail($sformatf("two_flows: %0d of the %0d other contexts still open at the end of the window",
+                         valid, others.size()));
+      end
+      if (window_gbps() < GOAL_GBPS)
+        fail($sformatf("two_flows: %0d beats in %0d cycles, %0.1f Gb/s, below the goal %0.1f",
+                       window_beats, window_end - window_start, window_gbps(), GOAL_GBPS));
+
+      // No segment would take the previous slot, so none is held, and only
+      // the first new flow finds a free way.
+      wait_quiet(100000, "end of the stream");
+      note($sformatf("two_flows: %0d segments held, %0d evictions", model.count_held - held,
+                     model.count_evict - evicted));
+      if (model.count_held != held)
+        fail($sformatf("two_flows: %0d segments held, expected none", model.count_held - held));
+      if (evict && model.count_evict - evicted != newcomers - 1)
+        fail($sformatf("two_flows: %0d evictions for %0d new flows, expected %0d",
+                       model.count_evict - evicted, newcomers, newcomers - 1));
+      finish_test();
+    endtask
+
+    // -------------------------------------------------------------------------
     // reset_pulse: rst_n low at exactly one rising edge, repeated in traffic
     // -------------------------------------------------------------------------
     // Each change lands at least 1 ps clear of a rising edge. The fall is
@@ -2142,6 +2255,7 @@ package rsc_tb_bench;
         "config":      test_config();
         "long_flow":   test_long_flow();
         "full_set":    test_full_set();
+        "two_flows":   test_two_flows();
         "reset_pulse": test_reset_pulse();
         "tag_append":  test_tag_append();
         default: begin
