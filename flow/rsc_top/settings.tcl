@@ -52,6 +52,13 @@ set handshake_pins   {rx_tvalid rx_tready rx_tlast rx_tuser[0] tx_tvalid tx_trea
 # 2 hours 42 minutes. Spread so, the same synthesis routed clean in 15
 # passes and 58 minutes (runs/top-rebuild-4.rst).
 set handshake_pitch  3.0
+# The west cone's control flops (the ingress's synced, main_valid and
+# skid_valid) steer 1,006-bit registers and their clock gates some 400 um
+# east of the rx_ pins. Beside the pins, skid_valid reached the skid gate's
+# enable through eight wire buffers and missed by 253.0 ps at the global
+# route, the gate's clock coming 289 ps ahead of its registers
+# (runs/lookup-reset-rebuild.rst), so they stay by the registers.
+set handshake_flop_sides {east north}
 set handshake_span   12.0
 # Control flops of those cones that drive a slice's pin stand a quarter of
 # the way from the pins to that slice pin. In its band by the east pins,

@@ -230,6 +230,13 @@ if {[info exists handshake_pins]} {
       if {$inst_side ne $side} continue
       set inst
     }]
+    # Sides outside handshake_flop_sides keep their control flops where the
+    # placer put them, beside the registers they steer; only the gates that
+    # feed the port registers are pulled.
+    if {[info exists ::handshake_flop_sides] && $side ni $::handshake_flop_sides} {
+      puts "port_registers: [llength $flops] control flops of the $side cones left in place"
+      set flops {}
+    }
     # A control flop whose output goes to a block's pin (through buffers
     # or inverters at most) stands on the line from the pins to that block
     # pin, handshake_block_fraction of the way, so that the long wire is
