@@ -67,8 +67,6 @@ module rsc_intmod_bank
   ) u_table (
     .clk          (clk),
     .rst_n        (rst_n),
-    .scan_en      (scan_en),
-    .test_mode    (test_mode),
     .arrive       (arrive),
     .arrive_index (arrive_index),
     .take         (take),

@@ -10,8 +10,6 @@ module rsc_intmod_table #(
 ) (
   input  logic               clk,
   input  logic               rst_n,
-  input  logic               scan_en,
-  input  logic               test_mode,
 
   input  logic               arrive,
   input  logic [7:0]         arrive_index,
@@ -70,7 +68,6 @@ module rsc_intmod_table #(
   // a slot freed by take can be allocated again in the same cycle
   for (genvar i = 0; i < DEPTH; i++) begin : gen_entry
     logic               write;
-    logic               gclk;
     logic [7:0]         entry_index;
     logic [COUNT_W-1:0] entry_count;
 
@@ -86,16 +83,14 @@ module rsc_intmod_table #(
 
     assign write = (allocate & (tail == PTR_W'(i))) | (arrive & match[i]);
 
-    rsc_clock_gate u_gate (
-      .clk     (clk),
-      .en      (write),
-      .test_en (scan_en | test_mode),
-      .gclk    (gclk)
-    );
-
-    always_ff @(posedge gclk) begin
-      entry_index <= arrive_index;
-      entry_count <= allocate ? COUNT_W'(1) : entry_count + COUNT_W'(1);
+    // A data enable, not a clock gate: the write comes out of the match
+    // compare late in the cycle, and a gate's enable is due its setup ahead
+    // of a clock that runs some 250 ps ahead of the registers' own.
+    always_ff @(posedge clk) begin
+      if (write) begin
+        entry_index <= arrive_index;
+        entry_count <= allocate ? COUNT_W'(1) : entry_count + COUNT_W'(1);
+      end
     end
 
     assign index[i] = entry_index;

@@ -320,23 +320,20 @@ module rsc_merge_desc
   // synchroniser's output, an edge ahead of the rest of the merge.
   logic load_out;
   logic depart;
-  logic out_clk;
   logic skid_clk;
 
   assign load_out = ~out_valid | desc_tready;
   assign depart   = out_valid & desc_tready;
 
-  rsc_clock_gate u_out_gate (
-    .clk     (clk),
-    .en      (load_out),
-    .test_en (test_en),
-    .gclk    (out_clk)
-  );
-
+  // The port register loads through a data enable. desc_tready arrives at
+  // the pin late in the cycle, and as a clock gate's enable it missed by
+  // 106 ps, the gate's clock running 237 ps ahead of the port's.
   // With the skid entry full no slice wins, so data_taken is never chosen.
-  always_ff @(posedge out_clk) begin
-    out_data   <= use_taken ? data_taken : (skid_valid ? skid_data : data_ready);
-    out_source <= skid_valid ? skid_source : win_source;
+  always_ff @(posedge clk) begin
+    if (load_out) begin
+      out_data   <= use_taken ? data_taken : (skid_valid ? skid_data : data_ready);
+      out_source <= skid_valid ? skid_source : win_source;
+    end
   end
 
   // The skid's gate opens whenever the entry is empty behind a full port
