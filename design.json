@@ -6,6 +6,7 @@
     "rtl/rsc_sram_256x32.sv",
     "rtl/rsc_clock_gate.sv",
     "rtl/rsc_fifo.sv",
+    "rtl/rsc_fifo_enabled.sv",
     "rtl/rsc_aging_mark.sv",
     "rtl/rsc_aging_victim.sv",
     "rtl/rsc_scanner.sv",

@@ -95,21 +95,16 @@ module rsc_merge_desc
     logic                   second_match;
     logic [DESC_W-1:0]      slice_data;
 
+    // The entries load through data enables, since desc_valid comes from
+    // the slice's pin up to 400 um away
     for (genvar k = 0; k < 2; k++) begin : gen_entry
-      logic              entry_clk;
       logic [DESC_W-1:0] stored;
 
       assign entry_write[k] = sl_desc_valid[i] & (write_ptr == 1'(k));
 
-      rsc_clock_gate u_gate (
-        .clk     (clk),
-        .en      (entry_write[k]),
-        .test_en (test_en),
-        .gclk    (entry_clk)
-      );
-
-      always_ff @(posedge entry_clk)
-        stored <= sl_desc_data[i*DESC_W +: DESC_W];
+      always_ff @(posedge clk)
+        if (entry_write[k])
+          stored <= sl_desc_data[i*DESC_W +: DESC_W];
 
       assign entry_data[k] = stored;
     end

@@ -374,13 +374,14 @@ module rsc_merge_tx
     buf_pop  = load_out & from_buf;
   end
 
-  rsc_fifo #(
+  // push follows tx_tready, which arrives late, so the buffer's entries
+  // load through data enables rather than clock gates
+  rsc_fifo_enabled #(
     .WIDTH (WORD_W),
     .DEPTH (SKID)
   ) u_buf (
     .clk       (clk),
     .rst_n     (rst_n),
-    .test_en   (test_en),
     .push      (buf_push),
     .push_data ({arrive_q, arrive_mark, arrive_word}),
     .pop       (buf_pop),
