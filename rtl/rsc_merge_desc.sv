@@ -39,6 +39,7 @@ module rsc_merge_desc
   localparam logic [2:0] ANSWER    = 3'(SLICES);
   localparam int         CTX_W     = SLOT_W - 2;
   localparam int         SLICE_BIT = DSC_SLOT + CTX_W;
+  localparam int         GROUP_W   = 16;
 
   logic [SOURCES-1:0] win;
   logic               found;
@@ -95,16 +96,30 @@ module rsc_merge_desc
     logic                   second_match;
     logic [DESC_W-1:0]      slice_data;
 
-    // The entries load through data enables, since desc_valid comes from
-    // the slice's pin up to 400 um away
+    // desc_valid comes from the slice's pin up to 400 um away, so each entry
+    // has a clock gate per group of GROUP_W bits. A gate's clock then runs
+    // ahead of its registers by one leaf buffer rather than by a whole tree.
     for (genvar k = 0; k < 2; k++) begin : gen_entry
       logic [DESC_W-1:0] stored;
 
       assign entry_write[k] = sl_desc_valid[i] & (write_ptr == 1'(k));
 
-      always_ff @(posedge clk)
-        if (entry_write[k])
-          stored <= sl_desc_data[i*DESC_W +: DESC_W];
+      for (genvar g = 0; g < DESC_W / GROUP_W; g++) begin : gen_group
+        logic               group_clk;
+        logic [GROUP_W-1:0] part;
+
+        rsc_clock_gate u_gate (
+          .clk     (clk),
+          .en      (entry_write[k]),
+          .test_en (test_en),
+          .gclk    (group_clk)
+        );
+
+        always_ff @(posedge group_clk)
+          part <= sl_desc_data[i*DESC_W + g*GROUP_W +: GROUP_W];
+
+        assign stored[g*GROUP_W +: GROUP_W] = part;
+      end
 
       assign entry_data[k] = stored;
     end
