@@ -108,8 +108,9 @@ set eco_rounds          2
 # Restarts of the ECO's detailed route after a pin without access point
 set eco_access_retries  3
 # The slice's incremental ECO route stopped on pins without access point
-# while the other wires stood, so its ECO routes every net again.
-set eco_reroute         full
+# while the other wires stood, and a full reroute built wires that the
+# repair had never seen, so every net is routed again along its guides.
+set eco_reroute         guided
 # Leaf clock nets whose sinks see more slew than this at SS (ps) are split.
 # Sign-off's limit is 60 ps at TT; on the slice's routed leaves, whose slew
 # is the wire's, SS read 102 ps where TT read 100.
