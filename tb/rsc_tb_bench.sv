@@ -1145,6 +1145,30 @@ package rsc_tb_bench;
         send(segment(make_flow(flow.slice(), flow.set(), 0, 2), 200, ACK));
     endtask
 
+    // Four singles of the slice fill the desc_ port, its skid entry and the
+    // slice's two entries in the merge, so the slice holds no descriptor
+    // credit. The eviction's flush then stays in the slice, and the open
+    // packet in the victim's slot must wait behind it.
+    task evict_without_credit(int slice, int pay_len);
+      rsc_flow   crowd[$];
+      rsc_packet p;
+      int        set;
+      set = rng.range(0, SETS - 1);
+      for (int i = 0; i <= model.ways; i++)
+        crowd.push_back(make_flow(slice, set, 0, 2));
+      for (int i = 0; i < model.ways; i++)
+        send(segment(crowd[i], 100, ACK));
+      wait_quiet(20000, "filling a set");
+
+      set_ready(READY_DESC, READY_LOW, 0, 0, 1);
+      for (int i = 0; i < 4; i++)
+        send(other_packet(slice, 25, 46));
+      wait_cycles(100);
+      p = segment(crowd[model.ways], pay_len, ACK);
+      send(p);
+      check_held(p, $sformatf("eviction in slice %0d with no descriptor credit, %0d-beat open packet", slice, p.beats()));
+    endtask
+
     task test_desc_stall();
       rsc_flow   crowd[$];
       rsc_flow   groups[6][$];
@@ -1179,18 +1203,20 @@ package rsc_tb_bench;
       // Byte limit reached exactly in a full set, then a new context in the
       // slot. The segment right after the close would open in the previous
       // slot, so it leaves single, and the one after it reopens the slot.
-      flow         = make_flow(3, -1, 0, 2);
-      flow.hdr_len = 8'd66;
-      for (int i = 0; i < 11; i++)
-        send(segment(flow, 1460, ACK));
-      fill_set(flow);
-      wait_quiet(20000, "filling a buffer");
-      set_ready(READY_DESC, READY_LOW, 0, 0, 1);
-      send(segment(flow, 258, ACK));
-      send(segment(flow, 500, ACK));
-      p = segment(flow, 500, ACK);
-      send(p);
-      check_held(p, "byte limit with desc_tready low");
+      for (int slice = 0; slice < SLICES; slice++) begin
+        flow         = make_flow(slice, -1, 0, 2);
+        flow.hdr_len = 8'd66;
+        for (int i = 0; i < 11; i++)
+          send(segment(flow, 1460, ACK));
+        fill_set(flow);
+        wait_quiet(20000, "filling a buffer");
+        set_ready(READY_DESC, READY_LOW, 0, 0, 1);
+        send(segment(flow, 258, ACK));
+        send(segment(flow, 500, ACK));
+        p = segment(flow, 500, ACK);
+        send(p);
+        check_held(p, $sformatf("byte limit in slice %0d with desc_tready low", slice));
+      end
 
       // sequence gap with a free way: the reopen takes another slot and waits for no flush
       flow = make_flow(0, -1, 0, 2);
@@ -1208,6 +1234,12 @@ package rsc_tb_bench;
       p    = segment(flow, 200, ACK | PSH);
       send(p);
       check_passes(p, "PSH segment of a new flow");
+
+      // evictions with no descriptor credit, short and long open packets
+      for (int slice = 0; slice < SLICES; slice++) begin
+        evict_without_credit(slice, 100);
+        evict_without_credit(slice, 600);
+      end
 
       // two-descriptor lookups streaming against long desc_tready stalls
       for (int g = 0; g < 6; g++) begin
@@ -1371,13 +1403,15 @@ package rsc_tb_bench;
     endtask
 
     // -------------------------------------------------------------------------
-    // flags: window and ECN flags in mid-flow, limits, duplicate ACKs, collision
+    // flags: window and ECN flags in mid-flow, limits, duplicate ACKs, long
+    // headers, collision
     // -------------------------------------------------------------------------
     task test_flags();
       rsc_flow    flow;
       rsc_flow    first;
       rsc_flow    second;
       rsc_context context_;
+      rsc_packet  p;
       startup();
 
       // window falling to zero, then ECE and CWR
@@ -1432,6 +1466,19 @@ package rsc_tb_bench;
       for (int i = 0; i < 3; i++)
         send(segment(flow, 0, ACK));
       wait_quiet(20000, "duplicate ACKs");
+
+      // headers of two and three beats, the last four flows with rx gaps
+      for (int i = 0; i < 8; i++) begin
+        flow         = make_flow(i % SLICES, -1, i % 2, 15);
+        flow.hdr_len = 8'(128 + 18 * i);
+        for (int k = 0; k < 5; k++) begin
+          p = segment(flow, rng.range(1, 1400), ACK);
+          if (i >= 4)
+            p.beat_gap = rng.range(0, 2);
+          send(p);
+        end
+      end
+      wait_quiet(20000, "headers of two and three beats");
 
       // two flows of one slice, set and tag
       for (int pair = 0; pair < 2; pair++) begin
