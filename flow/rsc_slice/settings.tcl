@@ -100,17 +100,16 @@ set hold_buffer_percent 60
 # block 4 to 6 ps worse flat than alone, so the margin stays.
 set eco_hold_margin     10
 set eco_utilisation     90
-# The first round routes every net again, and its hold repair, made on
-# estimates for the nets it builds, read -30.0 ps at FF once extracted (scan
-# paths between gated entries of u_outq.u_desc). The second repairs on that
-# extraction.
-set eco_rounds          2
+# One round: on RTL 9d5cf5c the first round's full reroute turned -32.4 ps
+# of setup at SS into -115.5 ps and met hold but for one endpoint (-5.1 ps
+# at FF), and a second round repaired on that extraction and read -138.9 ps
+# once routed again (runs/held-open-rebuild.rst).
+set eco_rounds          1
 # Restarts of the ECO's detailed route after a pin without access point
 set eco_access_retries  3
 # The slice's incremental ECO route stopped on pins without access point
-# while the other wires stood, and a full reroute built wires that the
-# repair had never seen, so every net is routed again along its guides.
-set eco_reroute         guided
+# while the other wires stood, so its ECO routes every net again.
+set eco_reroute         full
 # Leaf clock nets whose sinks see more slew than this at SS (ps) are split.
 # Sign-off's limit is 60 ps at TT; on the slice's routed leaves, whose slew
 # is the wire's, SS read 102 ps where TT read 100.

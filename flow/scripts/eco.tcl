@@ -5,9 +5,7 @@
 # corner repairs it, legalises only the new and resized cells, and routes
 # again: with eco_reroute "incremental" only the nets whose pins changed or
 # moved lose their wires; with "full" every signal net does, and the global
-# and detailed routes run again from the repaired placement; with "guided"
-# only the changed nets are routed globally again, and then every signal
-# net loses its wires and is routed in detail along its guides. Leaf clock
+# and detailed routes run again from the repaired placement. Leaf clock
 # nets whose sinks see more than clock_leaf_slew at SS are split first.
 # Writes eco.odb, which the finish stage reads; with nothing missed it is
 # the routed database unchanged. With eco_rounds above one, each later round
@@ -256,10 +254,10 @@ foreach inst [$block getInsts] {
 }
 
 remove_fillers
-if {$eco_reroute in {incremental guided}} {
+if {$eco_reroute eq "incremental"} {
   global_route -start_incremental
 } elseif {$eco_reroute ne "full"} {
-  error "eco: eco_reroute is $eco_reroute, not incremental, guided or full"
+  error "eco: eco_reroute is $eco_reroute, not incremental or full"
 }
 
 foreach head $gated_chains {
@@ -977,26 +975,10 @@ foreach name $route_marker_nets {
   }
 }
 puts "eco: $new_cells new cells, [dict size $moved] new or changed, $rerouted nets to route again"
-if {$eco_reroute in {incremental guided}} {
+if {$eco_reroute eq "incremental"} {
   global_route -end_incremental -allow_congestion \
     -congestion_report_file [file join $reports eco.congestion.rpt]
-}
-if {$eco_reroute eq "guided"} {
-  # The untouched nets keep their global routes, so their new wires follow
-  # the paths that the extraction saw. A full reroute of the slice's first
-  # round turned -32.4 ps into -115.5 ps at SS, a weak driver's net from an
-  # SRAM pin coming out at 28.7 fF. With every wire taken off, no pin is
-  # left without access behind the wires that stood (DRT-1231).
-  set cleared 0
-  set kept 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-    if {[$net getSigType] eq "CLOCK"} { incr kept; continue }
-    odb::dbWire_destroy [$net getWire]
-    incr cleared
-  }
-  puts "eco: guided reroute, wires taken off $cleared nets, $kept clock nets kept"
-} elseif {$eco_reroute eq "full"} {
+} else {
   # Every signal net loses its wires and both routes run again from the
   # repaired placement. An incremental detailed route on the slice stopped
   # three times on scan-enable pins without access point (DRT-1231), on
