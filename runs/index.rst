@@ -429,3 +429,33 @@ later columns stay empty until the first routed run.
      - not run
      - 13 gates, 25 lag buffers
      - lookup-reset-rebuild.rst
+   * - Slice rebuilt on RTL ab3f98d (held open, flush wait), scan flops resizable; one ECO round with a full reroute
+     - ab3f98d, flow c5da2d9
+     - sign-off (SIGNOFF OPEN: ir, slack and electrical)
+     - -115.5 (SS, ECO extraction)
+     - -8.57
+     - -5.1 at FF (one endpoint)
+     - none
+     - none beyond the stock rules
+     - 69,934 cells, 62.68%; routed before the ECO -32.4 ps (TNS -0.58 ns), hold -18.4 ps at FF
+     - held-open-rebuild.rst
+   * - Slice trials: second full-reroute ECO round; guided reroute
+     - ab3f98d, flow 516ba9f
+     - ECO on copies, not kept
+     - -138.9; -760.5 (SS, extracted)
+     - not read
+     - -1.8; -100.8 at FF
+     - none
+     - no router marker
+     - guided mode taken out again (c5da2d9)
+     - held-open-rebuild.rst
+   * - Top trials: west cones' control flops in place, data enables, gated groups of descriptor entries
+     - b3117e6 to 9d5cf5c, flow 0f6d9be
+     - tree and global route on copies of the placed top
+     - -92.5 (SS, global route, 9d5cf5c)
+     - -12.76
+     - -40.1 at FF (global route)
+     - none
+     - not run
+     - seven trials, table in the record
+     - held-open-rebuild.rst

@@ -12,10 +12,10 @@ times, and the top (`rsc_top`).
 
 <img src="runs/rsc_slice_routed.png" alt="rsc_slice routed after its ECO" width="640">
 
-The slice rebuilt on RTL b3117e6, after its two ECO rounds: M4 to M7 and
-the macro outlines, the way SRAMs along the west half and the logic to the
-east. The top's placement is in runs/rsc_top_placed.png and the sixth
-top's routed layout in runs/rsc_top_routed.png.
+The slice rebuilt on RTL ab3f98d, after its ECO round: M4 to M7 and the
+macro outlines, the way SRAMs along the west half and the logic to the
+east. The top's placement on RTL 9d5cf5c is in runs/rsc_top_placed.png and
+the sixth top's routed layout in runs/rsc_top_routed.png.
 
 ## Status
 
@@ -24,62 +24,71 @@ SRAMs), the specification, the reference and Murphi models, the
 self-checking testbench, constraints by mode, and the flow of both levels
 to GDS and hand-off views are in place.
 
-The RTL is at commit b3117e6. Against the earlier freeze (8293c30) it
-mends two faults: a flow whose context closed or did not fit reopened its
-own slot, so its open packet waited a tx_ cycle for the old flush (one
-flow of 1,467-byte payloads took 264 beats in 265 cycles), and after a
-one-edge rst_n pulse the top took a tx_ beat that a slice had made before
-its reset. The bench runs long_flow and reset_pulse failed on 8293c30 and
-pass now. A third fault is not mended: two flows whose hashes agree in
-bits 25:0 share a context, so a segment of one that matches the other's
-queue, sequence and acknowledge window is delivered in the other's buffer.
-The 128-bit flow-table entry has no room for the flow key, the
-specification says what the block does, and the run tag_append stays in
-`tb/misses.txt` as a miss.
+The RTL is at commit 9d5cf5c. Against the earlier freeze (8293c30) it
+mends two faults. A context that closed or did not fit reopened its own
+slot, so its open packet waited a tx_ cycle for the old flush: the lookup
+now never opens a context in the slot of its slice's last packet (when that
+was an open or an append), taking another free way or, in a full set,
+sending that segment single, and a lookup's flush of an old context waits
+only for the youngest unsent packet of its own slot. One flow into a full
+set took 264 beats in 265 cycles and now takes one a cycle, as do two flows
+alternating there with short segments of one of them (bench runs full_set
+and two_flows). After a one-edge rst_n pulse the top took a tx_ beat that
+a slice had made before its reset (bench run reset_pulse). A third fault
+is not mended: two flows whose hashes agree in bits 25:0 share a context,
+so a segment of one that matches the other's queue, sequence and
+acknowledge window is delivered in the other's buffer. The 128-bit
+flow-table entry has no room for the flow key, the specification says what
+the block does, and the run tag_append stays in `tb/misses.txt` as a miss.
+The top's moderation table, descriptor port register and tx_ output buffer
+now load through data enables, and the descriptor merge's slice entries
+have a clock gate per 16-bit group, for timing (runs/held-open-rebuild.rst).
 
-Each level's Liberty views now carry the block's 5% OCV in their setup and
-hold arcs (flow c3709eb), since a derate of the level above never reaches
-a check arc; on the slice's views 1,546 arcs rose by up to 32.1 ps at SS.
-The flat timing script judges setup and hold at both corners (9e296fb).
+Each level's Liberty views carry the block's 5% OCV in their setup and hold
+arcs (flow c3709eb), since a derate of the level above never reaches a
+check arc. The flat timing script judges setup and hold at both corners
+(9e296fb).
 
-Both levels were built again from synthesis on RTL b3117e6
-(runs/lookup-reset-rebuild.rst). The slice's full sign-off run ends
-SIGNOFF FAIL with 24 checks passing, among them drc, lvs, routing, clocks,
-gatesim (24 of 24), equiv, bench, coverage and mutants. Setup misses by
-49.3 ps at SS on 13 endpoints of the lookup's way pick, from the scanner's
-hold_now registers through the expiry compare: the first ECO round read
--19.3 ps and the second round's full reroute built wires its repair had
-not seen. Hold passes (+7.6 ps at FF). 79 pins are over the slew limit at
-SS and static drop is 0.551% on VDD and 0.542% on VSS against 0.5%. The
-slice on RTL 8293c30 had met setup (+2.6 ps, runs/clean-rebuild.rst).
+The slice was built again from synthesis on RTL ab3f98d, whose slice RTL
+is unchanged since (runs/held-open-rebuild.rst). Its full sign-off run
+ends SIGNOFF OPEN with 24 checks passing, among them drc, lvs, routing,
+clocks, gatesim (24 of 24), equiv, bench, coverage and mutants, and ir,
+slack and electrical open. Setup holds to -1.2 ps at the global route, the
+routed database misses by 32.4 ps with 327 hold misses, and the ECO's
+repair met both on its estimate but its full reroute left setup at
+-115.5 ps at SS on 270 endpoints (way 1's SRAM output through an INVx1 at
+28.7 fF), -54.7 ps on 6 outputs and hold at -5.1 ps on one scan input at
+FF. A second reroute round (-138.9 ps) and a guided reroute (-760.5 ps)
+were tried and not kept. 84 pins are over the slew limit at SS, and static
+drop is 0.592% on VDD and 0.554% on VSS against 0.5%, at the ECO's port
+buffers in the bottom row. The slice on RTL 8293c30 had met setup (+2.6 ps,
+runs/clean-rebuild.rst).
 
-The top rebuilt on RTL b3117e6 and the new slice views reached the tree
-at -176.6 ps and the global route at -253.0 ps of setup at SS, on the
-ingress skid gate's enable: the gate stands in the middle of the die among
-the 1,006 registers it clocks, 400 um from the skid_valid register by the
-rx_ pins that launches its enable, and the gate takes its clock 289 ps
-ahead of those registers. Its detailed route was stopped at pass 12 with
-932 violations, since the ECO, which only sizes on the top, cannot close
-such a miss. A trial that lagged the gates' clocks at the tree moved the
-worst path to the ingress's skid handshake loop (-80.4 ps at the global
-route) and raised the total, so it was not kept: the ingress's control
-registers stand by the rx_ pins and the stages they steer some 400 um
-east, which the top's placement must change next. The top's sign-off
-figures below are still those of the fourth top, the last top through a
-full sign-off run (runs/top-rebuild-4.rst), and of the sixth top
+The top was placed on each RTL step and taken through the tree and the
+global route on copies, against the earlier slice's views
+(runs/held-open-rebuild.rst). Keeping the ingress's control flops beside the
+registers they steer took the skid gate's enable (-253.0 ps at the last
+global route) off the failing paths, and the data enables took off the
+descriptor port register's and the moderation table's. On RTL 9d5cf5c the
+global route reads -92.5 ps of setup at SS with 12.8 ns of negative slack,
+limited by rx_tvalid into skid_valid, desc_tdata, the steer's data into
+slice 2 and the descriptor entries' gates, whose enables come from slice
+pins up to 400 um away. The top was not routed on this RTL, so its
+sign-off figures below are still those of the fourth top, the last top
+through a full sign-off run (runs/top-rebuild-4.rst), and of the sixth top
 (runs/clean-rebuild.rst), both on RTL 8293c30.
 
 ## Targets and results
 
 Figures are from the runs listed in `runs/index.rst`, on the commits named
 there. The slice's timing, slew, drop, DRC and LVS figures come from its
-rebuild on RTL b3117e6, its full sign-off run and the project's
-utilisation, Vt and conformance scripts on it
-(runs/lookup-reset-rebuild.rst). The top's, and the flat timing, reset and
+rebuild on RTL ab3f98d (flow c5da2d9), its full sign-off run and the
+project's utilisation, Vt and conformance scripts on it
+(runs/held-open-rebuild.rst). The top's, and the flat timing, reset and
 clock figures across both levels, come from the fourth top (flow 145da8f,
 RTL 8293c30, the slice's final views), its full sign-off run and the
 project's scripts on it (runs/top-rebuild-4.rst). The bench figures are on
-RTL b3117e6 with the bench of commit eeaaa5d.
+RTL 9d5cf5c with the bench of commit 63d9694.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
@@ -87,18 +96,20 @@ RTL b3117e6 with the bench of commit eeaaa5d.
 | Throughput, one flow of two-beat segments into one slice | at least 542.5 Gb/s | 542.8 Gb/s (9,998 beats in a window of 10,000 cycles) | bench single_flow | met |
 | Throughput, long packets from one slice | at least 542.5 Gb/s | 542.9 Gb/s (9,000 beats in 9,000 cycles) | bench long | met |
 | Throughput, one flow of 1,467- and 8,948-byte payloads into one slice | at least 542.5 Gb/s | 542.9 Gb/s for both (20,000 beats in 20,000 cycles) | bench long_flow | met |
+| Throughput, one flow of 1,467- and 8,948-byte payloads into a set whose other ways hold open contexts | at least 542.5 Gb/s | 542.9 Gb/s for both (20,000 beats in 20,000 cycles; 19,925 and 19,859 on RTL b3117e6) | bench full_set | met |
+| Throughput, two flows alternating in a full set, with equal payloads, with 62-byte segments of the second flow, and with new flows evicting | at least 542.5 Gb/s | 542.9 Gb/s in all eight runs (20,000 beats in 20,000 cycles; with 62-byte second segments 19,861 to 19,953 on RTL be2ed3a) | bench two_flows | met |
 | Segments of two flows whose hashes agree in bits 25:0 | a host buffer holds one flow's segments only; a collision costs at most an early flush | a segment of the second flow that matches the context's queue, sequence and acknowledge window is appended to it | tb/misses.txt, tag_append | missed |
 | Placed timing, slice, SS, 943 ps | WNS no worse than -47 ps | -1.5 ps (TNS -2.2 ps) | placement.rst | met |
 | Placed timing, top, SS, 943 ps | WNS no worse than -47 ps | -1.1 ps on RTL a339ac2; -12.0 ps on RTL bc17ec3 with the outer channels empty (-2.1 ps before them) | top-rtl-depth.rst, top-rebuild-2.rst | met |
-| Slice utilisation | at least 56% | 62.80% of the slice by the plan's definition, (13,683.1 cells + 104.1 taps + 5,969.0 macros) / 31,460.6 um2 (`make -f scripts/checks.mk utilisation STAGE=final`) | lookup-reset-rebuild.rst | met |
+| Slice utilisation | at least 56% | 62.68% of the slice by the plan's definition, (13,697.2 cells + 104.1 taps + 5,969.0 macros) / 31,540.2 um2 (`make -f scripts/checks.mk utilisation STAGE=final`) | held-open-rebuild.rst | met |
 | Outline | 3:2, channels at most 12 um | 671.880 x 447.920 um, channels 10 um | placement.rst | met; spine sparse |
-| SLVT share | at most 25% per level | slice 10.56% of 70,018 cells (RTL b3117e6), top 7.59% of 70,631 cells (`make -f scripts/checks.mk vt_mix LEVEL=... STAGE=final`) | lookup-reset-rebuild.rst, top-rebuild-4.rst | met |
-| Cells | about 24,000 per slice, 111,000 placed | slice 70,018 with 3,570 taps (57,597 synthesised on RTL b3117e6, ceiling 72,000); top 70,631 routed on the fourth top (38,249 synthesised on RTL b3117e6) | lookup-reset-rebuild.rst, top-rebuild-4.rst | above the estimate |
-| Mutants | 85% of 30, 70% of 20 in control | top 30/30 and 20/20 (commit 263a66b); the slice's mutants check passes in its full run on RTL 8293c30 | mutants-yosys.rst, slice-rebuild-3.rst | met |
+| SLVT share | at most 25% per level | slice 10.54% of 69,934 cells (RTL ab3f98d), top 7.59% of 70,631 cells (`make -f scripts/checks.mk vt_mix LEVEL=... STAGE=final`) | held-open-rebuild.rst, top-rebuild-4.rst | met |
+| Cells | about 24,000 per slice, 111,000 placed | slice 69,934 (57,930 synthesised on RTL ab3f98d, ceiling 72,000); top 70,631 routed on the fourth top | held-open-rebuild.rst, top-rebuild-4.rst | above the estimate |
+| Mutants | 85% of 30, 70% of 20 in control | top 27/30 and 20/20, slice 30/30 and 17/20 (RTL 9d5cf5c, bench 63d9694); the survivors are equivalent at the ports or, for one time-base bit, not reached in a short run | mutants-yosys.rst | met |
 | Coverage | 90% of lines and branches | passes at both levels | `make test` | met |
 | Clock skew, insertion delay | 100 ps, 600 ps | slice: 59.1 ps spread, 494.3 ps insertion at SS (clean rebuild); sixth top's own registers: 131.5 ps spread, 745.8 ps insertion at SS; flat across the slice and the fourth top (`make -f scripts/checks.mk flat_timing`): 386.0 ps skew and 826.3 ps insertion at SS, 225.5 and 500.3 ps at FF; top port-register skew 78.1 ps at SS against 47.2 on the fourth top | clean-rebuild.rst, top-rebuild-4.rst | open |
 | Routing | no router marker, reserved tracks free | slice: no marker, sign-off's routing check passes; top: the fourth top routed with no router marker in 15 passes and after its ECO route, and sign-off's routing check passes | slice-rebuild-3.rst, top-rebuild-4.rst | met |
-| Hold at FF, IR drop, DRC, LVS, conformance | per the limits | slice (RTL b3117e6): drc and lvs pass; conformance fails on 632 clock trunk nets below the trunk layers, reserved tracks and padding clean; setup -49.3 ps at SS (13 endpoints) and -9.2 ps on 3 outputs, hold +7.6 ps at FF; 79 pins over the slew limit at SS, 4 at TT; IR drop 0.551% on VDD and 0.542% on VSS against 0.5%; top (fourth): setup -46.0 ps at SS, hold met at every corner (+4.4 ps), 28 pins over the slew limit at SS, ir and power pass (266.6 mW, an estimate since the SRAMs' power is), lvs passes, drc fails V7.M7.EN.1, M6.S.1, M6.AUX.3 and M6.S.2 at the grid's M5-to-M8 stacks, conformance 472 trunk nets, reserved tracks and padding clean | lookup-reset-rebuild.rst, clean-rebuild.rst, slice-trunk-trial.rst, top-rebuild-4.rst | open |
+| Hold at FF, IR drop, DRC, LVS, conformance | per the limits | slice (RTL ab3f98d): drc and lvs pass; conformance fails on 656 clock trunk nets below the trunk layers, reserved tracks and padding clean; setup -115.5 ps at SS (270 endpoints) and -54.7 ps on 6 outputs, hold -5.1 ps at FF on one endpoint; 84 pins over the slew limit at SS, 2 at TT and FF; IR drop 0.592% on VDD and 0.554% on VSS against 0.5%; top (fourth): setup -46.0 ps at SS, hold met at every corner (+4.4 ps), 28 pins over the slew limit at SS, ir and power pass (266.6 mW, an estimate since the SRAMs' power is), lvs passes, drc fails V7.M7.EN.1, M6.S.1, M6.AUX.3 and M6.S.2 at the grid's M5-to-M8 stacks, conformance 472 trunk nets, reserved tracks and padding clean | held-open-rebuild.rst, clean-rebuild.rst, slice-trunk-trial.rst, top-rebuild-4.rst | open |
 
 The cell counts are far above the plan's estimate because the estimate left
 out the slice's queue storage (about 19,000 flip-flops in the input and output
@@ -131,7 +142,7 @@ Rumur for `make model`.
 | Command | What it does |
 |---|---|
 | `make test` | The test command, run by CI: lint, reference-model tests, `signoff run --only lock,design,bench,coverage,mutants` at both levels, every run of the testbench's list and its listed misses, the slice flow through detailed placement with its checks (unconstrained endpoints, unmatched constraints, macro legality, supply connections), `signoff run --early` on both levels, the floorplan check, the four-state reset simulation, the scan shift simulation of the placed slice, the tree stage's scan relink run again on the slice's global placement (every logic input must keep its source), and the planted bad case of every project check that needs no routing |
-| `make bench` | The testbench's 15 runs in `tb/tests.txt`; sign-off's bench check takes the 12 that `design.json` lists, its most |
+| `make bench` | The testbench's 25 runs in `tb/tests.txt`; sign-off's bench check takes the 12 that `design.json` lists, its most |
 | `make bench-misses` | The runs in `tb/misses.txt`, each a requirement that the design misses; it fails when a listed run passes or gives no result |
 | `make model` | Both Murphi models and their failing variants (outside CI) |
 | `make place` | Both levels through detailed placement, with reports and pictures |
@@ -142,5 +153,5 @@ The project's own checks are in `scripts/` (`make -f scripts/checks.mk` and
 `make -f scripts/scan_sim.mk`); each prints one line with its name and PASS or
 FAIL, and each has a planted bad case in `tests/cases/` that must fail.
 
-`make test` took 24 minutes on this machine from a clean checkout with an
-empty HOME (commit 33ee629), with no other run on the cores.
+`make test` took 23 minutes on this machine from a clean checkout with an
+empty HOME (commit 63d9694), with other runs on some of the cores.
