@@ -166,6 +166,15 @@ final database read utilisation 62.68% (PASS), SLVT 10.54% of 69,934 cells
 (PASS) and conformance FAIL on 656 trunk nets, reserved tracks and padding
 clean.
 
+A trial on a copy of the slice's tree database then repaired at the global
+route with 40% of the slew and capacitance limits and 40 ps of setup in
+hand, in place of 20%, 20% and none, and routed again. Setup at SS read
++9.2 ps at the global route and +19.3 ps on the routed database's
+extraction, against -1.2 and -32.4 ps, with hold at -4.2 ps at SS and
+-14.2 ps at FF and no router marker. The settings were changed to these
+margins; the trial's ECO round was still running when this record was
+written, and the slice has not been finished or signed off with them.
+
 Top trials
 ==========
 

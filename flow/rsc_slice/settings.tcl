@@ -88,11 +88,13 @@ set trunk_spacing       1
 # Hold keeps 10 ps in hand, since the slice's hold reads 4 to 6 ps worse
 # when the chip is timed flat.
 # Repair at the global route keeps this much of the slew and capacitance
-# limits in hand (percent). The rebuilt slice read 247 pins over 320 ps at
-# SS once routed, up to 646 ps.
-set slew_margin         20
-set cap_margin          20
-set setup_margin        0
+# limits in hand (percent), and setup_margin (ps) of setup. With 20, 20 and
+# 0 the slice on RTL ab3f98d read -1.2 ps at the global route and -32.4 ps
+# once routed, its worst path behind a way SRAM's weak output inverter;
+# with 40, 40 and 40 it read +9.2 ps and +19.3 ps (runs/held-open-rebuild.rst).
+set slew_margin         40
+set cap_margin          40
+set setup_margin        40
 set hold_margin         10
 set repair_utilisation  80
 set hold_buffer_percent 60

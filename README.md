@@ -62,7 +62,11 @@ FF. A second reroute round (-138.9 ps) and a guided reroute (-760.5 ps)
 were tried and not kept. 84 pins are over the slew limit at SS, and static
 drop is 0.592% on VDD and 0.554% on VSS against 0.5%, at the ECO's port
 buffers in the bottom row. The slice on RTL 8293c30 had met setup (+2.6 ps,
-runs/clean-rebuild.rst).
+runs/clean-rebuild.rst). A trial that repaired at the global route with
+40% of the slew and capacitance limits and 40 ps of setup in hand routed
+with +19.3 ps of setup at SS (hold -14.2 ps at FF, before its ECO); the
+slice's settings now carry those margins, and
+the slice has not yet been finished with them.
 
 The top was placed on each RTL step and taken through the tree and the
 global route on copies, against the earlier slice's views
