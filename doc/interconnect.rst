@@ -187,50 +187,54 @@ of the interface specification (section 4.2) at the ports (section 6):
 1. A descriptor leaves the slice (desc_valid) only in a cycle after the one in
    which the last beat of every packet that it covers left (tx_valid).
 2. The first beat of an open packet leaves the slice no earlier than the
-   cycle in which the last descriptor made before it leaves.
+   cycle in which the last flush of its own slot made up to its lookup
+   leaves.
 
-Each descriptor is tagged with the number of packets it waits for, and each
-packet with the number of descriptors made up to and including its own d0.
-The tags and the counts of packets and descriptors sent are 6-bit counters
-compared modulo 64. At most 16 packets and 8 descriptors of a slice are made
-and not yet sent, so the difference of two counts never reaches 32.
+Each descriptor is tagged with the number of packets it waits for, compared
+with the count of packets sent as 6-bit counts modulo 64. At most 16 packets
+of a slice are made and not yet sent, so the difference never reaches 32. A
+single descriptor and the flush that closes a context in its own lookup (d1)
+wait for every packet made up to their own. A flush of an old context (d0),
+from a lookup or from the scanner, covers only packets of its flow slot. The
+packet queue keeps the flow slot of each unsent packet, and such a flush
+waits for the youngest unsent packet of its slot, or for none when no unsent
+packet has that slot. Single packets carry a zero slot, which can only make
+the flush of way 0 in set 0 wait longer.
 
-A descriptor waits for every packet made before it, except a lookup's flush
-of an old context (d0). The packet queue keeps the flow slot of each unsent
-packet, and such a flush waits only for the youngest unsent packet of its
-slot, or for none when no unsent packet has that slot. It therefore leaves
-ahead of the packets of other slots made after its context's last packet,
-so an eviction does not hold its slice behind packets of other flows, and an
-open packet that takes the slot after such packets does not wait for it at
-the merge (section 6). A scanner flush, which comes with no packet, is let
-go early only while no unsent packet has its slot and no open packet is
-unsent, and otherwise waits for every packet made before it, so it never
-reaches ``desc_`` while an open packet made before it is still on ``tx_``.
-Single packets carry a zero slot, which can only make the flush of way 0 in
-set 0 wait longer.
+The descriptor queue sends the oldest descriptor whose packets have been
+sent, so a descriptor that waits for no packet never queues behind one that
+waits for the packet in flight. Descriptors of one flow keep their order,
+because a later descriptor of a flow covers later packets than an earlier
+one. Each open packet keeps, as a mask over the eight descriptor entries, the
+flushes of its own slot that were unsent when its lookup pushed it,
+including its own d0. An entry's bit is cleared in every mask when the entry
+leaves. A short open packet must not leave a gap once granted, so it is
+requested only when its mask is empty, or holds one entry that is the
+oldest descriptor of the queue and that reserves a credit. A reserved entry
+keeps that credit until it leaves, and other descriptors leave only with a
+credit besides it, so the reserved flush leaves in the cycle after the last
+packet ahead of the open packet, no later than the open packet's first beat.
+One reservation is held at a time.
 
-The sending rules are applied to the heads of the queues, as listed in the
-following table.
+The sending rules are listed in the following table.
 
 .. list-table:: Sending rules in rsc_outq
    :header-rows: 1
 
    * - Item
      - Leaves the slice when
-   * - Descriptor at the head of the descriptor queue
-     - The count of packets sent reaches its tag, and a descriptor credit is
-       held. The count is registered, so the descriptor leaves at least a
-       cycle after the last beat it waits for
+   * - Descriptor
+     - It is the oldest descriptor whose tag the count of packets sent has
+       reached, and a descriptor credit is held that no reservation takes.
+       The count is registered, so the descriptor leaves at least a cycle
+       after the last beat it waits for
    * - Open packet of four beats or fewer
-     - Requested only while at most one descriptor made before it is unsent
-       and that one holds a credit. That descriptor waits only for packets
-       sent ahead of the open packet, so it leaves no later than the open
-       packet's first beat
+     - Requested only while its mask is empty, or holds the oldest
+       descriptor and that one holds or takes the reservation
    * - Open packet of more than four beats
      - Requested as any other packet. Its first beat is sent only in a cycle
-       in which at most one descriptor made before it is unsent and that one
-       leaves, which the merge allows because such a packet may leave gaps
-       before its last four beats (4.4)
+       after the flushes of its mask have left, which the merge allows
+       because such a packet may leave gaps before its last four beats (4.4)
    * - Single or append packet
      - No descriptor condition
 
@@ -255,12 +259,12 @@ one run of lanes, as the first and last lane of the run.
      - data, first and last lane of tkeep, tx_user without its zero fields, last
    * - Packet queue
      - 16
-     - 26
-     - open flag, descriptor tag, beats (act_beats), flow slot (way and set)
+     - 28
+     - open flag, beats (act_beats), flow slot (way and set), mask of the flushes it waits for
    * - Descriptor queue
      - 8
      - 134
-     - descriptor and packet tag, written through two ports (d0 and d1)
+     - descriptor and packet tag, written through two ports (d0 to the lowest free entry, d1 to the highest), with the age of each entry against the others and the reservation
 
 desc_free is registered. It is the smaller of the free entries of the
 descriptor queue and of the packet queue, counting every push up to the
@@ -654,12 +658,13 @@ a set whose other ways are valid, the segment that does not fit is held
 and the next segment opens a context in the way just freed.
 
 In mixed traffic no open packet follows the last packet of a context of its
-own slot directly, and a lookup's flush waits only for the packets of its
-own slot (section 3.1), so with both ports ready the flush of a reopened
-slot leaves the slice at least one packet ahead of the open packet and the
-wait of section 6 does not occur. Only a scanner flush still waits for every
-packet made before it, so an open packet that takes a slot just flushed by
-the scanner can wait for it. The output
+own slot directly. A flush of an old context waits only for the packets of
+its own slot and leaves ahead of older descriptors that still wait for the
+packet in flight (section 3.1), so with both ports ready the flush of a
+reopened slot leaves the slice at least one packet ahead of the open packet
+and the wait of section 6 does not occur, and flushes that cover packets
+sent long before, such as the scanner's timer flushes, never hold the next
+open packet. The output
 of the workload run of the testbench needs 0.99 beats for each input beat. Its
 window of 10,000 cycles takes 10,000 input beats for seeds 2 to 10 and 9,997
 for seed 1 (542.8 to 542.9 Gb/s).

@@ -195,8 +195,10 @@ hash[1:0] selects the slice, hash[9:2] the set and hash[25:10] is the tag.
 Configuration packets go to the configuration unit and no slice. Packets of
 class other go to a slice by hash and leave as single packets.
 
-Per slice, packets leave on tx\_ in the order in which they entered the slice,
-and descriptors leave in the order in which the slice made them. Packets and
+Per slice, packets leave on tx\_ in the order in which they entered the slice.
+The descriptors of one flow leave in the order in which the slice made them.
+A descriptor whose packets have been accepted can leave ahead of an older one
+of another flow that still waits under the rules of 4.2. Packets and
 descriptors of different slices are interleaved freely.
 
 3 Coalescing
@@ -728,7 +730,7 @@ way bits of a slot from log2(WAYS) up, and its timing view has no arc for
 those pins. The top masks them off before its first register with its own
 copy of WAYS, which must equal the slice's. A slice sends each descriptor after the last beat of every packet
 that it covers, and the first beat of an open packet no earlier than every
-descriptor made before it. The merge applies the rules
+flush of its own slot made up to its lookup. The merge applies the rules
 of 4.2 at the ports. The protocols and the depth of every credit and stop loop
 are given in the interconnect section.
 

@@ -142,6 +142,9 @@ specification, 4.2). The next context opens in another way of the set while
 one is free. When every other way is valid, the segment that would reopen
 the slot leaves single and the one after it opens the context, which costs
 no output cycle because a single packet takes as many beats as an open one.
+A descriptor whose packets have left is sent ahead of older descriptors that
+still wait for theirs, so neither a lookup's flush of an old context nor a
+timer flush holds the next open packet behind the packet in flight.
 Every credit and stop loop is buffered to at least its round trip
 (interconnect specification).
 

@@ -53,7 +53,7 @@ module rsc_outq
   localparam int BEAT_CNT_W = $clog2(BEATS + 1);
   localparam int PKT_PTR_W  = $clog2(PACKETS) + 1;
   localparam int DESC_CNT_W = $clog2(DESCS + 1);
-  localparam int PKT_W      = 1 + ORDER_W + 8;
+  localparam int PKT_W      = 1 + 8;
 
   logic test_en;
 
@@ -82,23 +82,24 @@ module rsc_outq
   // Lookup results and their order tags
   // ---------------------------------------------------------------------------
   // Within one result the order is d0, the packet, then d1. A descriptor is
-  // tagged with the packets made before it, a packet with the descriptors
-  // made up to and including its own d0.
+  // tagged with the packets that it waits for. An open packet keeps the
+  // descriptor entries that hold flushes of its slot made up to its own d0.
   logic [ORDER_W-1:0] packets_made;
-  logic [ORDER_W-1:0] descs_made;
   logic [ORDER_W-1:0] packets_sent;
-  logic [ORDER_W-1:0] descs_sent;
-  logic               desc_credit_ready;
   logic               packet_end;
+  logic [DESCS-1:0]   desc_fire;
+  logic [DESCS-1:0]   open_wait;
+  logic [DESCS-1:0]   reserved;
+  logic [DESCS-1:0]   oldest;
+  logic [DESCS-1:0]   reserve;
+  logic               reserve_ok;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       packets_made <= '0;
-      descs_made   <= '0;
       packets_sent <= '0;
     end else begin
       packets_made <= packets_made + ORDER_W'(act_valid);
-      descs_made   <= descs_made + ORDER_W'(d0_valid) + ORDER_W'(d1_valid);
       packets_sent <= packets_sent + ORDER_W'(packet_end);
     end
   end
@@ -114,14 +115,11 @@ module rsc_outq
   logic [PKT_W-1:0]     pkt_entry [PACKETS];
   logic [PACKETS-1:0]   pkt_live;
   logic [PACKETS-1:0]   pkt_match;
-  logic [PACKETS-1:0]   pkt_open;
-  logic                 d0_free;
+  logic [DESCS-1:0]     pkt_wait [PACKETS];
 
-  // A flush of an old context whose flow slot matches no unsent packet waits
-  // for no packet. A scanner flush also waits while an open packet is unsent,
-  // so it never reaches desc_ ahead of the data of a context opened before
-  // it. Single packets carry a zero slot, which at worst holds a flush of way
-  // 0 in set 0 longer.
+  // A flush waits only for the unsent packets of its flow slot, or for none.
+  // Single packets carry a zero slot, which at worst holds a flush of way 0
+  // in set 0 longer.
   for (genvar e = 0; e < PACKETS; e++) begin : gen_pkt
     logic             entry_clk;
     logic [PKT_W-1:0] stored;
@@ -138,8 +136,17 @@ module rsc_outq
     );
 
     always_ff @(posedge entry_clk) begin
-      stored <= {act_open, descs_made + ORDER_W'(d0_valid), act_beats};
+      stored <= {act_open, act_beats};
       slot   <= act_slot;
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        pkt_wait[e] <= '0;
+      else if (push_here)
+        pkt_wait[e] <= open_wait & {DESCS{act_open}};
+      else
+        pkt_wait[e] <= pkt_wait[e] & ~desc_fire;
     end
 
     always_ff @(posedge clk) begin
@@ -153,15 +160,11 @@ module rsc_outq
 
     assign pkt_entry[e] = stored;
     assign pkt_match[e] = pkt_live[e] & (slot == d0_data[DSC_SLOT +: CTX_W]);
-    assign pkt_open[e]  = pkt_live[e] & stored[PKT_W-1];
   end
 
-  assign d0_free = (pkt_match == '0) & (act_valid | (pkt_open == '0));
-
-  // A lookup's flush waits only for the youngest unsent packet of its slot,
-  // so that it leaves ahead of the packets of other slots made after that
-  // one. Behind them an open packet of the same slot would wait a tx_ cycle
-  // for it. Scanner flushes keep the wait for every packet made before.
+  // A flush of an old context waits for the youngest unsent packet of its
+  // slot, so that it leaves ahead of the packets of other slots made after
+  // that one.
   logic [PACKETS-1:0]   match_order;
   logic [PKT_PTR_W-2:0] match_last;
   logic [ORDER_W-1:0]   d0_tag;
@@ -175,14 +178,7 @@ module rsc_outq
         match_last = (PKT_PTR_W-1)'(k);
   end
 
-  always_comb begin
-    if (d0_free)
-      d0_tag = packets_sent;
-    else if (act_valid)
-      d0_tag = packets_sent + ORDER_W'(match_last) + 1'b1;
-    else
-      d0_tag = packets_made;
-  end
+  assign d0_tag = (pkt_match == '0) ? packets_sent : packets_sent + ORDER_W'(match_last) + 1'b1;
 
   // ---------------------------------------------------------------------------
   // Beat queue
@@ -266,18 +262,19 @@ module rsc_outq
   // A packet of LEAD beats or fewer takes the slots that follow its grant, so
   // it waits for all its beats, a longer one only for its first. A beat
   // pushed in this cycle counts. A short open packet also waits until at most
-  // one descriptor made before it is unsent and that one holds a credit, so
-  // that descriptor leaves no later than the packet's first beat. At most one
-  // request every other cycle, so avail can take the length late.
+  // one flush of its slot is unsent, and that one is the oldest descriptor
+  // and can reserve a credit, so that the flush leaves no later than the
+  // packet's first beat. At most one request every other cycle, so avail can
+  // take the length late.
   logic [PKT_W-1:0]   req_entry;
   logic               req_open;
   logic               req_long;
-  logic [ORDER_W-1:0] req_tag;
   logic [7:0]         req_beats;
   logic [7:0]         req_need;
   logic               req_ready;
   logic [8:0]         avail;
-  logic [ORDER_W-1:0] desc_wait;
+  logic [DESCS-1:0]   req_wait;
+  logic               req_single;
   logic               desc_covered;
   logic [2:0]         req_out;
   logic               req_fire;
@@ -285,15 +282,17 @@ module rsc_outq
   always_comb begin
     req_entry    = pkt_entry[pkt_req[PKT_PTR_W-2:0]];
     req_beats    = req_entry[7:0];
-    req_tag      = req_entry[8 +: ORDER_W];
     req_open     = req_entry[PKT_W-1];
     req_long     = req_beats > 8'(LEAD);
     req_need     = req_long ? 8'd1 : req_beats;
     req_ready    = ($signed(avail) >= $signed({1'b0, req_need})) | (beat_push & (avail == {1'b0, req_need} - 9'd1));
-    desc_wait    = req_tag - descs_sent;
-    desc_covered = desc_wait[ORDER_W-1] | (desc_wait == '0) | ((desc_wait == ORDER_W'(1)) & desc_credit_ready);
+    req_wait     = pkt_wait[pkt_req[PKT_PTR_W-2:0]] & ~desc_fire;
+    req_single   = (req_wait & (req_wait - 1'b1)) == '0;
+    desc_covered = (req_wait == '0)
+                 | (req_single & ((req_wait & oldest) != '0) & (reserve_ok | ((req_wait & reserved) != '0)));
     req_fire     = (pkt_req != pkt_write) & ~tx_req & ((req_out != 3'(REQS)) | grant_q)
                  & req_ready & (~req_open | req_long | desc_covered);
+    reserve      = (req_fire & req_open & ~req_long) ? req_wait & ~reserved : '0;
   end
 
   always_ff @(posedge clk) begin
@@ -318,12 +317,9 @@ module rsc_outq
   // ---------------------------------------------------------------------------
   // The last LEAD beats of a packet leave only when all of them are queued,
   // so the merge can grant the next packet LEAD slots ahead. Gaps before them
-  // are allowed, so a longer open packet holds back its first beat until at
-  // most one descriptor made before it is unsent and that one fires. send_ok
-  // is worked out a cycle early, which leaves only the grant and stop pins on
-  // the path to the read selects. It is worked out both without and with a
-  // credit on the desc_credit pin, and the pin picks one at the register, so
-  // that the pin's path inside the slice is one select.
+  // are allowed, so a longer open packet holds back its first beat until the
+  // flushes of its slot have left. send_ok is worked out a cycle early, which
+  // leaves only the grant and stop pins on the path to the read selects.
   logic [2:0]         granted;
   logic               active;
   logic [7:0]         remain;
@@ -332,18 +328,11 @@ module rsc_outq
   logic [PKT_W-1:0]   send_entry;
   logic [PKT_W-1:0]   next_entry;
   logic [PKT_W-1:0]   first_entry;
-  logic [ORDER_W-1:0] send_wait;
-  logic [ORDER_W-1:0] next_wait;
-  logic [ORDER_W-1:0] first_wait;
+  logic [DESCS-1:0]   first_wait;
   logic               first_clear;
   logic               active_next;
   logic               send_ok;
   logic               send_ok_next;
-  logic               send_ok_held;
-  logic               send_ok_credit;
-  logic               credit_clear;
-  logic               desc_fire;
-  logic               desc_credit_next;
 
   assign send = send_ok & ((granted != '0) | grant_q) & ~stop_q;
 
@@ -358,23 +347,12 @@ module rsc_outq
     first_entry   = packet_end ? next_entry : send_entry;
     if (!active_next)
       remain_next = first_entry[7:0];
-    send_wait     = send_entry[8 +: ORDER_W] - descs_sent;
-    next_wait     = next_entry[8 +: ORDER_W] - descs_sent;
-    first_wait    = packet_end ? next_wait : send_wait;
-    first_clear   = active_next | ~first_entry[PKT_W-1] | first_wait[ORDER_W-1] | (first_wait == '0)
-                  | ((first_wait == ORDER_W'(1)) & (desc_fire | desc_credit_next))
-                  | ((first_wait == ORDER_W'(2)) & desc_fire & desc_credit_next);
-    credit_clear  = active_next | ~first_entry[PKT_W-1] | first_wait[ORDER_W-1] | (first_wait == '0)
-                  | (first_wait == ORDER_W'(1))
-                  | ((first_wait == ORDER_W'(2)) & desc_fire);
-    if (remain_next > 8'(LEAD)) begin
-      send_ok_held   = (beat_count_next != '0) & first_clear;
-      send_ok_credit = (beat_count_next != '0) & credit_clear;
-    end else begin
-      send_ok_held   = {4'd0, beat_count_next} >= remain_next;
-      send_ok_credit = send_ok_held;
-    end
-    send_ok_next  = desc_credit ? send_ok_credit : send_ok_held;
+    first_wait    = (packet_end ? pkt_wait[pkt_send[PKT_PTR_W-2:0] + 1'b1] : pkt_wait[pkt_send[PKT_PTR_W-2:0]]) & ~desc_fire;
+    first_clear   = active_next | ~first_entry[PKT_W-1] | (first_wait == '0);
+    if (remain_next > 8'(LEAD))
+      send_ok_next = (beat_count_next != '0) & first_clear;
+    else
+      send_ok_next = {4'd0, beat_count_next} >= remain_next;
   end
 
   always_ff @(posedge clk) begin
@@ -426,7 +404,8 @@ module rsc_outq
 
   rsc_outq_desc #(
     .DEPTH   (DESCS),
-    .ORDER_W (ORDER_W)
+    .ORDER_W (ORDER_W),
+    .CTX_W   (CTX_W)
   ) u_desc (
     .clk          (clk),
     .rst_n        (rst_n),
@@ -439,11 +418,14 @@ module rsc_outq
     .d1_tag       (packets_made + ORDER_W'(act_valid)),
     .packets_sent (packets_sent),
     .credit_q     (credit_q),
+    .open_slot    (act_slot),
+    .reserve      (reserve),
     .count_push   (desc_count_push),
-    .sent         (descs_sent),
     .fire         (desc_fire),
-    .credit_ready (desc_credit_ready),
-    .credit_next  (desc_credit_next),
+    .open_wait    (open_wait),
+    .reserved     (reserved),
+    .oldest       (oldest),
+    .reserve_ok   (reserve_ok),
     .desc_valid   (desc_valid),
     .desc_data    (desc_data)
   );

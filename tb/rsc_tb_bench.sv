@@ -2094,6 +2094,209 @@ package rsc_tb_bench;
     endtask
 
     // -------------------------------------------------------------------------
+    // mixed_flush: flushes of one slice that wait for different packets, at
+    // full rate (+case=1|2|3, +payload=N, +other_payload=N for flow B,
+    // +idle=N in case 3)
+    // -------------------------------------------------------------------------
+    // Flow A closes a context with PSH every second segment while flow B's
+    // segments flush B's old context in their own lookups, in another set of
+    // the same slice. In case 2 B's set is full, so B reopens the way that
+    // its own lookup flushed.
+    task mixed_flush_pair(int mode, int payload);
+      rsc_flow           flow_a;
+      rsc_flow           flow_b;
+      rsc_flow           others[$];
+      logic [TAG_W-1:0]  tags[$];
+      int                other_payload;
+      int                beats;
+      int                other_beats;
+      int                count;
+      int                valid;
+      int                held;
+      int                flushes;
+      int                opens;
+      int                reopens;
+      int                last_way;
+      logic [SLOT_W-1:0] slot;
+      write_reg(REG_IDLE, 31);
+      other_payload = 8948;
+      void'($value$plusargs("other_payload=%d", other_payload));
+      flow_a      = set_flow(rng.range(0, SLICES - 1), -1, 9, tags);
+      flow_b      = set_flow(flow_a.slice(), (flow_a.set() + rng.range(1, SETS - 1)) % SETS, 10, tags);
+      beats       = (66 + payload + 63) / 64;
+      other_beats = (66 + other_payload + 63) / 64;
+
+      // the other ways of B's set
+      if (mode == 2) begin
+        while (others.size() < model.ways - 1)
+          others.push_back(set_flow(flow_b.slice(), flow_b.set(), 11 + others.size(), tags));
+        foreach (others[i])
+          send(segment(others[i], 62, ACK));
+        wait_quiet(20000, "opening the other ways");
+        valid = 0;
+        for (int w = 0; w < model.ways; w++)
+          if (model.table_[flow_b.slice()][flow_b.set()][w] != null)
+            valid++;
+        if (valid != others.size())
+          fail($sformatf("mixed_flush: %0d ways of set %0d/%0d valid before the stream, expected %0d",
+                         valid, flow_b.slice(), flow_b.set(), others.size()));
+      end
+
+      // rx_tvalid stays high past the end of the window
+      held    = model.count_held;
+      flushes = model.count_flush;
+      count   = 2 * (23000 / (beats + other_beats)) + 4;
+      tx_log.delete();
+      tx_keep_log = 1;
+      for (int i = 0; i < count; i++)
+        if (i % 2 == 1)
+          send(segment(flow_b, other_payload, ACK));
+        else if (i % 4 == 2)
+          send(segment(flow_a, payload, ACK | PSH));
+        else
+          send(segment(flow_a, payload, ACK));
+      window_start = cycle_now + 3000;
+      window_end   = window_start + 20000;
+      report_window($sformatf("rx_gbps_mixed_flush_%0d", mode));
+      note($sformatf("mixed_flush: %0d segments of %0d and %0d payload bytes in turn (%0d and %0d beats), slice %0d sets %0d and %0d",
+                     count, payload, other_payload, beats, other_beats, flow_a.slice(), flow_a.set(), flow_b.set()));
+
+      if (mode == 2) begin
+        valid = 0;
+        foreach (others[i])
+          for (int w = 0; w < model.ways; w++)
+            if (model.table_[flow_b.slice()][flow_b.set()][w] != null
+                && model.table_[flow_b.slice()][flow_b.set()][w].tag == others[i].hash[HASH_TAG +: TAG_W])
+              valid++;
+        if (valid != others.size())
+          fail($sformatf("mixed_flush: %0d of the %0d other contexts still open at the end of the window",
+                         valid, others.size()));
+      end
+      if (window_gbps() < GOAL_GBPS)
+        fail($sformatf("mixed_flush: %0d beats in %0d cycles, %0.1f Gb/s, below the goal %0.1f",
+                       window_beats, window_end - window_start, window_gbps(), GOAL_GBPS));
+
+      wait_quiet(100000, "end of the stream");
+      tx_keep_log = 0;
+
+      // B reopens the way that its own lookup flushed only in a full set
+      opens    = 0;
+      reopens  = 0;
+      last_way = -1;
+      foreach (tx_log[i]) begin
+        slot = tx_log[i].slot();
+        if (tx_log[i].kind() == KIND_OPEN && int'(slot[10:3]) == flow_b.set()) begin
+          if (int'(slot[2:0]) == last_way)
+            reopens++;
+          last_way = int'(slot[2:0]);
+          opens++;
+        end
+      end
+      tx_log.delete();
+      note($sformatf("mixed_flush: %0d flushes by lookups, %0d segments held, %0d opens of B, %0d in the way just flushed",
+                     model.count_flush - flushes, model.count_held - held, opens, reopens));
+      if (model.count_held != held)
+        fail($sformatf("mixed_flush: %0d segments held, expected none", model.count_held - held));
+      if (reopens != ((mode == 2) ? opens - 1 : 0))
+        fail($sformatf("mixed_flush: %0d of B's %0d opens took the way just flushed, expected %0d",
+                       reopens, opens, (mode == 2) ? opens - 1 : 0));
+    endtask
+
+    // Twelve full sets of one slice hold contexts that expire in turn, two
+    // flows of each set a microsecond. Right after each step of time_us the
+    // 24 flows whose contexts expire at it send again while the scanner
+    // flushes those contexts, and a pad flow in a thirteenth set fills the
+    // rest of the microsecond.
+    task mixed_flush_timer(int payload);
+      rsc_flow          groups[2][$];
+      rsc_flow          pad;
+      rsc_flow          order[$];
+      logic [TAG_W-1:0] tags[$];
+      bit               used[SETS];
+      int               idle;
+      int               slice;
+      int               group;
+      int               step_us;
+      int               timers;
+      idle = 2;
+      void'($value$plusargs("idle=%d", idle));
+      write_reg(REG_HOLD, 0);
+      write_reg(REG_IDLE_SHIFT, 0);
+      write_reg(REG_IDLE, 64'(idle));
+      slice = rng.range(0, SLICES - 1);
+      for (int i = 0; i < SETS; i++)
+        used[i] = 0;
+
+      // four flows of distinct tags in each of twelve sets
+      for (int k = 0; k < 13; k++) begin
+        int set;
+        do
+          set = rng.range(0, SETS - 1);
+        while (used[set]);
+        used[set] = 1;
+        tags.delete();
+        if (k == 12)
+          pad = set_flow(slice, set, 20, tags);
+        else
+          for (int i = 0; i < model.ways; i++)
+            groups[i / 2].push_back(set_flow(slice, set, 8 + k % 8, tags));
+      end
+
+      // rx_tvalid stays high to the end of the window
+      timers  = model.count_timer;
+      group   = 1;
+      step_us = us_now;
+      send(segment(pad, payload, ACK));
+      window_start = cycle_now + 6000;
+      window_end   = window_start + 20000;
+      while (cycle_now < window_end) begin
+        @(tick);
+
+        // The first segment reaches its lookup about ten cycles after the
+        // bench's step, by which time the synchronised time_us has stepped.
+        if (us_now != step_us) begin
+          step_us = us_now;
+          group   = 1 - group;
+          order   = groups[group];
+          for (int i = order.size() - 1; i > 0; i--) begin
+            rsc_flow swap;
+            int      j;
+            j        = rng.range(0, i);
+            swap     = order[i];
+            order[i] = order[j];
+            order[j] = swap;
+          end
+          for (int i = order.size() - 1; i >= 0; i--)
+            send_q.push_front(segment(order[i], payload, ACK));
+        end
+        if (send_q.size() == 0)
+          send(segment(pad, payload, ACK));
+      end
+      report_window("rx_gbps_mixed_flush_3");
+      note($sformatf("mixed_flush: slice %0d, IDLE %0d, %0d timer flushes", slice, idle, model.count_timer - timers));
+      if (idle != 0 && model.count_timer == timers)
+        fail("mixed_flush: no timer flush during the stream");
+      if (window_gbps() < GOAL_GBPS)
+        fail($sformatf("mixed_flush: %0d beats in %0d cycles, %0.1f Gb/s, below the goal %0.1f",
+                       window_beats, window_end - window_start, window_gbps(), GOAL_GBPS));
+    endtask
+
+    task test_mixed_flush();
+      int mode;
+      int payload;
+      startup();
+      mode    = 1;
+      payload = 1467;
+      void'($value$plusargs("case=%d", mode));
+      void'($value$plusargs("payload=%d", payload));
+      if (mode == 3)
+        mixed_flush_timer(payload);
+      else
+        mixed_flush_pair(mode, payload);
+      finish_test();
+    endtask
+
+    // -------------------------------------------------------------------------
     // reset_pulse: rst_n low at exactly one rising edge, repeated in traffic
     // -------------------------------------------------------------------------
     // Each change lands at least 1 ps clear of a rising edge. The fall is
@@ -2303,6 +2506,7 @@ package rsc_tb_bench;
         "long_flow":   test_long_flow();
         "full_set":    test_full_set();
         "two_flows":   test_two_flows();
+        "mixed_flush": test_mixed_flush();
         "reset_pulse": test_reset_pulse();
         "tag_append":  test_tag_append();
         default: begin

@@ -11,6 +11,11 @@ package rsc_tb_model;
   localparam int NEVER       = 32'h3FFF_FFFF;
   localparam int STALL_LIMIT = 40000;
 
+  // A descriptor that this many later ones of its slice have passed is
+  // counted as missing. It is well above the descriptors that a slice and
+  // the merge can hold, so a free descriptor is never judged too early.
+  localparam int LATE_DESCRIPTORS = 64;
+
   // ---------------------------------------------------------------------------
   // Observed items
   // ---------------------------------------------------------------------------
@@ -45,6 +50,11 @@ package rsc_tb_model;
     longint            accept;
     int                present_us;
     int                accept_us;
+    longint            lookups;
+
+    function new();
+      lookups = -1;
+    endfunction
   endclass
 
   function automatic string describe_desc(logic [DESC_W-1:0] data);
@@ -100,6 +110,7 @@ package rsc_tb_model;
     rsc_context        context_;
     rsc_packet         packet;
     longint            accept_by;
+    longint            seen_at;
   endclass
 
   typedef struct {
@@ -286,7 +297,7 @@ package rsc_tb_model;
   endclass
 
   // ---------------------------------------------------------------------------
-  // Flow table, lookups and descriptor order of the four slices
+  // Flow table, lookups and descriptors of the four slices
   // ---------------------------------------------------------------------------
   class rsc_model;
     int           ways;
@@ -303,6 +314,8 @@ package rsc_tb_model;
     rsc_tx_packet txq[SLICES][$];
     rsc_desc      dq[SLICES][$];
     rsc_expect    exq[SLICES][$];
+    longint       lookups_done[SLICES];
+    longint       descs_seen[SLICES];
     longint       desc_accept_last[SLICES][SETS][MAX_WAYS];
     longint       stall_since[SLICES];
     longint       progress_cycle[SLICES];
@@ -345,6 +358,8 @@ package rsc_tb_model;
         txq[s].delete();
         dq[s].delete();
         exq[s].delete();
+        lookups_done[s]     = 0;
+        descs_seen[s]       = 0;
         stall_since[s]      = -1;
         progress_cycle[s]   = cycle_now;
         last_set[s]         = -1;
@@ -663,22 +678,43 @@ package rsc_tb_model;
       e.substitutable = substitutable;
       e.context_      = c;
       e.packet        = null;
-      e.accept_by        = accept_by;
+      e.accept_by     = accept_by;
+      push_expect(s, e);
+    endfunction
+
+    function void push_expect(int s, rsc_expect e);
+      e.seen_at = descs_seen[s];
       exq[s].push_back(e);
     endfunction
 
     // ------------------------------------------------------------------
     // Delivery and buffer checks at a context's end
     // ------------------------------------------------------------------
+    // Descriptors of different flows can pass each other, but one flow's
+    // segments must reach the host in order. Lost segments are skipped first,
+    // because a reset can mark them after the flow's last delivery.
     function void deliver(rsc_packet p);
-      p.delivered = 1;
-      if (p.flow < 0 || p.flow >= flows.size())
+      rsc_flow flow;
+      if (p.delivered)
+        fail($sformatf("%s delivered twice", p.describe()));
+      if (p.flow < 0 || p.flow >= flows.size()) begin
+        p.delivered = 1;
         return;
-      if (p.index != flows[p.flow].delivered)
+      end
+      flow = flows[p.flow];
+      skip_delivered(flow);
+      if (!p.delivered && p.index != flow.delivered)
         fail($sformatf("flow %0d: segment %0d delivered while segment %0d was next (%s)",
-                       p.flow, p.index, flows[p.flow].delivered, p.describe()));
-      if (p.index >= flows[p.flow].delivered)
-        flows[p.flow].delivered = p.index + 1;
+                       p.flow, p.index, flow.delivered, p.describe()));
+      p.delivered = 1;
+      skip_delivered(flow);
+    endfunction
+
+    // the run of delivered or lost segments from the flow's start
+    function void skip_delivered(rsc_flow flow);
+      while (flow.delivered < flow.sent.size()
+             && (flow.sent[flow.delivered].delivered || flow.sent[flow.delivered].lost))
+        flow.delivered++;
     endfunction
 
     function void close_context(rsc_context c, rsc_desc o);
@@ -825,8 +861,8 @@ package rsc_tb_model;
           e.substitutable = 0;
           e.context_      = null;
           e.packet        = p;
-          e.accept_by        = -1;
-          exq[s].push_back(e);
+          e.accept_by     = -1;
+          push_expect(s, e);
           count_single++;
         end
         KIND_OPEN: begin
@@ -904,10 +940,14 @@ package rsc_tb_model;
       desc_accept_last[s][c.set][c.way] = o.accept;
     endfunction
 
-    function void accept_expect(int s, rsc_desc o, rsc_expect e);
+    function void check_accept_by(rsc_desc o, rsc_expect e);
       if (e.accept_by >= 0 && o.accept >= e.accept_by)
-        fail($sformatf("%s taken at cycle %0d, after an open packet of its slice was presented at cycle %0d",
+        fail($sformatf("%s taken at cycle %0d, after an open packet of its slot was presented at cycle %0d",
                        describe_desc(o.data), o.accept, e.accept_by));
+    endfunction
+
+    function void accept_expect(int s, rsc_desc o, rsc_expect e);
+      check_accept_by(o, e);
       if (e.context_ != null)
         close_context(e.context_, o);
       else begin
@@ -920,71 +960,100 @@ package rsc_tb_model;
         desc_accept_last[s][e.context_.set][e.context_.way] = o.accept;
     endfunction
 
+    function bit scanner_cause(logic [DESC_W-1:0] data);
+      return data[DSC_KIND +: 4] == DESC_FLUSH
+             && (data[DSC_CAUSE +: 3] == CAUSE_TIMER || data[DSC_CAUSE +: 3] == CAUSE_FLUSHALL);
+    endfunction
+
+    // The oldest expected descriptor that matches is taken. Two alike ones
+    // cover packets in the order they were made, so this keeps every check
+    // of rule 1 and rule 2 as strict as the true pairing would.
+    function bit match_one(int s, rsc_desc o);
+      int         found;
+      int         set;
+      int         way;
+      rsc_context c;
+      found = -1;
+      foreach (exq[s][i])
+        if (found < 0 && matches_expect(o.data, exq[s][i]))
+          found = i;
+      if (found >= 0) begin
+        accept_expect(s, o, exq[s][found]);
+        exq[s].delete(found);
+        return 1;
+      end
+      if (!scanner_cause(o.data))
+        return 0;
+
+      // a scanner flush that came ahead of a lookup's flush of the same context
+      foreach (exq[s][i])
+        if (found < 0 && exq[s][i].substitutable && same_but_cause(o.data, exq[s][i].data))
+          found = i;
+      if (found >= 0) begin
+        check_accept_by(o, exq[s][found]);
+        scanner_flush(s, o, exq[s][found].context_);
+        exq[s].delete(found);
+        count_substituted++;
+        return 1;
+      end
+
+      set = int'(o.data[DSC_SLOT + 3 +: 8]);
+      way = int'(o.data[DSC_SLOT +: 3]);
+      c   = table_[s][set][way];
+      if (c != null && same_but_cause(o.data, flush_word(c, o.data[DSC_CAUSE +: 3]))) begin
+        scanner_flush(s, o, c);
+        table_[s][set][way] = null;
+        return 1;
+      end
+      return 0;
+    endfunction
+
+    // reported against the oldest expected descriptor of its kind and slot
+    function void unexplained(int s, rsc_desc o);
+      int found;
+      found = -1;
+      foreach (exq[s][i])
+        if (found < 0 && exq[s][i].data[DSC_KIND +: 4] == o.data[DSC_KIND +: 4]
+            && exq[s][i].data[DSC_SLOT +: SLOT_W] == o.data[DSC_SLOT +: SLOT_W])
+          found = i;
+      if (found >= 0) begin
+        fail($sformatf("slice %0d: %s, expected %s", s, describe_desc(o.data), describe_desc(exq[s][found].data)));
+        exq[s].delete(found);
+      end else
+        fail($sformatf("slice %0d: unexpected %s", s, describe_desc(o.data)));
+    endfunction
+
+    // A descriptor can reach desc_ before the lookup that made it is
+    // applied, so it waits until every lookup taken before it is.
     function bit match_descriptors(int s);
       bit progress;
+      int i;
       progress = 0;
-      while (dq[s].size() > 0) begin
-        rsc_desc    o;
-        logic [3:0] kind;
-        logic [2:0] cause;
-        o     = dq[s][0];
-        kind  = o.data[DSC_KIND +: 4];
-        cause = o.data[DSC_CAUSE +: 3];
-
-        if (exq[s].size() > 0 && matches_expect(o.data, exq[s][0])) begin
-          accept_expect(s, o, exq[s].pop_front());
-          void'(dq[s].pop_front());
+      i        = 0;
+      while (i < dq[s].size()) begin
+        rsc_desc o;
+        o = dq[s][i];
+        if (o.lookups < 0) begin
+          o.lookups = lookups_done[s] + inq[s].size();
+          descs_seen[s]++;
+        end
+        if (match_one(s, o)) begin
+          dq[s].delete(i);
           progress = 1;
-          continue;
-        end
-
-        if (kind == DESC_FLUSH && (cause == CAUSE_TIMER || cause == CAUSE_FLUSHALL)) begin
-          int         set;
-          int         way;
-          rsc_context c;
-          bit         done;
-          set  = int'(o.data[DSC_SLOT + 3 +: 8]);
-          way  = int'(o.data[DSC_SLOT +: 3]);
-          done = 0;
-
-          // a scanner flush that came ahead of a lookup's flush of the same context
-          foreach (exq[s][i])
-            if (!done && exq[s][i].substitutable && same_but_cause(o.data, exq[s][i].data)) begin
-              scanner_flush(s, o, exq[s][i].context_);
-              exq[s].delete(i);
-              count_substituted++;
-              done = 1;
-            end
-
-          if (!done) begin
-            c = table_[s][set][way];
-            if (c != null && same_but_cause(o.data, flush_word(c, cause))) begin
-              scanner_flush(s, o, c);
-              table_[s][set][way] = null;
-              done = 1;
-            end
-          end
-
-          if (done) begin
-            void'(dq[s].pop_front());
-            progress = 1;
-            continue;
-          end
-        end
-
-        // nothing can explain it while no lookup waits
-        if (inq[s].size() == 0 || (exq[s].size() > 0 && !(kind == DESC_FLUSH && (cause == CAUSE_TIMER || cause == CAUSE_FLUSHALL)))) begin
-          if (exq[s].size() > 0)
-            fail($sformatf("slice %0d: %s, expected %s", s, describe_desc(o.data), describe_desc(exq[s][0].data)));
-          else
-            fail($sformatf("slice %0d: unexpected %s", s, describe_desc(o.data)));
-          void'(dq[s].pop_front());
-          if (exq[s].size() > 0)
-            void'(exq[s].pop_front());
+        end else if (lookups_done[s] >= o.lookups) begin
+          unexplained(s, o);
+          dq[s].delete(i);
           progress = 1;
-          continue;
-        end
-        break;
+        end else
+          i++;
+      end
+
+      // missing descriptors
+      while (exq[s].size() > 0 && descs_seen[s] - exq[s][0].seen_at > LATE_DESCRIPTORS) begin
+        fail($sformatf("slice %0d: %s not seen while %0d later descriptors of the slice were taken",
+                       s, describe_desc(exq[s][0].data), LATE_DESCRIPTORS));
+        void'(exq[s].pop_front());
+        progress = 1;
       end
       return progress;
     endfunction
@@ -1037,6 +1106,7 @@ package rsc_tb_model;
       commit(s, p, d, x);
       void'(inq[s].pop_front());
       void'(txq[s].pop_front());
+      lookups_done[s]++;
       return 1;
     endfunction
 
