@@ -97,13 +97,13 @@ build/$(1)/cts.odb: build/$(1)/placed.odb flow/scripts/cts.tcl flow/scripts/scan
                      flow/$(1)/settings.tcl $(COMMON) $(6)
 	$$(call run_stage,$(1),cts,flow/scripts/cts.tcl,$(FLOW_THREADS))
 
-build/$(1)/global_route.odb: build/$(1)/cts.odb flow/scripts/global_route.tcl
+build/$(1)/global_route.odb: build/$(1)/cts.odb flow/scripts/global_route.tcl flow/scripts/port_buffers.tcl
 	$$(call run_stage,$(1),global_route,flow/scripts/global_route.tcl,$(FLOW_THREADS))
 
 build/$(1)/routed.odb: build/$(1)/global_route.odb flow/scripts/route.tcl flow/scripts/reserved_tracks.tcl
 	$$(call run_stage,$(1),route,flow/scripts/route.tcl,$(ROUTE_THREADS))
 
-build/$(1)/eco.odb: build/$(1)/routed.odb flow/scripts/eco.tcl flow/scripts/extract.tcl flow/scripts/reserved_tracks.tcl
+build/$(1)/eco.odb: build/$(1)/routed.odb flow/scripts/eco.tcl flow/scripts/extract.tcl flow/scripts/reserved_tracks.tcl flow/scripts/port_buffers.tcl
 	$$(call run_stage,$(1),eco,flow/scripts/eco.tcl,$$(or $$($(1)_ECO_THREADS),$(FLOW_THREADS)))
 
 build/$(1)/patch.odb: build/$(1)/eco.odb flow/scripts/patch.tcl

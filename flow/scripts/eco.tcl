@@ -841,30 +841,12 @@ proc slew_ports {} {
   return [dict values $found]
 }
 
-# The buffer goes at the pin, inside the core: with the global route started
-# incrementally, a buffer left on the die's edge until legalisation stopped
-# the next setup repair (GRT-0703, no segment reaching a pin position).
-proc buffer_port {bterm name} {
-  set net [$bterm getNet]
-  set box [[lindex [$bterm getBPins] 0] getBBox]
-  set core [$::block getCoreArea]
-  set inset [expr {round(0.27 * $::dbu)}]
-  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + $inset), [$core xMax] - $inset)}]
-  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + $inset), [$core yMax] - $inset)}]
-  set location [list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]]
-  if {[$bterm getIoType] eq "INPUT"} {
-    insert_buffer -buffer_cell $::port_buffer_cell -net [$net getName] -location $location -buffer_name $name
-  } else {
-    insert_buffer -buffer_cell $::port_buffer_cell -net [$net getName] -load_pins [get_ports [$bterm getName]] \
-      -location $location -buffer_name $name
-  }
-}
-
 # With only the routed parasitics read, the resizer has no estimate for the
 # nets it builds (EST-0027) and counted 300 nets mended by one buffer. It
 # repairs here on placement estimates with the global route's margins, and
 # the timing repair below reads the extraction again. Ports over the limit
 # on either the extraction or the estimate are buffered.
+source [file join $repo flow scripts port_buffers.tcl]
 set slew_buffers 0
 foreach source {extraction estimate} {
   if {$source eq "estimate"} { estimate_parasitics -placement }
@@ -880,19 +862,7 @@ read_spef -corner slow [file join $build $input_spef.spef]
 read_spef -corner fast [file join $build $input_spef.spef]
 
 
-# Every port that switches meets a buffer or an inverter: repair can take a
-# port's buffer away (26 slice inputs met logic directly on its first
-# routed database). Counting inverters as logic put in 749 buffers, and
-# the incremental global route then ran for half an hour.
-# A buffer goes in at the pin, between the port and the logic.
-proc port_meets_logic {bterm} {
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} { return 0 }
-  foreach iterm [$net getITerms] {
-    if {![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} { return 1 }
-  }
-  return 0
-}
+# Ports that the route stage's buffers no longer cover
 set port_buffers 0
 foreach bterm [$block getBTerms] {
   if {![port_meets_logic $bterm]} continue

@@ -37,6 +37,23 @@ foreach {layer adjustment} $route_adjustment {
 set_max_transition 320 [current_design]
 
 # ------------------------------------------------------------------------------
+# Port buffers
+# ------------------------------------------------------------------------------
+# Each port that meets logic gets its buffer ahead of the route, so that the
+# route and its repairs see it. Put in by the ECO instead, 561 of them on the
+# slice took a full reroute that turned -32.4 ps of setup at SS into
+# -115.5 ps.
+# Packed side by side by the pins, the ECO's port buffers held the slice's
+# worst static drop (0.592% at SS), so each keeps two free sites either side.
+source [file join $repo flow scripts port_buffers.tcl]
+set pin_buffers [buffer_ports pin_buffer]
+puts "route: [llength $pin_buffers] port buffers inserted"
+if {[llength $pin_buffers]} {
+  set_placement_padding -instances [get_cells $pin_buffers] -left 2 -right 2
+  detailed_placement
+}
+
+# ------------------------------------------------------------------------------
 # Trunk rule
 # ------------------------------------------------------------------------------
 # Clock nets that drive only buffers and clock gates are the trunk. On the
