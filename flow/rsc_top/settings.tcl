@@ -149,6 +149,16 @@ set block_clock_hop     120.0
 set gate_balance        1
 set gate_balance_buffer BUFx12_ASAP7_75t_L
 set gate_balance_delay  28.0
+# The descriptor merge's slice entries load through one clock gate per
+# 16-bit group, enabled by the slice's desc_valid pin up to 400 um away.
+# After the tree, on the slices' earlier views, their enables read -83.1,
+# -11.3, -64.9 and +17.2 ps at SS for slices 0 to 3, while the registers'
+# inputs kept 63 ps and their outputs 148 ps (slice 0). Those gates lag the
+# tree by whole buffers (cts.tcl): on those views the tree stage then read
+# -22.2 ps at SS, the worst enable -21.6 ps.
+set gate_lag            {u_merge.u_desc.gen_slice*0*.gen_entry* 112
+                         u_merge.u_desc.gen_slice*1*.gen_entry* 56
+                         u_merge.u_desc.gen_slice*2*.gen_entry* 112}
 # With double spacing on the trunk, the top's global route overflowed around
 # the merge region and went on dropping the rule from three to five trunk
 # nets a round (seven rounds in 40 minutes) without clearing it, so the
