@@ -227,3 +227,50 @@ it cannot be seen at the ports. A gate whose test pin never rises would stop
 its chain in shift, which is left to the scan shift simulation of the
 netlist. That simulation, gate-level runs and the other sign-off groups were
 not run here.
+
+5 The draw after the descriptor queue change
+============================================
+
+With the reordering descriptor queue of commit 1518962 the top's draw
+(``signoff run --only lock,design,bench,coverage,mutants``) kept 26 of 30 over
+all modules. The new survivor (mutant 3) held the flush mask of packet-queue
+entry 3 in slice 3 at its reset value, so an open packet stored there did not
+wait for the flush of its own slot. No listed run put an open packet behind a
+flush that could not leave. desc_stall now repeats its eviction with no
+descriptor credit 16 times with a 3-beat and 16 times with an 11-beat open
+packet in every slice. Each eviction pushes nine packets, which is prime to
+the 16 entries, so a waiting open packet lands in every entry once. The
+mutant then fails with the open packet on tx\_ while desc_tready is low.
+single_flow also streams two-beat segments into slices 0, 1 and 3 after its
+window in slice 2 (figures rx_gbps_single_slice0, 1 and 3, 542.9 Gb/s each).
+
+.. list-table:: Kill rates of the draw on RTL 1518962
+   :header-rows: 1
+
+   * - Level
+     - Group
+     - Bar
+     - Bench of 1518962
+     - This bench
+   * - rsc_top
+     - all
+     - 85%
+     - 26 of 30
+     - 27 of 30
+   * - rsc_top
+     - control
+     - 70%
+     - 20 of 20
+     - 20 of 20
+   * - rsc_slice
+     - all
+     - 85%
+     - 30 of 30
+     - not run again
+   * - rsc_slice
+     - control
+     - 70%
+     - 17 of 20
+     - not run again
+
+The other survivors are those of section 4.

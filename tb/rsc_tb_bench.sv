@@ -953,10 +953,12 @@ package rsc_tb_bench;
     endtask
 
     // -------------------------------------------------------------------------
-    // single_flow: one flow of two-beat segments at full rate into one slice
+    // single_flow: one flow of two-beat segments at full rate into one slice,
+    // then a shorter stream into each of the other slices
     // -------------------------------------------------------------------------
     task test_single_flow();
       rsc_flow flow;
+      string   figure;
       startup();
       flow         = make_flow(2, -1, 0, 3);
       flow.hdr_len = 8'd66;
@@ -965,6 +967,32 @@ package rsc_tb_bench;
       window_start = cycle_now + 500;
       window_end   = window_start + 10000;
       report_window("rx_gbps_single");
+      note($sformatf("single_flow: slice %0d", flow.slice()));
+      wait_quiet(40000, "single flow");
+
+      // shorter stream into each other slice
+      // At the reset value of SEGS a context closes every 32 segments and the
+      // next segment opens one, so each window also times the open packets.
+      for (int slice = 0; slice < SLICES; slice++) begin
+        if (slice == 2)
+          continue;
+        flow         = make_flow(slice, -1, 0, 3);
+        flow.hdr_len = 8'd66;
+        for (int i = 0; i < 3300; i++)
+          send(segment(flow, 62, ACK));
+        window_beats      = 0;
+        window_stalls     = 0;
+        window_stall_runs = 0;
+        window_start      = cycle_now + 500;
+        window_end        = window_start + 6000;
+        figure            = $sformatf("rx_gbps_single_slice%0d", slice);
+        report_window(figure);
+        note($sformatf("single_flow: slice %0d", flow.slice()));
+        if (window_gbps() < GOAL_GBPS)
+          fail($sformatf("single_flow: slice %0d took %0d beats in %0d cycles, %0.1f Gb/s, below the goal %0.1f",
+                         slice, window_beats, window_end - window_start, window_gbps(), GOAL_GBPS));
+        wait_quiet(40000, $sformatf("single flow in slice %0d", slice));
+      end
       finish_test();
     endtask
 
@@ -1239,6 +1267,18 @@ package rsc_tb_bench;
       for (int slice = 0; slice < SLICES; slice++) begin
         evict_without_credit(slice, 100);
         evict_without_credit(slice, 600);
+      end
+
+      // every packet queue entry holding a waiting open packet
+      // Each eviction pushes nine packets into its slice. Nine is prime to the
+      // 16 packet queue entries, so 16 evictions in a row put the open packet
+      // in every entry once.
+      for (int slice = 0; slice < SLICES; slice++) begin
+        for (int k = 0; k < 16; k++)
+          evict_without_credit(slice, 100);
+        for (int k = 0; k < 16; k++)
+          evict_without_credit(slice, 600);
+        note($sformatf("desc_stall: 32 evictions with no descriptor credit in slice %0d", slice));
       end
 
       // two-descriptor lookups streaming against long desc_tready stalls
