@@ -266,11 +266,11 @@ window in slice 2 (figures rx_gbps_single_slice0, 1 and 3, 542.9 Gb/s each).
      - all
      - 85%
      - 30 of 30
-     - not run again
+     - 30 of 30
    * - rsc_slice
      - control
      - 70%
      - 17 of 20
-     - not run again
+     - 17 of 20
 
 The other survivors are those of section 4.

@@ -24,8 +24,8 @@ SRAMs), the specification, the reference and Murphi models, the
 self-checking testbench, constraints by mode, and the flow of both levels
 to GDS and hand-off views are in place.
 
-The RTL is at commit 9d5cf5c. Against the earlier freeze (8293c30) it
-mends two faults. A context that closed or did not fit reopened its own
+The RTL is at commit 1518962. Against the earlier freeze (8293c30) it
+mends three faults. A context that closed or did not fit reopened its own
 slot, so its open packet waited a tx_ cycle for the old flush: the lookup
 now never opens a context in the slot of its slice's last packet (when that
 was an open or an append), taking another free way or, in a full set,
@@ -34,7 +34,13 @@ only for the youngest unsent packet of its own slot. One flow into a full
 set took 264 beats in 265 cycles and now takes one a cycle, as do two flows
 alternating there with short segments of one of them (bench runs full_set
 and two_flows). After a one-edge rst_n pulse the top took a tx_ beat that
-a slice had made before its reset (bench run reset_pulse). A third fault
+a slice had made before its reset (bench run reset_pulse). A slice's
+descriptors left in the order they were made, so a lookup's flush of an old
+context or a timer flush queued behind a flush that waited for the packet in
+flight, and the next open packet waited for each of them: the descriptor
+queue now sends the oldest descriptor whose packets have left, and an open
+packet waits only for the flushes of its own slot (bench run mixed_flush,
+19,880 to 19,983 beats in 20,000 cycles before, 20,000 now). A fourth fault
 is not mended: two flows whose hashes agree in bits 25:0 share a context,
 so a segment of one that matches the other's queue, sequence and
 acknowledge window is delivered in the other's buffer. The 128-bit
@@ -92,16 +98,17 @@ project's utilisation, Vt and conformance scripts on it
 clock figures across both levels, come from the fourth top (flow 145da8f,
 RTL 8293c30, the slice's final views), its full sign-off run and the
 project's scripts on it (runs/top-rebuild-4.rst). The bench figures are on
-RTL 9d5cf5c with the bench of commit 63d9694.
+RTL 1518962 with the bench of commit 5a59530.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Throughput, workload | at least 542.5 Gb/s | 542.8 Gb/s (542.9 on seeds 2 to 10) | bench workload | met |
-| Throughput, one flow of two-beat segments into one slice | at least 542.5 Gb/s | 542.8 Gb/s (9,998 beats in a window of 10,000 cycles) | bench single_flow | met |
+| Throughput, workload | at least 542.5 Gb/s | 542.9 Gb/s (10,000 beats in 10,000 cycles, seed 1) | bench workload | met |
+| Throughput, one flow of two-beat segments into one slice | at least 542.5 Gb/s | 542.8 Gb/s in slice 2 (9,998 beats in a window of 10,000 cycles), 542.9 in slices 0, 1 and 3 | bench single_flow | met |
 | Throughput, long packets from one slice | at least 542.5 Gb/s | 542.9 Gb/s (9,000 beats in 9,000 cycles) | bench long | met |
 | Throughput, one flow of 1,467- and 8,948-byte payloads into one slice | at least 542.5 Gb/s | 542.9 Gb/s for both (20,000 beats in 20,000 cycles) | bench long_flow | met |
 | Throughput, one flow of 1,467- and 8,948-byte payloads into a set whose other ways hold open contexts | at least 542.5 Gb/s | 542.9 Gb/s for both (20,000 beats in 20,000 cycles; 19,925 and 19,859 on RTL b3117e6) | bench full_set | met |
 | Throughput, two flows alternating in a full set, with equal payloads, with 62-byte segments of the second flow, and with new flows evicting | at least 542.5 Gb/s | 542.9 Gb/s in all eight runs (20,000 beats in 20,000 cycles; with 62-byte second segments 19,861 to 19,953 on RTL be2ed3a) | bench two_flows | met |
+| Throughput, mixed traffic: a context closed by PSH between long segments that flush their own context, the same into a full set, and 24 timer flushes a microsecond | at least 542.5 Gb/s | 542.9 Gb/s in all four runs (20,000 beats in 20,000 cycles; 19,940, 19,880, 19,983 and 19,971 on RTL 9d5cf5c) | bench mixed_flush | met |
 | Segments of two flows whose hashes agree in bits 25:0 | a host buffer holds one flow's segments only; a collision costs at most an early flush | a segment of the second flow that matches the context's queue, sequence and acknowledge window is appended to it | tb/misses.txt, tag_append | missed |
 | Placed timing, slice, SS, 943 ps | WNS no worse than -47 ps | -1.5 ps (TNS -2.2 ps) | placement.rst | met |
 | Placed timing, top, SS, 943 ps | WNS no worse than -47 ps | -1.1 ps on RTL a339ac2; -12.0 ps on RTL bc17ec3 with the outer channels empty (-2.1 ps before them) | top-rtl-depth.rst, top-rebuild-2.rst | met |
@@ -109,7 +116,7 @@ RTL 9d5cf5c with the bench of commit 63d9694.
 | Outline | 3:2, channels at most 12 um | 671.880 x 447.920 um, channels 10 um | placement.rst | met; spine sparse |
 | SLVT share | at most 25% per level | slice 10.54% of 69,934 cells (RTL ab3f98d), top 7.59% of 70,631 cells (`make -f scripts/checks.mk vt_mix LEVEL=... STAGE=final`) | held-open-rebuild.rst, top-rebuild-4.rst | met |
 | Cells | about 24,000 per slice, 111,000 placed | slice 69,934 (57,930 synthesised on RTL ab3f98d, ceiling 72,000); top 70,631 routed on the fourth top | held-open-rebuild.rst, top-rebuild-4.rst | above the estimate |
-| Mutants | 85% of 30, 70% of 20 in control | top 27/30 and 20/20, slice 30/30 and 17/20 (RTL 9d5cf5c, bench 63d9694); the survivors are equivalent at the ports or, for one time-base bit, not reached in a short run | mutants-yosys.rst | met |
+| Mutants | 85% of 30, 70% of 20 in control | top 27/30 and 20/20 (RTL 1518962, bench 5a59530), slice 30/30 and 17/20 (RTL 1518962, bench 5a59530); the survivors are equivalent at the ports or, for one time-base bit, not reached in a short run | mutants-yosys.rst | met |
 | Coverage | 90% of lines and branches | passes at both levels | `make test` | met |
 | Clock skew, insertion delay | 100 ps, 600 ps | slice: 59.1 ps spread, 494.3 ps insertion at SS (clean rebuild); sixth top's own registers: 131.5 ps spread, 745.8 ps insertion at SS; flat across the slice and the fourth top (`make -f scripts/checks.mk flat_timing`): 386.0 ps skew and 826.3 ps insertion at SS, 225.5 and 500.3 ps at FF; top port-register skew 78.1 ps at SS against 47.2 on the fourth top | clean-rebuild.rst, top-rebuild-4.rst | open |
 | Routing | no router marker, reserved tracks free | slice: no marker, sign-off's routing check passes; top: the fourth top routed with no router marker in 15 passes and after its ECO route, and sign-off's routing check passes | slice-rebuild-3.rst, top-rebuild-4.rst | met |
@@ -146,7 +153,7 @@ Rumur for `make model`.
 | Command | What it does |
 |---|---|
 | `make test` | The test command, run by CI: lint, reference-model tests, `signoff run --only lock,design,bench,coverage,mutants` at both levels, every run of the testbench's list and its listed misses, the slice flow through detailed placement with its checks (unconstrained endpoints, unmatched constraints, macro legality, supply connections), `signoff run --early` on both levels, the floorplan check, the four-state reset simulation, the scan shift simulation of the placed slice, the tree stage's scan relink run again on the slice's global placement (every logic input must keep its source), and the planted bad case of every project check that needs no routing |
-| `make bench` | The testbench's 25 runs in `tb/tests.txt`; sign-off's bench check takes the 12 that `design.json` lists, its most |
+| `make bench` | The testbench's 29 runs in `tb/tests.txt`; sign-off's bench check takes the 12 that `design.json` lists, its most |
 | `make bench-misses` | The runs in `tb/misses.txt`, each a requirement that the design misses; it fails when a listed run passes or gives no result |
 | `make model` | Both Murphi models and their failing variants (outside CI) |
 | `make place` | Both levels through detailed placement, with reports and pictures |
