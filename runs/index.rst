@@ -459,3 +459,33 @@ later columns stay empty until the first routed run.
      - not run
      - seven trials, table in the record
      - held-open-rebuild.rst
+   * - Slice rebuilt on the reordering descriptor queue, full sign-off
+     - 1518962, flow dcdf17a
+     - ECO with a full reroute, sign-off
+     - -25.5 (SS, sign-off)
+     - -0.28
+     - met (sign-off)
+     - none
+     - drc passes
+     - 70,781 cells, 62.70%; routed before the ECO +20.5 ps, hold -35.7 ps at FF; clocks fail (port-register spread 52.7 ps)
+     - descriptor-order-rebuild.rst
+   * - Slice trials: incremental ECO reroute, second rounds, port registers by the pins
+     - 1518962, flow dcdf17a and working tree
+     - ECO and global route on copies, not kept
+     - not read
+     - not read
+     - not read
+     - overflow at the pins (port rows)
+     - 2,394 markers (incremental)
+     - second rounds stopped (RSZ-0074, signal 11)
+     - descriptor-order-rebuild.rst
+   * - Top on the new slice, gate lag on the descriptor entries
+     - 1518962, flow 27289bc
+     - tree and global route before repair
+     - -143.4 (SS, tree); -200.9 (global route before repair)
+     - -7.19; -137.7
+     - +5.5 at FF (tree)
+     - not read
+     - not run
+     - stopped before repair; gate lag alone read -22.2 on the earlier views
+     - descriptor-order-rebuild.rst

@@ -12,9 +12,9 @@ times, and the top (`rsc_top`).
 
 <img src="runs/rsc_slice_routed.png" alt="rsc_slice routed after its ECO" width="640">
 
-The slice rebuilt on RTL ab3f98d, after its ECO round: M4 to M7 and the
+The slice rebuilt on RTL 1518962, after its ECO round: M4 to M7 and the
 macro outlines, the way SRAMs along the west half and the logic to the
-east. The top's placement on RTL 9d5cf5c is in runs/rsc_top_placed.png and
+east. The top's placement on RTL 1518962 is in runs/rsc_top_placed.png and
 the sixth top's routed layout in runs/rsc_top_routed.png.
 
 ## Status
@@ -55,45 +55,44 @@ arcs (flow c3709eb), since a derate of the level above never reaches a
 check arc. The flat timing script judges setup and hold at both corners
 (9e296fb).
 
-The slice was built again from synthesis on RTL ab3f98d, whose slice RTL
-is unchanged since (runs/held-open-rebuild.rst). Its full sign-off run
-ends SIGNOFF OPEN with 24 checks passing, among them drc, lvs, routing,
-clocks, gatesim (24 of 24), equiv, bench, coverage and mutants, and ir,
-slack and electrical open. Setup holds to -1.2 ps at the global route, the
-routed database misses by 32.4 ps with 327 hold misses, and the ECO's
-repair met both on its estimate but its full reroute left setup at
--115.5 ps at SS on 270 endpoints (way 1's SRAM output through an INVx1 at
-28.7 fF), -54.7 ps on 6 outputs and hold at -5.1 ps on one scan input at
-FF. A second reroute round (-138.9 ps) and a guided reroute (-760.5 ps)
-were tried and not kept. 84 pins are over the slew limit at SS, and static
-drop is 0.592% on VDD and 0.554% on VSS against 0.5%, at the ECO's port
-buffers in the bottom row. The slice on RTL 8293c30 had met setup (+2.6 ps,
-runs/clean-rebuild.rst). A trial that repaired at the global route with
-40% of the slew and capacitance limits and 40 ps of setup in hand routed
-with +19.3 ps of setup at SS (hold -14.2 ps at FF, before its ECO); the
-slice's settings now carry those margins, and
-the slice has not yet been finished with them.
+The slice was built again from synthesis on RTL 1518962 with the flow of
+commit dcdf17a, which buffers every switching input at its pin ahead of the
+global route (runs/descriptor-order-rebuild.rst). Its full sign-off run
+ends SIGNOFF FAIL with 23 checks passing, among them drc, lvs, routing,
+gatesim (24 of 24), equiv, bench, coverage and mutants, clocks failed and
+ir, slack and electrical open. Setup held +31.9 ps at SS at the global
+route and +20.5 ps once routed, with hold -35.7 ps at FF and no router
+marker. The ECO met hold (+5.6 ps at FF) but its full reroute left setup at
+-25.5 ps on 18 endpoints (way 1's SRAM output through an INVx1, and the
+aligner into the output beat queue through an AO21x1) and 79 pins over the
+slew limit at SS. An incremental reroute ended with 2,394 router markers,
+and a second round on the ECO's database stopped in its setup repair. The
+port registers' clock spread is 52.7 ps at SS against 47.15 ps, since the
+slice's tree does not even them out, and static drop is 0.670% on VDD and
+0.659% on VSS at a clock buffer between the M5 straps. The slice's output
+registers stand up to 150 um from their pins, which costs the top; a trial
+with them in rows beside the pins held the port registers within 31.7 ps
+after the tree but did not get through its global route (congestion at the
+pins, and a legalisation failure with a 40 ps hold margin).
 
-The top was placed on each RTL step and taken through the tree and the
-global route on copies, against the earlier slice's views
-(runs/held-open-rebuild.rst). Keeping the ingress's control flops beside the
-registers they steer took the skid gate's enable (-253.0 ps at the last
-global route) off the failing paths, and the data enables took off the
-descriptor port register's and the moderation table's. On RTL 9d5cf5c the
-global route reads -92.5 ps of setup at SS with 12.8 ns of negative slack,
-limited by rx_tvalid into skid_valid, desc_tdata, the steer's data into
-slice 2 and the descriptor entries' gates, whose enables come from slice
-pins up to 400 um away. The top was not routed on this RTL, so its
-sign-off figures below are still those of the fourth top, the last top
-through a full sign-off run (runs/top-rebuild-4.rst), and of the sixth top
+The top was synthesised and placed again on RTL 1518962 against the new
+slice, and its descriptor-entry clock gates of slices 0 to 2 now lag the
+tree (commit 27289bc; -83.1 ps became -22.2 ps at the tree stage on the
+earlier slice views). Against the new slice's views its tree stage read
+-143.4 ps of setup at SS, since the slice's desc_valid leaves 764.5 ps after
+its clock pin, and its global route -200.9 ps before repair, and the run
+was stopped there. The top was not routed on this RTL, so its sign-off
+figures below are still those of the fourth top, the last top through a
+full sign-off run (runs/top-rebuild-4.rst), and of the sixth top
 (runs/clean-rebuild.rst), both on RTL 8293c30.
 
 ## Targets and results
 
 Figures are from the runs listed in `runs/index.rst`, on the commits named
 there. The slice's timing, slew, drop, DRC and LVS figures come from its
-rebuild on RTL ab3f98d (flow c5da2d9), its full sign-off run and the
-project's utilisation, Vt and conformance scripts on it
+rebuild on RTL 1518962 (flow dcdf17a), its full sign-off run and the
+project's utilisation and Vt scripts on it (runs/descriptor-order-rebuild.rst);
+its conformance figure is from the rebuild on RTL ab3f98d
 (runs/held-open-rebuild.rst). The top's, and the flat timing, reset and
 clock figures across both levels, come from the fourth top (flow 145da8f,
 RTL 8293c30, the slice's final views), its full sign-off run and the
@@ -112,15 +111,15 @@ RTL 1518962 with the bench of commit 5a59530.
 | Segments of two flows whose hashes agree in bits 25:0 | a host buffer holds one flow's segments only; a collision costs at most an early flush | a segment of the second flow that matches the context's queue, sequence and acknowledge window is appended to it | tb/misses.txt, tag_append | missed |
 | Placed timing, slice, SS, 943 ps | WNS no worse than -47 ps | -1.5 ps (TNS -2.2 ps) | placement.rst | met |
 | Placed timing, top, SS, 943 ps | WNS no worse than -47 ps | -1.1 ps on RTL a339ac2; -12.0 ps on RTL bc17ec3 with the outer channels empty (-2.1 ps before them) | top-rtl-depth.rst, top-rebuild-2.rst | met |
-| Slice utilisation | at least 56% | 62.68% of the slice by the plan's definition, (13,697.2 cells + 104.1 taps + 5,969.0 macros) / 31,540.2 um2 (`make -f scripts/checks.mk utilisation STAGE=final`) | held-open-rebuild.rst | met |
+| Slice utilisation | at least 56% | 62.70% of the slice by the plan's definition, (13,830.9 cells + 104.1 taps + 5,969.0 macros) / 31,747.2 um2 (`make -f scripts/checks.mk utilisation STAGE=final`) | descriptor-order-rebuild.rst | met |
 | Outline | 3:2, channels at most 12 um | 671.880 x 447.920 um, channels 10 um | placement.rst | met; spine sparse |
-| SLVT share | at most 25% per level | slice 10.54% of 69,934 cells (RTL ab3f98d), top 7.59% of 70,631 cells (`make -f scripts/checks.mk vt_mix LEVEL=... STAGE=final`) | held-open-rebuild.rst, top-rebuild-4.rst | met |
-| Cells | about 24,000 per slice, 111,000 placed | slice 69,934 (57,930 synthesised on RTL ab3f98d, ceiling 72,000); top 70,631 routed on the fourth top | held-open-rebuild.rst, top-rebuild-4.rst | above the estimate |
+| SLVT share | at most 25% per level | slice 10.75% of 70,781 cells (RTL 1518962), top 7.59% of 70,631 cells (`make -f scripts/checks.mk vt_mix LEVEL=... STAGE=final`) | descriptor-order-rebuild.rst, top-rebuild-4.rst | met |
+| Cells | about 24,000 per slice, 111,000 placed | slice 70,781 (58,912 synthesised on RTL 1518962, ceiling 72,000); top 70,631 routed on the fourth top | descriptor-order-rebuild.rst, top-rebuild-4.rst | above the estimate |
 | Mutants | 85% of 30, 70% of 20 in control | top 27/30 and 20/20 (RTL 1518962, bench 5a59530), slice 30/30 and 17/20 (RTL 1518962, bench 5a59530); the survivors are equivalent at the ports or, for one time-base bit, not reached in a short run | mutants-yosys.rst | met |
 | Coverage | 90% of lines and branches | passes at both levels | `make test` | met |
-| Clock skew, insertion delay | 100 ps, 600 ps | slice: 59.1 ps spread, 494.3 ps insertion at SS (clean rebuild); sixth top's own registers: 131.5 ps spread, 745.8 ps insertion at SS; flat across the slice and the fourth top (`make -f scripts/checks.mk flat_timing`): 386.0 ps skew and 826.3 ps insertion at SS, 225.5 and 500.3 ps at FF; top port-register skew 78.1 ps at SS against 47.2 on the fourth top | clean-rebuild.rst, top-rebuild-4.rst | open |
+| Clock skew, insertion delay | 100 ps, 600 ps | slice: 63.6 ps spread, 477.0 ps insertion at SS after the tree stage (RTL 1518962); sixth top's own registers: 131.5 ps spread, 745.8 ps insertion at SS; flat across the slice and the fourth top (`make -f scripts/checks.mk flat_timing`): 386.0 ps skew and 826.3 ps insertion at SS, 225.5 and 500.3 ps at FF; top port-register skew 78.1 ps at SS against 47.2 on the fourth top | descriptor-order-rebuild.rst, top-rebuild-4.rst | open |
 | Routing | no router marker, reserved tracks free | slice: no marker, sign-off's routing check passes; top: the fourth top routed with no router marker in 15 passes and after its ECO route, and sign-off's routing check passes | slice-rebuild-3.rst, top-rebuild-4.rst | met |
-| Hold at FF, IR drop, DRC, LVS, conformance | per the limits | slice (RTL ab3f98d): drc and lvs pass; conformance fails on 656 clock trunk nets below the trunk layers, reserved tracks and padding clean; setup -115.5 ps at SS (270 endpoints) and -54.7 ps on 6 outputs, hold -5.1 ps at FF on one endpoint; 84 pins over the slew limit at SS, 2 at TT and FF; IR drop 0.592% on VDD and 0.554% on VSS against 0.5%; top (fourth): setup -46.0 ps at SS, hold met at every corner (+4.4 ps), 28 pins over the slew limit at SS, ir and power pass (266.6 mW, an estimate since the SRAMs' power is), lvs passes, drc fails V7.M7.EN.1, M6.S.1, M6.AUX.3 and M6.S.2 at the grid's M5-to-M8 stacks, conformance 472 trunk nets, reserved tracks and padding clean | held-open-rebuild.rst, clean-rebuild.rst, slice-trunk-trial.rst, top-rebuild-4.rst | open |
+| Hold at FF, IR drop, DRC, LVS, conformance | per the limits | slice (RTL 1518962): drc and lvs pass; setup -25.5 ps at SS (18 endpoints), output setup and hold pass (+5.6 ps at FF before sign-off's extraction); 79 pins over the slew limit at SS, 22 at TT, 16 at FF; port-register clock spread 52.7 ps against 47.15 ps (clocks fails); IR drop 0.670% on VDD and 0.659% on VSS against 0.5%; conformance (RTL ab3f98d) fails on 656 clock trunk nets below the trunk layers, reserved tracks and padding clean; top (fourth): setup -46.0 ps at SS, hold met at every corner (+4.4 ps), 28 pins over the slew limit at SS, ir and power pass (266.6 mW, an estimate since the SRAMs' power is), lvs passes, drc fails V7.M7.EN.1, M6.S.1, M6.AUX.3 and M6.S.2 at the grid's M5-to-M8 stacks, conformance 472 trunk nets, reserved tracks and padding clean | descriptor-order-rebuild.rst, held-open-rebuild.rst, clean-rebuild.rst, slice-trunk-trial.rst, top-rebuild-4.rst | open |
 
 The cell counts are far above the plan's estimate because the estimate left
 out the slice's queue storage (about 19,000 flip-flops in the input and output
