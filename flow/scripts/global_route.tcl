@@ -39,18 +39,17 @@ set_max_transition 320 [current_design]
 # ------------------------------------------------------------------------------
 # Port buffers
 # ------------------------------------------------------------------------------
-# Each port that meets logic gets its buffer ahead of the route, so that the
-# route and its repairs see it. Put in by the ECO instead, 561 of them on the
-# slice took a full reroute that turned -32.4 ps of setup at SS into
-# -115.5 ps.
-# Packed side by side by the pins, the ECO's port buffers held the slice's
-# worst static drop (0.592% at SS), so each keeps two free sites either side.
+# Each port that meets logic gets its buffer ahead of the route, which sees
+# it. From the ECO, 561 of them took a full reroute on the slice (-32.4 ps
+# at SS went to -115.5 ps). Packed by the pins, they held the slice's worst
+# static drop, so each keeps two free sites either side, and port registers
+# by the pins push them past the legaliser's default reach.
 source [file join $repo flow scripts port_buffers.tcl]
 set pin_buffers [buffer_ports pin_buffer]
 puts "route: [llength $pin_buffers] port buffers inserted"
 if {[llength $pin_buffers]} {
   set_placement_padding -instances [get_cells $pin_buffers] -left 2 -right 2
-  detailed_placement
+  detailed_placement -max_displacement {100 60}
 }
 
 # ------------------------------------------------------------------------------

@@ -34,14 +34,24 @@ proc port_meets_logic {bterm} {
   return 0
 }
 
-# Every port that meets logic gets its buffer. The buffers' names are
-# returned. A dont_touch buffer stops repair_design where it would buffer
-# the net ahead of an output's buffer (RSZ-3006), so the ECO puts back any
-# that later repair takes away.
+# An output driven by anything but a buffer
+proc output_unbuffered {bterm} {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} { return 0 }
+  set driver [$net getFirstOutput]
+  return [expr {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]}]
+}
+
+# Every input that meets logic and every output that no buffer drives gets
+# its buffer. An output inverter stands where its register does, and on the
+# slice 302 such outputs were over the slew limit once routed. The buffers'
+# names are returned. A dont_touch buffer stops repair_design where it would
+# buffer the net ahead of an output's buffer (RSZ-3006), so the ECO puts
+# back any that later repair takes away.
 proc buffer_ports {prefix} {
   set names {}
   foreach bterm [$::block getBTerms] {
-    if {![port_meets_logic $bterm]} continue
+    if {![port_meets_logic $bterm] && ![output_unbuffered $bterm]} continue
     set inst [sta::sta_to_db_inst [buffer_port $bterm ${prefix}_[llength $names]]]
     lappend names [$inst getName]
   }
