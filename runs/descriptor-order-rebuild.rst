@@ -179,7 +179,28 @@ it stands. The project's scripts read utilisation 62.70% and SLVT 10.75% of
 A global-route stage with the working tree's port buffers, which also buffer
 every output that an inverter drives (1,501 buffers), ran by mistake on the
 slice's tree database and read +38.5 ps at SS and hold -18.6 ps at FF,
-against +31.9 and -24.5 ps with the inputs only. It was not routed.
+against +31.9 and -24.5 ps with the inputs only. Routed on a copy with the
+same thread counts, it had no router marker and read +25.3 ps of setup at SS
+and hold -13.0 ps at SS and -30.6 ps at FF once extracted (against +20.5,
++4.2 and -35.7 ps), and the ECO then found 1 port over the slew limit on the
+extraction and 10 on the estimate, against 164 and 138. That ECO was stopped
+there, so this database has no sign-off figure.
+
+.. list-table:: Routed slice, extracted, before the ECO
+   :header-rows: 1
+
+   * - Port buffers at the route stage
+     - Setup SS (ps)
+     - Hold SS / FF (ps)
+     - Ports over the slew limit (extraction, estimate)
+   * - Inputs (flow dcdf17a)
+     - +20.5
+     - +4.2 / -35.7
+     - 164, 138
+   * - Inputs and unbuffered outputs (flow 6932131)
+     - +25.3
+     - -13.0 / -30.6
+     - 1, 10
 
 What is open
 ============
