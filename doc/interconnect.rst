@@ -192,7 +192,11 @@ of the interface specification (section 4.2) at the ports (section 6):
 
 Each descriptor is tagged with the number of packets it waits for, compared
 with the count of packets sent as 6-bit counts modulo 64. At most 16 packets
-of a slice are made and not yet sent, so the difference never reaches 32. A
+of a slice are made and not yet sent, so while a descriptor waits for packets
+its tag leads the count by at most 16 and the difference reads true. Once
+the count reaches the tag, a flag of the entry keeps it covered until it
+leaves, however many packets leave while it waits for a credit, and the flag
+is cleared when the entry is written again. A
 single descriptor and the flush that closes a context in its own lookup (d1)
 wait for every packet made up to their own. A flush of an old context (d0),
 from a lookup or from the scanner, covers only packets of its flow slot. The

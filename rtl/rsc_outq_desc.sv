@@ -86,13 +86,28 @@ module rsc_outq_desc
 
     assign entry[e] = stored;
 
-    // ready once the count of packets sent reaches the tag, which is
+    // Ready once the count of packets sent reaches the tag, which is
     // registered, so a descriptor leaves a cycle after its last beat at the
-    // earliest
+    // earliest. The tag leads the count by at most the 16 entries of the
+    // packet queue while the entry waits for packets, so the difference reads
+    // true modulo ORDER_W bits only until the tag is reached; past_tag then
+    // keeps the entry covered however far the count runs on while it waits
+    // for a credit.
     logic [ORDER_W-1:0] wait_count;
+    logic               reached;
+    logic               past_tag;
 
-    assign wait_count     = stored[DESC_W +: ORDER_W] - packets_sent;
-    assign covered[e]     = wait_count[ORDER_W-1] | (wait_count == '0);
+    assign wait_count = stored[DESC_W +: ORDER_W] - packets_sent;
+    assign reached    = wait_count[ORDER_W-1] | (wait_count == '0);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n | take_d0[e] | take_d1[e])
+        past_tag <= 1'b0;
+      else if (live[e] & reached)
+        past_tag <= 1'b1;
+    end
+
+    assign covered[e]     = past_tag | reached;
     assign flush_slot[e]  = (stored[DSC_KIND +: 4] == DESC_FLUSH) & (stored[DSC_SLOT +: CTX_W] == open_slot);
   end
 

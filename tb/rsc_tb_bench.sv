@@ -1392,6 +1392,103 @@ package rsc_tb_bench;
     endtask
 
     // -------------------------------------------------------------------------
+    // credit_wait: singles of one slice wait for desc_tready while open packets
+    // of the same slice keep leaving on tx_
+    // -------------------------------------------------------------------------
+    function int tx_pending(rsc_packet packets[$]);
+      int count;
+      count = 0;
+      foreach (packets[i])
+        if (packets[i].tx_done < 0)
+          count++;
+      return count;
+    endfunction
+
+    task wait_tx_done(rsc_packet packets[$], int limit_cycles, string what);
+      int waited;
+      waited = 0;
+      while (tx_pending(packets) > 0 && waited < limit_cycles) begin
+        @(tick);
+        waited++;
+      end
+      if (tx_pending(packets) > 0)
+        fail($sformatf("%s: %0d of %0d packets not taken on tx_ after %0d cycles",
+                       what, tx_pending(packets), packets.size(), limit_cycles));
+    endtask
+
+    task test_credit_wait();
+      rsc_packet frames[$];
+      rsc_packet opens[$];
+      rsc_flow   flow;
+      bit        used[SETS];
+      int        slice;
+      int        count;
+      int        opened;
+      int        taken;
+      int        waited;
+      longint    descs_before;
+      startup();
+      write_reg(REG_HOLD, 0);
+      write_reg(REG_IDLE, 0);
+      slice = rng.range(0, SLICES - 1);
+      count = rng.range(33, 60);
+      for (int i = 0; i < SETS; i++)
+        used[i] = 0;
+
+      // singles of the slice with desc_tready low
+      descs_before = slice_descs[slice];
+      set_ready(READY_DESC, READY_LOW, 0, 0, 1);
+      for (int i = 0; i < 8; i++) begin
+        frames.push_back(other_packet(slice, 25, rng.range(60, 200)));
+        send(frames[i]);
+      end
+      wait_tx_done(frames, 2000, "credit_wait singles");
+      wait_cycles(200);
+
+      // open packets of the slice, one set each
+      opened = model.count_open;
+      while (opens.size() < count) begin
+        int set;
+        set = rng.range(0, SETS - 1);
+        if (used[set])
+          continue;
+        used[set]    = 1;
+        flow         = make_flow(slice, set, 0, 24);
+        flow.hdr_len = 8'd64;
+        opens.push_back(segment(flow, rng.range(1, 100), ACK));
+        send(opens[opens.size() - 1]);
+      end
+      wait_tx_done(opens, 20000, "credit_wait opens");
+      if (model.count_open - opened != count)
+        fail($sformatf("credit_wait: %0d of %0d segments opened a context", model.count_open - opened, count));
+      if (slice_descs[slice] != descs_before)
+        fail($sformatf("credit_wait: %0d descriptors of slice %0d taken while desc_tready was low",
+                       slice_descs[slice] - descs_before, slice));
+      wait_cycles(1000);
+
+      // every single reaches desc_ soon after desc_tready rises
+      set_ready(READY_DESC, READY_HIGH, 100, 0, 1);
+      waited = 0;
+      while (slice_descs[slice] - descs_before < frames.size() && waited < 100) begin
+        @(tick);
+        waited++;
+      end
+      taken = int'(slice_descs[slice] - descs_before);
+      note($sformatf("credit_wait: slice %0d, %0d open packets behind the singles, %0d of %0d singles taken %0d cycles after desc_tready rose",
+                     slice, count, taken, frames.size(), waited));
+
+      // Stop here on a miss, because every later check would wait for the
+      // same descriptors and report them again.
+      if (taken < frames.size()) begin
+        fail($sformatf("credit_wait: %0d of the %0d single descriptors of slice %0d taken within 100 cycles of desc_tready rising",
+                       taken, frames.size(), slice));
+        model.dump(slice);
+        end_run();
+      end
+      finish_test();
+    endtask
+
+    // -------------------------------------------------------------------------
     // scanner: two expired ways in a set while the second flow keeps sending
     // -------------------------------------------------------------------------
     task test_scanner();
@@ -2537,6 +2634,7 @@ package rsc_tb_bench;
         "reset_clk":   test_reset_clk();
         "reset_tb":    test_reset_tb();
         "desc_stall":  test_desc_stall();
+        "credit_wait": test_credit_wait();
         "scanner":     test_scanner();
         "flags":       test_flags();
         "moderation":  test_moderation();
