@@ -197,8 +197,8 @@ class other go to a slice by hash and leave as single packets.
 
 Per slice, packets leave on tx\_ in the order in which they entered the slice.
 The descriptors of one flow leave in the order in which the slice made them.
-A descriptor whose packets have been accepted can leave ahead of an older one
-of another flow that still waits under the rules of 4.2. Packets and
+Descriptors of different flows of a slice can leave in another order than
+the slice made them, within the rules of 4.2. Packets and
 descriptors of different slices are interleaved freely.
 
 3 Coalescing
