@@ -106,10 +106,13 @@ build/$(1)/routed.odb: build/$(1)/global_route.odb flow/scripts/route.tcl flow/s
 build/$(1)/eco.odb: build/$(1)/routed.odb flow/scripts/eco.tcl flow/scripts/extract.tcl flow/scripts/reserved_tracks.tcl flow/scripts/port_buffers.tcl
 	$$(call run_stage,$(1),eco,flow/scripts/eco.tcl,$$(or $$($(1)_ECO_THREADS),$(FLOW_THREADS)))
 
+# The patch stage spreads crowded windows of the ECO's database and routes
+# them again. No level needs it now, so it stands outside the chain: the
+# finish stage reads the ECO's database.
 build/$(1)/patch.odb: build/$(1)/eco.odb flow/scripts/patch.tcl
 	$$(call run_stage,$(1),patch,flow/scripts/patch.tcl,$(FLOW_THREADS))
 
-build/$(1)/final.odb: build/$(1)/patch.odb flow/scripts/finish.tcl
+build/$(1)/final.odb: build/$(1)/eco.odb flow/scripts/finish.tcl
 	$$(call run_stage,$(1),finish,flow/scripts/finish.tcl,$(FLOW_THREADS))
 
 build/$(1)/final.gds: build/$(1)/final.odb flow/scripts/stream.py

@@ -45,8 +45,14 @@ set rail_layers      {M1 M2}
 set strap_layer      M5
 set strap_width      0.120
 set strap_spacing    0.072
-set strap_pitch      5.400
+set strap_pitch      4.320
 set strap_offset     0.300
+# The rails stop this far from an SRAM (um). At the placement halo (2.0)
+# the rails in the channels end short of the strap nearest each SRAM, so a
+# clock buffer in the channel beside way 3 was fed from a strap 4 um away
+# and sign-off read 0.670% of drop there against 0.5%. The straps, at 5.4 um
+# then, also come closer together.
+set pdn_halo         0.5
 
 # ------------------------------------------------------------------------------
 # Scan
@@ -110,8 +116,11 @@ set eco_rounds          1
 # Restarts of the ECO's detailed route after a pin without access point
 set eco_access_retries  3
 # The slice's incremental ECO route stopped on pins without access point
-# while the other wires stood, so its ECO routes every net again.
-set eco_reroute         full
+# while the other wires stood, and a full reroute with a new global route
+# turned +20.5 ps of setup at SS into -25.5 ps (runs/descriptor-order-rebuild.rst).
+# The ECO therefore routes only the repaired nets globally and then every
+# signal net in detail along the guides.
+set eco_reroute         guides
 # Leaf clock nets whose sinks see more slew than this at SS (ps) are split.
 # Sign-off's limit is 60 ps at TT; on the slice's routed leaves, whose slew
 # is the wire's, SS read 102 ps where TT read 100.
@@ -122,6 +131,15 @@ set clock_leaf_slew     50
 # behind a BUFx2), so they get the drive that the slice's inputs assume.
 set port_buffer_cell    BUFx4_ASAP7_75t_R
 set cts_hold            0
+# Port registers further than port_balance (ps at SS) from their mean clock
+# arrival move to a nearer leaf net (cts.tcl). Without it the slice's
+# sign-off read 52.7 ps of port-register skew at SS against 47.15 (33 of
+# 1,524 over); a trial tree with it held them within 31.7 ps.
+set port_balance        30.0
+set port_balance_reach  60.0
+set port_balance_chain_reach 500.0
+set port_balance_hop    120.0
+set port_balance_buffer BUFx24_ASAP7_75t_L
 
 # ------------------------------------------------------------------------------
 # Routing

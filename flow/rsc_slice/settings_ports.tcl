@@ -7,12 +7,6 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 
-# The power grid stops its rails this far from an SRAM (um). At the
-# placement halo (2.0) the rails in the channels end short of the strap
-# nearest each SRAM, and the SRAM clock buffers there are fed from the next
-# strap, 4 um away: sign-off read 0.553% of drop at one of them.
-set pdn_halo            0.5
-
 # Registers that take a port straight in or drive one straight out go in
 # rows beside their pins (port_registers.tcl): up to port_register_rows
 # rows deep, each within port_register_shift um of its pin where a row has

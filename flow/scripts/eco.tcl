@@ -4,9 +4,11 @@
 # Reads routed.odb, extracts it, and where hold or setup is missed at either
 # corner repairs it, legalises only the new and resized cells, and routes
 # again: with eco_reroute "incremental" only the nets whose pins changed or
-# moved lose their wires; with "full" every signal net does, and the global
-# and detailed routes run again from the repaired placement. Leaf clock
-# nets whose sinks see more than clock_leaf_slew at SS are split first.
+# moved lose their wires; with "guides" those get a new global route and
+# every signal net loses its wires; with "full" every signal net does, and
+# the global and detailed routes run again from the repaired placement.
+# Leaf clock nets whose sinks see more than clock_leaf_slew at SS are split
+# first.
 # Writes eco.odb, which the finish stage reads; with nothing missed it is
 # the routed database unchanged. With eco_rounds above one, each later round
 # runs in a session of its own on the last round's eco.odb and its
@@ -254,10 +256,10 @@ foreach inst [$block getInsts] {
 }
 
 remove_fillers
-if {$eco_reroute eq "incremental"} {
+if {$eco_reroute in {incremental guides}} {
   global_route -start_incremental
 } elseif {$eco_reroute ne "full"} {
-  error "eco: eco_reroute is $eco_reroute, not incremental or full"
+  error "eco: eco_reroute is $eco_reroute, not incremental, guides or full"
 }
 
 foreach head $gated_chains {
@@ -945,9 +947,21 @@ foreach name $route_marker_nets {
   }
 }
 puts "eco: $new_cells new cells, [dict size $moved] new or changed, $rerouted nets to route again"
-if {$eco_reroute eq "incremental"} {
+if {$eco_reroute in {incremental guides}} {
   global_route -end_incremental -allow_congestion \
     -congestion_report_file [file join $reports eco.congestion.rpt]
+  # With "guides" every signal net then loses its wires but keeps its guide,
+  # so the detailed route starts clean and follows the routed database's
+  # global route wherever the repair left a net alone.
+  if {$eco_reroute eq "guides"} {
+    set cleared 0
+    foreach net [$block getNets] {
+      if {[$net isSpecial] || [$net getWire] eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+    puts "eco: wires taken off $cleared nets, guides kept"
+  }
 } else {
   # Every signal net loses its wires and both routes run again from the
   # repaired placement. An incremental detailed route on the slice stopped

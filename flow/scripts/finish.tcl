@@ -9,7 +9,7 @@ source $settings_file
 # Views at two corners
 # ------------------------------------------------------------------------------
 read_corner_views
-read_db [file join $build patch.odb]
+read_db [file join $build eco.odb]
 source [file join $platform setRC.tcl]
 
 set block   [ord::get_db_block]
