@@ -116,11 +116,19 @@ set eco_rounds          1
 # Restarts of the ECO's detailed route after a pin without access point
 set eco_access_retries  3
 # The slice's incremental ECO route stopped on pins without access point
-# while the other wires stood, and a full reroute with a new global route
-# turned +20.5 ps of setup at SS into -25.5 ps (runs/descriptor-order-rebuild.rst).
-# The ECO therefore routes only the repaired nets globally and then every
-# signal net in detail along the guides.
-set eco_reroute         guides
+# while the other wires stood. Along the routed guides, the incremental
+# global route sent new nets in the SRAM channels and by the pins on
+# detours of up to four times their length: a split descriptor-entry leaf
+# took 116.7 um for 30.6 um (hold -16.4 ps at FF) and an output's slew
+# buffer 288 um for 64 um (setup -175.0 ps at SS). Its ECO therefore routes
+# every signal net again, globally and in detail.
+set eco_reroute         full
+# The slew repair reads the extraction, which on RTL 26e0e3e had three
+# nets over the limit besides five ports, where the placement estimate
+# with the global route's margins found 197.
+set eco_design_source   extraction
+set eco_slew_margin     10
+set eco_cap_margin      10
 # Leaf clock nets whose sinks see more slew than this at SS (ps) are split.
 # Sign-off's limit is 60 ps at TT; on the slice's routed leaves, whose slew
 # is the wire's, SS read 102 ps where TT read 100.

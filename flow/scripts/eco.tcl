@@ -848,9 +848,17 @@ proc slew_ports {} {
 # repairs here on placement estimates with the global route's margins, and
 # the timing repair below reads the extraction again. Ports over the limit
 # on either the extraction or the estimate are buffered.
+# Where eco_design_source is "extraction", the repair reads the extraction
+# with eco_slew_margin and eco_cap_margin instead. On the slice the estimate
+# found 197 nets (317 buffers) where the extraction had three over the limit
+# besides its ports, and the incremental global route took 28 of the new
+# nets by the pins on detours of three to four times their length (up to
+# 288 um for 64 um, 353 ps of delay at SS).
 source [file join $repo flow scripts port_buffers.tcl]
+set design_source [expr {[info exists eco_design_source] ? $eco_design_source : "estimate"}]
+if {$design_source ni {estimate extraction}} { error "eco: eco_design_source is $design_source, not estimate or extraction" }
 set slew_buffers 0
-foreach source {extraction estimate} {
+foreach source [lsort -unique [list extraction $design_source]] {
   if {$source eq "estimate"} { estimate_parasitics -placement }
   set ports [slew_ports]
   foreach bterm $ports {
@@ -859,7 +867,11 @@ foreach source {extraction estimate} {
   }
   puts "eco: [llength $ports] ports over the slew limit on the $source buffered at their pins"
 }
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+if {$design_source eq "extraction"} {
+  repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+} else {
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+}
 read_spef -corner slow [file join $build $input_spef.spef]
 read_spef -corner fast [file join $build $input_spef.spef]
 
