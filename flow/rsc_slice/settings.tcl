@@ -112,7 +112,10 @@ set eco_utilisation     90
 # of setup at SS into -115.5 ps and met hold but for one endpoint (-5.1 ps
 # at FF), and a second round repaired on that extraction and read -138.9 ps
 # once routed again (runs/held-open-rebuild.rst).
-set eco_rounds          1
+# A second round on RTL 26e0e3e mends hold inside the descriptor entries
+# whose leaves the first round split, which read -22.0 ps at FF once
+# routed again against +10 ps on the first round's estimate.
+set eco_rounds          2
 # Restarts of the ECO's detailed route after a pin without access point
 set eco_access_retries  3
 # The slice's incremental ECO route stopped on pins without access point
@@ -122,7 +125,8 @@ set eco_access_retries  3
 # took 116.7 um for 30.6 um (hold -16.4 ps at FF) and an output's slew
 # buffer 288 um for 64 um (setup -175.0 ps at SS). Its ECO therefore routes
 # every signal net again, globally and in detail.
-set eco_reroute         full
+# The second round routes only the nets that its few hold buffers touch.
+set eco_reroute         {full incremental}
 # The slew repair reads the extraction, which on RTL 26e0e3e had three
 # nets over the limit besides five ports, where the placement estimate
 # with the global route's margins found 197.

@@ -256,6 +256,8 @@ foreach inst [$block getInsts] {
 }
 
 remove_fillers
+# eco_reroute may list one way a round; the last stands for later rounds.
+set eco_reroute [lindex $eco_reroute [expr {min($round, [llength $eco_reroute]) - 1}]]
 if {$eco_reroute in {incremental guides}} {
   global_route -start_incremental
 } elseif {$eco_reroute ne "full"} {
