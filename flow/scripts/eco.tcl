@@ -859,6 +859,15 @@ proc slew_ports {} {
 source [file join $repo flow scripts port_buffers.tcl]
 set design_source [expr {[info exists eco_design_source] ? $eco_design_source : "estimate"}]
 if {$design_source ni {estimate extraction}} { error "eco: eco_design_source is $design_source, not estimate or extraction" }
+# With the global route started incrementally, the slew repair stopped on a
+# port buffer put in ahead of it (RSZ-0074), so it runs first there.
+if {$eco_reroute eq "incremental"} {
+  if {$design_source eq "extraction"} {
+    repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+  } else {
+    repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  }
+}
 set slew_buffers 0
 foreach source [lsort -unique [list extraction $design_source]] {
   if {$source eq "estimate"} { estimate_parasitics -placement }
@@ -869,7 +878,8 @@ foreach source [lsort -unique [list extraction $design_source]] {
   }
   puts "eco: [llength $ports] ports over the slew limit on the $source buffered at their pins"
 }
-if {$design_source eq "extraction"} {
+if {$eco_reroute eq "incremental"} {
+} elseif {$design_source eq "extraction"} {
   repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 } else {
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin
