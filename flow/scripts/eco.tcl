@@ -859,15 +859,6 @@ proc slew_ports {} {
 source [file join $repo flow scripts port_buffers.tcl]
 set design_source [expr {[info exists eco_design_source] ? $eco_design_source : "estimate"}]
 if {$design_source ni {estimate extraction}} { error "eco: eco_design_source is $design_source, not estimate or extraction" }
-# With the global route started incrementally, the slew repair stopped on a
-# port buffer put in ahead of it (RSZ-0074), so it runs first there.
-if {$eco_reroute eq "incremental"} {
-  if {$design_source eq "extraction"} {
-    repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
-  } else {
-    repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-  }
-}
 set slew_buffers 0
 foreach source [lsort -unique [list extraction $design_source]] {
   if {$source eq "estimate"} { estimate_parasitics -placement }
@@ -878,7 +869,11 @@ foreach source [lsort -unique [list extraction $design_source]] {
   }
   puts "eco: [llength $ports] ports over the slew limit on the $source buffered at their pins"
 }
+# With the global route started incrementally, the slew repair stopped
+# (RSZ-0074) after the hold repair's buffers, whether it ran before or after
+# the port buffers, so there only the ports over the limit are mended.
 if {$eco_reroute eq "incremental"} {
+  puts "eco: slew repair left out with the incremental global route"
 } elseif {$design_source eq "extraction"} {
   repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 } else {
