@@ -489,3 +489,23 @@ later columns stay empty until the first routed run.
      - not run
      - stopped before repair; gate lag alone read -22.2 on the earlier views
      - descriptor-order-rebuild.rst
+   * - Slice ECO along the routed guides
+     - 26e0e3e, flow f465de8
+     - ECO, dropped
+     - -175.0 (SS)
+     - not read
+     - -16.4 at FF
+     - none
+     - none (router)
+     - 28 new nets on detours of three to four times their length
+     - credit-wait-rebuild.rst
+   * - Top trial on the slice's early views
+     - 26e0e3e, flow fa929b1
+     - tree and global route on a copy
+     - -39.5 (SS, tree); -147.0 (global route, no setup repair at that stage)
+     - -1.07; -130.9
+     - +6.3 at FF (tree); -28.9 at FF (global route)
+     - 31
+     - not run
+     - views from the slice's tree stage
+     - credit-wait-rebuild.rst
