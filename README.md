@@ -12,7 +12,7 @@ times, and the top (`rsc_top`).
 
 <img src="runs/rsc_slice_routed.png" alt="rsc_slice routed after its ECO" width="640">
 
-The slice rebuilt on RTL 1518962, after its ECO round: M4 to M7 and the
+The slice rebuilt on RTL 26e0e3e, after its ECO round: M4 to M7 and the
 macro outlines, the way SRAMs along the west half and the logic to the
 east. The top's placement on RTL 1518962 is in runs/rsc_top_placed.png and
 the sixth top's routed layout in runs/rsc_top_routed.png.
