@@ -14,7 +14,7 @@ times, and the top (`rsc_top`).
 
 The slice rebuilt on RTL 26e0e3e, after its ECO round: M4 to M7 and the
 macro outlines, the way SRAMs along the west half and the logic to the
-east. The top's placement on RTL 1518962 is in runs/rsc_top_placed.png and
+east. The top's placement on RTL 26e0e3e is in runs/rsc_top_placed.png and
 the sixth top's routed layout in runs/rsc_top_routed.png.
 
 ## Status
