@@ -147,3 +147,42 @@ desc_left and on the merge's output and tx buffer paths, with 31
 overflows (27 on M6). The top was not routed and was not timed against
 the slice's final views, whose desc_valid leaves 637.6 to 653.9 ps after
 the clock pin at SS (764.5 ps on RTL 1518962).
+
+Sign-off of the slice
+=====================
+
+The first round's database was finished (views one session a corner, GDS)
+and judged with ``signoff run signoff/rsc_slice.toml -j 8 --record``. The
+project's scripts read utilisation 62.25% and SLVT 10.86% of 69,071 cells
+on the final database.
+
+.. code-block:: text
+
+   OPEN  electrical   11 of 13 items passed
+           fail slew/func/SS: 5 pins over; worst u_inq.pin_data[21]$_DFF_P_/D 0.3423 ns (at most 0.32)
+   OPEN  slack        32 of 36 items passed
+           fail hold/func/FF: -0.021972 ns (at least 0), u_lookup.d0_data[97]$_DFF_P_/QN to
+                u_outq.u_desc.gen_entry[5].stored[97]$_DFF_P_/D; 16 of 44921 endpoints miss
+   FAIL  ir           2 of 3 items passed
+           fail pending/*: nothing fails under the pending row rsc_slice:ir: remove the row
+   FAIL  clocks       10 of 11 items passed
+           fail pending/*: nothing fails under the pending row rsc_slice:clocks: remove the row
+
+Static drop was 2.60 mV (0.37%) on VDD and 2.69 mV (0.38%) on VSS, against
+0.670% and 0.659% on RTL 1518962, and the port registers' clock spread
+passed, so both pending rows were removed. Setup met at SS; hold missed at
+FF on 16 endpoints and at TT on 4, all inside one descriptor entry, and 5
+register inputs behind input port buffers were over the slew limit at SS.
+The run's drc, gatesim, mutants and later checks had not ended when this
+record was written.
+
+What is open
+============
+
+* Slice hold inside the split descriptor entry (-22.0 ps at FF) and 5 slew
+  pins: the second ECO round, routing only what its hold repair touches,
+  restarted its detailed route on pins without access point and was not
+  finished.
+* The top was not built on RTL 26e0e3e and not closed against views with
+  OCV in their check arcs; flat timing, conformance, the reset and scan
+  simulations were not run on these databases.

@@ -7,18 +7,18 @@ rsc_slice,bench_rx_gbps_single,542.8
 rsc_slice,bench_rx_gbps_single_slice0,542.9
 rsc_slice,bench_rx_gbps_single_slice1,542.9
 rsc_slice,bench_rx_gbps_single_slice3,542.9
-rsc_slice,cell_area_um2,13830.9
-rsc_slice,core_area_um2,31747.2
-rsc_slice,die_area_um2,32412
+rsc_slice,cell_area_um2,13729.3
+rsc_slice,core_area_um2,31810.9
+rsc_slice,die_area_um2,32479.2
 rsc_slice,excepted_endpoints,0
 rsc_slice,exceptions,2
-rsc_slice,hold_slack_ns,0.005591
+rsc_slice,hold_slack_ns,-0.021972
 rsc_slice,period_ns,0.943
-rsc_slice,power_mw,47.7898
-rsc_slice,setup_slack_ns,-0.02548
-rsc_slice,synth_cells,58907
-rsc_slice,timed_endpoints,91322
-rsc_slice,wire_length_um,797506
+rsc_slice,power_mw,47.6145
+rsc_slice,setup_slack_ns,0.003936
+rsc_slice,synth_cells,59011
+rsc_slice,timed_endpoints,91354
+rsc_slice,wire_length_um,772252
 rsc_top,bench_bank_completions_per_cycle,0.4375
 rsc_top,bench_cycles,17183
 rsc_top,bench_rx_gbps,542.8
