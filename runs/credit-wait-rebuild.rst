@@ -173,8 +173,10 @@ Static drop was 2.60 mV (0.37%) on VDD and 2.69 mV (0.38%) on VSS, against
 passed, so both pending rows were removed. Setup met at SS; hold missed at
 FF on 16 endpoints and at TT on 4, all inside one descriptor entry, and 5
 register inputs behind input port buffers were over the slew limit at SS.
-The run's drc, gatesim, mutants and later checks had not ended when this
-record was written.
+drc, gatesim (24 of 24), rtl and mutants passed, 23 checks in all, and the
+run ended ``SIGNOFF FAIL rsc_slice (not signed off): 23 passed; failed: ir,
+clocks; open: slack, electrical``, the two failures being the removed
+rows.
 
 What is open
 ============

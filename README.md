@@ -58,7 +58,7 @@ commit fa929b1 and its ECO's first round only (ECO_ROUNDS=1), whose full
 reroute read +3.9 ps of setup at SS with no router marker
 (runs/credit-wait-rebuild.rst). Its tree now evens out the port registers,
 its M5 straps stand 4.32 um apart and its rails reach to 0.5 um of the
-SRAMs. Its full sign-off run passed lock, placement, size, design, structure, grid, crossings, equiv, bench, coverage, lvs, parasitics, corners, routing, macros, power, exceptions, constrained and sdc, and its ir and clocks checks held with nothing failing (static drop 0.37% on VDD and 0.38% on VSS against 0.670% and 0.659% on RTL 1518962, port-register spread within the limit), so their pending rows are removed. Slack is open on hold alone, -22.0 ps at FF on 16 endpoints inside one descriptor entry, with setup met at SS, and electrical on 5 input-register pins over the slew limit at SS (342.3 ps at worst, 79 pins on RTL 1518962); the run's other checks had not ended at this commit. The second ECO round, which mends
+SRAMs. Its full sign-off run passed lock, placement, size, design, structure, grid, crossings, equiv, bench, coverage, lvs, parasitics, corners, routing, macros, power, exceptions, constrained, sdc, drc, gatesim (24 of 24), rtl and mutants (23 checks), and its ir and clocks checks held with nothing failing (static drop 0.37% on VDD and 0.38% on VSS against 0.670% and 0.659% on RTL 1518962, port-register spread within the limit), so their pending rows are removed. Slack is open on hold alone, -22.0 ps at FF on 16 endpoints inside one descriptor entry, with setup met at SS, and electrical on 5 input-register pins over the slew limit at SS (342.3 ps at worst, 79 pins on RTL 1518962). The run ended SIGNOFF FAIL on the two removed rows alone, with slack and electrical open. The second ECO round, which mends
 the hold left inside the descriptor entries whose leaf clocks the first
 round split, stopped twice in its slew repair with the global route
 started incrementally and was not finished on this database.
@@ -118,7 +118,7 @@ listed.
 | Coverage | 90% of lines and branches | passes at both levels | `make test` | met |
 | Clock skew, insertion delay | 100 ps, 600 ps | slice: 63.0 ps spread, 475.1 ps insertion at SS after the tree stage (RTL 26e0e3e); sixth top's own registers: 131.5 ps spread, 745.8 ps insertion at SS; flat across the slice and the fourth top (`make -f scripts/checks.mk flat_timing`): 386.0 ps skew and 826.3 ps insertion at SS, 225.5 and 500.3 ps at FF; top port-register skew 78.1 ps at SS against 47.2 on the fourth top | credit-wait-rebuild.rst, top-rebuild-4.rst | open |
 | Routing | no router marker, reserved tracks free | slice: no marker, sign-off's routing check passes; top: the fourth top routed with no router marker in 15 passes and after its ECO route, and sign-off's routing check passes | slice-rebuild-3.rst, top-rebuild-4.rst | met |
-| Hold at FF, IR drop, DRC, LVS, conformance | per the limits | slice (RTL 26e0e3e, one ECO round): lvs, routing, ir (0.37% on VDD, 0.38% on VSS) and clocks pass; setup met at SS, hold -22.0 ps at FF on 16 endpoints and -9.7 ps at TT on 4, all inside one descriptor entry; 5 pins over the slew limit at SS (342.3 ps at worst); drc not yet read at this commit; conformance (RTL ab3f98d) fails on 656 clock trunk nets below the trunk layers, reserved tracks and padding clean; top (fourth): setup -46.0 ps at SS, hold met at every corner (+4.4 ps), 28 pins over the slew limit at SS, ir and power pass (266.6 mW, an estimate since the SRAMs' power is), lvs passes, drc fails V7.M7.EN.1, M6.S.1, M6.AUX.3 and M6.S.2 at the grid's M5-to-M8 stacks, conformance 472 trunk nets, reserved tracks and padding clean | credit-wait-rebuild.rst, held-open-rebuild.rst, clean-rebuild.rst, slice-trunk-trial.rst, top-rebuild-4.rst | open |
+| Hold at FF, IR drop, DRC, LVS, conformance | per the limits | slice (RTL 26e0e3e, one ECO round): lvs, routing, ir (0.37% on VDD, 0.38% on VSS) and clocks pass; setup met at SS, hold -22.0 ps at FF on 16 endpoints and -9.7 ps at TT on 4, all inside one descriptor entry; 5 pins over the slew limit at SS (342.3 ps at worst); drc passes; conformance (RTL ab3f98d) fails on 656 clock trunk nets below the trunk layers, reserved tracks and padding clean; top (fourth): setup -46.0 ps at SS, hold met at every corner (+4.4 ps), 28 pins over the slew limit at SS, ir and power pass (266.6 mW, an estimate since the SRAMs' power is), lvs passes, drc fails V7.M7.EN.1, M6.S.1, M6.AUX.3 and M6.S.2 at the grid's M5-to-M8 stacks, conformance 472 trunk nets, reserved tracks and padding clean | credit-wait-rebuild.rst, held-open-rebuild.rst, clean-rebuild.rst, slice-trunk-trial.rst, top-rebuild-4.rst | open |
 
 The cell counts are far above the plan's estimate because the estimate left
 out the slice's queue storage (about 19,000 flip-flops in the input and output
