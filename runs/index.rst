@@ -509,3 +509,13 @@ later columns stay empty until the first routed run.
      - not run
      - views from the slice's tree stage
      - credit-wait-rebuild.rst
+   * - Slice rebuilt on RTL 26e0e3e, one ECO round with a full reroute; full sign-off run
+     - 26e0e3e, flow fa929b1
+     - GDS, views, sign-off (23 pass; FAIL only on the ir and clocks rows, since removed; open: slack, electrical)
+     - +3.9 (SS)
+     - 0.0
+     - -22.0 at FF (16 endpoints in one descriptor entry)
+     - none
+     - drc passes
+     - 69,071 cells, 62.25%; 5 slew pins at SS; drop 0.37/0.38%
+     - credit-wait-rebuild.rst

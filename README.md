@@ -162,5 +162,5 @@ The project's own checks are in `scripts/` (`make -f scripts/checks.mk` and
 `make -f scripts/scan_sim.mk`); each prints one line with its name and PASS or
 FAIL, and each has a planted bad case in `tests/cases/` that must fail.
 
-`make test` took 32 minutes on this machine from a clean checkout with an
-empty HOME (commit 6932131), with a detailed route on six of the cores.
+`make test` took 40 minutes on this machine from a clean checkout with an
+empty HOME (commit 01ce605), with an ECO of the slice running beside it.
